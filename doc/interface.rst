@@ -1,0 +1,354 @@
+Kiruna-DRS interface
+====================
+
+This is the behaviour of Kiruna-DRS as seen at its ports and registers. The design and its sizes are given in the specification (doc/plan.rst). Every figure here is exact unless it is marked as a bound.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - clk_core
+     - input
+     - 1
+     -
+     - south
+     - core clock, 120.24 MHz
+   * - rst_core_n
+     - input
+     - 1
+     - clk_core
+     - south
+     - core reset, active low
+   * - fcmd_accept
+     - input
+     - 1
+     - clk_core
+     - south
+     - Level-1 accept, one per core cycle at most
+   * - fcmd_bx_reset
+     - input
+     - 1
+     - clk_core
+     - south
+     - BX counter reset, one cycle, once per orbit
+   * - throttle
+     - output
+     - 1
+     - clk_core
+     - east
+     - stop sending accepts, returned through the uplink
+   * - clk_rx
+     - input
+     - 1
+     -
+     - west
+     - receive word clock, 80.16 MHz, asynchronous
+   * - rst_rx_n
+     - input
+     - 1
+     - clk_rx
+     - west
+     - receive reset, active low
+   * - rx_data
+     - input
+     - 96
+     - clk_rx
+     - west
+     - channel c in bits 8c+7:8c
+   * - rx_valid
+     - input
+     - 12
+     - clk_rx
+     - west
+     - channel c in bit c
+   * - clk_tx
+     - input
+     - 1
+     -
+     - east
+     - serializer word clock, 40.08 MHz, clk_core / 3
+   * - rst_tx_n
+     - input
+     - 1
+     - clk_tx
+     - east
+     - uplink reset, active low
+   * - up_data
+     - output
+     - 16
+     - clk_tx
+     - east
+     - link l in bits 8l+7:8l
+   * - clk_cfg
+     - input
+     - 1
+     -
+     - south
+     - AXI4-Lite clock, 60.12 MHz, clk_core / 2
+   * - rst_cfg_n
+     - input
+     - 1
+     - clk_cfg
+     - south
+     - AXI4-Lite reset, active low
+   * - s_axi_awaddr, s_axi_awvalid, s_axi_awready
+     - in, in, out
+     - 12, 1, 1
+     - clk_cfg
+     - south
+     - write address
+   * - s_axi_wdata, s_axi_wstrb, s_axi_wvalid, s_axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - clk_cfg
+     - south
+     - write data
+   * - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - clk_cfg
+     - south
+     - write response
+   * - s_axi_araddr, s_axi_arvalid, s_axi_arready
+     - in, in, out
+     - 12, 1, 1
+     - clk_cfg
+     - south
+     - read address
+   * - s_axi_rdata, s_axi_rresp, s_axi_rvalid, s_axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - clk_cfg
+     - south
+     - read data
+   * - scan_clk
+     - input
+     - 1
+     -
+     - south
+     - scan shift clock, 25 MHz
+   * - test_mode
+     - input
+     - 1
+     -
+     - south
+     - selects scan_clk on every tree and bypasses the reset synchronizers
+   * - scan_en
+     - input
+     - 1
+     - scan_clk
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - scan_clk
+     - south
+     - scan chains, scan_out tied low in the RTL
+
+Every input is registered at the pin and every output comes from a register. In functional mode test_mode and scan_en must be 0.
+
+Fast commands
+-------------
+
+fcmd_accept and fcmd_bx_reset are sampled at each rising edge of clk_core. The cycle that follows the sampling edge is the cycle of the command. Let E0 be the edge that samples the first fcmd_bx_reset after the core reset. BX k then holds the three cycles that follow edges E0 + 1 + 3k, E0 + 2 + 3k and E0 + 3 + 3k (slots 0, 1 and 2), and its BX number is k mod 3564 until a later fcmd_bx_reset. A later fcmd_bx_reset sampled at edge E makes the BX that starts at the next slot 0 BX number 0. If E is not a slot-2 edge (E = E0 + 3 + 3k) the pulse is counted in BX_RESET_SLIPS, and the BX number is still loaded, from the next slot 0 on.
+
+An accept in BX k (by the timeline above, whatever the BX number) with latency L and window W makes an event whose first row is the row written in BX k - L and whose BX number is the BX number of BX k minus L, modulo 3564. An accept is lost, counted in ACCEPTS_LOST, and still takes a trigger number, when the queue holds 28 entries at the start of its cycle (a pop in the same cycle does not help), or when the timer is not yet aligned. A change of LATENCY or WINDOW applies to accepts from the cycle after the register write.
+
+The throttle changes exactly four core cycles after the clk_core edge that launches the fcmd_accept which caused it. It is high from the assertion of the core reset until the receive path first starts after it, and while the reserve is being computed.
+
+Receive channels
+----------------
+
+rx_data and rx_valid are sampled at each rising edge of clk_rx. After the release of rst_rx_n every rx_valid must stay low until the cycle of the first word of a BX. The first cycle with any rx_valid high is word 0, the next is word 1, and words alternate from then on. A byte whose rx_valid is low is taken as 0x00. The row written in BX k holds, for each channel, the two words of one crossing, and every channel holds the same crossing.
+
+After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 1 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 1 was sampled during BX k - D.
+
+Uplinks
+-------
+
+Each link sends one byte per clk_tx cycle. Between frames, and during and after any reset until a whole frame is waiting, it sends 0xBC. A frame has the start byte 0xFB, a descriptor byte, the event words least significant byte first, and the CRC-16 most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - 0xFB
+   * - 1
+     - lane in bits 7:6, 0 in bits 5:4, event length n in words in bits 3:0
+   * - 2 to 4n + 1
+     - event words H0, H1, payload, least significant byte first
+   * - 4n + 2, 4n + 3
+     - CRC-16, polynomial 0x1021, initial value 0xFFFF, over bytes 1 to 4n + 1, most significant byte first
+
+A frame's bytes follow each other in consecutive clk_tx cycles. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack. Each lane's events leave in the order of their accepts. Events of different lanes, and the two links, are in no fixed order relative to each other, except that the scheduler serves the lanes round robin.
+
+Registers
+---------
+
+The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 bits wide. A write needs s_axi_wstrb = 0xF. A write with another strobe, a write to a read-only or unmapped address, or a value outside a register's range is answered with SLVERR and changes nothing. A read of an unmapped address is answered with SLVERR and data 0. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - 31:0
+     - 0x4B445253
+     - identification
+   * - 0x004
+     - LATENCY
+     - RW
+     - 8:0
+     - 100
+     - trigger latency L in BX, 5 to 394
+   * - 0x008
+     - WINDOW
+     - RW
+     - 1:0
+     - 3
+     - W - 1 for a window of W rows
+   * - 0x00C
+     - THROTTLE_RTT
+     - RW
+     - 7:0
+     - 255
+     - throttle round trip T_RTT in BX
+   * - 0x010 + 4i
+     - RULEi (i = 0 to 3)
+     - RW
+     - 31, 23:16, 11:0
+     - see below
+     - enable, N_i (1 to 255 accepts), T_i (1 to 4095 BX)
+   * - 0x020
+     - RX_STATUS
+     - RO
+     - 0, 1, 3:2, 5:4, 6, 7, 15:8
+     - 0
+     - ALIGNED, RUNNING, START_FILL, RX_PHASE, THROTTLE, RESERVE_READY, RESERVE (R)
+   * - 0x024
+     - QUEUE_LEVEL
+     - RO
+     - 5:0
+     - 0
+     - entries in the accept queue
+   * - 0x040
+     - ACCEPTS
+     - RO
+     - 31:0
+     - 0
+     - accepts sampled since the core reset
+   * - 0x044
+     - ACCEPTS_LOST
+     - RO
+     - 31:0
+     - 0
+     - accepts lost (queue full or timer not aligned)
+   * - 0x048
+     - EVENTS_FLAGGED
+     - RO
+     - 31:0
+     - 0
+     - events sent with the error flag
+   * - 0x04C
+     - RX_RESTARTS
+     - RO
+     - 31:0
+     - 0
+     - restarts of the receive path after its first start
+   * - 0x050
+     - BX_RESET_SLIPS
+     - RO
+     - 31:0
+     - 0
+     - fcmd_bx_reset pulses that did not fall on slot 2
+   * - 0x054
+     - FRAMES_LINK0
+     - RO
+     - 31:0
+     - 0
+     - frames written for link 0
+   * - 0x058
+     - FRAMES_LINK1
+     - RO
+     - 31:0
+     - 0
+     - frames written for link 1
+   * - 0x05C
+     - TX_RESETS
+     - RO
+     - 31:0
+     - 0
+     - resets of clk_tx seen by the core, each of which empties both frame buffers
+   * - 0x060
+     - THROTTLE_CYCLES
+     - RO
+     - 31:0
+     - 0
+     - core cycles with the throttle high
+
+The rules reset to RULE0 = 1 accept in 3 BX, RULE1 = 2 in 25, RULE2 = 3 in 100 and RULE3 = 4 in 240, all enabled (0x80010003, 0x80020019, 0x80030064 and 0x800400F0). With T_RTT = 255 this gives R = 8. Counters wrap at 2^32 and are cleared only by the core reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI write (AW and W both valid) and read (AR valid) in the same clk_cfg cycle
+     - the write is taken first; one access is in progress at a time
+   * - register write and an accept in the same core cycle
+     - the accept uses the old value
+   * - counter read and an increment of that counter in the same core cycle
+     - the read returns the value before the increment
+   * - write to a rule or THROTTLE_RTT while R is being computed
+     - the computation starts again, and the throttle stays high until it ends
+   * - accept and pop with 28 entries in the queue
+     - the accept is lost
+   * - fcmd_accept and fcmd_bx_reset in the same cycle
+     - the accept belongs to the BX of the timeline before the reset takes effect
+
+Resets
+------
+
+Each domain has its own active-low reset. In functional mode a reset is both asserted and released through a two-stage synchronizer on its own clock, so every register of the domain changes at one clock edge, at most three cycles after the pin changes, and the synchronous neighbours see a clean change. Assertion therefore needs the domain's clock to run. In test mode the pin drives the domain's reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - Minimum length
+   * - rst_core_n
+     - configuration to reset values, counters to 0, queue, lanes, derandomizers and frame buffers empty, timer not aligned, throttle high. The receive path stops and restarts after the next fcmd_bx_reset. Both uplinks drop the frame being sent and send 0xBC. The AXI slave takes no request, and one already taken is answered with SLVERR
+     - 8 clk_tx cycles (199.6 ns)
+   * - rst_rx_n
+     - framing and receive pointers cleared. The core stops the receive path, counts a restart and starts again once words are framed. Events whose rows were written before the restart carry the error flag
+     - 8 clk_rx cycles (99.8 ns)
+   * - rst_tx_n
+     - both uplinks send 0xBC. Both frame buffers are emptied, a frame being written is dropped, and the reset is counted in TX_RESETS. Lane events already taken by the scheduler are lost. Other logic runs on
+     - 8 clk_tx cycles (199.6 ns)
+   * - rst_cfg_n
+     - AXI4-Lite handshakes only. No register changes, and a request in progress in the core completes without a response
+     - 8 clk_cfg cycles (133.1 ns)
+
+No port accepts a transfer while the logic behind it is in reset: fcmd_accept is ignored and not counted, rx_data is not written, s_axi_awready, s_axi_wready and s_axi_arready are low while either rst_cfg_n or rst_core_n is asserted, and the uplinks send idle. A domain leaves reset at the second edge of its clock after its reset pin rises, so a transfer sampled from the third edge on is served normally. The AXI handshakes wait on s_axi_awready, s_axi_wready and s_axi_arready.

@@ -1,0 +1,174 @@
+Kiruna-DRS specification
+========================
+
+Kiruna-DRS is the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator. It receives twelve front-end channels, keeps every bunch crossing (BX) for 12.8 us, reads the crossings that the trigger accepts, drops empty cluster bytes and sends whole events on two 320 Mb/s uplinks. It is one flat level, ``kiruna_drs``, in IHP SG13G2, with nine SRAM macros and about 31,000 standard cells. The ports, registers and reset behaviour are given in the interface description (doc/interface.rst), which is written to verify from.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency (MHz)
+     - Period (ns)
+     - Relation
+     - Registers
+   * - clk_core
+     - 120.24
+     - 8.316
+     - chip PLL
+     - everything not listed below
+   * - clk_rx
+     - 80.16
+     - 12.475
+     - asynchronous
+     - receive input registers, receive FIFO storage and write pointer
+   * - clk_tx
+     - 40.08
+     - 24.948
+     - clk_core / 3, edge-aligned
+     - frame buffer read ports, uplink output registers
+   * - clk_cfg
+     - 60.12
+     - 16.632
+     - clk_core / 2, edge-aligned
+     - AXI4-Lite handshakes
+   * - scan_clk
+     - 25
+     - 40.0
+     - test pad
+     - every scan flip-flop in shift mode
+
+The periods are rounded down so that the 1:2:3 ratio stays exact. Setup uncertainty is 3% of each period (0.250, 0.375, 0.749, 0.499 and 1.2 ns) and hold uncertainty is 0.050 ns. Derates are 5% early and late on cells and nets.
+
+clk_core, clk_cfg and clk_tx are timed together. Their crossings are single-cycle paths with no synchronizer and no multicycle exception, so the three trees are balanced against each other. The chip must deliver the three clocks to the block's ports with at most 0.100 ns of skew between any two of them. The constraints add this figure to the setup and hold uncertainty of every path between two of these clocks. clk_rx enters the core only through the receive FIFO pointers, the receive handshake and the reset synchronizers.
+
+Two modes are timed. In ``func`` test_mode and scan_en are 0. In ``shift`` both are 1, and scan_clk reaches every register through a clock multiplexer (drs_clock_mux) at the root of each of the four domain trees.
+
+Data flow
+---------
+
+A BX lasts three core cycles, numbered slot 0, 1 and 2. Slot 0 writes one 192-bit row into the latency buffer. Slots 1 and 2 read rows for the readout. The readout hands one row every three cycles to four lanes, which pack their parts of the row into four derandomizers. The link scheduler takes whole lane events from the derandomizers and writes them as frames into the two frame buffers, which the uplinks send on clk_tx.
+
+BX timer
+~~~~~~~~
+
+After the core reset the timer is not aligned. The first fcmd_bx_reset after the core reset aligns it: the cycle after the one in which the registered fcmd_bx_reset is high is slot 0 of BX 0, and from then on the slot counter (0 to 2), the BX counter (0 to 3563) and the 9-bit row counter run freely. The row counter advances at every slot 0 and is never loaded again. Later fcmd_bx_reset pulses load only the BX counter, with 0 for the next BX, because an orbit of 3564 BX is not a multiple of 512 rows. A later pulse that does not fall on slot 2 is counted in BX_RESET_SLIPS and still loads the counter.
+
+Receive path
+~~~~~~~~~~~~
+
+Each channel delivers two 8-bit words per BX on clk_rx with rx_valid. The receive side frames all twelve channels together. After rst_rx_n is released, the first clk_rx cycle in which any rx_valid is high carries the first word of a BX, and from then on the words alternate, whatever rx_valid does. A front-end chip must therefore keep rx_valid low after the receive reset until it sends the first word of a BX. A byte whose rx_valid is low is taken as 0x00, so a dead channel delivers empty bytes and never stops the others.
+
+The receive FIFO (drs_rx_fifo, one per channel) holds four entries of 16 bits, each the two words of one BX with the first word in bits 7:0. All twelve are written in the same clk_rx cycle from one write pointer and read in the same core cycle from one read pointer. The write pointer crosses into clk_core in Gray code through a two-stage synchronizer. The data are read from the clk_rx registers only at entries that the synchronized pointer shows as written.
+
+The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once the timer is aligned. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
+
+A fill of zero or of four at a slot 2, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. Rows written before a restart are not used.
+
+Latency buffer
+~~~~~~~~~~~~~~
+
+Three 512 x 64 single-port SRAMs (drs_lb_sram) form one 192-bit row per BX. Channel c occupies row bits 16c+15:16c. In slot 0 the row of the current BX is written at the row counter's address. Rows are written only while the receive path runs. A saturating count of rows written since the last start tells which rows hold data. The read data arrive late in the cycle (6.45 ns after the clock at the slow corner), so they are captured in registers at the macro pins with no logic in front.
+
+Accept queue and readout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+fcmd_accept is registered at the pin. An accept in BX k, with the latency L and window W in force, becomes a queue entry with start row (k - L) mod 512, BX number (BX counter - L) mod 3564, the 24-bit trigger number and W. The trigger number counts every accept since the core reset, so an accept lost because the queue is full leaves a gap, and it is counted in ACCEPTS_LOST. Accepts before the timer is aligned are lost in the same way. The queue is a flip-flop FIFO of ACCEPT_DEPTH = 28 entries with one clock gate per entry.
+
+The readout pops an entry when the previous event has handed its last row to the lanes and every derandomizer has room for a full event. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod 512 is greater than the count of rows written since the start, or greater than 512 - W - 2. The flag is counted in EVENTS_FLAGGED.
+
+Suppress and pack
+~~~~~~~~~~~~~~~~~
+
+Lane j takes channels 3j to 3j+2 (row bits 48j+47:48j), one channel of two bytes per cycle, so a row takes three cycles. Bytes of value 0x00 are dropped. The kept bytes are packed in order into 32-bit payload words, the first byte in bits 7:0, and the last word is padded with 0x00. A lane event is two header words followed by the payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - H0
+     - 31:8
+     - trigger number
+   * - H0
+     - 7:0
+     - BX number bits 11:4
+   * - H1
+     - 31:28
+     - BX number bits 3:0
+   * - H1
+     - 27
+     - error flag
+   * - H1
+     - 26:25
+     - W - 1
+   * - H1
+     - 24
+     - 0
+   * - H1
+     - 23:0
+     - byte map, bit 6r + b for byte b (0 to 5) of row r
+
+Byte b of a row is word b mod 2 of channel 3j + b / 2. An event with the error flag has an empty map and no payload. The header is written last, into the two words reserved at the start of the event, because the map is known only at the end. The lane then reports the packed size in words. The packed size of a window of W rows is at most C(W) = 2 + ceil(6W / 4), which is 4, 5, 7 and 8 words for W = 1 to 4.
+
+Derandomizers
+~~~~~~~~~~~~~
+
+Each lane writes its own two-port 256 x 32 SRAM (drs_dr_sram) on port A. The link scheduler reads port B. Both ports are on clk_core. A completed-event pointer moves past an event once its header is written, and only completed events are read.
+
+Occupancy predictor and throttle
+--------------------------------
+
+The predictor keeps one occupancy in words for each lane and the level of the accept queue. Every accept that enters the queue charges every lane C(W) for its own W. When a lane reports the packed size of an event, C(W) minus that size is returned. When the scheduler has read a lane event out of its derandomizer, the packed size is released. Charge, return and release of all four lanes and the queue's push and pop are applied in one cycle, so the update completes in one cycle.
+
+The reserve R is the largest number of accepts that the trigger rules allow within the throttle round trip of T_RTT BX (register THROTTLE_RTT). For rule i, "at most N_i accepts in any T_i consecutive BX", at most N_i x ceil(T_RTT / T_i) accepts fit into T_RTT consecutive BX, so R is the least of these over the enabled rules, and 255 when none is enabled. R is recomputed after every write to a rule or to THROTTLE_RTT, and the throttle is held high until it is ready. Each reserved accept counts as a full event of C(4) = 8 words, whatever the window, because a change of W can come within the round trip.
+
+The throttle is raised when, for any lane, the occupancy plus 8R exceeds 256 words, or when the queue level plus R exceeds 28. The path from fcmd_accept to throttle is four registers: the input register, the occupancy register, the comparison register and the throttle output register. The throttle changes four core cycles after the clk_core edge that launches fcmd_accept. Neither the loop nor this latency can be pipelined further, because the trigger system's rules fix both. The throttle is high while the core reset is asserted and until the receive path first starts.
+
+Link scheduler and uplinks
+--------------------------
+
+The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. A lane event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
+
+Each uplink (drs_uplink_tx) reads its frame buffer on clk_tx and sends one byte per clk_tx cycle on up_data, bits 7:0 of an entry first. When no whole frame is waiting it sends the idle byte 0xBC. The write pointer reaches clk_tx, and the read pointer clk_core, over the synchronous 1:3 crossing.
+
+Configuration
+-------------
+
+The AXI4-Lite slave (drs_axi_slave) runs on clk_cfg and holds only the handshakes. The configuration registers (drs_config_regs) and the counters (drs_counters) live in clk_core with the core reset, and are reached over the synchronous 2:1 crossing by a toggle request and a toggle acknowledgement, so a reset of clk_cfg alone never changes them. No AXI output depends combinationally on an AXI input.
+
+Sizes and margins
+-----------------
+
+Accept-queue depth. A derandomizer holds 256 words. A burst of ACCEPT_DEPTH full events at W = 4 with a reserve of R accepts needs 8 (ACCEPT_DEPTH + R) words, so burst tolerance equals the depth while ACCEPT_DEPTH + R <= 32. With R = 4 the depth is 28, inside the accepted range of 16 to 48.
+
+Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= 512, which gives L <= 394 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394.
+
+Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4). The throttle holds any higher rate without loss.
+
+Core size. The macros cover 0.950 mm2 (three 784.48 x 191.34, four 702.83 x 136.97 and two 419.95 x 136.97 um). With about 0.70 mm2 of standard cells, 52% utilization gives a core of 3.17 mm2, about 1,455 um wide and 2,183 um high. The first synthesis fixes the figure.
+
+Hold buffers. SRAM inputs need up to 1.05 ns of hold at the slow corner, so about 510 macro input pins take delay cells. At about 30 um2 per pin this is 15,300 um2, about 2% of the standard-cell area against the budget of 8%.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with its long edges west and east. Data enter on the west and leave on the east. The three latency-buffer macros stand in a column flush with the north and west edges, pins facing south onto channels of 60 um. The receive pins and FIFOs occupy the west edge below that column. The readout, the lanes and the predictor fill the centre. The four derandomizer macros and then the two frame-buffer macros stand in a column flush with the south and east edges, each with its pins facing north onto a 60 um channel. The uplink pins sit on the east edge beside the frame buffers, with the scheduler west of them. The AXI slave and counters sit in the south-west by their pins, and the accept input register and the throttle output register next to their pins. Macros are placed R0 or MX, never turned by a quarter, because their Metal2 pins exit vertically. Signals cross macros only on Metal5.
+
+Power
+-----
+
+Metal1 and Metal5 both run horizontally in this kit, so the Metal1 rails join vertical TopMetal1 straps, which are the block's supply pins, through via stacks. Metal5 straps form a sparse macro grid over each SRAM, crossing its vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and joining the TopMetal1 straps. Nothing is drawn on TopMetal2. Static IR drop stays within 3% of the supply on each rail.
+
+Test and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop in one of eight chains (scan_in[7:0] to scan_out[7:0]) of equal length within one flip-flop. A chain visits the domains in a fixed order, with a lockup latch (sg13g2_dllrq_1) at each change of domain. No chain ends on the first stage of a synchronizer. scan_en gets a buffer tree. The scan ports stand in the RTL with the outputs tied low. Clock gates are sg13g2_slgcp_1 cells in drs_clock_gate with their test enable on scan_en. The RTL gates each accept-queue entry, the configuration registers and each lane when idle.
+
+Timing budget
+-------------
+
+The tightest paths are the latency-buffer read (6.45 ns clock-to-output plus 5% derate, about 1.1 ns left for wire, setup and uncertainty), the throttle output (about 3.9 ns from the clock to the pin) and the synchronous 2:1 and 1:3 crossings, whose hold depends on the balance of the core, cfg and tx trees at the fast corner. Insertion delay is at most 2.7 ns in each domain and skew at most 0.5 ns within each domain.
