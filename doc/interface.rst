@@ -170,7 +170,7 @@ Receive channels
 
 rx_data and rx_valid are sampled at each rising edge of clk_rx. After the release of rst_rx_n every rx_valid must stay low until the cycle of the first word of a BX. The first cycle with any rx_valid high is word 0, the next is word 1, and words alternate from then on. A byte whose rx_valid is low is taken as 0x00. The row written in BX k holds, for each channel, the two words of one crossing, and every channel holds the same crossing.
 
-After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 1 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 1 was sampled during BX k - D.
+After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 0 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
 
 Uplinks
 -------

@@ -1,0 +1,115 @@
+{
+  "top": "kiruna_drs",
+  "files": [
+    "rtl/drs_pkg.sv",
+    "rtl/drs_clock_mux.sv",
+    "rtl/drs_reset_sync.sv",
+    "rtl/drs_sync.sv",
+    "rtl/drs_clock_gate.sv",
+    "rtl/drs_bx_timer.sv",
+    "rtl/drs_rx_fifo.sv",
+    "rtl/drs_rx_control.sv",
+    "rtl/drs_rx_start.sv",
+    "rtl/drs_lb_sram.sv",
+    "rtl/drs_latency_buffer.sv",
+    "rtl/drs_accept_queue.sv",
+    "rtl/drs_readout.sv",
+    "rtl/drs_lane_packer.sv",
+    "rtl/drs_dr_sram.sv",
+    "rtl/drs_derandomizer.sv",
+    "rtl/drs_occupancy_predictor.sv",
+    "rtl/drs_crc16.sv",
+    "rtl/drs_link_scheduler.sv",
+    "rtl/drs_fb_sram.sv",
+    "rtl/drs_uplink_tx.sv",
+    "rtl/drs_axi_slave.sv",
+    "rtl/drs_config_regs.sv",
+    "rtl/drs_counters.sv",
+    "rtl/kiruna_drs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 16.632,
+      "target_ns": 16.632
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 24.948,
+      "target_ns": 24.948
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kiruna_drs_tb",
+    "files": [
+      "tb/drs_model.sv",
+      "tb/kiruna_drs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/drs_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kiruna_drs.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

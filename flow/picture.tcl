@@ -1,0 +1,14 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# without a window the viewer has no size of its own, so the area is given.
+set die [[ord::get_db_block] getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+save_image -area [list 0 0 $width $height] -resolution [expr {$height / 1200.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(PICTURE)

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and placed DEF files of kiruna_drs to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+SIDES = [
+    (r"rx_|clk_rx$|rst_rx_n$", "west"),
+    (r"up_|throttle$|clk_tx$|rst_tx_n$", "east"),
+    (r"fcmd_|s_axi_|clk_core$|clk_cfg$|rst_core_n$|rst_cfg_n$|scan_|test_mode$", "south"),
+]
+LATENCY_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+FRAME_BUFFER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+PASS_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_dlygate": ("A", "X"),
+                "sg13g2_inv": ("A", "Y"), "sg13g2_dllrq": ("D", "Q")}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] in (["MACRO"], ["SITE"]):
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "driven": {}}
+    text = open(path).read()
+    design["unit"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = [v / design["unit"] for v in die]
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(v) for v in row.groups())
+        design["rows"].append((x, y, x + count * step))
+    section = lambda name: re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S).group(1)
+    for entry in section("COMPONENTS").split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+))?", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            place = (int(x), int(y), orient) if x is not None else None
+            design["components"][name] = (master, place)
+    for entry in section("PINS").split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if match and "+ SPECIAL" not in entry:
+            layer = re.search(r"\+ LAYER (\S+)", entry)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            if layer and place:
+                design["pins"][match.group(1)] = (int(place.group(1)), int(place.group(2)), layer.group(1))
+            else:
+                design["pins"][match.group(1)] = (-1, -1, "none")
+    for entry in section("NETS").split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if match:
+            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            for connection in design["nets"][match.group(1)]:
+                design["driven"][connection] = match.group(1)
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", section("SPECIALNETS")))
+    return design
+
+
+def bare(name):
+    return name.replace("\\", "")
+
+
+def core_of(design, row_height):
+    """The core is the outline of the rows, which reach every edge even once cut round the macros."""
+    unit = design["unit"]
+    return (min(r[0] for r in design["rows"]) / unit, min(r[1] for r in design["rows"]) / unit,
+            max(r[2] for r in design["rows"]) / unit,
+            max(r[1] for r in design["rows"]) / unit + row_height)
+
+
+def box_of(design, sizes, name):
+    master, (x, y, orient) = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    unit = design["unit"]
+    return (x / unit, y / unit, x / unit + width, y / unit + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def trace_chain(design, start_net, flops):
+    """Follows a chain from a net to scan_out through buffers, inverters and lockup latches."""
+    length, last, net, seen = 0, None, start_net, set()
+    while net and net not in seen:
+        seen.add(net)
+        sinks, ends, frontier = [], [], [net]
+        while frontier:
+            current = frontier.pop()
+            for component, pin in design["nets"].get(current, []):
+                master = design["components"].get(component, ("",))[0]
+                through = next((io for prefix, io in PASS_THROUGH.items() if master.startswith(prefix)), None)
+                if component == "PIN" and pin.startswith("scan_out"):
+                    ends.append(pin)
+                elif component in flops and pin == "SCD":
+                    sinks.append(component)
+                elif through and pin == through[0]:
+                    frontier.append(design["driven"].get((component, through[1])))
+        if ends and not sinks:
+            return length, last, ends[0]
+        if len(sinks) != 1:
+            return length, last, f"{len(sinks)} next flip-flops"
+        last = sinks[0]
+        length += 1
+        net = design["driven"].get((last, "Q"))
+    return length, last, "a loop"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, required=True, help="percent at the floorplan")
+    parser.add_argument("--placed-utilization", type=float, default=60.0, help="most percent once placed")
+    parser.add_argument("--aspect", type=float, required=True, help="core height over width")
+    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--keepout", type=float, required=True)
+    parser.add_argument("--layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
+    parser.add_argument("--chains", type=int, default=8)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    row_height = sizes["CoreSite"][1]
+    failures = []
+
+    def check(ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            failures.append(text)
+
+    # utilization and outline
+    floorplan = read_def(args.floorplan)
+    left, bottom, right, top = core_of(floorplan, row_height)
+    core_area = (right - left) * (top - bottom)
+    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in floorplan["components"].values())
+    utilization = 100.0 * cell_area / core_area
+    check(abs(utilization - args.utilization) <= 1.0,
+          f"floorplan utilization {utilization:.1f}% against {args.utilization:.1f}%")
+    aspect = (top - bottom) / (right - left)
+    check(abs(aspect - args.aspect) <= 0.01,
+          f"core {right - left:.1f} x {top - bottom:.1f} um, height over width {aspect:.3f}")
+
+    design = read_def(args.placed)
+    left, bottom, right, top = core_of(design, row_height)
+    placed_area = sum(sizes[m][0] * sizes[m][1] for m, _ in design["components"].values()
+                      if not m.startswith("sg13g2_fill"))
+    placed = 100.0 * placed_area / core_area
+    check(placed <= args.placed_utilization, f"placed utilization {placed:.1f}%")
+
+    # macros
+    macros = [n for n, (m, _) in design["components"].items() if m.startswith("RM_IHPSG13")]
+    boxes = {name: box_of(design, sizes, name) for name in macros}
+    for name in macros:
+        master, (_, _, orient) = design["components"][name]
+        box = boxes[name]
+        facing = "N" if master == LATENCY_BUFFER else "FS"
+        check(orient == facing, f"{bare(name)} placed {orient}, pins toward its channel as {facing}")
+        if master == LATENCY_BUFFER:
+            band = (box[0], box[1] - args.channel, box[2], box[1])
+        else:
+            band = (box[0], box[3], box[2], box[3] + args.channel)
+        clear = all(not overlap(band, boxes[other]) for other in macros if other != name)
+        inside = band[1] >= bottom and band[3] <= top
+        check(clear and inside, f"{bare(name)} has a free {args.channel:.0f} um channel on its pin side")
+    lb = [boxes[n] for n in macros if design["components"][n][0] == LATENCY_BUFFER]
+    east = [boxes[n] for n in macros if design["components"][n][0] != LATENCY_BUFFER]
+    check(all(b[0] - left < 0.5 for b in lb) and max(b[3] for b in lb) > top - row_height,
+          "latency buffers flush with the north and west edges")
+    check(all(right - b[2] < 0.5 for b in east) and min(b[1] for b in east) - bottom < 0.01,
+          "derandomizers and frame buffers flush with the south and east edges")
+    halos = [(b[0] - args.keepout, b[1] - args.keepout, b[2] + args.keepout, b[3] + args.keepout)
+             for b in boxes.values()]
+    intruders = [name for name, (master, place) in design["components"].items()
+                 if place and name not in boxes and not master.startswith("sg13g2_fill")
+                 and any(overlap(box_of(design, sizes, name), halo) for halo in halos)]
+    check(not intruders, f"{len(intruders)} cells inside the {args.keepout:.0f} um macro keep-outs")
+
+    # pins
+    unit = design["unit"]
+    die_width, die_height = design["die"][2], design["die"][3]
+    lb_bottom = min(b[1] for b in lb) - args.channel
+    frame = [boxes[n] for n in macros if design["components"][n][0] == FRAME_BUFFER]
+    frame_span = (min(b[1] for b in frame), max(b[3] for b in frame) + args.channel)
+    for pin, (x, y, layer) in sorted(design["pins"].items()):
+        x, y = x / unit, y / unit
+        side = ("west" if x < 1 else "east" if x > die_width - 1 else
+                "south" if y < 1 else "north" if y > die_height - 1 else "inside")
+        wanted = next((s for pattern, s in SIDES if re.match(pattern, pin)), None)
+        ok = side == wanted and layer in SIGNAL_LAYERS
+        if wanted == "west":
+            ok = ok and y <= lb_bottom
+        if wanted == "east":
+            ok = ok and frame_span[0] <= y <= frame_span[1]
+        if not ok:
+            check(False, f"pin {pin} on {side} at ({x:.1f}, {y:.1f}) on {layer}, wanted {wanted}")
+    check(True, f"{len(design['pins'])} pins checked by side and layer")
+
+    # layers
+    check(args.layers[0] in SIGNAL_LAYERS and args.layers[1] == "Metal5",
+          f"signal routing from {args.layers[0]} to {args.layers[1]}")
+    check("TopMetal2" not in design["special_layers"],
+          f"supply shapes on {', '.join(sorted(design['special_layers']))}")
+
+    # scan chains
+    flops = {n for n, (m, _) in design["components"].items() if m.startswith("sg13g2_sdfrbp")}
+    lengths = []
+    for chain in range(args.chains):
+        start = next((net for net, conns in design["nets"].items()
+                      if ("PIN", f"scan_in[{chain}]") in conns), None)
+        length, last, end = trace_chain(design, start, flops)
+        lengths.append(length)
+        check(end == f"scan_out[{chain}]" and not re.search(r"/stage_1(\[\d+\])?\$", bare(last or "")),
+              f"chain {chain}: {length} flip-flops from scan_in[{chain}] to {end}, last {bare(last or '-')}")
+    check(max(lengths) - min(lengths) <= 1 and sum(lengths) == len(flops),
+          f"{args.chains} chains of {min(lengths)} to {max(lengths)} hold all {len(flops)} flip-flops")
+
+    print(f"{len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
