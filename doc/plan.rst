@@ -77,7 +77,7 @@ Accept queue and readout
 
 fcmd_accept is registered at the pin. An accept in BX k, with the latency L and window W in force, becomes a queue entry with start row (k - L) mod 512, BX number (BX counter - L) mod 3564, the 24-bit trigger number and W. The trigger number counts every accept since the core reset, so an accept lost because the queue is full leaves a gap, and it is counted in ACCEPTS_LOST. Accepts before the timer is aligned are lost in the same way. The queue is a flip-flop FIFO of ACCEPT_DEPTH = 28 entries with one clock gate per entry.
 
-The readout pops an entry when it has issued every read of the previous event and every derandomizer has room for two full events (16 words). The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod 512 is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than 512 - W - 2. Because d wraps after 512 BX, every queue entry also carries an expiry bit that is set once its age passes 512 - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only while the derandomizers are full and the uplinks are stalled. The flag is counted in EVENTS_FLAGGED.
+The readout pops an entry when it has issued every read of the previous event and every derandomizer has room for three full events (24 words), because a lane can hold two events that its derandomizer has not yet counted. The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod 512 is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than 512 - W - 2. Because d wraps after 512 BX, every queue entry also carries an expiry bit that is set once its age passes 512 - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only while the derandomizers are full and the uplinks are stalled. The flag is counted in EVENTS_FLAGGED.
 
 Suppress and pack
 ~~~~~~~~~~~~~~~~~

@@ -29,7 +29,13 @@ package drs_pkg;
     logic [11:0] bx;
     logic [23:0] trigger;
     logic [1:0] window_m1;
+    logic expired;
   } accept_entry_t;
+
+  // first row age at which an entry of window W = window_m1 + 1 can no longer be read
+  function automatic logic [8:0] expiry_age(input logic [1:0] window_m1);
+    expiry_age = 9'(ROWS - 2) - 9'(window_m1);
+  endfunction
 
   // worst-case lane event size for a window of W = window_m1 + 1 rows
   function automatic logic [3:0] event_charge(input logic [1:0] window_m1);

@@ -1,0 +1,52 @@
+module drs_fb_sram (
+  input  logic        clk_write,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [15:0] write_data,
+  input  logic        clk_read,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [15:0] read_data
+);
+
+  logic [15:0] port_a_data_unused;
+
+  // port A writes on the core clock, port B reads on the uplink clock
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK(clk_write),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(write_address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(port_a_data_unused),
+    .A_BM({16{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'h00),
+    .A_BIST_DIN(16'h0000),
+    .A_BIST_BM(16'h0000),
+    .B_CLK(clk_read),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(read_address),
+    .B_DIN(16'h0000),
+    .B_DLY(1'b1),
+    .B_DOUT(read_data),
+    .B_BM({16{1'b1}}),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'h00),
+    .B_BIST_DIN(16'h0000),
+    .B_BIST_BM(16'h0000)
+  );
+
+endmodule
