@@ -84,10 +84,22 @@
       "tb/kiruna_drs_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reserve_cases.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=burst",
+      "+test=throttle",
+      "+test=orbit",
+      "+test=rx_phase",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=tx_reset",
+      "+test=cfg_reset",
+      "+test=all_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

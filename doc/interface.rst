@@ -163,7 +163,7 @@ fcmd_accept and fcmd_bx_reset are sampled at each rising edge of clk_core. The c
 
 An accept in BX k (by the timeline above, whatever the BX number) with latency L and window W makes an event whose first row is the row written in BX k - L and whose BX number is the BX number of BX k minus L, modulo 3564. An accept is lost, counted in ACCEPTS_LOST, and still takes a trigger number, when the queue holds 28 entries at the start of its cycle (a pop in the same cycle does not help), or when the timer is not yet aligned. A change of LATENCY or WINDOW applies to accepts from the cycle after the register write.
 
-The throttle changes exactly four core cycles after the clk_core edge that launches the fcmd_accept which caused it. It is high from the assertion of the core reset until the receive path first starts after it, and while the reserve is being computed.
+The throttle changes exactly four core cycles after the clk_core edge that launches the fcmd_accept which caused it. It is high from the third clk_core edge after rst_core_n falls (the reset is asserted through its synchronizer) until the receive path first starts after the reset, and while the reserve is being computed.
 
 Receive channels
 ----------------
