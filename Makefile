@@ -19,13 +19,30 @@ INPUTS_global_place := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flo
   flow/check_global_place.tcl constraints/kiruna_drs_shift.sdc
 INPUTS_place := $(RESULTS)/3_3_place_gp.odb flow/config.mk tools/flow.mk flow/stages.mk \
   flow/repair_place.tcl flow/report_place.tcl
+INPUTS_cts := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk tools/flow.mk \
+  tools/cts_parts.tcl flow/stages.mk flow/post_cts.tcl flow/balance_clocks.tcl flow/clock_roots.tcl \
+  flow/report_stage.tcl constraints/kiruna_drs.sdc
+INPUTS_grt := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk tools/flow.mk flow/stages.mk \
+  flow/route_layers.tcl flow/global_route.tcl flow/macro_antennas.tcl flow/report_stage.tcl
+INPUTS_route := $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk \
+  flow/stages.mk flow/report_stage.tcl
+INPUTS_eco := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk \
+  flow/stages.mk flow/eco.tcl flow/clock_roots.tcl constraints/kiruna_drs.sdc
+INPUTS_final := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk tools/flow.mk \
+  flow/stages.mk flow/report_stage.tcl constraints/kiruna_drs_shift.sdc
 
-.PHONY: all synth floorplan place ci-flow congestion picture check-floorplan clean FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route eco final ci-flow congestion picture picture-final \
+  check-floorplan clean FORCE
+all: final
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
+final: $(STAMPS)/final.done
 
 # a stage is redone when the sum of its inputs changes. the sum file is only rewritten when it
 # differs, so its date moves with the content alone.
@@ -57,6 +74,36 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc def-place report-place
 	@touch $@
 
+$(STAMPS)/cts.sum: $(STAMPS)/place.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(FLOW) do-4_1_cts do-4_cts report-cts
+	@touch $@
+
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(FLOW) do-5_1_grt report-grt
+	@touch $@
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.done
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(FLOW) do-5_2_route do-5_3_fillcell report-route
+	@touch $@
+
+# the last repairs run on the routed design as a stage of their own
+$(STAMPS)/eco.sum: $(STAMPS)/route.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(FLOW) do-5_4_eco do-5_route.sdc
+	@touch $@
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds report-final
+	@touch $@
+
+picture-final: $(STAMPS)/final.done
+	$(FLOW) picture-final
+	@echo $(REPORTS)/6_final.png
+
 congestion: $(STAMPS)/place.done
 	$(FLOW) congestion-place
 
@@ -79,3 +126,100 @@ check-floorplan: $(STAMPS)/place.done
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/cases $(STAMPS)
+
+# the project's own sign-off scripts, for what the sign-off command does not measure. each
+# prints PASS or FAIL with its figure, and each case under tests/cases/signoff_scripts must fail.
+SIGNOFF_SCRIPTS := scan-shift four-state clock-tree hold-share utilization topmetal2 clock-slew
+CHECKS := build/checks
+CHECKS_FLOW = $(FLOW) -f $(CURDIR)/scripts/checks.mk NUM_CORES=4
+CHECKED_DEF ?= $(RESULTS)/6_final.def
+CHECKED_GDS ?= $(RESULTS)/6_final.gds
+
+.PHONY: signoff-scripts signoff-scripts-cases
+signoff-scripts:
+	@failed=""; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(CHECKS_FLOW) CHECKS_DIR=$(CURDIR)/$(CHECKS) CHECKED_DEF=$(abspath $(CHECKED_DEF)) \
+	    CHECKED_GDS=$(abspath $(CHECKED_GDS)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff scripts:$$failed"; exit 1; fi; \
+	echo "PASS signoff scripts: all $(words $(SIGNOFF_SCRIPTS))"
+
+# $(call spoiled,CASE,ORIGINAL,COPY) applies a sed case and fails when it changes nothing
+CASES := tests/cases/signoff_scripts
+spoiled = sed -E -f $(CASES)/$(1) $(2) > $(3) && ! cmp -s $(2) $(3)
+
+# $(call must_fail,CASE,CHECK,SETTINGS) runs a check on the spoiled input and counts a pass
+must_fail = if $(CHECKS_FLOW) CHECKS_DIR=$(CURDIR)/$(CHECKS)/cases/$(1) $(3) check-$(2) \
+  > $(CHECKS)/cases/$(1).log 2>&1; then echo "$(1): the check passed a spoiled input"; failed=1; \
+  else echo "$(1): fails as it must"; grep -h '^FAIL' $(CHECKS)/cases/$(1).log; fi
+
+signoff-scripts-cases:
+	@rm -rf $(CHECKS)/cases; mkdir -p $(CHECKS)/cases/rtl; failed=0; \
+	for file in rtl/*.sv; do sed -E -f $(CASES)/four_state_bvalid_without_reset.sed $$file \
+	  > $(CHECKS)/cases/rtl/$$(basename $$file); done; \
+	if diff -rq rtl $(CHECKS)/cases/rtl > /dev/null; then \
+	  echo "four_state_bvalid_without_reset: changes nothing"; failed=1; \
+	else $(call must_fail,four_state_bvalid_without_reset,four-state,CHECKED_RTL=$(CURDIR)/$(CHECKS)/cases/rtl); fi; \
+	for case in scan_shift_open_scan_enable:scan-shift clock_tree_weak_buffers:clock-tree \
+	    hold_share_delay_cells:hold-share utilization_extra_row:utilization; do \
+	  name=$${case%%:*}; copy=$(CHECKS)/cases/$$name.def; \
+	  if ! $(call spoiled,$$name.sed,$(CHECKED_DEF),$$copy); then echo "$$name: changes nothing"; failed=1; \
+	  else $(call must_fail,$$name,$${case#*:},CHECKED_DEF=$(CURDIR)/$$copy \
+	    CHECKED_STAGE_DEF=$(abspath $(CHECKED_DEF))); fi; \
+	done; \
+	$(call must_fail,topmetal2_strap,topmetal2,CHECKED_GDS=$(CURDIR)/$(CASES)/topmetal2_strap.txt); \
+	$(call must_fail,clock_slew_limit,clock-slew,CHECKED_DEF=$(abspath $(CHECKED_DEF)) \
+	  CHECKED_EXTRA_SDC=$(CURDIR)/$(CASES)/clock_slew_limit.sdc); \
+	[ $$failed -eq 0 ]
+
+# equivalence of the placed netlist and the RTL
+# the fault mode runs the same check on a netlist with one gate changed, and must end in an error.
+EQUIVALENCE := $(FLOW) -f $(CURDIR)/tools/equivalence.mk EQUIVALENCE_DIR=$(CURDIR)/build/equivalence
+
+.PHONY: equivalence equivalence-fault
+equivalence: $(STAMPS)/place.done
+	$(EQUIVALENCE) do-equivalence
+
+equivalence-fault: $(STAMPS)/place.done
+	$(EQUIVALENCE) do-equivalence-fault \
+	  EQUIVALENCE_CASE=$(CURDIR)/tests/cases/equivalence/crc_and_to_or.sed
+
+# hand-off to chip integration
+include flow/handoff.mk
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
+	@cat $(HANDOFF_CHECKS)
+	@echo "PASS hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# checks of every landing, with one closing count of the steps
+SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+TEST_STEPS := test-function check-floorplan equivalence test-equivalence-fault test-early
+
+.PHONY: test signoff $(TEST_STEPS)
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# the spoiled netlist must be found unequal, not merely fail to run
+test-equivalence-fault:
+	@if $(MAKE) --no-print-directory equivalence-fault; then echo "a spoiled netlist passed"; exit 1; fi
+	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
+
+test-early: $(STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
+
+# the whole flow, the sign-off command and the project's own scripts
+signoff: $(STAMPS)/final.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status

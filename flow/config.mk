@@ -62,12 +62,22 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# repair margins
+# sign-off's extraction loads the wires 12% more at the slow corner than the flow's own.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

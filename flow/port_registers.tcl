@@ -6,6 +6,18 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
+# square beside a pin
+# the square lies on whole sites and rows, since legalization keeps to its edges
+proc pin_square {bterm core reach site_width row_height} {
+  lassign [$bterm getFirstPinLocation] placed x y
+  set left [expr {max([$core xMin], min($x - $reach, [$core xMax] - 2 * $reach))}]
+  set bottom [expr {max([$core yMin], min($y - $reach, [$core yMax] - 2 * $reach))}]
+  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+  set bottom [expr {[$core yMin] + ($bottom - [$core yMin]) / $row_height * $row_height}]
+  set side [expr {2 * $reach / $row_height * $row_height}]
+  list $left $bottom [expr {$left + $side}] [expr {$bottom + $side}]
+}
+
 # port registers
 # the first stage of each reset synchronizer, the accept and bx reset input registers and the
 # throttle output register are each held to a square beside their pin. without it the reset
@@ -36,15 +48,24 @@ foreach port {rst_core_n rst_rx_n rst_tx_n rst_cfg_n fcmd_accept fcmd_bx_reset t
     utl::error FLW 920 "port registers: no register at $port"
   }
 
-  # the square lies on whole sites and rows, since legalization keeps to its edges
-  lassign [$bterm getFirstPinLocation] placed x y
-  set left [expr {max([$core xMin], min($x - $reach, [$core xMax] - 2 * $reach))}]
-  set bottom [expr {max([$core yMin], min($y - $reach, [$core yMax] - 2 * $reach))}]
-  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
-  set bottom [expr {[$core yMin] + ($bottom - [$core yMin]) / $row_height * $row_height}]
-  set side [expr {2 * $reach / $row_height * $row_height}]
-  lappend squares [list $left $bottom [expr {$left + $side}] [expr {$bottom + $side}] $port $registers]
+  lappend squares [concat [pin_square $bterm $core $reach $site_width $row_height] [list $port $registers]]
 }
+
+# root muxes beside scan_clk
+# every tree hangs from scan_clk through its root mux in the shift mode. with the four muxes
+# beside the scan_clk pin, the shift mode reaches them together, and the long wires from the
+# clk_rx and clk_tx pins fall into the functional trees, which are balanced anyway.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux_*/u_mux [string map {\\ {}} [$inst getName]]]} {
+    lappend muxes $inst
+  }
+}
+if {[llength $muxes] != 4} {
+  utl::error FLW 921 "port registers: [llength $muxes] root clock muxes, not 4"
+}
+lappend squares [concat [pin_square [$block findBTerm scan_clk] $core $reach $site_width $row_height] \
+  [list scan_clk $muxes]]
 
 # legalization fails where two regions overlap, so the squares of neighbouring pins are merged.
 set merged {}

@@ -187,7 +187,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_domain $domain
   }
 
-  # the RTL ties scan_out low. the tie goes, and a buffer after the last flip-flop takes its place.
+  # the RTL ties scan_out low. the tie goes, and a latch and a buffer after the last flip-flop
+  # take its place.
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$scan_out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -196,8 +197,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       remove_unloaded $driver
     }
   }
-  set buffer [new_cell sg13g2_buf_2 "scan_out_${chain}_buffer" [$previous getLocation]]
-  [$buffer findITerm A] connect [output_net $previous Q]
+  # a last latch, held clear by scan_en, keeps scan_out low in the functional mode as the RTL has
+  # it. its enable is the inverted clock of the last flip-flop, so it is open while that clock is
+  # high and the bit leaves in the same cycle as without it.
+  set location [$previous getLocation]
+  set latch [new_cell sg13g2_dllrq_1 "scan_out_${chain}_latch" $location]
+  set inverter [new_cell sg13g2_inv_1 "scan_out_${chain}_enable" $location]
+  set enable_net [odb::dbNet_create $block "scan_out_${chain}_enable_n"]
+  set latch_net [odb::dbNet_create $block "scan_out_${chain}_latch_q"]
+  [$inverter findITerm A] connect [[$previous findITerm CLK] getNet]
+  [$inverter findITerm Y] connect $enable_net
+  [$latch findITerm GATE_N] connect $enable_net
+  [$latch findITerm D] connect [output_net $previous Q]
+  [$latch findITerm RESET_B] connect [[$block findBTerm scan_en] getNet]
+  [$latch findITerm Q] connect $latch_net
+  set buffer [new_cell sg13g2_buf_2 "scan_out_${chain}_buffer" $location]
+  [$buffer findITerm A] connect $latch_net
   [$buffer findITerm X] connect $scan_out
   puts "scan chain $chain: [llength $sequence] flip-flops"
 }
@@ -236,7 +251,8 @@ while {[llength $points] > 8} {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
     set master [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
     set buffer [new_cell $master "scan_en_tree_${level}_${index}" [list $x $y]]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_${index}"]
+    # a net may not share its name with a cell, or the netlist cannot be read back
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_${index}_out"]
     [$buffer findITerm X] connect $net
     foreach point $group {
       set iterm [lindex $point 2]

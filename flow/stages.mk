@@ -38,3 +38,29 @@ check-floorplan:
 picture-place:
 	DEF_FILE=$(RESULTS_DIR)/3_place.def PICTURE=$(REPORTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl
+
+.PHONY: report-cts report-grt report-route report-final
+report-cts:
+	REPORT_ODB=$(RESULTS_DIR)/4_cts.odb REPORT_SDC=$(CONSTRAINTS_SDC) REPORT_WIRES=placement \
+	  $(OPENROAD_CMD) $(FLOW_DIR)/report_stage.tcl > $(REPORTS_DIR)/4_cts_func.rpt 2>&1
+report-grt:
+	REPORT_ODB=$(RESULTS_DIR)/5_1_grt.odb REPORT_SDC=$(CONSTRAINTS_SDC) REPORT_WIRES=global_route \
+	  $(OPENROAD_CMD) $(FLOW_DIR)/report_stage.tcl > $(REPORTS_DIR)/5_1_grt_func.rpt 2>&1
+report-route:
+	REPORT_ODB=$(RESULTS_DIR)/5_3_fillcell.odb REPORT_SDC=$(CONSTRAINTS_SDC) REPORT_WIRES=extracted \
+	  $(OPENROAD_CMD) $(FLOW_DIR)/report_stage.tcl > $(REPORTS_DIR)/5_route_func.rpt 2>&1
+report-final:
+	REPORT_ODB=$(RESULTS_DIR)/6_final.odb REPORT_SDC=$(CONSTRAINTS_SDC) REPORT_WIRES=extracted \
+	  $(OPENROAD_CMD) $(FLOW_DIR)/report_stage.tcl > $(REPORTS_DIR)/6_final_func.rpt 2>&1
+	REPORT_ODB=$(RESULTS_DIR)/6_final.odb REPORT_SDC=$(FLOW_DIR)/../constraints/kiruna_drs_shift.sdc \
+	  REPORT_WIRES=extracted $(OPENROAD_CMD) $(FLOW_DIR)/report_stage.tcl > $(REPORTS_DIR)/6_final_shift.rpt 2>&1
+
+.PHONY: do-5_4_eco
+do-5_4_eco:
+	set -o pipefail; $(OPENROAD_CMD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+
+.PHONY: picture-final
+picture-final:
+	DEF_FILE=$(RESULTS_DIR)/6_final.def PICTURE=$(REPORTS_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl

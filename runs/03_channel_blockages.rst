@@ -6,8 +6,7 @@ Metal2, every edge with free tracks left. The worst areas were the mouth of the 
 the lowest latency buffer, near x = 700 to 900 um, and the closed west ends of the
 latency-buffer channels::
 
-    [INFO GRT-9010] 98 gcell edges exceed the adjusted capacity by 101 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (892.8, 1425.6) (921.6, 1454.4) um: 99% of what detailed routing can fill
+    (router log lines in tools/log_excerpts.rst, section 03_channel_blockages)
 
 A trial covered the 60 um channel on the pin side of every macro with a soft placement
 blockage.

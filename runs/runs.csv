@@ -1,12 +1,22 @@
-run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um2,utilization_pct,record
-01a,placed,6264,,-1.787,-35.051,-0.463,,1571713,54,01_setup_repair.rst
-01b,placed,6264,,0.575,0.000,-0.463,101,1563203,54,01_setup_repair.rst
-02,global placement,6264,,,,,,,,02_global_place_check.rst
-03a,placed,6268,,0.396,0.000,-0.397,101,1560155,54,03_channel_blockages.rst
-03b,placed,6268,,0.547,0.000,-0.370,127,,54,03_channel_blockages.rst
-04a,placed,6277,,-0.135,-0.135,-0.427,11,1560926,54,04_port_registers.rst
-04b,placed,6277,,0.429,0.000,-0.464,45,1559803,54,04_port_registers.rst
-05a,placed,6302,,0.339,0.000,-0.632,308,1561713,54,05_synthesis_buffers.rst
-05b,placed,6302,,0.427,0.000,-0.447,3,1561964,54,05_synthesis_buffers.rst
-06a,placed,6302,,0.421,0.000,-0.447,190,1563263,54,06_placed_design.rst
-06b,placed,6334,25362,0.585,0.000,-0.414,101,1580609,54,06_placed_design.rst
+run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um2,utilization_pct,drc_markers,record
+01a,placed,6264,,-1.787,-35.051,-0.463,,1571713,54,,01_setup_repair.rst
+01b,placed,6264,,0.575,0.000,-0.463,101,1563203,54,,01_setup_repair.rst
+02,global placement,6264,,,,,,,,,02_global_place_check.rst
+03a,placed,6268,,0.396,0.000,-0.397,101,1560155,54,,03_channel_blockages.rst
+03b,placed,6268,,0.547,0.000,-0.370,127,,54,,03_channel_blockages.rst
+04a,placed,6277,,-0.135,-0.135,-0.427,11,1560926,54,,04_port_registers.rst
+04b,placed,6277,,0.429,0.000,-0.464,45,1559803,54,,04_port_registers.rst
+05a,placed,6302,,0.339,0.000,-0.632,308,1561713,54,,05_synthesis_buffers.rst
+05b,placed,6302,,0.427,0.000,-0.447,3,1561964,54,,05_synthesis_buffers.rst
+06a,placed,6302,,0.421,0.000,-0.447,190,1563263,54,,06_placed_design.rst
+06b,placed,6334,25362,0.585,0.000,-0.414,101,1580609,54,,06_placed_design.rst
+07,clock trees,6352,25824,0.559,0.000,0.092,,1603287,54,,07_clock_trees.rst
+08a,"global route, stock adjustments",6334,25362,0.227,0.000,0.097,156,1611571,55,,08_routing_and_eco.rst
+08b,global route,6352,25824,0.599,0.000,0.099,2,1610218,55,,08_routing_and_eco.rst
+08c,detailed route,6352,25824,0.660,0.000,0.028,,1610234,55,0,08_routing_and_eco.rst
+08d,repairs on the routed design,6352,25824,0.659,0.000,0.121,,1614091,55,0,08_routing_and_eco.rst
+09,sign-off (first whole run),,,,,-0.553,,1609398,55,,09_first_signoff.rst
+10,sign-off (second whole run),6352,25824,0.572,0.000,0.090,2,1614091,55,0,10_second_signoff.rst
+11a,"repairs on the routed design, scan chains closed by latches",6352,25824,0.650,0.000,0.071,2,1617278,55,0,11_third_signoff.rst
+11b,sign-off (third whole run),6352,25824,0.000,0.000,0.059,2,1617278,55,0,11_third_signoff.rst
+12,"sign-off (fifth whole run, SIGNOFF PASS)",6352,25824,0.000,0.000,0.059,2,1617278,55,0,12_fifth_signoff.rst

@@ -1,0 +1,212 @@
+# this file is read twice: by the root Makefile, which orders the hand-off files and their checks,
+# and by the flow's make, which runs each session of the router with the flow's own variables.
+ifndef OPENROAD_CMD
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_NAME := kiruna_drs
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CPUS ?= 12,13
+HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
+
+# layout to hand off
+# another stored layout can be handed off with HANDOFF_SOURCE, and only the flow's own results
+# wait for the final stage.
+HANDOFF_SOURCE ?= $(RESULTS)
+HANDOFF_STAGE := $(if $(filter $(RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/final.done)
+HANDOFF_LAYOUT := $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.odb flow/handoff.tcl
+
+HANDOFF_FLOW = $(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/flow/handoff.mk NUM_CORES=2 \
+  HANDOFF_DIR=$(CURDIR)/$(HANDOFF) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) \
+  HANDOFF_SOURCE=$(abspath $(HANDOFF_SOURCE))
+
+# views of each mode and corner
+HANDOFF_SDC_func := constraints/kiruna_drs.sdc
+HANDOFF_SDC_shift := constraints/kiruna_drs_shift.sdc
+HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_VIEWS := $(HANDOFF_SCENES:%=$(HANDOFF)/$(HANDOFF_NAME)_%.lib)
+HANDOFF_PARASITICS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/parasitics/%.spef)
+
+# capacitance of each corner against the nominal extraction, as sign-off spreads its corners
+HANDOFF_CAP_SCALE_slow := 1.12
+HANDOFF_CAP_SCALE_typ := 1
+HANDOFF_CAP_SCALE_fast := 0.88
+
+HANDOFF_FILES := $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF)/$(HANDOFF_NAME).lef \
+  $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_CORNERS:%=$(HANDOFF)/$(HANDOFF_NAME)_%.spef) \
+  $(HANDOFF_MODES:%=$(HANDOFF)/$(HANDOFF_NAME)_%.sdc) $(HANDOFF_VIEWS) \
+  $(HANDOFF)/$(HANDOFF_NAME)_hold.rpt
+HANDOFF_CHECKS := $(HANDOFF_WORK)/check/layout.pass $(HANDOFF_SCENES:%=$(HANDOFF_WORK)/check/%.pass) \
+  $(HANDOFF_WORK)/check/hold.pass
+
+# abstract, netlist and nominal extraction
+$(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_WORK)/parasitics/nominal.spef &: \
+    $(HANDOFF_LAYOUT)
+	$(HANDOFF_FLOW) do-handoff-layout
+
+$(HANDOFF_PARASITICS): $(HANDOFF_WORK)/parasitics/%.spef: $(HANDOFF_WORK)/parasitics/nominal.spef
+	@grep -q '^\*C_UNIT 1 PF$$' $< || { echo "FAIL hand-off: no unit line '*C_UNIT 1 PF' in $<"; exit 1; }
+	$(HANDOFF_PIN) sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF/' $< > $@.new
+	@mv $@.new $@
+
+$(HANDOFF)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_WORK)/parasitics/%.spef
+	ln -f $< $@
+
+# the driving cells are taken out of the constraints that the views are written from, because a
+# timing model can count a port's driver into every arc.
+$(HANDOFF_WORK)/%_views.sdc: $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(HANDOFF_SDC_$*) > $@
+	@if grep -n 'driving_cell' $@; then echo "FAIL hand-off: $@ still sets a driving cell"; rm $@; exit 1; fi
+
+$(HANDOFF_VIEWS): $(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS) \
+    $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc)
+	$(HANDOFF_FLOW) do-handoff-view HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	  HANDOFF_CORNER=$(word 2,$(subst _, ,$*))
+
+# constraints of each mode, as the router reads them at the slow corner
+$(HANDOFF_MODES:%=$(HANDOFF)/$(HANDOFF_NAME)_%.sdc): $(HANDOFF)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_LAYOUT) \
+    $(HANDOFF_WORK)/parasitics/slow.spef $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+	$(HANDOFF_FLOW) do-handoff-constraints HANDOFF_MODE=$* HANDOFF_CORNER=slow
+
+$(HANDOFF)/$(HANDOFF_NAME).gds: $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/6_final.gds $@.new
+	@mv $@.new $@
+
+# hold report on the same parasitics as the views
+$(HANDOFF)/$(HANDOFF_NAME)_hold.rpt: $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_PARASITICS) \
+    scripts/checks.mk scripts/hold_share.tcl scripts/hold_pairs.tcl $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+	@mkdir -p $(HANDOFF_WORK)/hold $(@D)
+	@rm -f $(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt
+	-$(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/scripts/checks.mk NUM_CORES=2 CHECKS_DIR=$(CURDIR)/$(HANDOFF_WORK)/hold \
+	  CHECKED_DEF=$(abspath $(HANDOFF_SOURCE))/6_final.def CHECKED_PARASITICS=$(CURDIR)/$(HANDOFF_WORK)/parasitics \
+	  check-hold-share > $(HANDOFF_WORK)/hold/run.log 2>&1
+	@for scene in $(HANDOFF_SCENES); do \
+	  mode=$${scene%_*}; corner=$${scene#*_}; \
+	  report=$(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt; \
+	  grep -q "^$$mode $$corner: parasitics extracted, $$corner.spef$$" $$report && \
+	  grep -Eq "^$$mode +$$corner +[a-z_]+ +[a-z_]+ +" $$report || \
+	    { echo "FAIL hand-off: the hold report has no rows of $$mode $$corner on $$corner.spef, see $(HANDOFF_WORK)/hold"; \
+	      exit 1; }; \
+	done
+	cp $(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt $@
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+
+# checks of the hand-off
+# each check leaves its PASS line behind, so that a check that failed runs again.
+$(HANDOFF_WORK)/check/layout.pass: $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME).gds \
+    $(HANDOFF_SOURCE)/6_final.def scripts/check_handoff_layout.py
+	@mkdir -p $(@D)
+	@$(HANDOFF_PIN) $(PYTHON_EXE) scripts/check_handoff_layout.py --lef $(HANDOFF)/$(HANDOFF_NAME).lef \
+	  --def $(HANDOFF_SOURCE)/6_final.def --gds $(HANDOFF)/$(HANDOFF_NAME).gds --top $(HANDOFF_NAME) \
+	  > $(@:.pass=.log) 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL' $(@:.pass=.log) || echo "FAIL hand-off layout: the check ended with $$status, see $(@:.pass=.log)"; \
+	[ $$status -eq 0 ] && grep '^PASS' $(@:.pass=.log) > $@.new && mv $@.new $@
+
+$(HANDOFF_SCENES:%=$(HANDOFF_WORK)/check/%.pass): $(HANDOFF_WORK)/check/%.pass: $(HANDOFF)/$(HANDOFF_NAME)_%.lib \
+    $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_PARASITICS) scripts/check_handoff_views.tcl
+	@$(HANDOFF_FLOW) do-handoff-check-view HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	  HANDOFF_CORNER=$(word 2,$(subst _, ,$*))
+
+# the hold report is delivered whatever it finds, and its verdict is a check of the hand-off
+$(HANDOFF_WORK)/check/hold.pass: $(HANDOFF)/$(HANDOFF_NAME)_hold.rpt
+	@mkdir -p $(@D)
+	@grep -h '^PASS hold share\|^FAIL' $< || echo "FAIL hand-off: no verdict in $<"
+	@! grep -q '^FAIL' $< && grep '^PASS hold share' $< > $@.new && mv $@.new $@
+
+# spoiled inputs
+# each case names in its first line the failure that its check must report.
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_SPOILED := $(HANDOFF_WORK)/cases
+
+# $(call handoff_spoil,CASE,ORIGINAL,COPY) applies a case and fails when it changes nothing
+handoff_spoil = sed -E -f $(HANDOFF_CASES)/$(1) $(2) > $(3) && ! cmp -s $(2) $(3)
+
+# $(call handoff_must_fail,CASE,LOG,COMMAND) runs a check on a spoiled copy and counts a pass, or
+# a failure other than the one that the case names, against it
+handoff_must_fail = expected=$$(sed -n '1s/^\# fails with: //p' $(HANDOFF_CASES)/$(1)); \
+  if $(3) > $(2) 2>&1; then echo "$(1): the check passed a spoiled input"; failed=1; \
+  elif grep -q "^FAIL.*$$expected" $(2); then echo "$(1): fails as it must"; grep -h '^FAIL' $(2); \
+  else echo "$(1): fails, but not with '$$expected'"; grep -h '^FAIL' $(2); failed=1; fi
+
+.PHONY: handoff-cases
+handoff-cases: $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib \
+    $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_PARASITICS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc)
+	@rm -rf $(HANDOFF_SPOILED); mkdir -p $(HANDOFF_SPOILED); failed=0; \
+	for case in lef_size_rounded.sed lef_pin_renamed.sed; do \
+	  copy=$(HANDOFF_SPOILED)/$${case%.sed}.lef; \
+	  if $(call handoff_spoil,$$case,$(HANDOFF)/$(HANDOFF_NAME).lef,$$copy); then \
+	    $(call handoff_must_fail,$$case,$${copy%.lef}.log,$(HANDOFF_PIN) $(PYTHON_EXE) scripts/check_handoff_layout.py \
+	      --lef $$copy --def $(HANDOFF_SOURCE)/6_final.def --top $(HANDOFF_NAME)); \
+	  else echo "$$case: changes nothing"; failed=1; fi; \
+	done; \
+	case=view_slow_as_fast.sed; copy=$(CURDIR)/$(HANDOFF_SPOILED)/view_slow_as_fast.lib; \
+	if $(call handoff_spoil,$$case,$(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib,$$copy); then \
+	  $(call handoff_must_fail,$$case,$${copy%.lib}.log,$(HANDOFF_FLOW) do-handoff-check-view HANDOFF_MODE=func \
+	    HANDOFF_CORNER=fast HANDOFF_CHECKED_VIEW=$$copy HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_SPOILED)); \
+	else echo "$$case: changes nothing"; failed=1; fi; \
+	[ $$failed -eq 0 ]
+
+else
+
+# one session of the router
+HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
+HANDOFF_LIBS_typ = $(TYP_LIB_FILES)
+HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
+HANDOFF_SCENE = $(HANDOFF_MODE)_$(HANDOFF_CORNER)
+HANDOFF_SDC_func = $(PROJECT_DIR)/constraints/kiruna_drs.sdc
+HANDOFF_SDC_shift = $(PROJECT_DIR)/constraints/kiruna_drs_shift.sdc
+HANDOFF_ODB = $(HANDOFF_SOURCE)/6_final.odb
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+
+# $(call handoff_session,LOG,OUTPUTS,SETTINGS) runs handoff.tcl and takes its outputs away when it fails
+handoff_session = mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_WORK)/parasitics; \
+  $(3) HANDOFF_ODB=$(HANDOFF_ODB) $(OPENROAD_CMD) $(FLOW_DIR)/handoff.tcl > $(1) 2>&1 || \
+  { tail -n 20 $(1); echo "FAIL hand-off: see $(1)"; rm -f $(2); exit 1; }
+
+.PHONY: do-handoff-layout do-handoff-view do-handoff-constraints do-handoff-check-view
+do-handoff-layout:
+	@$(call handoff_session,$(HANDOFF_LOGS)/layout.log,\
+	  $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_WORK)/parasitics/nominal.spef,\
+	  HANDOFF_STEP=layout HANDOFF_LIBS= HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef)
+
+do-handoff-view:
+	@$(call handoff_session,$(HANDOFF_LOGS)/$(HANDOFF_SCENE).log,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_SCENE).lib,\
+	  HANDOFF_STEP=timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/$(HANDOFF_CORNER).spef \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$(HANDOFF_MODE)_views.sdc HANDOFF_LIBRARY=$(DESIGN_NAME)_$(HANDOFF_SCENE) \
+	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_SCENE).lib)
+
+do-handoff-constraints:
+	@$(call handoff_session,$(HANDOFF_LOGS)/$(HANDOFF_MODE)_constraints.log,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_MODE).sdc,\
+	  HANDOFF_STEP=constraints HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/$(HANDOFF_CORNER).spef HANDOFF_SDC=$(HANDOFF_SDC_$(HANDOFF_MODE)) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_MODE).sdc)
+
+# a view against flat timing of the netlist and parasitics that it came with
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
+HANDOFF_CHECKED_VIEW ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_SCENE).lib
+HANDOFF_CHECK = DESIGN_NAME=$(DESIGN_NAME) CHECKED_MODE=$(HANDOFF_MODE) CHECKED_CORNER=$(HANDOFF_CORNER) \
+  CHECKED_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" CHECKED_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+  CHECKED_SPEF=$(HANDOFF_WORK)/parasitics/$(HANDOFF_CORNER).spef CHECKED_SDC=$(HANDOFF_WORK)/$(HANDOFF_MODE)_views.sdc \
+  CHECKED_FIGURES=$(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE).txt CHECKED_VIEW=$(HANDOFF_CHECKED_VIEW) \
+  CHECKED_LIBRARY=$(DESIGN_NAME)_$(HANDOFF_SCENE) \
+  sta -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/check_handoff_views.tcl
+
+do-handoff-check-view:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@CHECKED_STEP=layout $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE)_layout.log 2>&1 || \
+	  { grep -h '^FAIL' $(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE)_layout.log || \
+	    echo "FAIL hand-off view $(HANDOFF_MODE) $(HANDOFF_CORNER): flat timing failed, see $(HANDOFF_CHECK_DIR)"; exit 1; }
+	@CHECKED_STEP=view $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE).log 2>&1; status=$$?; \
+	grep -h '^PASS\|^FAIL' $(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE).log || \
+	  echo "FAIL hand-off view $(HANDOFF_MODE) $(HANDOFF_CORNER): the check ended with $$status, see $(HANDOFF_CHECK_DIR)"; \
+	pass=$(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE).pass; \
+	[ $$status -eq 0 ] && grep '^PASS' $(HANDOFF_CHECK_DIR)/$(HANDOFF_SCENE).log > $$pass.new && mv $$pass.new $$pass
+
+endif
