@@ -9,6 +9,10 @@ read_def $::env(DEF_FILE)
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-save_image -area [list 0 0 $width $height] -resolution [expr {$height / 1200.0}] \
+set pixels 1200
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
+save_image -area [list 0 0 $width $height] -resolution [expr {$height / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} $::env(PICTURE)
