@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -16,37 +16,37 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Each receive FIFO decided its own start from its own synchronized fill, so an rx edge that coincides with a core edge put two crossings into one row, and the latency moved by one BX between resets.
      - serious
      - One start decision for all channels at a slot-0 boundary, one shared pair of pointers, START_FILL and RX_PHASE published in RX_STATUS, and a restart of the whole receive path after a reset of either side.
-     - PENDING_RUN_PHASE
+     - ``+test=rx_phase``
    * - 2
      - fcmd_bx_reset realigned the row counter, and an orbit of 3564 BX is not a multiple of 512 rows, so about 11% of accepts read a row of another crossing at the latency cap.
      - serious
      - fcmd_bx_reset loads only the BX counter. The row and slot counters run freely once aligned.
-     - PENDING_RUN_ORBIT
+     - ``+test=orbit``
    * - 3
      - At W = 4 a burst of 48 full events needs more words than a derandomizer holds, so burst tolerance missed the queue depth.
      - serious
      - Burst tolerance equals the depth while 8 (ACCEPT_DEPTH + R) <= 256 with the two-word header, so ACCEPT_DEPTH is 28 at R = 4, and the latency cap is 394 BX.
-     - PENDING_RUN_BURST
+     - ``+test=burst``
    * - 4
      - A full 4-row event did not fit the uplinks at 1 MHz.
      - moderate
      - The specification states the sustained rate against byte occupancy (section Sizes and margins). The workload stays within it.
-     - PENDING_RUN_WORKLOAD
+     - ``+test=workload``
    * - 5
      - For L BX after a core reset, accepts read rows that were never written, and unknown SRAM data could reach the throttle.
      - moderate
      - A saturating count of rows written since the start flags such events, whose data are not used.
-     - PENDING_RUN_RESET, four-state simulation
+     - ``+test=core_reset``, the four-state simulation (``make check-four-state``)
    * - 6
      - The queue held no window, so a change of W between accept and readout mis-charged the derandomizers.
      - moderate
      - Each queue entry stores its window, used for the charge and the read.
-     - PENDING_RUN_WINDOW
+     - ``+test=burst``
    * - 7
      - The configuration registers sat in clk_cfg, so a reset of clk_cfg alone changed the latency and rules under traffic.
      - moderate
      - Configuration registers and counters live in clk_core. A reset of clk_cfg clears only the AXI handshakes.
-     - PENDING_RUN_CFG_RESET
+     - ``+test=cfg_reset``
    * - 8
      - The derandomizer macros were stacked with no channels, so three faced the blank edge of the one above.
      - moderate
@@ -61,29 +61,49 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Zero suppression dropped the channel and crossing of each kept byte, and a one-word header had no room for the BX number, the trigger number, the error flag and a byte map.
      - serious
      - Two header words with a 24-bit byte map. C(4) = 8 words, ACCEPT_DEPTH = 28, and the rates are recomputed.
-     - PENDING_RUN_WORKLOAD
+     - ``+test=workload``
    * - 11
      - The slot phase followed the release of the core reset, so the same published fill needed different trigger latencies after different resets.
      - serious
      - The first fcmd_bx_reset after the core reset sets the slot phase, and the receive path starts only after it.
-     - PENDING_RUN_PHASE
+     - ``+test=rx_phase``
    * - 12
      - The channels were not framed together, so a channel that started one BX late, or a gap in rx_valid, shifted it by one BX, and a dead channel stopped all twelve.
      - serious
      - One framing for all channels from the first rx_valid after the receive reset, every channel written in every BX with 0x00 for bytes without rx_valid.
-     - PENDING_RUN_CHANNELS
+     - ``+test=throttle`` (dead channel and gaps), ``+test=rx_reset``
    * - 13
      - The throttle reserve had no round-trip figure, and the charge of a later W could exceed it.
      - serious
      - THROTTLE_RTT register, reset to its maximum, and a reserve of C(4) words for every accept that the rules allow within it.
-     - PENDING_RUN_THROTTLE
+     - ``+test=throttle``
    * - 14
      - An asynchronous reset assertion in one domain changed some of its registers before a synchronous neighbour sampled them, so the neighbour could store a value that nobody wrote.
      - moderate
      - Every domain reset is asserted and released at an edge of its own clock in functional mode, so a neighbour sees every register change at once, and static timing checks the crossing.
-     - PENDING_RUN_RESET
+     - ``+test=all_resets``, ``+test=cfg_reset``, ``+test=tx_reset``
    * - 15
      - Hold on the synchronous crossings had no allowance for skew between the three clock ports.
      - moderate
      - The integration notes allow 0.100 ns between the clk_core, clk_cfg and clk_tx ports, and the constraints add it to the uncertainty between these clocks.
      - setup and hold of every mode and corner in sign-off
+   * - 16
+     - The row age at the pop wraps after 512 BX, so an event that waited behind full derandomizers with stalled uplinks was read without the error flag, from rows already overwritten.
+     - serious
+     - Every queue entry carries an expiry bit, set once its age passes 512 - W - 2 while it waits.
+     - ``+test=tx_stall``
+   * - 17
+     - With a response toggle that moved only on an access, a reset of either side of the AXI crossing left the toggles out of step, so a later request was answered at once with stale data, or the last one was performed twice.
+     - serious
+     - The response toggle follows the request toggle in every core cycle, and an access needs both domains out of reset.
+     - ``+test=cfg_reset``, ``+test=core_reset``
+   * - 18
+     - A derandomizer room check of two full events let a lane overflow its derandomizer when the trigger ignored the throttle, because a lane can hold two events that its derandomizer has not yet counted.
+     - moderate
+     - The readout asks for room for three full events (24 words).
+     - ``+test=throttle`` (overload that ignores the throttle)
+   * - 19
+     - The receive delay counted from the edge that samples word 1 was not a function of START_FILL and RX_PHASE, because that edge falls 1.5 core cycles after word 0 and can straddle a BX boundary.
+     - moderate
+     - The delay is counted from the edge that samples word 0.
+     - ``+test=rx_phase``

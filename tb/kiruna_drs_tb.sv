@@ -162,7 +162,11 @@ module kiruna_drs_tb;
 
   // core, cfg and tx share one tick so that their edges coincide
   longint tick = 0;
+  bit core_clocks_on = 1;
+  bit tx_clock_on = 1;
+  bit rx_clock_on = 1;
 
+  // a stopped clock stays low and restarts on its own rising tick, without a runt pulse
   initial begin
     clk_core = 0;
     clk_cfg = 0;
@@ -171,9 +175,9 @@ module kiruna_drs_tb;
     forever begin
       #(core_half);
       tick++;
-      clk_core = ~clk_core;
-      if (tick % 2 == 1) clk_cfg = ~clk_cfg;
-      if (tick % 3 == 1) clk_tx = ~clk_tx;
+      clk_core = tick % 2 == 1 && core_clocks_on;
+      if (tick % 2 == 1) clk_cfg = tick % 4 == 1 && core_clocks_on;
+      if (tick % 3 == 1) clk_tx = tick % 6 == 1 && core_clocks_on && tx_clock_on;
     end
   end
 
@@ -186,7 +190,7 @@ module kiruna_drs_tb;
     wait (configured);
     #(core_half + rx_phase_start);
     forever begin
-      clk_rx = 1;
+      clk_rx = rx_clock_on;
       #(rx_half);
       clk_rx = 0;
       stretch = rx_stretch_request;
@@ -273,6 +277,12 @@ module kiruna_drs_tb;
   bit core_reset_applied = 0;
   bit first_start_seen = 0;
   longint first_start_edge = 0;
+  longint core_reset_edge = -NEVER;
+
+  // START_FILL of the last start, -1 when a start may have passed unseen
+  int fill_last = -1;
+  bit fill_confirmed = 0;
+  bit fill_open = 0;
 
   // model counters since the core reset
   longint model_accepts = 0;
@@ -319,6 +329,8 @@ module kiruna_drs_tb;
   int acc_lanes_done [ACCEPT_SLOTS];
   int acc_lanes_lost [ACCEPT_SLOTS];
   int acc_group [ACCEPT_SLOTS];
+  longint acc_pop_bx [ACCEPT_SLOTS];
+  longint acc_wait_bx [ACCEPT_SLOTS];
   int lane_queue [LANES][$];
   int queue_upper = 0;
   int lane_upper [LANES] = '{0, 0, 0, 0};
@@ -462,6 +474,10 @@ module kiruna_drs_tb;
     first_start_seen = 0;
     bx_current = -1;
     bx_zero_pending = 0;
+    core_reset_edge = core_edge;
+    fill_last = 0;
+    fill_confirmed = 0;
+    fill_open = 0;
   endfunction
 
   // timeline step at edge e
@@ -497,6 +513,8 @@ module kiruna_drs_tb;
     acc_lanes_lost[a] = 0;
     acc_group[a] = 0;
     acc_options[a] = 1;
+    acc_pop_bx[a] = NEVER;
+    acc_wait_bx[a] = -NEVER;
     model_accepts++;
     if (!aligned || e <= edge_aligned) begin
       model_lost++;
@@ -534,6 +552,7 @@ module kiruna_drs_tb;
       bx_current = -1;
       bx_zero_pending = 0;
       epoch_open(0, 1);
+      fill_open = 1;
       note($sformatf("timer aligned at edge %0d", e));
     end else begin
       if ((e - edge_aligned - 1) % 3 != 2) model_slips++;
@@ -614,6 +633,7 @@ module kiruna_drs_tb;
   int generator_period = 12024;
   int generator_jitter = 60;
   longint generator_history [$];
+  int generator_timeline = 0;
   longint unsigned generator_state = 64'h1234_5678_9ABC_DEF1;
   localparam int MODE_TARGET = 0;
   localparam int MODE_CHANCE = 1;
@@ -642,6 +662,12 @@ module kiruna_drs_tb;
     bit want;
     logic seen;
     if (!generator_on || generator_left <= 0) return 0;
+
+    // BX numbers restart at each alignment, so an older rule history would block every accept
+    if (generator_timeline != timeline || !aligned) begin
+      generator_history.delete();
+      generator_timeline = timeline;
+    end
     next_bx = aligned ? (e - edge_aligned) / 3 : e / 3;
     seen = history_throttle[slot_of(e - generator_delay)];
     case (generator_mode)
@@ -690,7 +716,8 @@ module kiruna_drs_tb;
 
     check_throttle(e, value);
     if (core_served && value === 1'b1) model_throttle_cycles++;
-    if (scan_out !== 8'h00) fail("scan_out not tied low");
+    // scan_out is tied low in the RTL but carries the last flip-flop of each chain in a netlist
+    if (core_served && $isunknown(scan_out)) fail("scan_out unknown");
 
     history_accepts[slot_of(e)] = model_accepts;
     history_slips[slot_of(e)] = model_slips;
@@ -937,17 +964,24 @@ module kiruna_drs_tb;
   // event class: 0 must be clean, 1 must be flagged, 2 either
   function automatic int event_class(int a, int option, longint frame_bx, output int e);
     longint first_row;
+    longint pop_bx;
     int window;
     longint k;
     k = acc_bx[a];
     window = acc_window[a][option];
     first_row = k - acc_latency[a][option];
+    pop_bx = acc_pop_bx[a] < frame_bx ? acc_pop_bx[a] : frame_bx;
     e = epoch_at(k);
     if (e < 0) return 2;
-    if (!(frame_bx < ep_stop[e] && (k >= ep_high[e] || ep_first[e]))) return 2;
-    if (row_certain(e, first_row) && frame_bx - first_row <= ROWS - window - 2) return 0;
+    if (!(pop_bx < ep_stop[e] && (k >= ep_high[e] || ep_first[e]))) return 2;
+    if (row_certain(e, first_row) && pop_bx - first_row <= ROWS - window - 2) return 0;
     if (first_row < ep_low[e] - 2) return 1;
     return 2;
+  endfunction
+
+  // one BX of margin over the expiry age, which the design may take a cycle to see
+  function automatic bit waited_too_long(int a, int option);
+    return acc_wait_bx[a] - (acc_bx[a] - acc_latency[a][option]) > ROWS - acc_window[a][option] - 1;
   endfunction
 
   function automatic void check_event(int a, int lane, word_queue_t words, longint start_time);
@@ -989,6 +1023,11 @@ module kiruna_drs_tb;
       fail($sformatf("flagged lane %0d event of trigger %0d carries data:%s", lane, acc_trigger[a], words_text(words)));
     frame_bx = bx_of_time(start_time);
     kind = event_class(a, option, frame_bx, e);
+    if (waited_too_long(a, option)) begin
+      if (!flag) fail($sformatf("lane %0d event of trigger %0d (first row BX %0d) not flagged though it still waited at BX %0d",
+                                lane, acc_trigger[a], acc_bx[a] - acc_latency[a][option], acc_wait_bx[a]));
+      kind = 3;
+    end
     if (kind == 0 && flag) fail($sformatf("trigger %0d (BX %0d, first row BX %0d) flagged though its rows were written",
                                           acc_trigger[a], acc_bx[a], acc_bx[a] - acc_latency[a][option]));
     if (kind == 1 && !flag) fail($sformatf("trigger %0d (BX %0d, first row BX %0d) not flagged though its rows were not written",
@@ -1503,6 +1542,9 @@ module kiruna_drs_tb;
           fail($sformatf("RX_STATUS reserve ready %0d, R %0d, expected R %0d", value[7], value[15:8], model_reserve));
         if (value[7] && value[15:8] != model_reserve)
           fail($sformatf("RX_STATUS R %0d, expected %0d", value[15:8], model_reserve));
+        if (core_served && core_reset_edge < request - 8 && fill_last >= 0 && (!value[1] || fill_confirmed)
+            && value[3:2] != fill_last)
+          fail($sformatf("RX_STATUS START_FILL %0d with RUNNING %0d, the last start saw %0d", value[3:2], value[1], fill_last));
       end
       REG_QUEUE_LEVEL: begin
         int most;
@@ -1636,6 +1678,9 @@ module kiruna_drs_tb;
       end
     end
     if (value[3:2] < 2) fail($sformatf("START_FILL %0d, the read side starts at a fill of two or more", value[3:2]));
+    fill_last = value[3:2];
+    fill_confirmed = 1;
+    fill_open = 0;
     if (current_epoch >= 0) begin
       ep_high[current_epoch] = bx_of_time($time);
       ep_pair[current_epoch] = value[5:2];
@@ -1701,11 +1746,17 @@ module kiruna_drs_tb;
     rx_run = 0;
     rx_garbage = 1;
     rst_rx_n <= 1'b0;
+    if (fill_open) fill_last = -1;
+    fill_confirmed = 0;
+    fill_open = aligned;
     if (aligned && current_epoch >= 0) begin
       ep_stop[current_epoch] = bx_now();
       if (first_start_seen) begin
         model_restarts_high++;
         if (ep_high[current_epoch] != NEVER) model_restarts_low++;
+      end else begin
+        // the first start may have come before the bench saw it
+        model_restarts_high++;
       end
       epoch_open(NEVER, 0);
     end
@@ -1923,6 +1974,20 @@ module kiruna_drs_tb;
     while ((queue_upper > 0 || throttle !== 1'b0) && core_edge < limit) @(negedge clk_core);
     if (queue_upper > 0 || throttle !== 1'b0) fail("design did not become idle");
     core_cycles(20);
+  endtask
+
+  // an empty queue bounds the pop of every earlier accept
+  task automatic settle_queue(int first, int polls = 200);
+    bit [31:0] value;
+    value = 1;
+    for (int i = 0; i < polls && value != 0; i++) reg_read(REG_QUEUE_LEVEL, value);
+    if (value != 0) begin
+      fail($sformatf("queue still holds %0d entries", value));
+      return;
+    end
+    for (int a = first; a < accept_count; a++) begin
+      if (acc_edge[a] < axi_request_edge && acc_pop_bx[a] > bx_now()) acc_pop_bx[a] = bx_now();
+    end
   endtask
 
   task automatic traffic(int period_cycles, int count = 100000);
@@ -2276,6 +2341,207 @@ module kiruna_drs_tb;
     check_counters(0);
     reg_expect(REG_TX_RESETS, 1);
     reg_expect(REG_RX_RESTARTS, 1);
+
+    test_mode_run();
+  endtask
+
+  // test mode with scan_en low
+  longint scan_edge = 0;
+
+  always @(posedge scan_clk) scan_edge = scan_edge + 1;
+
+  task automatic scan_write(input bit [11:0] address, input bit [31:0] data, input bit [1:0] expected);
+    bit address_open;
+    bit data_open;
+    bit responded;
+    @(negedge scan_clk);
+    s_axi_awaddr <= address;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= 4'hF;
+    s_axi_wvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    address_open = 1;
+    data_open = 1;
+    responded = 0;
+    for (int i = 0; i < AXI_TIMEOUT && !responded; i++) begin
+      bit address_taken;
+      bit data_taken;
+      address_taken = address_open && s_axi_awready === 1'b1;
+      data_taken = data_open && s_axi_wready === 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        if (address_open || data_open) fail("bvalid before the write was taken in test mode");
+        if (s_axi_bresp !== expected)
+          fail($sformatf("test mode write of %08h to %03h answered %0d, expected %0d", data, address, s_axi_bresp, expected));
+        responded = 1;
+      end
+      @(negedge scan_clk);
+      if (address_taken) begin
+        s_axi_awvalid <= 1'b0;
+        address_open = 0;
+      end
+      if (data_taken) begin
+        s_axi_wvalid <= 1'b0;
+        data_open = 0;
+      end
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    if (!responded) fail($sformatf("test mode write to %03h not answered", address));
+  endtask
+
+  task automatic scan_read(input bit [11:0] address, input bit [31:0] expected);
+    bit address_open;
+    bit responded;
+    @(negedge scan_clk);
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    address_open = 1;
+    responded = 0;
+    for (int i = 0; i < AXI_TIMEOUT && !responded; i++) begin
+      bit address_taken;
+      address_taken = address_open && s_axi_arready === 1'b1;
+      if (s_axi_rvalid === 1'b1) begin
+        if (address_open) fail("rvalid before the read was taken in test mode");
+        if (s_axi_rresp !== RESP_OKAY || s_axi_rdata !== expected)
+          fail($sformatf("test mode read of %03h gave %08h, response %0d, expected %08h", address, s_axi_rdata, s_axi_rresp,
+                         expected));
+        responded = 1;
+      end
+      @(negedge scan_clk);
+      if (address_taken) begin
+        s_axi_arvalid <= 1'b0;
+        address_open = 0;
+      end
+    end
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b0;
+    if (!responded) fail($sformatf("test mode read of %03h not answered", address));
+  endtask
+
+  // lane events of one accept, on either link, one byte per scan_clk cycle
+  task automatic scan_frames(input bit [23:0] trigger, input bit [11:0] bx_number, input int window, input int timeout);
+    byte_queue_t bytes [LINKS];
+    int need [LINKS];
+    bit [3:0] lanes_seen;
+    lanes_seen = 0;
+    need = '{0, 0};
+    for (int i = 0; i < timeout && lanes_seen != 4'hF; i++) begin
+      @(negedge scan_clk);
+      for (int l = 0; l < LINKS; l++) begin
+        logic [7:0] value;
+        value = up_data[8 * l +: 8];
+        if (bytes[l].size() == 0) begin
+          if (value === START_BYTE) bytes[l].push_back(value);
+          else if (value !== IDLE_BYTE) fail($sformatf("test mode link %0d sent %02h between frames", l, value));
+          continue;
+        end
+        bytes[l].push_back(value);
+        if (bytes[l].size() == 2) need[l] = 4 + 4 * value[3:0];
+        if (bytes[l].size() == need[l]) begin
+          bit [15:0] crc;
+          bit [31:0] head0;
+          bit [31:0] head1;
+          int lane;
+          lane = bytes[l][1][7:6];
+          crc = 16'hFFFF;
+          for (int k = 1; k < need[l] - 2; k++) crc = crc_byte(crc, bytes[l][k]);
+          head0 = {bytes[l][5], bytes[l][4], bytes[l][3], bytes[l][2]};
+          head1 = {bytes[l][9], bytes[l][8], bytes[l][7], bytes[l][6]};
+          if ({bytes[l][need[l] - 2], bytes[l][need[l] - 1]} != crc) fail($sformatf("test mode link %0d frame CRC", l));
+          if (lanes_seen[lane]) fail($sformatf("test mode lane %0d sent twice", lane));
+          lanes_seen[lane] = 1;
+          if (head0 != {trigger, bx_number[11:4]} || head1 != {bx_number[3:0], 1'b1, 2'(window - 1), 25'd0}
+              || need[l] != 12)
+            fail($sformatf("test mode lane %0d event %08h %08h of %0d words, expected a flagged event of trigger %0d, BX %0d",
+                           lane, head0, head1, (need[l] - 4) / 4, trigger, bx_number));
+          bytes[l].delete();
+        end
+      end
+    end
+    if (lanes_seen != 4'hF) fail($sformatf("test mode sent lane events %b of four", lanes_seen));
+  endtask
+
+  // the receive side writes an entry every two scan_clk cycles and the core reads one every three, so the
+  // receive path keeps restarting on a full FIFO. its first start still lowers the throttle
+  task automatic test_mode_run();
+    longint aligned_edge;
+    longint accept_edge;
+    longint accept_bx;
+    int latency;
+    int waited;
+    bit receiving;
+    set_phase("test mode");
+    core_clocks_on = 0;
+    rx_clock_on = 0;
+    #(4 * core_period);
+    @(negedge scan_clk);
+    test_mode <= 1'b1;
+    scan_en <= 1'b0;
+    rst_core_n <= 1'b0;
+    rst_rx_n <= 1'b0;
+    rst_tx_n <= 1'b0;
+    rst_cfg_n <= 1'b0;
+    rx_valid <= 0;
+    rx_data <= 0;
+    repeat (4) @(negedge scan_clk);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) fail("AXI ready high during a test mode reset");
+    if (throttle !== 1'b1) fail("throttle low during a test mode reset");
+    rst_core_n <= 1'b1;
+    rst_rx_n <= 1'b1;
+    rst_tx_n <= 1'b1;
+    rst_cfg_n <= 1'b1;
+    repeat (3) @(negedge scan_clk);
+
+    scan_read(REG_ID, ID_VALUE);
+    scan_read(REG_LATENCY, LATENCY_RESET);
+    latency = 222;
+    scan_write(REG_LATENCY, latency, RESP_OKAY);
+    scan_read(REG_LATENCY, latency);
+    scan_write(REG_LATENCY, 4, RESP_SLVERR);
+    scan_write(REG_RULE0 + 4, 32'h8006_0020, RESP_OKAY);
+    scan_read(REG_RULE0 + 4, 32'h8006_0020);
+    scan_read(REG_ID, ID_VALUE);
+    scan_read(REG_LATENCY, latency);
+
+    @(negedge scan_clk);
+    fcmd_bx_reset <= 1'b1;
+    aligned_edge = scan_edge + 1;
+    @(negedge scan_clk);
+    fcmd_bx_reset <= 1'b0;
+    receiving = 1;
+    fork
+      begin
+        bit word;
+        word = 0;
+        repeat (6) @(negedge scan_clk);
+        while (receiving) begin
+          for (int c = 0; c < CHANNELS; c++) rx_data[8 * c +: 8] <= 8'(16 * c + 2 * word + 1);
+          rx_valid <= 12'hFFF;
+          word = !word;
+          @(negedge scan_clk);
+        end
+      end
+      begin
+        waited = 0;
+        while (throttle !== 1'b0 && waited < 2000) begin
+          @(negedge scan_clk);
+          waited++;
+        end
+        if (throttle !== 1'b0) fail("throttle never fell in test mode");
+
+        // rows older than the start are flagged, and an accept this soon reaches before it
+        fcmd_accept <= 1'b1;
+        accept_edge = scan_edge + 1;
+        @(negedge scan_clk);
+        fcmd_accept <= 1'b0;
+        accept_bx = (accept_edge - aligned_edge - 1) / 3;
+        scan_frames(0, 12'((accept_bx - latency + ORBIT_BX) % ORBIT_BX), WINDOW_RESET + 1, 3000);
+        receiving = 0;
+      end
+    join
   endtask
 
   // bursts and window changes
@@ -2477,6 +2743,39 @@ module kiruna_drs_tb;
     generator_stop();
     drain();
     check_counters();
+
+    set_phase("flagged and clean events back to back");
+    rx_keep = 5000;
+    for (int window = 1; window <= 4; window++) mixed_events(window, 4);
+    check_counters();
+  endtask
+
+  // events at the minimum latency read rows of the new start, and at the cap rows from before it, so a
+  // latency write between groups of accepts puts clean and flagged events next to each other in the queue.
+  // a head of full-window events keeps the queue from running dry during the writes
+  task automatic mixed_events(int window, int pairs);
+    int first;
+    bit flagged;
+    set_window(4);
+    set_latency(LATENCY_MIN);
+    rx_restart();
+    wait_bx(ep_high[current_epoch] + 8);
+    first = accept_count;
+    repeat (18) accept_pulse();
+    set_window(window);
+    flagged = 0;
+    for (int i = 0; i < 2 * pairs; i++) begin
+      flagged = !flagged;
+      set_latency(flagged ? LATENCY_MAX : LATENCY_MIN);
+      repeat (random_range(test_state, 1, 3)) begin
+        if (random_range(test_state, 0, 3) == 0) core_cycles(random_range(test_state, 1, 3 * window));
+        accept_pulse();
+      end
+    end
+    if (bx_now() >= ep_low[current_epoch] + LATENCY_MAX - 2)
+      fail("accepts at the latency cap reached rows of the new start");
+    settle_queue(first);
+    drain();
   endtask
 
   // core reset alone
@@ -2566,6 +2865,36 @@ module kiruna_drs_tb;
     set_latency(10);
     rx_keep = 24000;
     traffic(120, 30);
+    generator_wait(20000);
+    drain();
+    check_counters();
+
+    // START_FILL keeps its reset value unless a start came before the rx reset, which RX_RESTARTS tells
+    set_phase("rx reset before the first start");
+    for (int i = 0; i < steps; i++) begin
+      int fills [$];
+      core_reset(24);
+      core_cycles(4);
+      send_bx_reset();
+      core_cycles(i);
+      rx_reset(8, 0, 0);
+      repeat (3) begin
+        reg_read(REG_RX_STATUS, value);
+        if (value[1]) fail("RX_STATUS RUNNING with the receive side idle");
+        fills.push_back(value[3:2]);
+      end
+      rx_start_request = 1;
+      wait_running();
+      reg_read(REG_RX_RESTARTS, value);
+      foreach (fills[k]) begin
+        if (value == 0 && fills[k] != 0) fail($sformatf("START_FILL %0d before the first start", fills[k]));
+        if (value != 0 && (fills[k] != fills[0] || fills[k] < 2))
+          fail($sformatf("START_FILL read %0d and %0d with no start between", fills[0], fills[k]));
+      end
+      check_settings();
+    end
+    set_latency(10);
+    traffic(120, 20);
     generator_wait(20000);
     drain();
     check_counters();
@@ -2668,6 +2997,81 @@ module kiruna_drs_tb;
     check_counters();
   endtask
 
+  // queued events that outlive their rows while clk_tx is stopped
+  task automatic test_tx_stall();
+    bit [31:0] value;
+    bit [31:0] lost_before;
+    int first;
+    int level;
+    int queued;
+    int room;
+    int extra;
+    longint block_bx;
+    longint restart_bx;
+    bring_up();
+    set_latency(20);
+    set_window(4);
+    rx_keep = 65536;
+    traffic(150, 20);
+    generator_wait(20000);
+    drain();
+
+    set_phase("derandomizers fill with clk_tx stopped");
+    @(negedge clk_tx);
+    tx_clock_on = 0;
+    first = accept_count;
+    level = 0;
+    for (int i = 0; i < 150 && level < 8; i++) begin
+      accept_pulse();
+      core_cycles(20);
+      reg_read(REG_QUEUE_LEVEL, value);
+      level = int'(value);
+
+      // the queue never fills here, so it holds exactly the last accepts
+      for (int a = first; a < accept_count - level; a++)
+        if (acc_edge[a] < axi_request_edge && acc_pop_bx[a] > bx_now()) acc_pop_bx[a] = bx_now();
+    end
+    if (level < 8) fail("the readout never waited for room with clk_tx stopped");
+    core_cycles(150);
+    reg_read(REG_QUEUE_LEVEL, value);
+    level = int'(value);
+    core_cycles(150);
+    reg_read(REG_QUEUE_LEVEL, value);
+    if (value != level) fail($sformatf("QUEUE_LEVEL went from %0d to %0d with clk_tx stopped", level, value));
+    queued = int'(value);
+    block_bx = bx_now();
+    for (int a = first; a < accept_count; a++) acc_maybe_lost[a] = 0;
+
+    set_phase("accepts into a full queue");
+    reg_read(REG_ACCEPTS_LOST, lost_before);
+    room = QUEUE_DEPTH - queued;
+    extra = 5;
+    for (int i = 0; i < room + extra; i++) begin
+      accept_at(block_bx + 10 + 4 * i, random_range(test_state, 0, 2));
+      if (i < room) acc_maybe_lost[accept_count - 1] = 0;
+    end
+    core_cycles(4);
+    reg_expect(REG_QUEUE_LEVEL, QUEUE_DEPTH);
+    reg_expect(REG_ACCEPTS_LOST, lost_before + extra);
+    if (throttle !== 1'b1) fail("throttle low with the queue full");
+
+    // the oldest entries pass 512 rows, so their row age wraps and only the expiry bit can flag them
+    set_phase("queue waits past the expiry age");
+    restart_bx = block_bx + ROWS - 2;
+    wait_bx(restart_bx);
+    for (int a = accept_count - room - extra - queued; a < accept_count - extra; a++) acc_wait_bx[a] = bx_now();
+    @(negedge clk_core);
+    tx_clock_on = 1;
+    drain(800);
+    check_counters();
+
+    set_phase("traffic after the stall");
+    traffic(150, 20);
+    generator_wait(20000);
+    drain();
+    check_counters();
+  endtask
+
   // all resets together, from a random start
   task automatic test_all_resets();
     bring_up();
@@ -2752,6 +3156,7 @@ module kiruna_drs_tb;
       "tx_reset": test_tx_reset();
       "cfg_reset": test_cfg_reset();
       "all_resets": test_all_resets();
+      "tx_stall": test_tx_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
