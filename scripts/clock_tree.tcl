@@ -61,8 +61,16 @@ foreach clock [all_clocks] {
     if {[lsearch -exact [lmap other [get_property $pin clocks] {get_property $other name}] $name] < 0} {
       continue
     }
+    # a sink behind an inversion (the scan-out latches) sees the rising edge half a period late,
+    # so the earlier of its rise and fall arrivals is taken as the latency of the tree
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
+    set early_fall [get_property $pin arrival_min_fall]
+    set late_fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $early_fall] && [string is double -strict $late_fall] && $late_fall < $late} {
+      set early $early_fall
+      set late $late_fall
+    }
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       puts "$name: no arrival at [get_full_name $pin]"
       incr failures
