@@ -154,7 +154,7 @@ Ports
      - south
      - scan chains, scan_out tied low in the RTL
 
-Every input is registered at the pin and every output comes from a register. In functional mode test_mode and scan_en must be 0.
+Every input is registered at the pin and every output comes from a register. In functional mode test_mode and scan_en must be 0. With test_mode = 1 every domain runs on scan_clk and each reset pin drives its domain reset directly, so with scan_en = 0 the block works as in functional mode on one clock (the AXI4-Lite crossing then runs at 1:1).
 
 Fast commands
 -------------
@@ -191,7 +191,7 @@ Each link sends one byte per clk_tx cycle. Between frames, and during and after 
    * - 4n + 2, 4n + 3
      - CRC-16, polynomial 0x1021, initial value 0xFFFF, over bytes 1 to 4n + 1, most significant byte first
 
-A frame's bytes follow each other in consecutive clk_tx cycles. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack. Each lane's events leave in the order of their accepts. Events of different lanes, and the two links, are in no fixed order relative to each other, except that the scheduler serves the lanes round robin.
+A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes 512 - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack. Each lane's events leave in the order of their accepts. Events of different lanes, and the two links, are in no fixed order relative to each other, except that the scheduler serves the lanes round robin.
 
 Registers
 ---------
@@ -242,7 +242,7 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
      - RO
      - 0, 1, 3:2, 5:4, 6, 7, 15:8
      - 0
-     - ALIGNED, RUNNING, START_FILL, RX_PHASE, THROTTLE, RESERVE_READY, RESERVE (R)
+     - ALIGNED, RUNNING, START_FILL (fill at the last start, held until the next start), RX_PHASE, THROTTLE, RESERVE_READY, RESERVE (R)
    * - 0x024
      - QUEUE_LEVEL
      - RO

@@ -20,3 +20,4 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 11a,"repairs on the routed design, scan chains closed by latches",6352,25824,0.650,0.000,0.071,2,1617278,55,0,11_third_signoff.rst
 11b,sign-off (third whole run),6352,25824,0.000,0.000,0.059,2,1617278,55,0,11_third_signoff.rst
 12,"sign-off (fifth whole run, SIGNOFF PASS)",6352,25824,0.000,0.000,0.059,2,1617278,55,0,12_fifth_signoff.rst
+13,"sign-off (final whole run, SIGNOFF PASS, 12 bench runs)",6352,25824,0.000,0.000,0.059,2,1617278,55,0,13_final_signoff.rst
