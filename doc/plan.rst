@@ -1,7 +1,7 @@
 Kiruna-DRS specification
 ========================
 
-Kiruna-DRS is the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator. It receives twelve front-end channels, keeps every bunch crossing (BX) for 12.8 us, reads the crossings that the trigger accepts, drops empty cluster bytes and sends whole events on two 320 Mb/s uplinks. It is one flat level, ``kiruna_drs``, in IHP SG13G2, with nine SRAM macros and about 31,000 standard cells. The ports, registers and reset behaviour are given in the interface description (doc/interface.rst), which is written to verify from.
+Kiruna-DRS is the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator. It receives twelve front-end channels, keeps every bunch crossing (BX) for 12.8 us, reads the crossings that the trigger accepts, drops empty cluster bytes and sends whole events on two 320 Mb/s uplinks. It is one flat level, ``kiruna_drs``, in IHP SG13G2, with nine SRAM macros and about 26,000 standard cells. The ports, registers and reset behaviour are given in the interface description (doc/interface.rst), which is written to verify from.
 
 Clocks and modes
 ----------------
@@ -148,6 +148,8 @@ Accept-queue depth. A derandomizer holds 256 words. A burst of ACCEPT_DEPTH full
 Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= 512, which gives L <= 394 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394.
 
 Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4). The throttle holds any higher rate without loss.
+
+Size. The first synthesis at ACCEPT_DEPTH = 28, the largest depth that the burst bound allows with the two-word header, gave 25,815 cells (23,940 without buffers and ties) and 6,352 registers. The planned 31,000 cells assumed a depth of 32 and a one-word header, so the planned size is corrected to the synthesized one, and nothing is added to reach the old figure. The limits allow twice the synthesized size (52,000 cells).
 
 Core size. The macros cover 0.950 mm2 (three 784.48 x 191.34, four 702.83 x 136.97 and two 419.95 x 136.97 um). With about 0.70 mm2 of standard cells, 52% utilization gives a core of 3.17 mm2, about 1,455 um wide and 2,183 um high. The first synthesis fixes the figure.
 

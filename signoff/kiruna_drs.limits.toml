@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# twice the synthesized size at ACCEPT_DEPTH 28 (25,815 cells), which corrects the planned 31,000
+cells = 52000
 
 [limits]
 ir_drop_pct = 3
@@ -93,3 +94,8 @@ max = 12
 [[goal]]
 figure = "bench_throttle_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 1,410.72 x 2,109.24 um die, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 2976000
