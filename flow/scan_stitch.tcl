@@ -187,8 +187,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_domain $domain
   }
 
-  # the RTL ties scan_out low. the tie goes, and a latch and a buffer after the last flip-flop
-  # take its place.
+  # the RTL ties scan_out low. the tie goes, and a gate on scan_en after the last flip-flop keeps
+  # the port low in the functional mode, with no transparent element that could borrow time.
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$scan_out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -197,23 +197,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       remove_unloaded $driver
     }
   }
-  # a last latch, held clear by scan_en, keeps scan_out low in the functional mode as the RTL has
-  # it. its enable is the inverted clock of the last flip-flop, so it is open while that clock is
-  # high and the bit leaves in the same cycle as without it.
-  set location [$previous getLocation]
-  set latch [new_cell sg13g2_dllrq_1 "scan_out_${chain}_latch" $location]
-  set inverter [new_cell sg13g2_inv_1 "scan_out_${chain}_enable" $location]
-  set enable_net [odb::dbNet_create $block "scan_out_${chain}_enable_n"]
-  set latch_net [odb::dbNet_create $block "scan_out_${chain}_latch_q"]
-  [$inverter findITerm A] connect [[$previous findITerm CLK] getNet]
-  [$inverter findITerm Y] connect $enable_net
-  [$latch findITerm GATE_N] connect $enable_net
-  [$latch findITerm D] connect [output_net $previous Q]
-  [$latch findITerm RESET_B] connect [[$block findBTerm scan_en] getNet]
-  [$latch findITerm Q] connect $latch_net
-  set buffer [new_cell sg13g2_buf_2 "scan_out_${chain}_buffer" $location]
-  [$buffer findITerm A] connect $latch_net
-  [$buffer findITerm X] connect $scan_out
+  set gate [new_cell sg13g2_and2_2 "scan_out_${chain}_gate" [$previous getLocation]]
+  [$gate findITerm A] connect [output_net $previous Q]
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm X] connect $scan_out
   puts "scan chain $chain: [llength $sequence] flip-flops"
 }
 puts "scan stitch: $lockups lockup latches"

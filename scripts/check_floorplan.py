@@ -15,6 +15,7 @@ FRAME_BUFFER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PASS_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_dlygate": ("A", "X"),
                 "sg13g2_inv": ("A", "Y"), "sg13g2_dllrq": ("D", "Q")}
+SCAN_OUT_GATE = ("sg13g2_and2", "A", "B", "X")
 
 
 def read_lef_sizes(paths):
@@ -90,8 +91,27 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def from_port(design, net, port):
+    """Tells whether a net follows a port through buffers and an even number of inverters."""
+    seen, inverted = set(), False
+    while net and net not in seen:
+        seen.add(net)
+        connections = design["nets"].get(net, [])
+        if ("PIN", port) in connections:
+            return not inverted
+        drivers = [(c, pin) for c, pin in connections
+                   if (pin, design["components"].get(c, ("",))[0][:10]) in
+                   (("X", "sg13g2_buf"), ("Y", "sg13g2_inv"))]
+        if len(drivers) != 1:
+            return False
+        inverted ^= drivers[0][1] == "Y"
+        net = design["driven"].get((drivers[0][0], "A"))
+    return False
+
+
 def trace_chain(design, start_net, flops):
-    """Follows a chain from a net to scan_out through buffers, inverters and lockup latches."""
+    """Follows a chain from a net to scan_out through buffers, inverters, lockup latches and the
+    output gate on scan_en."""
     length, last, net, seen = 0, None, start_net, set()
     while net and net not in seen:
         seen.add(net)
@@ -107,6 +127,9 @@ def trace_chain(design, start_net, flops):
                     sinks.append(component)
                 elif through and pin == through[0]:
                     frontier.append(design["driven"].get((component, through[1])))
+                elif (master.startswith(SCAN_OUT_GATE[0]) and pin == SCAN_OUT_GATE[1]
+                      and from_port(design, design["driven"].get((component, SCAN_OUT_GATE[2])), "scan_en")):
+                    frontier.append(design["driven"].get((component, SCAN_OUT_GATE[3])))
         if ends and not sinks:
             return length, last, ends[0]
         if len(sinks) != 1:

@@ -5,9 +5,10 @@ set block [ord::get_db_block]
 
 # loads that a chain passes through
 # repair can put buffers and delay cells on a chain, so a hop is followed through every cell of
-# one input and one output. an inverter flips the bit that arrives after it.
-proc passing {master} {
-  regexp {^sg13g2_(buf|dlygate|inv)} $master
+# one input and one output, and through the A input of the gate on scan_en at the chain's end.
+# an inverter flips the bit that arrives after it.
+proc passing {master pin} {
+  expr {[regexp {^sg13g2_(buf|dlygate|inv)} $master] || ([string match sg13g2_and2* $master] && $pin eq "A")}
 }
 
 proc next_elements {net inverted} {
@@ -28,7 +29,7 @@ proc next_elements {net inverted} {
       lappend found [list flop $inst $inverted]
     } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
       lappend found [list latch $inst $inverted]
-    } elseif {[passing $master]} {
+    } elseif {[passing $master $pin]} {
       set output ""
       foreach candidate [$inst getITerms] {
         if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {

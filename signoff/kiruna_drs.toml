@@ -79,11 +79,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next"
 
-[[allow]]
-what = "latch"
-names = ["scan_out_*_latch"]
-reason = "one sg13g2_dllrq_1 at the end of each scan chain, held clear by scan_en, so that scan_out stays low in the functional mode as the RTL has it"
-
 # the extra rules run one tile on one core. on this die one tile had not ended after 75 minutes,
 # so they are left out as at a release, which the run prints.
 [decks]
