@@ -31,7 +31,7 @@ INPUTS_eco := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/config.mk 
 INPUTS_final := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk tools/flow.mk \
   flow/stages.mk flow/report_stage.tcl constraints/kiruna_drs_shift.sdc
 
-.PHONY: all synth floorplan place cts grt route eco final ci-flow congestion picture picture-final \
+.PHONY: all synth floorplan place cts grt route eco final ci-flow congestion congestion-map picture picture-final \
   check-floorplan clean FORCE
 all: final
 
@@ -106,6 +106,11 @@ picture-final: $(STAMPS)/final.done
 
 congestion: $(STAMPS)/place.done
 	$(FLOW) congestion-place
+
+# demand of the global route against its adjusted capacity, drawn from the route guides
+congestion-map: $(STAMPS)/grt.done
+	$(FLOW) congestion-map
+	@echo $(REPORTS)/5_1_grt_congestion.png
 
 picture: $(STAMPS)/place.done
 	$(FLOW) picture-place

@@ -39,12 +39,20 @@ export CORE_UTILIZATION_TARGET = 52
 export CORE_ASPECT = 1.5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# global-route adjustments of Metal2 to Metal5, for placement and routing alike. Metal2 holds the
+# cells' pin access and every macro pin, so it keeps half its tracks for the detailed router.
+# Metal3 carries the channel buses, and Metal4 and Metal5 have little else on them.
+export ROUTE_LAYER_ADJUSTMENTS = 0.5 0.35 0.15 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL = 60
+export MACRO_WEST_GAP = 90
+export MACRO_EAST_GAP = 60
+export MACRO_LANDING_WIDTH = 60
+export MACRO_LANDING_DENSITY = 40
 export MACRO_KEEPOUT = 10
 export MACRO_PLACE_HALO = 10 10
 

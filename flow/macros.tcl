@@ -9,6 +9,8 @@ set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set channel $::env(MACRO_CHANNEL)
+set west_gap [expr {round($::env(MACRO_WEST_GAP) / $site_width) * $site_width}]
+set east_gap [expr {round($::env(MACRO_EAST_GAP) / $site_width) * $site_width}]
 
 # macros by master, in the order of their instance names
 proc macros_of {block master} {
@@ -27,24 +29,53 @@ set frame_buffers [macros_of $block RM_IHPSG13_2P_256x16_c2_bm_bist]
 # every pin of these macros lies on the bottom edge in Metal2, so R0 faces them south and MX
 # faces them north. a quarter turn would lay the pins along a side, and is never used.
 
-# latency buffers, flush with the north and west edges, pins south
+# each channel is written from its outer end and read from its inner end. the latency buffers
+# stand off the west edge, so that the row register reaches every channel from the receive side
+# and the capture registers leave east. the east column stands off the east edge, so that the
+# lanes write from the west and the scheduler reads from the east.
+
+# latency buffers, flush with the north edge, pins south
 set top $core_top
 foreach inst $latency_buffers {
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set bottom [expr {$core_bottom + floor(($top - $height - $core_bottom) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $core_left $bottom] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $west_gap}] $bottom] \
+    -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set top [expr {$bottom - $channel}]
 }
 
-# derandomizers then frame buffers, flush with the south and east edges, pins north
+# derandomizers then frame buffers, flush with the south edge, pins north
 set bottom $core_bottom
 foreach inst [concat $derandomizers $frame_buffers] {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set left [expr {$core_left + floor(($core_right - $width - $core_left) / $site_width) * $site_width}]
+  set left [expr {$core_left + floor(($core_right - $east_gap - $width - $core_left) / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation MX -exact
   $inst setPlacementStatus FIRM
   set bottom [expr {$core_bottom + ceil(($bottom + $height + $channel - $core_bottom) / $row_height) * $row_height}]
 }
 
+
+# latency-buffer column
+set column_left $core_right
+set column_bottom $core_top
+set column_right $core_left
+foreach inst $latency_buffers {
+  set box [$inst getBBox]
+  set column_left [expr {min($column_left, [$box xMin] / double($dbu))}]
+  set column_bottom [expr {min($column_bottom, [$box yMin] / double($dbu) - $channel)}]
+  set column_right [expr {max($column_right, [$box xMax] / double($dbu))}]
+}
+
+# landing zone east of the latency buffers
+# the buses of all three channels turn south beside the column's east end, so the placer may fill
+# that strip only in part, which leaves its Metal2 and Metal4 tracks to the buses.
+create_blockage -region [list $column_right $column_bottom [expr {$column_right + $::env(MACRO_LANDING_WIDTH)}] \
+  $core_top] -max_density $::env(MACRO_LANDING_DENSITY)
+
+# routing corridor west of the latency buffers
+# the row register reaches the west ends of the channels through this strip, which holds no cells.
+if {$west_gap > 0} {
+  create_blockage -region [list $core_left $column_bottom $column_left $core_top]
+}

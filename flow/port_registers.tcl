@@ -64,7 +64,9 @@ foreach inst [$block getInsts] {
 if {[llength $muxes] != 4} {
   utl::error FLW 921 "port registers: [llength $muxes] root clock muxes, not 4"
 }
-lappend squares [concat [pin_square [$block findBTerm scan_clk] $core $reach $site_width $row_height] \
+# their square is twice as wide, because it also takes the balance buffers that the repairs on
+# the routed design put ahead of each mux.
+lappend squares [concat [pin_square [$block findBTerm scan_clk] $core [expr {2 * $reach}] $site_width $row_height] \
   [list scan_clk $muxes]]
 
 # legalization fails where two regions overlap, so the squares of neighbouring pins are merged.

@@ -19,6 +19,12 @@ report-place:
 congestion-place:
 	$(OPENROAD_CMD) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(LOG_DIR)/3_place_congestion.log
 
+.PHONY: congestion-map
+congestion-map:
+	$(PYTHON_EXE) $(FLOW_DIR)/../scripts/congestion_map.py --guide $(RESULTS_DIR)/route.guide \
+	  --def $(RESULTS_DIR)/2_floorplan.def --lef $(ADDITIONAL_LEFS) \
+	  --adjustment $(ROUTE_LAYER_ADJUSTMENTS) --out $(REPORTS_DIR)/5_1_grt_congestion.png
+
 .PHONY: check-global-place
 check-global-place:
 	$(OPENROAD_CMD) $(FLOW_DIR)/check_global_place.tcl 2>&1 | tee $(LOG_DIR)/3_3_check.log
@@ -31,7 +37,7 @@ check-floorplan:
 	  --floorplan $(FLOORPLAN_DEF_CHECKED) --placed $(PLACED_DEF_CHECKED) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --utilization $(CORE_UTILIZATION_TARGET) --aspect $(CORE_ASPECT) \
-	  --channel $(MACRO_CHANNEL) --keepout $(MACRO_KEEPOUT) \
+	  --channel $(MACRO_CHANNEL) --west-gap $(MACRO_WEST_GAP) --east-gap $(MACRO_EAST_GAP) --keepout $(MACRO_KEEPOUT) \
 	  --layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 .PHONY: picture-place

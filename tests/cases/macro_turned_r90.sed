@@ -1,2 +1,2 @@
 # the middle latency-buffer macro turned a quarter, which lays its pins along a side
-/u_lb_sram1.*u_macro RM_IHPSG13/ s/ N ;$/ W ;/
+/u_lb_sram1.*u_macro RM_IHPSG13/ s/ (N|FS) ;$/ W ;/
