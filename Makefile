@@ -192,6 +192,7 @@ equivalence-fault: $(STAMPS)/place.done
 
 # hand-off to chip integration
 include flow/handoff.mk
+include flow/pictures.mk
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)

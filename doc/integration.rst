@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, with its GDS, LEF, gate-level netlist, SDC for each mode, Liberty timing views at the slow, typical and fast corners, and SPEF. The figures below are what the chip must provide at the block's boundary.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. Figures marked as those of the signed-off layout come from the run record *Final whole sign-off run* and from the hand-off run of the same layout (section Hand-off), and are refilled from the final layout at release.
 
 Clocks
 ------
@@ -11,16 +11,16 @@ Clocks
 
    * - Port
      - Period (ns)
-     - Requirement
+     - Requirement at the block's port
    * - clk_core
      - 8.316
      - from the chip PLL
    * - clk_cfg
      - 16.632
-     - clk_core / 2, rising edges aligned with every other clk_core edge
+     - clk_core / 2, each rising edge aligned with a rising edge of clk_core
    * - clk_tx
      - 24.948
-     - clk_core / 3, rising edges aligned with every third clk_core edge
+     - clk_core / 3, each rising edge aligned with a rising edge of clk_core
    * - clk_rx
      - 12.475
      - any phase, asynchronous to the others
@@ -28,32 +28,106 @@ Clocks
      - 40.0
      - test pad, used only with test_mode = 1
 
-clk_core, clk_cfg and clk_tx must arrive at the block's ports with at most 0.100 ns of skew between any two of them, at every corner. The block's constraints take this skew into the uncertainty of every path between these clocks, and its own trees are balanced against each other. A larger skew costs hold margin on the synchronous crossings one for one.
+clk_core, clk_cfg and clk_tx must arrive at the block's ports with at most 0.100 ns of skew between any two of them, at every corner. Their crossings inside the block are single-cycle paths with no synchronizer, and the block's constraints carry this allowance in the uncertainty of every path between two of these clocks. A larger skew costs hold margin on these crossings one for one.
+
+The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.889 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
 
 Resets
 ------
 
-Each reset is active low and is synchronized inside the block, both on assertion and on release, so the domain's clock must run while the reset is asserted. The minimum lengths are given in the interface description, section Resets. test_mode = 1 routes the reset pins straight to the domain resets for scan.
+Each reset is active low and is synchronized inside the block on assertion and on release, so the domain's clock must run while its reset is asserted. The minimum length covers every pipeline and handshake that the reset must clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Minimum length
+   * - rst_core_n
+     - clk_core, with the configuration registers and counters
+     - 8 clk_tx cycles (199.6 ns)
+   * - rst_rx_n
+     - clk_rx
+     - 8 clk_rx cycles (99.8 ns)
+   * - rst_tx_n
+     - clk_tx
+     - 8 clk_tx cycles (199.6 ns)
+   * - rst_cfg_n
+     - clk_cfg, AXI4-Lite handshakes only
+     - 8 clk_cfg cycles (133.1 ns)
+
+The resets need no particular order, and each may be asserted and released alone or with the others. The effect of each alone is given in the interface description, section Resets. The testbench drives all four together and each alone in mid-traffic. After rst_core_n, the first fcmd_bx_reset aligns the block's BX timeline, and the receive path starts only after that. With test_mode = 1 each reset pin drives its domain reset directly, for scan.
 
 Fast commands and throttle
 --------------------------
 
-fcmd_accept and fcmd_bx_reset are sampled on clk_core. The first fcmd_bx_reset after the core reset aligns the block's BX timeline, and the trigger system must keep later pulses on the same phase. The throttle changes four core cycles after the edge that launches the accept that caused it. The round trip of the throttle through the uplink and the trigger system, in BX, must be written into THROTTLE_RTT before data taking. The reset value is the register's maximum.
+fcmd_accept and fcmd_bx_reset are sampled on clk_core. The trigger system must keep later fcmd_bx_reset pulses on the phase of the first. The throttle changes four core cycles after the edge that launches the accept that caused it. The round trip of the throttle through the uplink and the trigger system, in BX, must be written into THROTTLE_RTT before data taking, and the register resets to its maximum.
 
 Receive channels
 ----------------
 
 After rst_rx_n is released, each front-end chip must keep rx_valid low until it sends the first word of a BX. Software reads START_FILL and RX_PHASE in RX_STATUS after each start of the receive path and sets LATENCY from them.
 
-Physical
---------
+Pins
+----
 
-The outline is a 1.5:1 rectangle, long edges west and east. Receive pins are on the west edge, uplink and throttle pins on the east edge where the serializer abuts, and fast commands, AXI4-Lite, clocks and test pins on the south edge. The block draws on Metal1 to Metal5 for signals and on Metal5 and TopMetal1 for its grid. Its supply pins are the vertical TopMetal1 straps. TopMetal2 is left to the chip. The block's static IR drop is held to 3% of the supply at its own pins, and the chip's grid drop adds to it.
+Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um deep, at the position that the LEF gives. The spans below are those of the pin centres in the signed-off layout, measured along the edge from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - rx_data, rx_valid, clk_rx, rst_rx_n
+     - west
+     - Metal3
+     - y = 1,253.70 to 1,345.26
+   * - up_data, throttle, clk_tx, rst_tx_n
+     - east
+     - Metal3
+     - y = 1,161.30 to 1,201.62
+   * - s_axi_*, clk_cfg, rst_cfg_n
+     - south
+     - Metal2
+     - x = 282.72 to 385.44
+   * - fcmd_accept, fcmd_bx_reset, clk_core, rst_core_n
+     - south
+     - Metal2
+     - x = 523.68 to 526.56
+   * - scan_in, scan_out, scan_en, scan_clk, test_mode
+     - south
+     - Metal2
+     - x = 528.48 to 701.28
+
+Signals are routed inside the block on Metal1 to Metal5. The LEF blocks every layer from Metal1 to TopMetal1 over the whole outline, so the chip reaches the pins only from outside the outline.
+
+Power
+-----
+
+The supply pins are vertical TopMetal1 straps over the full height of the block, from y = 3.56 um to 2,105.68 um. Each strap is 2.2 um wide, and the straps of each net repeat every 75.6 um. There are 19 VSS straps, the first starting at x = 17.3 um, and 18 VDD straps, the first starting at x = 55.1 um, so each VDD strap lies 37.8 um east of a VSS strap. The chip must join every strap from its TopMetal2 grid, because the block's drop below is measured with every strap held at the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop per rail
+     - Share of the supply
+   * - specification's budget for block and chip together
+     - 3%
+   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.1 mW)
+     - 0.087% (1.05 mV)
+   * - left for the chip, from its supply to the block's straps
+     - 2.913% (35.0 mV at 1.20 V)
+
+The block draws nothing on TopMetal2, which the project's TopMetal2 script checks on the final GDS. TopMetal2 over the whole block is the chip's, and the kit's spacing rules for wide TopMetal2 lines are the chip's to meet there.
 
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``.
+``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command on a copy of the layout of the final sign-off run. The views of a release come from this commit:
+
+commit: (filled at release)
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +141,15 @@ Hand-off
    * - ``kiruna_drs.v``
      - the gate-level netlist, with the antenna diodes and without the fill cells
    * - ``kiruna_drs_slow.spef``, ``kiruna_drs_typ.spef``, ``kiruna_drs_fast.spef``
-     - the parasitics of each corner
+     - the parasitics of each corner, estimates (below)
    * - ``kiruna_drs_func.sdc``, ``kiruna_drs_shift.sdc``
      - the constraints of each mode, as read on the layout
    * - ``kiruna_drs_MODE_CORNER.lib``
      - the timing view of one mode at one corner, library ``kiruna_drs_MODE_CORNER``, cell ``kiruna_drs``
    * - ``kiruna_drs_hold.rpt``
-     - the worst hold slack of each launch and capture clock in each mode and corner, and the share of hold buffers and delay cells in the standard-cell area
+     - the hold report by domain pair, with the share of hold buffers and delay cells in the standard-cell area
    * - ``SHA256SUMS``
      - the checksums of the files above
-
-There are six timing views, func and shift at each corner. A func view times clk_core, clk_cfg, clk_tx and clk_rx with test_mode and scan_en held at 0. A shift view times scan_clk alone, with test_mode, scan_en and the resets held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +171,28 @@ There are six timing views, func and shift at each corner. A func view times clk
      - 1.32 V, -55 C
      - 0.88 times nominal
 
-The router extracts the final layout once with the platform's rules. The slow and fast SPEF files are that extraction with the capacitance unit scaled, which spreads the corners as sign-off does, and resistance is nominal at every corner. The views and the hold report rest on these files. The router's extraction is not sign-off's. Its capacitance agrees with sign-off's within 2%, but its resistance is about a quarter of sign-off's in total. On the layout of this hand-off, the port figures of the func views at the slow and fast corners differed by up to 0.08 ns from flat timing on sign-off's parasitics, where the clocks arrive later, so the hold requirements of the inputs can be that much optimistic.
+Parasitics
+~~~~~~~~~~
 
-Each view is written in a router session of its own, with one corner's Liberty and SPEF loaded, from the mode's committed constraints without their ``set_driving_cell`` lines. The views carry the constraints' 5% derate in their setup and hold checks but not in their clock-to-output arcs, so the chip must apply the same derate to the block. Each clock pin carries the block's insertion delay, which the timer adds to the arcs once the chip's clocks are propagated. The router leaves exceptions with ``-to`` out of a view. None of the block's exceptions lies on a path from or to a port, as the view check below shows.
+The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On the signed-off layout, flat timing of the netlist on sign-off's parasitics put the port figures up to 0.078 ns from those on the hand-off's SPEF (the hold of rx_data[3] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.071 ns later (throttle in func at fast). The chip should therefore keep 0.08 ns of margin on the hold of the block's inputs and on the arrival of its outputs.
+
+Timing views
+~~~~~~~~~~~~
+
+There are six timing views, func and shift at each corner. A func view times clk_core, clk_cfg, clk_tx and clk_rx with test_mode and scan_en held at 0. A shift view times scan_clk alone, with test_mode, scan_en and the resets held at 1.
+
+Each view is written in a router session of its own, with one corner's Liberty and SPEF, from the mode's committed constraints without their ``set_driving_cell`` lines, because a timing model counts a port's driver into every arc. The session lists the libraries that it holds and stops if any is not of its corner. In the hand-off run of the signed-off layout every view session held exactly the four files of its corner (the cells and the three SRAMs). The views carry the constraints' 5% derate in their setup and hold checks but not in their clock-to-output arcs, so the chip must apply the same derate to the block. The router leaves exceptions with ``-through`` or ``-to`` out of a view, and none of the block's exceptions lies on a path from or to a port, as the views check shows.
 
 The SDC files are written by the router from the committed constraints at the slow corner, with the clock trees built. Each port delay therefore counts from a named register clock pin near the mean arrival of its clock (``-reference_pin``), and the files need no procedures of their own. The reason for each exception is given in the committed constraints.
+
+Hold report
+~~~~~~~~~~~
+
+The report gives, for each mode, the worst hold slack at each corner and its endpoint for every pair of launch and capture domains that has a hold check, and the reason for each pair that has none. In func each clock is a domain, and a port counts with the clock of its delay. In shift every register runs on scan_clk through the tree of its functional clock and counts in that clock's domain, and the ports form a domain of their own. An endpoint is marked when it is an SRAM pin, a scan input, a lockup latch, the first stage of a synchronizer or an output port.
+
+A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
+
+In the hand-off run of the signed-off layout the worst hold slack was 0.062 ns in func (fast, clk_core to clk_core, at an SRAM data pin) and 0.059 ns in shift (fast, clk_tx to the port up_data[14]), and the hold cells took 1.59% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's figure on its own parasitics is 0.059 ns.
 
 Checks
 ~~~~~~
@@ -116,11 +205,15 @@ Checks
    * - abstract
      - the LEF holds one macro of class BLOCK whose size and origin are the DEF's die, every pin of the DEF has the same name, direction, use and shapes in the LEF, and the GDS has the one top cell ``kiruna_drs`` with the die's extent
    * - views
-     - each view reads in OpenSTA, has the nominal voltage and temperature of its corner and a pin of the same direction for every port of the netlist, and, placed in a top level of the same ports, gives the worst setup and hold slack at every port and the arrival at every output within 0.020 ns of flat timing of the netlist on the same SPEF and constraints
-   * - hold share
-     - the hold report says PASS
+     - each view reads in OpenSTA, has the nominal voltage and temperature of its corner and a pin of the same direction for every port of the netlist, and, placed in a top level of the same ports, gives for each rising and falling edge the worst setup and hold slack at every port and the late and early arrival at every output within the check's tolerance of flat timing of the netlist on the same SPEF and constraints
+   * - sessions
+     - each router session that writes a view or an SDC holds exactly the Liberty files of its corner
+   * - hold report
+     - every mode and corner has its rows, timed on its own SPEF, and the hold share is under the specification's limit
 
-The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like. ``make handoff-cases`` spoils a copy of a file with each case in ``tests/cases/handoff`` and passes when its check fails with the failure that the case names.
+The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the signed-off layout the widest gap was 0.0091 ns (hold of s_axi_wdata[29] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
+
+``make handoff-cases`` spoils a copy of a file with each case in ``tests/cases/handoff`` and passes when its check fails with the failure that the case names.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +230,20 @@ The flat timing and the view are both read with the port delays counted from the
    * - ``view_slow_as_fast.sed``
      - the func slow view, labelled as the fast one
      - port figures off flat timing at the fast corner
+   * - ``view_hold_shifted.awk``
+     - the func fast view, with the hold arc of fcmd_accept moved by 1.5 times the tolerance
+     - the hold of fcmd_accept off flat timing
+   * - ``view_sdc_reads_slow.sed``
+     - the func constraints of the views, with a line that reads the slow cell library
+     - a session holding a library of another corner
+   * - ``hold_rows_estimated.sed``
+     - the hold rows, with func fast marked as timed on estimated parasitics
+     - rows not timed on the corner's SPEF
+
+Layout by unit
+--------------
+
+.. image:: layout_units.png
+   :width: 600
+
+The picture shows the standard cells of the final layout shaded by unit over the SRAM macros. It is a generated file, written by ``make picture-units`` (scripts/picture_units.py) from the final DEF. Cells are given their unit by the first part of their instance name. Logic gates that synthesis left without a unit's name take the unit of the cells that they drive, or else of the cells that drive them, and repair buffers are grey.

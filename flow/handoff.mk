@@ -77,21 +77,15 @@ $(HANDOFF)/$(HANDOFF_NAME).gds: $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.gds
 
 # hold report on the same parasitics as the views
 $(HANDOFF)/$(HANDOFF_NAME)_hold.rpt: $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_PARASITICS) \
-    scripts/checks.mk scripts/hold_share.tcl scripts/hold_pairs.tcl $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+    scripts/checks.mk scripts/hold_share.tcl scripts/hold_pairs.tcl flow/handoff.tcl $(HANDOFF_SDC_func) \
+    $(HANDOFF_SDC_shift)
 	@mkdir -p $(HANDOFF_WORK)/hold $(@D)
 	@rm -f $(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt
 	-$(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/scripts/checks.mk NUM_CORES=2 CHECKS_DIR=$(CURDIR)/$(HANDOFF_WORK)/hold \
 	  CHECKED_DEF=$(abspath $(HANDOFF_SOURCE))/6_final.def CHECKED_PARASITICS=$(CURDIR)/$(HANDOFF_WORK)/parasitics \
 	  check-hold-share > $(HANDOFF_WORK)/hold/run.log 2>&1
-	@for scene in $(HANDOFF_SCENES); do \
-	  mode=$${scene%_*}; corner=$${scene#*_}; \
-	  report=$(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt; \
-	  grep -q "^$$mode $$corner: parasitics extracted, $$corner.spef$$" $$report && \
-	  grep -Eq "^$$mode +$$corner +[a-z_]+ +[a-z_]+ +" $$report || \
-	    { echo "FAIL hand-off: the hold report has no rows of $$mode $$corner on $$corner.spef, see $(HANDOFF_WORK)/hold"; \
-	      exit 1; }; \
-	done
-	cp $(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt $@
+	$(HANDOFF_FLOW) do-handoff-hold-report HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_CAP_SCALES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_CAP_SCALE_$(corner)))"
 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
@@ -123,8 +117,9 @@ $(HANDOFF_WORK)/check/hold.pass: $(HANDOFF)/$(HANDOFF_NAME)_hold.rpt
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_SPOILED := $(HANDOFF_WORK)/cases
 
-# $(call handoff_spoil,CASE,ORIGINAL,COPY) applies a case and fails when it changes nothing
-handoff_spoil = sed -E -f $(HANDOFF_CASES)/$(1) $(2) > $(3) && ! cmp -s $(2) $(3)
+# $(call handoff_spoil,CASE,ORIGINAL,COPY) applies a sed or awk case and fails when it changes nothing
+handoff_spoil = case $(1) in *.awk) awk -f $(HANDOFF_CASES)/$(1) $(2) > $(3);; \
+  *) sed -E -f $(HANDOFF_CASES)/$(1) $(2) > $(3);; esac && ! cmp -s $(2) $(3)
 
 # $(call handoff_must_fail,CASE,LOG,COMMAND) runs a check on a spoiled copy and counts a pass, or
 # a failure other than the one that the case names, against it
@@ -133,9 +128,13 @@ handoff_must_fail = expected=$$(sed -n '1s/^\# fails with: //p' $(HANDOFF_CASES)
   elif grep -q "^FAIL.*$$expected" $(2); then echo "$(1): fails as it must"; grep -h '^FAIL' $(2); \
   else echo "$(1): fails, but not with '$$expected'"; grep -h '^FAIL' $(2); failed=1; fi
 
+# a view case names the view that it spoils and the corner that it is checked at
+HANDOFF_VIEW_CASES := view_slow_as_fast.sed:func_slow:fast view_hold_shifted.awk:func_fast:fast
+
 .PHONY: handoff-cases
 handoff-cases: $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib \
-    $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_PARASITICS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc)
+    $(HANDOFF)/$(HANDOFF_NAME)_func_fast.lib $(HANDOFF)/$(HANDOFF_NAME).v $(HANDOFF_PARASITICS) \
+    $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_views.sdc) $(HANDOFF)/$(HANDOFF_NAME)_hold.rpt
 	@rm -rf $(HANDOFF_SPOILED); mkdir -p $(HANDOFF_SPOILED); failed=0; \
 	for case in lef_size_rounded.sed lef_pin_renamed.sed; do \
 	  copy=$(HANDOFF_SPOILED)/$${case%.sed}.lef; \
@@ -144,10 +143,26 @@ handoff-cases: $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME)_func_sl
 	      --lef $$copy --def $(HANDOFF_SOURCE)/6_final.def --top $(HANDOFF_NAME)); \
 	  else echo "$$case: changes nothing"; failed=1; fi; \
 	done; \
-	case=view_slow_as_fast.sed; copy=$(CURDIR)/$(HANDOFF_SPOILED)/view_slow_as_fast.lib; \
-	if $(call handoff_spoil,$$case,$(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib,$$copy); then \
-	  $(call handoff_must_fail,$$case,$${copy%.lib}.log,$(HANDOFF_FLOW) do-handoff-check-view HANDOFF_MODE=func \
-	    HANDOFF_CORNER=fast HANDOFF_CHECKED_VIEW=$$copy HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_SPOILED)); \
+	for entry in $(HANDOFF_VIEW_CASES); do \
+	  case=$${entry%%:*}; scene=$${entry#*:}; scene=$${scene%:*}; corner=$${entry##*:}; \
+	  copy=$(CURDIR)/$(HANDOFF_SPOILED)/$${case%.*}.lib; \
+	  if $(call handoff_spoil,$$case,$(HANDOFF)/$(HANDOFF_NAME)_$$scene.lib,$$copy); then \
+	    $(call handoff_must_fail,$$case,$${copy%.lib}.log,$(HANDOFF_FLOW) do-handoff-check-view \
+	      HANDOFF_MODE=$${scene%_*} HANDOFF_CORNER=$$corner HANDOFF_CHECKED_VIEW=$$copy \
+	      HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_SPOILED)/$${case%.*}); \
+	  else echo "$$case: changes nothing"; failed=1; fi; \
+	done; \
+	case=view_sdc_reads_slow.sed; copy=$(CURDIR)/$(HANDOFF_SPOILED)/view_sdc_reads_slow.sdc; \
+	if $(call handoff_spoil,$$case,$(HANDOFF_WORK)/func_views.sdc,$$copy); then \
+	  $(call handoff_must_fail,$$case,$${copy%.sdc}.log,$(HANDOFF_FLOW) do-handoff-view HANDOFF_MODE=func \
+	    HANDOFF_CORNER=fast HANDOFF_VIEW_SDC=$$copy HANDOFF_DIR=$(CURDIR)/$(HANDOFF_SPOILED) \
+	    HANDOFF_LOGS=$(CURDIR)/$(HANDOFF_SPOILED)); \
+	else echo "$$case: changes nothing"; failed=1; fi; \
+	case=hold_rows_estimated.sed; copy=$(CURDIR)/$(HANDOFF_SPOILED)/hold_rows_estimated.rpt; \
+	if $(call handoff_spoil,$$case,$(HANDOFF_WORK)/hold/$(HANDOFF_NAME)_hold.rpt,$$copy); then \
+	  $(call handoff_must_fail,$$case,$${copy%.rpt}.log,$(HANDOFF_FLOW) do-handoff-hold-report \
+	    HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_HOLD_ROWS=$$copy \
+	    HANDOFF_HOLD_REPORT=$${copy%.rpt}_delivered.rpt HANDOFF_LOGS=$(CURDIR)/$(HANDOFF_SPOILED)); \
 	else echo "$$case: changes nothing"; failed=1; fi; \
 	[ $$failed -eq 0 ]
 
@@ -168,18 +183,20 @@ handoff_session = mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_WORK)/parasi
   $(3) HANDOFF_ODB=$(HANDOFF_ODB) $(OPENROAD_CMD) $(FLOW_DIR)/handoff.tcl > $(1) 2>&1 || \
   { tail -n 20 $(1); echo "FAIL hand-off: see $(1)"; rm -f $(2); exit 1; }
 
-.PHONY: do-handoff-layout do-handoff-view do-handoff-constraints do-handoff-check-view
+.PHONY: do-handoff-layout do-handoff-view do-handoff-constraints do-handoff-hold-report do-handoff-check-view
 do-handoff-layout:
 	@$(call handoff_session,$(HANDOFF_LOGS)/layout.log,\
 	  $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_WORK)/parasitics/nominal.spef,\
 	  HANDOFF_STEP=layout HANDOFF_LIBS= HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/nominal.spef)
 
+HANDOFF_VIEW_SDC ?= $(HANDOFF_WORK)/$(HANDOFF_MODE)_views.sdc
+
 do-handoff-view:
 	@$(call handoff_session,$(HANDOFF_LOGS)/$(HANDOFF_SCENE).log,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_SCENE).lib,\
 	  HANDOFF_STEP=timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" \
 	  HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/$(HANDOFF_CORNER).spef \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/$(HANDOFF_MODE)_views.sdc HANDOFF_LIBRARY=$(DESIGN_NAME)_$(HANDOFF_SCENE) \
+	  HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_LIBRARY=$(DESIGN_NAME)_$(HANDOFF_SCENE) \
 	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_SCENE).lib)
 
 do-handoff-constraints:
@@ -187,6 +204,16 @@ do-handoff-constraints:
 	  HANDOFF_STEP=constraints HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" \
 	  HANDOFF_SPEF=$(HANDOFF_WORK)/parasitics/$(HANDOFF_CORNER).spef HANDOFF_SDC=$(HANDOFF_SDC_$(HANDOFF_MODE)) \
 	  HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_MODE).sdc)
+
+# the delivered hold report, from the rows of every mode and corner
+HANDOFF_HOLD_ROWS ?= $(HANDOFF_WORK)/hold/$(DESIGN_NAME)_hold.rpt
+HANDOFF_HOLD_REPORT ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_hold.rpt
+
+do-handoff-hold-report:
+	@$(call handoff_session,$(HANDOFF_LOGS)/$(notdir $(HANDOFF_HOLD_REPORT:.rpt=.log)),$(HANDOFF_HOLD_REPORT),\
+	  HANDOFF_STEP=hold HANDOFF_HOLD_ROWS=$(HANDOFF_HOLD_ROWS) HANDOFF_HOLD_REPORT=$(HANDOFF_HOLD_REPORT) \
+	  HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_CAP_SCALES="$(HANDOFF_CAP_SCALES)" HANDOFF_LIBS=)
 
 # a view against flat timing of the netlist and parasitics that it came with
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check

@@ -3,8 +3,9 @@ set mode $::env(CHECKED_MODE)
 set corner $::env(CHECKED_CORNER)
 set label "hand-off view $mode $corner"
 
-# the view comes from the router's own delay calculation, which reads up to 13 ps off flat timing in
-# this timer on the clk_tx ports at the slow corner, so figures within 20 ps agree
+# the view comes from the router's own delay calculation and flat timing from this timer. on the
+# signed-off layout they differ by at most 9 ps (the hold of an AXI input in shift at the slow
+# corner), so figures within 20 ps agree, while a view of the wrong corner is 0.4 ns or more off.
 set tolerance 0.020
 
 proc fail {reason} {
@@ -12,7 +13,10 @@ proc fail {reason} {
   exit 1
 }
 
-# worst slack through each port and the arrival at each output
+# worst setup and hold slack through each port for each edge at the port, and the late and
+# early arrival of each edge at each output
+set figure_names {setup_rise setup_fall hold_rise hold_fall late_rise late_fall early_rise early_fall}
+
 proc port_figures {} {
   set figures {}
   set named {}
@@ -25,27 +29,44 @@ proc port_figures {} {
       continue
     }
     set direction [get_property $object direction]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set row [list $port $direction]
     foreach delay {max min} {
-      set worst -
-      foreach path [find_timing_paths $side $object -path_delay $delay -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "-" || $slack < $worst} {
-          set worst $slack
+      foreach edge {rise fall} {
+        set side [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+        set worst -
+        foreach path [find_timing_paths $side $object -path_delay $delay -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+          }
         }
+        lappend row $worst
       }
-      lappend row $worst
     }
     if {$direction eq "output"} {
       set pin [sta::get_port_pin $object]
-      set late [lmap edge {rise fall} { get_property $pin arrival_max_$edge }]
-      set early [lmap edge {rise fall} { get_property $pin arrival_min_$edge }]
-      lappend row [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]
+      foreach delay {max min} {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_${delay}_$edge]
+          lappend row [expr {[string is double -strict $arrival] ? $arrival : "-"}]
+        }
+      }
     }
     lappend figures $row
   }
   return $figures
+}
+
+# only the corner's own libraries
+proc libraries_of_corner {} {
+  set expected [lsort [lmap lib $::env(CHECKED_LIBS) { file normalize $lib }]]
+  if {$::env(CHECKED_STEP) eq "view"} {
+    set expected [list [file normalize $::env(CHECKED_VIEW)]]
+  }
+  set loaded [lsort [lmap lib [get_libs -quiet *] { file normalize [get_property $lib filename] }]]
+  if {$loaded ne $expected} {
+    fail "the session holds the libraries {$loaded}, not {$expected}"
+  }
 }
 
 # the same constraints in both sessions
@@ -66,6 +87,7 @@ if {$::env(CHECKED_STEP) eq "layout"} {
   link_design $design
   read_spef $::env(CHECKED_SPEF)
   constrain
+  libraries_of_corner
   set rows [open $::env(CHECKED_FIGURES) w]
   foreach row [port_figures] {
     puts $rows $row
@@ -137,6 +159,7 @@ foreach port [get_ports *] {
   }
 }
 constrain
+libraries_of_corner
 
 # figures against flat timing
 set stream [open $::env(CHECKED_FIGURES)]
@@ -148,6 +171,7 @@ if {[llength $flat] == 0 || [llength $flat] != [llength $figures]} {
 }
 set compared 0
 set widest 0.0
+set widest_at -
 foreach expected $flat actual $figures {
   if {[lindex $expected 0] ne [lindex $actual 0]} {
     fail "ports differ at [lindex $expected 0] and [lindex $actual 0]"
@@ -155,18 +179,22 @@ foreach expected $flat actual $figures {
   if {[llength $expected] != [llength $actual]} {
     fail "[lindex $expected 0] has the figures {[lrange $expected 1 end]} in flat timing and {[lrange $actual 1 end]} in the view"
   }
-  set names [lrange {setup hold late early} 0 [llength $expected]-3]
+  set names [lrange $figure_names 0 [llength $expected]-3]
   foreach what $names want [lrange $expected 2 end] got [lrange $actual 2 end] {
     if {$want eq "-" && $got eq "-"} {
       continue
     }
     if {$want eq "-" || $got eq "-"} {
-      fail "[lindex $expected 0] $what is $want in flat timing and $got in the view"
+      fail "[lindex $expected 0] [string map {_ " "} $what] is $want in flat timing and $got in the view"
     }
     set gap [expr {abs($want - $got)}]
-    set widest [expr {max($widest, $gap)}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_at "[lindex $expected 0] [string map {_ " "} $what]"
+    }
     if {$gap > $tolerance} {
-      fail [format "%s %s is %.3f ns in flat timing and %.3f ns in the view" [lindex $expected 0] $what $want $got]
+      fail [format "%s %s is %.3f ns in flat timing and %.3f ns in the view" [lindex $expected 0] \
+        [string map {_ " "} $what] $want $got]
     }
     incr compared
   }
@@ -174,5 +202,5 @@ foreach expected $flat actual $figures {
 if {$compared == 0} {
   fail "no figure to compare"
 }
-puts [format "PASS %s: %d figures of %d ports within %.3f ns of flat timing (widest gap %.4f ns)" \
-  $label $compared [llength $flat] $tolerance $widest]
+puts [format "PASS %s: %d figures of %d ports within %.3f ns of flat timing (widest gap %.4f ns, %s)" \
+  $label $compared [llength $flat] $tolerance $widest $widest_at]
