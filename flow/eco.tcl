@@ -187,6 +187,10 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
 } else {
   repair_design_helper
   repair_timing_helper
+
+  # a hold buffer with a long wire to a macro input can break the slew limit there, so the
+  # slews are repaired once more behind the hold repair
+  repair_design_helper
   detailed_placement
   route_changes
   extract

@@ -107,8 +107,9 @@ proc new_cell {master name location} {
   return $inst
 }
 
-# a chain must not end on the first stage of a synchronizer, whose output would then reach a
-# port beside its second stage. such an end trades places with the flip-flop before it.
+# a domain's run in a chain must not end on the first stage of a synchronizer, whose output would
+# then reach a lockup latch or a port beside its second stage. such an end trades places with the
+# flip-flop before it.
 proc synchronizer_input {inst} {
   regexp {/stage_1(\[\d+\])?\$} [string map {\\ {}} [$inst getName]]
 }
@@ -150,13 +151,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend sequence [list $domain $inst]
     }
   }
-  lassign [lindex $sequence end] last_domain last
-  lassign [lindex $sequence end-1] before_domain before
-  if {[synchronizer_input $last]} {
-    if {$before_domain ne $last_domain} {
-      utl::error FLW 902 "scan stitch: chain $chain would end on [$last getName]"
+  for {set index 0} {$index < [llength $sequence]} {incr index} {
+    lassign [lindex $sequence $index] domain inst
+    set next_domain [lindex $sequence [expr {$index + 1}] 0]
+    if {$next_domain ne $domain && [synchronizer_input $inst]} {
+      if {$index == 0 || [lindex $sequence [expr {$index - 1}] 0] ne $domain} {
+        utl::error FLW 902 "scan stitch: the $domain run of chain $chain would end on [$inst getName]"
+      }
+      set sequence [lreplace $sequence [expr {$index - 1}] $index [lindex $sequence $index] \
+        [lindex $sequence [expr {$index - 1}]]]
     }
-    set sequence [lreplace $sequence end-1 end [lindex $sequence end] [lindex $sequence end-1]]
   }
 
   set previous ""
