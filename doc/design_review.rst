@@ -110,5 +110,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 20
      - Every channel of each macro column was open at one end only, so the buses of three latency-buffer channels turned south at one corner and the lanes' and the scheduler's buses shared the west mouths of the derandomizer channels. Global routing ended over capacity there unless the layer adjustments were lowered to 0.4, 0.2, 0.1 and 0.0.
      - moderate
-     - The latency buffers stand 90 um off the west edge behind a routing corridor, a 60 um strip east of them may be filled to 40% only, and the east column stands 60 um off the east edge, so each channel is written from one end and read from the other.
+     - The latency buffers stand 90 um off the west edge behind a routing corridor, a 60 um strip east of them may be filled to 40% only, and the east column stands 60 um off the east edge, so each channel is written from one end and read from the other. A corridor of 21.6 um without cells runs along the east column's west edge, and the column edges that the buses pass lie on the router's 7.2 um grid.
      - global route with adjustments of 0.5, 0.35, 0.15 and 0.15 and no overflow, run record 14

@@ -158,7 +158,7 @@ Hold buffers. SRAM inputs need up to 1.05 ns of hold at the slow corner, so abou
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with its long edges west and east. Data enter on the west and leave on the east. The three latency-buffer macros stand in a column flush with the north edge, pins facing south onto channels of 60 um. The column stands 90 um off the west edge, and that strip is a routing corridor with no cells, through which the row register reaches the west end of every channel from the receive side. The capture registers leave at the east end, where a strip of 60 um beside the column may be filled to 40% only, because the buses of all three channels turn south there. The receive pins and FIFOs occupy the west edge below that column. The readout, the lanes and the predictor fill the centre. The four derandomizer macros and then the two frame-buffer macros stand in a column flush with the south edge and 60 um off the east edge, each with its pins facing north onto a 60 um channel. Each channel of that column is thus open at both ends, so the lanes write from the west and the scheduler reads from the east. The uplink pins sit on the east edge beside the frame buffers, with the scheduler west of them. The AXI slave and counters sit in the south-west by their pins, and the accept input register and the throttle output register next to their pins. Macros are placed R0 or MX, never turned by a quarter, because their Metal2 pins exit vertically. Signals cross macros only on Metal5.
+The outline is a 1.5:1 rectangle with its long edges west and east. Data enter on the west and leave on the east. The three latency-buffer macros stand in a column flush with the north edge, pins facing south onto channels of 60 um. The column stands 90 to 97 um off the west edge, so that its east edge lies on a line of the global router's 7.2 um grid, and that strip is a routing corridor with no cells, through which the row register reaches the west end of every channel from the receive side. The capture registers leave at the east end, where a strip of 60 um beside the column may be filled to 40% only, because the buses of all three channels turn south there. The receive pins and FIFOs occupy the west edge below that column. The readout, the lanes and the predictor fill the centre. The four derandomizer macros and then the two frame-buffer macros stand in a column flush with the south edge and 60 to 67 um off the east edge, with its west edge on a line of the router's grid, each with its pins facing north onto a 60 um channel. Each channel of that column is thus open at both ends, so the lanes write from the west and the scheduler reads from the east. A strip of 21.6 um along the column's west edge holds no cells, because the lanes' write buses run down that edge to the channel mouths. The uplink pins sit on the east edge beside the frame buffers, with the scheduler west of them. The AXI slave and counters sit in the south-west by their pins, and the accept input register and the throttle output register next to their pins. Macros are placed R0 or MX, never turned by a quarter, because their Metal2 pins exit vertically. Signals cross macros only on Metal5.
 
 Power
 -----

@@ -34,23 +34,30 @@ set frame_buffers [macros_of $block RM_IHPSG13_2P_256x16_c2_bm_bist]
 # and the capture registers leave east. the east column stands off the east edge, so that the
 # lanes write from the west and the scheduler reads from the east.
 
-# latency buffers, flush with the north edge, pins south
+# the global router's gcells are 7.2 um square from the die's origin. a macro edge that cuts a
+# gcell leaves it a few tracks, and the router overflowed in such gcells at the corners of both
+# columns, so the edge that the buses pass lies on a gcell line.
+set gcell $::env(MACRO_GRID)
+
+# latency buffers, flush with the north edge, pins south, east edge just inside a gcell line
 set top $core_top
 foreach inst $latency_buffers {
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set right [expr {ceil(($core_left + $west_gap + $width) / $gcell) * $gcell}]
+  set left [expr {$core_left + floor(($right - $width - $core_left) / $site_width) * $site_width}]
   set bottom [expr {$core_bottom + floor(($top - $height - $core_bottom) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $west_gap}] $bottom] \
-    -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set top [expr {$bottom - $channel}]
 }
 
-# derandomizers then frame buffers, flush with the south edge, pins north
+# derandomizers then frame buffers, flush with the south edge, pins north, west edge on a gcell line
 set bottom $core_bottom
 foreach inst [concat $derandomizers $frame_buffers] {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set left [expr {$core_left + floor(($core_right - $east_gap - $width - $core_left) / $site_width) * $site_width}]
+  set left [expr {floor(($core_right - $east_gap - $width) / $gcell) * $gcell}]
   place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation MX -exact
   $inst setPlacementStatus FIRM
   set bottom [expr {$core_bottom + ceil(($bottom + $height + $channel - $core_bottom) / $row_height) * $row_height}]
@@ -79,3 +86,15 @@ create_blockage -region [list $column_right $column_bottom [expr {$column_right 
 if {$west_gap > 0} {
   create_blockage -region [list $core_left $column_bottom $column_left $core_top]
 }
+
+# routing corridor west of the east column
+# the lanes' write buses run down the column's west edge to the channel mouths, so a strip beside
+# the edge holds no cells.
+set east_left $core_right
+set east_top $core_bottom
+foreach inst [concat $derandomizers $frame_buffers] {
+  set box [$inst getBBox]
+  set east_left [expr {min($east_left, [$box xMin] / double($dbu))}]
+  set east_top [expr {max($east_top, [$box yMax] / double($dbu) + $channel)}]
+}
+create_blockage -region [list [expr {$east_left - $::env(MACRO_EAST_CORRIDOR)}] $core_bottom $east_left $east_top]

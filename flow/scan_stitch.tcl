@@ -192,7 +192,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the RTL ties scan_out low. the tie goes, and a gate on scan_en after the last flip-flop keeps
-  # the port low in the functional mode, with no transparent element that could borrow time.
+  # the port low in the functional mode, with no transparent element that could borrow time. a
+  # buffer drives the port.
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$scan_out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -201,10 +202,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       remove_unloaded $driver
     }
   }
-  set gate [new_cell sg13g2_and2_2 "scan_out_${chain}_gate" [$previous getLocation]]
+  set location [$previous getLocation]
+  set gate [new_cell sg13g2_and2_1 "scan_out_${chain}_gate" $location]
+  set gate_net [odb::dbNet_create $block "scan_out_${chain}_gate_x"]
   [$gate findITerm A] connect [output_net $previous Q]
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-  [$gate findITerm X] connect $scan_out
+  [$gate findITerm X] connect $gate_net
+  set buffer [new_cell sg13g2_buf_2 "scan_out_${chain}_buffer" $location]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $scan_out
   puts "scan chain $chain: [llength $sequence] flip-flops"
 }
 puts "scan stitch: $lockups lockup latches"

@@ -37,7 +37,7 @@ check-floorplan:
 	  --floorplan $(FLOORPLAN_DEF_CHECKED) --placed $(PLACED_DEF_CHECKED) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --utilization $(CORE_UTILIZATION_TARGET) --aspect $(CORE_ASPECT) \
-	  --channel $(MACRO_CHANNEL) --west-gap $(MACRO_WEST_GAP) --east-gap $(MACRO_EAST_GAP) --keepout $(MACRO_KEEPOUT) \
+	  --channel $(MACRO_CHANNEL) --west-gap $(MACRO_WEST_GAP) --east-gap $(MACRO_EAST_GAP) --grid $(MACRO_GRID) --east-corridor $(MACRO_EAST_CORRIDOR) --keepout $(MACRO_KEEPOUT) \
 	  --layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 .PHONY: picture-place

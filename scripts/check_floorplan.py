@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--west-gap", type=float, required=True, help="latency buffers to the west edge")
     parser.add_argument("--east-gap", type=float, required=True, help="east column to the east edge")
+    parser.add_argument("--grid", type=float, required=True, help="gcell on which the column edges lie")
+    parser.add_argument("--east-corridor", type=float, required=True, help="strip west of the east column")
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
     parser.add_argument("--chains", type=int, default=8)
@@ -201,18 +203,27 @@ def main():
         check(clear and inside, f"{bare(name)} has a free {args.channel:.0f} um channel on its pin side")
     lb = [boxes[n] for n in macros if design["components"][n][0] == LATENCY_BUFFER]
     east = [boxes[n] for n in macros if design["components"][n][0] != LATENCY_BUFFER]
-    site_width = sizes["CoreSite"][0]
-    check(all(abs(b[0] - left - args.west_gap) < site_width for b in lb)
+    west = min(b[0] for b in lb) - left
+    check(all(args.west_gap <= b[0] - left < args.west_gap + args.grid for b in lb)
           and max(b[3] for b in lb) > top - row_height,
-          f"latency buffers flush with the north edge, {args.west_gap:.0f} um off the west edge")
-    check(all(abs(right - b[2] - args.east_gap) < site_width for b in east)
+          f"latency buffers flush with the north edge, {west:.1f} um off the west edge")
+    east_gap = right - max(b[2] for b in east)
+    check(all(args.east_gap <= right - b[2] < args.east_gap + args.grid for b in east)
           and min(b[1] for b in east) - bottom < 0.01,
-          f"derandomizers and frame buffers flush with the south edge, {args.east_gap:.0f} um off the east edge")
-    corridor = (left, min(b[1] for b in lb) - args.channel, min(b[0] for b in lb), top)
-    crowding = [name for name, (master, place) in design["components"].items()
-                if place and name not in boxes and not master.startswith("sg13g2_fill")
-                and overlap(box_of(design, sizes, name), corridor)]
-    check(not crowding, f"{len(crowding)} cells in the routing corridor west of the latency buffers")
+          f"derandomizers and frame buffers flush with the south edge, {east_gap:.1f} um off the east edge")
+    corridors = {
+        "west of the latency buffers": (left, min(b[1] for b in lb) - args.channel, min(b[0] for b in lb), top),
+        "west of the east column": (min(b[0] for b in east) - args.east_corridor, bottom,
+                                    min(b[0] for b in east), max(b[3] for b in east) + args.channel),
+    }
+    for where, corridor in corridors.items():
+        # a cell that abuts the corridor must not count through rounding
+        shrunk = (corridor[0] + 0.001, corridor[1] + 0.001, corridor[2] - 0.001, corridor[3] - 0.001)
+        crowding = [name for name, (master, place) in design["components"].items()
+                    if place and name not in boxes and not master.startswith("sg13g2_fill")
+                    and overlap(box_of(design, sizes, name), shrunk)]
+        check(not crowding, f"{len(crowding)} cells in the routing corridor {where}"
+              + (f", such as {bare(crowding[0])}" if crowding else ""))
     halos = [(b[0] - args.keepout, b[1] - args.keepout, b[2] + args.keepout, b[3] + args.keepout)
              for b in boxes.values()]
     intruders = [name for name, (master, place) in design["components"].items()
