@@ -21,3 +21,6 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 11b,sign-off (third whole run),6352,25824,0.000,0.000,0.059,2,1617278,55,0,11_third_signoff.rst
 12,"sign-off (fifth whole run, SIGNOFF PASS)",6352,25824,0.000,0.000,0.059,2,1617278,55,0,12_fifth_signoff.rst
 13,"sign-off (final whole run, SIGNOFF PASS, 12 bench runs)",6352,25824,0.000,0.000,0.059,2,1617278,55,0,13_final_signoff.rst
+14a,"global route, floorplan of commit 62861b4 with adjustments 0.5, 0.35, 0.15, 0.15",6352,25824,0.000,0.000,0.087,7,1610151,55,,14_floorplan_channels.rst
+14b,"global route, channels open at both ends (commit 7d112bf)",6352,25824,0.602,0.000,0.098,0,1610755,55,,14_floorplan_channels.rst
+14c,"repairs on the routed design (commit 7d112bf)",6352,25824,0.683,0.000,0.120,0,1615030,55,0,14_floorplan_channels.rst
