@@ -229,3 +229,6 @@ signoff: $(STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
+
+# verification beyond the sign-off bench: the predictor against its model and the mutant proofs
+include tests/proofs.mk

@@ -98,7 +98,7 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=tx_reset",
-      "+test=tx_stall",
+      "+test=link_order",
       "+test=cfg_reset",
       "+test=all_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]

@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The row age at the pop wraps after 512 BX, so an event that waited behind full derandomizers with stalled uplinks was read without the error flag, from rows already overwritten.
      - serious
      - Every queue entry carries an expiry bit, set once its age passes 512 - W - 2 while it waits.
-     - ``+test=tx_stall``
+     - ``+test=link_order``, whose last part stalls the uplinks
    * - 17
      - With a response toggle that moved only on an access, a reset of either side of the AXI crossing left the toggles out of step, so a later request was answered at once with stale data, or the last one was performed twice.
      - serious

@@ -193,6 +193,11 @@ Each link sends one byte per clk_tx cycle. Between frames, and during and after 
 
 A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes 512 - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack. Each lane's events leave in the order of their accepts. Events of different lanes, and the two links, are in no fixed order relative to each other, except that the scheduler serves the lanes round robin.
 
+First frame after an accept
+---------------------------
+
+The time from an accept to its frames depends on the rows that are read, the bytes that are kept and the frames queued ahead, and is not fixed in general. One case is exact, and it fixes the path from the end of a lane event through the scheduler to up_data. The design is idle when the accept queue is empty, no lane holds an event, the scheduler waits for an event, both frame buffers are empty and both links send 0xBC. An accept that finds the design idle and whose event is flagged reads no rows, and its four lane events end together. The start byte 0xFB of the first of their frames is then sent on link 0 from the first rising edge of clk_tx that comes at least 27 clk_core cycles after the clk_core edge that samples fcmd_accept. Because clk_tx is clk_core / 3, this is 27, 28 or 29 cycles, according to the phase of that edge against clk_tx, and it does not depend on the slot of the accept or on W. The first frame carries the lane that follows the last lane served, which is lane 0 after the core reset, and the other three follow on either link in round-robin order.
+
 Registers
 ---------
 

@@ -131,7 +131,7 @@ The throttle is raised when, for any lane, the occupancy plus 8R exceeds 256 wor
 Link scheduler and uplinks
 --------------------------
 
-The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. A lane event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
+The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. A lane event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. A lane event stays on the link of the previous event of its lane until that event has started to leave, so that the events of a lane leave in order. A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
 
 Each uplink (drs_uplink_tx) reads its frame buffer on clk_tx and sends one byte per clk_tx cycle on up_data, bits 7:0 of an entry first. When no whole frame is waiting it sends the idle byte 0xBC. The write pointer reaches clk_tx, and the read pointer clk_core, over the synchronous 1:3 crossing.
 

@@ -209,3 +209,25 @@ package drs_model_pkg;
   endfunction
 
 endpackage
+
+// predictor signals, filled only where a probe is bound into the RTL
+package drs_probe_pkg;
+
+  bit present = 0;
+  longint cycles = 0;
+  bit reset_n;
+  bit push;
+  bit [1:0] push_window_m1;
+  bit pop;
+  bit [3:0] done_valid;
+  bit [3:0][3:0] done_words;
+  bit [3:0][1:0] done_window_m1;
+  bit [3:0] release_valid;
+  bit [3:0][3:0] release_words;
+  bit [3:0][9:0] occupancy;
+  bit [5:0] level;
+  bit [7:0] reserve;
+  bit reserve_ready;
+  bit receive_started;
+
+endpackage

@@ -618,6 +618,186 @@ module kiruna_drs_tb;
     if (value === 1'b1) reserve_throttle_seen = 1;
   endfunction
 
+  // predictor model, run cycle by cycle where a probe reports the predictor's registers and the
+  // events whose timing the specification leaves to the design (pop, lane report, release)
+  localparam int UPDATE_DELAYS = 3;
+
+  bit predictor_synced = 0;
+  longint predictor_cycle = 0;
+  int predictor_accept = -1;
+  int predictor_occupancy [LANES];
+  int predictor_level = 0;
+  bit predictor_over = 1;
+  bit predictor_throttle = 1;
+  int predictor_windows [LANES][$];
+  int predictor_sizes [LANES][$];
+  longint predictor_checked = 0;
+  longint predictor_updates = 0;
+  int delayed_occupancy [UPDATE_DELAYS][LANES];
+  int delayed_level [UPDATE_DELAYS];
+  int delta_occupancy [UPDATE_DELAYS][LANES];
+  int delta_level [UPDATE_DELAYS];
+  longint delayed_misses [UPDATE_DELAYS];
+
+  function automatic void predictor_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      predictor_occupancy[lane] = 0;
+      predictor_windows[lane].delete();
+      predictor_sizes[lane].delete();
+      for (int d = 0; d < UPDATE_DELAYS; d++) begin
+        delayed_occupancy[d][lane] = 0;
+        delta_occupancy[d][lane] = 0;
+      end
+    end
+    for (int d = 0; d < UPDATE_DELAYS; d++) begin
+      delayed_level[d] = 0;
+      delta_level[d] = 0;
+    end
+    predictor_level = 0;
+    predictor_over = 1;
+    predictor_throttle = 1;
+  endfunction
+
+  function automatic int window_of_push(int a);
+    int window;
+    window = drs_probe_pkg::push_window_m1 + 1;
+    if (acc_options[a] == 1) return acc_window[a][0];
+    if (window != acc_window[a][0] && window != acc_window[a][1])
+      fail($sformatf("trigger %0d charged for W %0d, neither setting in force", acc_trigger[a], window));
+    return window;
+  endfunction
+
+  // the record holds the cycle that ended at edge e, and the registers as edge e - 1 left them
+  function automatic void predictor_step(longint e, logic value);
+    bit push;
+    int charge;
+    int delta [LANES];
+    int level_delta;
+    int worst;
+    bit over;
+    bit changed;
+
+    if (!drs_probe_pkg::present) return;
+    if (drs_probe_pkg::cycles != predictor_cycle + 1) predictor_synced = 0;
+    predictor_cycle = drs_probe_pkg::cycles;
+
+    if (!drs_probe_pkg::reset_n) begin
+      // a random start leaves the registers as they were until the first edge in reset
+      if (core_reset_applied) foreach (drs_probe_pkg::occupancy[lane])
+        if (drs_probe_pkg::occupancy[lane] != 0) fail($sformatf("lane %0d occupancy %0d in reset", lane, drs_probe_pkg::occupancy[lane]));
+      predictor_clear();
+      predictor_accept = -1;
+      predictor_synced = core_reset_applied;
+      if (core_reset_applied && value !== 1'b1) fail("throttle low while the predictor is in reset");
+      return;
+    end
+    if (!predictor_synced) return;
+
+    // registers against the model
+    predictor_checked++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (drs_probe_pkg::occupancy[lane] != predictor_occupancy[lane])
+        fail($sformatf("lane %0d occupancy %0d, model %0d", lane, drs_probe_pkg::occupancy[lane], predictor_occupancy[lane]));
+    end
+    if (drs_probe_pkg::level != predictor_level)
+      fail($sformatf("predictor queue level %0d, model %0d", drs_probe_pkg::level, predictor_level));
+    for (int d = 1; d < UPDATE_DELAYS; d++) begin
+      bit same;
+      same = drs_probe_pkg::level == delayed_level[d];
+      for (int lane = 0; lane < LANES; lane++) same = same && drs_probe_pkg::occupancy[lane] == delayed_occupancy[d][lane];
+      if (!same) delayed_misses[d]++;
+    end
+    if (drs_probe_pkg::reserve_ready && reserve_known && drs_probe_pkg::reserve != model_reserve)
+      fail($sformatf("predictor reserve %0d, model %0d", drs_probe_pkg::reserve, model_reserve));
+
+    // charge of the accept sampled one edge before
+    push = predictor_accept >= 0 && predictor_level < QUEUE_DEPTH;
+    if (drs_probe_pkg::push != push)
+      fail($sformatf("push %0d, model %0d at queue level %0d", drs_probe_pkg::push, push, predictor_level));
+    charge = 0;
+    if (push) begin
+      int window;
+      window = window_of_push(predictor_accept);
+      charge = event_charge(window);
+      for (int lane = 0; lane < LANES; lane++) predictor_windows[lane].push_back(window);
+    end
+    predictor_accept = -1;
+
+    // correction and release, each checked against the lane's own events
+    for (int lane = 0; lane < LANES; lane++) begin
+      delta[lane] = charge;
+      if (drs_probe_pkg::done_valid[lane]) begin
+        int window;
+        int words;
+        window = drs_probe_pkg::done_window_m1[lane] + 1;
+        words = drs_probe_pkg::done_words[lane];
+        if (predictor_windows[lane].size() == 0) fail($sformatf("lane %0d reported an event it was never charged for", lane));
+        else if (predictor_windows[lane].pop_front() != window) fail($sformatf("lane %0d reported W %0d out of order", lane, window));
+        if (words < 2 || words > event_charge(window))
+          fail($sformatf("lane %0d reported %0d words for W %0d", lane, words, window));
+        delta[lane] -= event_charge(window) - words;
+        predictor_sizes[lane].push_back(words);
+      end
+      if (drs_probe_pkg::release_valid[lane]) begin
+        int words;
+        words = drs_probe_pkg::release_words[lane];
+        if (predictor_sizes[lane].size() == 0) fail($sformatf("lane %0d released %0d words before its report", lane, words));
+        else if (predictor_sizes[lane].pop_front() != words) fail($sformatf("lane %0d released %0d words, not its packed size", lane, words));
+        delta[lane] -= words;
+      end
+    end
+    if (drs_probe_pkg::pop && predictor_level == 0 && !push) fail("queue pop with the queue empty");
+    level_delta = int'(push) - int'(drs_probe_pkg::pop);
+
+    // comparison and throttle registers, from the registers before this edge
+    worst = 0;
+    for (int lane = 0; lane < LANES; lane++) if (predictor_occupancy[lane] > worst) worst = predictor_occupancy[lane];
+    over = worst + FULL_EVENT_WORDS * drs_probe_pkg::reserve > LANE_WORDS || predictor_level + drs_probe_pkg::reserve > QUEUE_DEPTH;
+    predictor_throttle = predictor_over || !drs_probe_pkg::reserve_ready || !drs_probe_pkg::receive_started;
+    predictor_over = over;
+    // the reset pin acts through its synchronizer, which the record does not show yet
+    if (core_low_edges == 0 && value !== predictor_throttle)
+      fail($sformatf("throttle %0d at edge %0d, model %0d (lanes %0d %0d %0d %0d, queue %0d, R %0d)", value, e,
+                     predictor_throttle, predictor_occupancy[0], predictor_occupancy[1], predictor_occupancy[2],
+                     predictor_occupancy[3], predictor_level, drs_probe_pkg::reserve));
+
+    // update, and the same update taken one and two cycles late for the figure
+    changed = level_delta != 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      predictor_occupancy[lane] += delta[lane];
+      changed = changed || delta[lane] != 0;
+    end
+    predictor_level += level_delta;
+    if (changed) predictor_updates++;
+    for (int d = UPDATE_DELAYS - 1; d > 0; d--) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        delta_occupancy[d][lane] = delta_occupancy[d - 1][lane];
+        delayed_occupancy[d][lane] += delta_occupancy[d][lane];
+      end
+      delta_level[d] = delta_level[d - 1];
+      delayed_level[d] += delta_level[d];
+    end
+    for (int lane = 0; lane < LANES; lane++) delta_occupancy[0][lane] = delta[lane];
+    delta_level[0] = level_delta;
+  endfunction
+
+  // smallest delay of the update at which the registers matched the model in every cycle
+  function automatic void predictor_report();
+    int cycles;
+    if (!drs_probe_pkg::present) return;
+    if (predictor_checked < 1000 || predictor_updates < 100) begin
+      fail($sformatf("predictor model compared in only %0d cycles with %0d updates", predictor_checked, predictor_updates));
+      return;
+    end
+    cycles = -1;
+    if (errors == 0) cycles = 1;
+    for (int d = UPDATE_DELAYS - 1; d > 0; d--) if (delayed_misses[d] == 0) cycles = d + 1;
+    $display("predictor model: %0d cycles compared, %0d with an update, %0d and %0d misses at one and two cycles late",
+             predictor_checked, predictor_updates, delayed_misses[1], delayed_misses[2]);
+    $display("FIGURE occupancy_update_cycles %0d", cycles);
+    if (cycles != 1) fail($sformatf("occupancy update takes %0d cycles", cycles));
+  endfunction
+
   // core monitor and accept generator
   bit generator_on = 0;
   bit generator_driving = 0;
@@ -709,15 +889,18 @@ module kiruna_drs_tb;
     end
     core_served = core_high_edges >= 3;
 
+    predictor_step(e, value);
     if (core_served && aligned) advance_timeline(e);
-    if (core_served && accept_in === 1'b1) take_accept(e);
+    if (core_served && accept_in === 1'b1) begin
+      take_accept(e);
+      if (aligned && e > edge_aligned) predictor_accept = accept_count - 1;
+    end
     if (core_served && bx_reset_in === 1'b1) take_bx_reset(e);
     map_crossings();
 
     check_throttle(e, value);
     if (core_served && value === 1'b1) model_throttle_cycles++;
-    // scan_out is tied low in the RTL but carries the last flip-flop of each chain in a netlist
-    if (core_served && $isunknown(scan_out)) fail("scan_out unknown");
+    if (scan_en === 1'b0 && scan_out !== 8'h00) fail($sformatf("scan_out %02h with scan_en low", scan_out));
 
     history_accepts[slot_of(e)] = model_accepts;
     history_slips[slot_of(e)] = model_slips;
@@ -747,6 +930,7 @@ module kiruna_drs_tb;
   bit rx_start_request = 0;
   int rx_start_after = 3;
   int rx_keep = 16384;
+  int lane_keep [LANES] = '{-1, -1, -1, -1};
   int rx_gap = 0;
   bit [11:0] rx_dead = 0;
   bit [95:0] rx_data_next;
@@ -761,7 +945,7 @@ module kiruna_drs_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       bit [7:0] value;
       bit good;
-      value = byte_chance(seed, id, c, w, 2, rx_keep) ? byte_tag(seed, id, c, w) : 8'h00;
+      value = byte_chance(seed, id, c, w, 2, lane_keep[c / 3] >= 0 ? lane_keep[c / 3] : rx_keep) ? byte_tag(seed, id, c, w) : 8'h00;
       good = !rx_dead[c] && !byte_chance(seed, id, c, w, 3, rx_gap);
       if (rx_first && w == 0 && c == live) good = 1;
       data[8 * c +: 8] = good ? value : ((byte_tag(seed, id, c, w) ^ 8'h5A) | 8'h80);
@@ -813,6 +997,12 @@ module kiruna_drs_tb;
   longint link_start_time [LINKS];
   int link_need [LINKS] = '{0, 0};
   longint frames_started [LINKS] = '{0, 0};
+  int last_frame_lane [LINKS] = '{0, 0};
+  bit order_log_on = 0;
+  int order_link [$];
+  int order_lane [$];
+  int order_accept [$];
+  int order_words [$];
   longint cut_until = -1;
   bit tx_reset_applied = 0;
   int tx_low_edges = 0;
@@ -1059,6 +1249,7 @@ module kiruna_drs_tb;
       fail($sformatf("link %0d frame CRC %02h%02h, expected %04h", link, bytes[bytes.size() - 2], bytes[bytes.size() - 1], crc));
     for (int i = 0; i < count; i++) words.push_back({bytes[2 + 4 * i + 3], bytes[2 + 4 * i + 2], bytes[2 + 4 * i + 1], bytes[2 + 4 * i]});
     frames_seen[link]++;
+    last_frame_lane[link] = lane;
     position = -1;
     for (int i = 0; i < lane_queue[lane].size() && i < 64 && position < 0; i++) begin
       if (acc_trigger[lane_queue[lane][i]] == int'(words[0][31:8]) && acc_timeline[lane_queue[lane][i]] == timeline)
@@ -1089,6 +1280,12 @@ module kiruna_drs_tb;
     if (acc_maybe_lost[a] && !acc_optional[a] && acc_lanes_lost[a] > 0)
       fail($sformatf("trigger %0d lost on some lanes only", acc_trigger[a]));
     check_event(a, lane, words, start_time);
+    if (order_log_on) begin
+      order_link.push_back(link);
+      order_lane.push_back(lane);
+      order_accept.push_back(a);
+      order_words.push_back(count);
+    end
   endfunction
 
   function automatic void link_byte(int link, logic [7:0] value);
@@ -1932,6 +2129,7 @@ module kiruna_drs_tb;
     end
     $display("summary: %0d accepts, %0d frames, %0d payloads unchecked, %0d events with either flag allowed, %0d receive epochs",
              accept_count, frames_seen[0] + frames_seen[1], unchecked_payloads, ambiguous_flags, epoch_count);
+    predictor_report();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -2999,6 +3197,11 @@ module kiruna_drs_tb;
 
   // queued events that outlive their rows while clk_tx is stopped
   task automatic test_tx_stall();
+    bring_up();
+    stall_phases();
+  endtask
+
+  task automatic stall_phases();
     bit [31:0] value;
     bit [31:0] lost_before;
     int first;
@@ -3008,7 +3211,6 @@ module kiruna_drs_tb;
     int extra;
     longint block_bx;
     longint restart_bx;
-    bring_up();
     set_latency(20);
     set_window(4);
     rx_keep = 65536;
@@ -3070,6 +3272,175 @@ module kiruna_drs_tb;
     generator_wait(20000);
     drain();
     check_counters();
+  endtask
+
+
+  // first frame of an accept that finds the design idle, in core cycles from the edge that samples it
+  task automatic first_frame(input int offset, output longint delay, output int phase, output int accept,
+                             output int lane);
+    longint accept_time;
+    longint started;
+    wait_quiet();
+    while (!(both_idle > 40 && done_bytes[0].size() == 0 && done_bytes[1].size() == 0)) @(negedge clk_tx);
+    @(negedge clk_core);
+    while ((core_edge - edge_aligned) % 3 != offset) @(negedge clk_core);
+    started = frames_started[0];
+    accept = accept_count;
+    fcmd_accept <= 1'b1;
+    accept_time = $time + core_half;
+    @(negedge clk_core);
+    fcmd_accept <= 1'b0;
+    while (frames_started[0] == started && $time < accept_time + 2000 * core_period) @(negedge clk_tx);
+    delay = (link_start_time[0] - accept_time) / core_period;
+    phase = int'(((accept_time - core_half) / core_period) % 3);
+    @(negedge clk_tx);
+    lane = link_bytes[0].size() >= 2 ? int'(link_bytes[0][1][7:6]) : -1;
+  endtask
+
+  // every lane backlogged behind an uplink reset, so that the scheduler deals strictly round robin
+  // into frame buffers whose read pointers clk_tx, stopped, holds at 0
+  task automatic backlog_order(int count);
+    int first;
+    int start_lane;
+    int last_position [LINKS];
+    int written [LINKS];
+    int held [LANES];
+    int predicted;
+    int index [LANES * 64];
+    bit seen [LANES * 64];
+
+    wait_quiet();
+    drain();
+    @(negedge clk_tx);
+    rst_tx_n <= 1'b0;
+    repeat (4) @(negedge clk_tx);
+    first = accept_count;
+    repeat (count) begin
+      accept_pulse();
+      core_cycles(14);
+    end
+    core_cycles(800);
+    @(negedge clk_tx);
+    rst_tx_n <= 1'b1;
+    repeat (4) @(posedge clk_tx);
+    tx_clock_on = 0;
+    order_link.delete();
+    order_lane.delete();
+    order_accept.delete();
+    order_words.delete();
+    order_log_on = 1;
+    core_cycles(1500);
+    @(negedge clk_core);
+    tx_clock_on = 1;
+
+    // the release mark of the uplink reset falls after the restart, and no event was in flight at the reset
+    while (tx_edge <= tx_release_mark) @(negedge clk_tx);
+    for (int a = first; a < accept_count; a++) acc_optional[a] = 0;
+    drain();
+    order_log_on = 0;
+    if (order_link.size() != LANES * count) begin
+      fail($sformatf("%0d frames after the backlog, expected %0d", order_link.size(), LANES * count));
+      return;
+    end
+
+    // place of each lane event in the round robin, which starts at the first frame on link 0
+    start_lane = -1;
+    foreach (order_link[i]) if (start_lane < 0 && order_link[i] == 0) start_lane = order_lane[i];
+    foreach (seen[k]) seen[k] = 0;
+    last_position = '{-1, -1};
+    foreach (order_link[i]) begin
+      int k;
+      k = LANES * (order_accept[i] - first) + ((order_lane[i] - start_lane + LANES) % LANES);
+      if (k < 0 || k >= LANES * count || seen[k]) begin
+        fail($sformatf("lane %0d event of trigger %0d out of the backlog", order_lane[i], acc_trigger[order_accept[i]]));
+        return;
+      end
+      seen[k] = 1;
+      index[k] = i;
+      if (k <= last_position[order_link[i]])
+        fail($sformatf("link %0d sent lane %0d of trigger %0d after a later event of the round robin", order_link[i],
+                       order_lane[i], acc_trigger[order_accept[i]]));
+      last_position[order_link[i]] = k;
+    end
+
+    // byte credit with the read pointers held: the larger credit, link 0 on a tie, and a lane whose
+    // previous frame has not started to leave stays on its link, until a frame no longer fits
+    written = '{0, 0};
+    held = '{-1, -1, -1, -1};
+    predicted = 0;
+    for (int k = 0; k < LANES * count; k++) begin
+      int i;
+      int link;
+      int entries;
+      i = index[k];
+      entries = 2 + 2 * order_words[i];
+      link = held[order_lane[i]] >= 0 ? held[order_lane[i]] : (written[1] < written[0] ? 1 : 0);
+      if (256 - written[link] < entries) break;
+      if (order_link[i] != link)
+        fail($sformatf("lane %0d event of trigger %0d went to link %0d with %0d and %0d entries written, expected link %0d",
+                       order_lane[i], acc_trigger[order_accept[i]], order_link[i], written[0], written[1], link));
+      written[link] += entries;
+      held[order_lane[i]] = link;
+      predicted++;
+    end
+    $display("backlog: %0d lane events in round robin from lane %0d, the links of the first %0d predicted, %0d and %0d entries",
+             LANES * count, start_lane, predicted, written[0], written[1]);
+    if (predicted < 16) fail($sformatf("only %0d frames fitted before the frame buffers filled", predicted));
+  endtask
+
+  // round-robin order and link choice under unequal lane loads, and the first frame after an idle design
+  task automatic test_link_order();
+    longint delay;
+    int phase;
+    int accept;
+    int expected;
+    int first_lane;
+    int flagged [$];
+    bring_up();
+    set_latency(20);
+    set_window(4);
+
+    set_phase("backlog with unequal lanes");
+    lane_keep = '{65536, 0, 20000, 50000};
+    backlog_order(24);
+    check_counters(0);
+
+    set_phase("backlog with the loads turned");
+    lane_keep = '{0, 50000, 65536, 20000};
+    set_window(3);
+    backlog_order(20);
+    check_counters(0);
+    lane_keep = '{-1, -1, -1, -1};
+
+    // the frame of a flagged event leaves at the first clk_tx edge at least 27 cycles after its accept.
+    // the core reset starts the round robin at lane 0, and the rows before the new start flag the events
+    set_phase("first frame of a flagged event");
+    rx_keep = 30000;
+    for (int group = 0; group < 2; group++) begin
+      wait_quiet();
+      drain();
+      core_reset(24);
+      core_cycles(4);
+      realign();
+      set_latency(LATENCY_MAX);
+      for (int offset = 0; offset < 3; offset++) begin
+        first_frame(offset, delay, phase, accept, first_lane);
+        expected = 27 + (3 - (phase + 27) % 3) % 3;
+        flagged.push_back(accept);
+        if (delay != expected)
+          fail($sformatf("first frame of trigger %0d %0d cycles after its accept, expected %0d", acc_trigger[accept],
+                         delay, expected));
+        if (first_lane != 0)
+          fail($sformatf("first frame of trigger %0d carried lane %0d, expected lane 0", acc_trigger[accept], first_lane));
+      end
+    end
+    set_latency(20);
+    drain();
+    foreach (flagged[i]) if (acc_flag[flagged[i]] != 1) fail($sformatf("trigger %0d was not flagged", acc_trigger[flagged[i]]));
+    check_counters();
+
+    // the bench has room for twelve runs, so the stall test runs here as well
+    stall_phases();
   endtask
 
   // all resets together, from a random start
@@ -3157,6 +3528,7 @@ module kiruna_drs_tb;
       "cfg_reset": test_cfg_reset();
       "all_resets": test_all_resets();
       "tx_stall": test_tx_stall();
+      "link_order": test_link_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
