@@ -201,7 +201,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
 
 # checks of every landing, with one closing count of the steps
 SIGNOFF_CONFIG := signoff/kiruna_drs.toml
-TEST_STEPS := test-function check-floorplan equivalence test-equivalence-fault test-early
+TEST_STEPS := test-function check-floorplan equivalence test-equivalence-fault test-early verification
 
 .PHONY: test signoff $(TEST_STEPS)
 test:
@@ -223,11 +223,12 @@ test-equivalence-fault:
 test-early: $(STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 
-# the whole flow, the sign-off command and the project's own scripts
+# the whole flow, the sign-off command, the project's own sign-off scripts and its verification
 signoff: $(STAMPS)/final.done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory verification || status=1; \
 	exit $$status
 
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs

@@ -24,3 +24,4 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 14a,"global route, floorplan of commit 62861b4 with adjustments 0.5, 0.35, 0.15, 0.15",6352,25824,0.000,0.000,0.087,7,1610151,55,,14_floorplan_channels.rst
 14b,"global route, channels open at both ends (commit 7d112bf)",6352,25824,0.602,0.000,0.098,0,1610755,55,,14_floorplan_channels.rst
 14c,"repairs on the routed design (commit 7d112bf)",6352,25824,0.683,0.000,0.120,0,1615030,55,0,14_floorplan_channels.rst
+15,"sign-off (whole run, SIGNOFF PASS, gated scan outputs, channels open at both ends)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,15_gated_scan_signoff.rst
