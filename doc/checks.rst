@@ -80,8 +80,9 @@ Scan shift
 
 ``scan_chains.tcl`` writes the netlist of the layout and walks each chain from its scan_in port.
 A hop is followed from a flip-flop's output to the SCD pin of the next flip-flop or the D pin of
-a lockup latch, through any buffer, delay cell or inverter that repair put in between, until the
-scan_out port of the same index. The flip-flops, lockup latches and inversions of each chain are
+a lockup latch, through any buffer, delay cell or inverter that repair put in between and through
+the A input of the AND gate on scan_en at the chain's end, until the scan_out port of the same
+index. The flip-flops, lockup latches and inversions of each chain are
 written to ``scan_shift/chains.txt``.
 
 The testbench holds test_mode and scan_en at 1 and every reset pin at 1, and runs scan_clk at

@@ -79,7 +79,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next"
 
-# the extra rules run one tile on one core. on this die one tile had not ended after 75 minutes,
-# so they are left out as at a release, which the run prints.
+# the kit's extra rules run each tile on one core and take 37 minutes on this die, two tiles most
+# of it. routine runs leave them out, as a release does, and they ran to the end on the released
+# layout in a run of their own (run record 16).
 [decks]
 extra_rules = false
