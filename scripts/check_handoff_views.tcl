@@ -47,8 +47,10 @@ proc port_figures {} {
       set pin [sta::get_port_pin $object]
       foreach delay {max min} {
         foreach edge {rise fall} {
+          # an output that case analysis holds constant (scan_out in func) has no arrival
           set arrival [get_property $pin arrival_${delay}_$edge]
-          lappend row [expr {[string is double -strict $arrival] ? $arrival : "-"}]
+          set timed [expr {[string is double -strict $arrival] && abs($arrival) < 1e30}]
+          lappend row [expr {$timed ? $arrival : "-"}]
         }
       }
     }
