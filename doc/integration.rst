@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. Figures marked as those of the signed-off layout come from the run record *Final whole sign-off run* and from the hand-off run of the same layout (section Hand-off), and are refilled from the final layout at release.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. Figures marked as those of the signed-off layout come from the release run (run record *Release 1.0*): ``make signoff`` and then ``make handoff`` in a clean clone (section Hand-off).
 
 Clocks
 ------
@@ -30,7 +30,7 @@ Clocks
 
 clk_core, clk_cfg and clk_tx must arrive at the block's ports with at most 0.100 ns of skew between any two of them, at every corner. Their crossings inside the block are single-cycle paths with no synchronizer, and the block's constraints carry this allowance in the uncertainty of every path between two of these clocks. A larger skew costs hold margin on these crossings one for one.
 
-The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.889 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
+The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.970 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
 
 Resets
 ------
@@ -87,26 +87,26 @@ Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um deep
    * - up_data, throttle, clk_tx, rst_tx_n
      - east
      - Metal3
-     - y = 1,161.30 to 1,201.62
+     - y = 930.30 to 1,201.62
    * - s_axi_*, clk_cfg, rst_cfg_n
      - south
      - Metal2
-     - x = 282.72 to 385.44
+     - x = 249.12 to 351.84
    * - fcmd_accept, fcmd_bx_reset, clk_core, rst_core_n
      - south
      - Metal2
-     - x = 523.68 to 526.56
+     - x = 476.64 to 479.52
    * - scan_in, scan_out, scan_en, scan_clk, test_mode
      - south
      - Metal2
-     - x = 528.48 to 701.28
+     - x = 481.44 to 639.84
 
 Signals are routed inside the block on Metal1 to Metal5. The LEF blocks every layer from Metal1 to TopMetal1 over the whole outline, so the chip reaches the pins only from outside the outline.
 
 Power
 -----
 
-The supply pins are vertical TopMetal1 straps over the full height of the block, from y = 3.56 um to 2,105.68 um. Each strap is 2.2 um wide, and the straps of each net repeat every 75.6 um. There are 19 VSS straps, the first starting at x = 17.3 um, and 18 VDD straps, the first starting at x = 55.1 um, so each VDD strap lies 37.8 um east of a VSS strap. The chip must join every strap from its TopMetal2 grid, because the block's drop below is measured with every strap held at the supply.
+The supply pins are vertical TopMetal1 straps over the full height of the block, from y = 3.56 um to 2,105.68 um. Each strap is 2.2 um wide, and the straps of each net repeat every 75.6 um. There are 19 VSS straps, the first starting at x = 17.3 um, and 18 VDD straps, the first starting at x = 55.1 um, so each VDD strap lies 37.8 um east of a VSS strap. The macro grid of the east column adds six shorter VDD pieces of the same width, beside the east ends of the derandomizer macros (starting at x = 1,366.08 um) and of the frame-buffer macros (starting at x = 1,363.80 um). The chip must join every strap and piece from its TopMetal2 grid, because the block's drop below is measured with every VDD and VSS pin shape held at the supply.
 
 .. list-table::
    :header-rows: 1
@@ -115,19 +115,17 @@ The supply pins are vertical TopMetal1 straps over the full height of the block,
      - Share of the supply
    * - specification's budget for block and chip together
      - 3%
-   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.1 mW)
-     - 0.087% (1.05 mV)
+   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.3 mW)
+     - 0.060% (0.71 mV)
    * - left for the chip, from its supply to the block's straps
-     - 2.913% (35.0 mV at 1.20 V)
+     - 2.940% (35.3 mV at 1.20 V)
 
 The block draws nothing on TopMetal2, which the project's TopMetal2 script checks on the final GDS. TopMetal2 over the whole block is the chip's, and the kit's spacing rules for wide TopMetal2 lines are the chip's to meet there.
 
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command on a copy of the layout of the final sign-off run. The views of a release come from this commit:
-
-commit: (filled at release)
+``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.0 come from the layout that the flow of commit 778162a built there, and were written and checked by the hand-off rules of commit 31a9771, which changed only the views check. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +172,7 @@ commit: (filled at release)
 Parasitics
 ~~~~~~~~~~
 
-The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On the signed-off layout, flat timing of the netlist on sign-off's parasitics put the port figures up to 0.078 ns from those on the hand-off's SPEF (the hold of rx_data[3] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.071 ns later (throttle in func at fast). The chip should therefore keep 0.08 ns of margin on the hold of the block's inputs and on the arrival of its outputs.
+The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On the signed-off layout, flat timing of the hand-off netlist on sign-off's parasitics put the port figures up to 0.091 ns from those on the hand-off's SPEF (the hold of rx_data[15] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.088 ns later (throttle in func at typical). The chip should therefore keep 0.1 ns of margin on the hold of the block's inputs and on the arrival of its outputs.
 
 Timing views
 ~~~~~~~~~~~~
@@ -192,7 +190,7 @@ The report gives, for each mode, the worst hold slack at each corner and its end
 
 A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
 
-In the hand-off run of the signed-off layout the worst hold slack was 0.062 ns in func (fast, clk_core to clk_core, at an SRAM data pin) and 0.059 ns in shift (fast, clk_tx to the port up_data[14]), and the hold cells took 1.59% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's figure on its own parasitics is 0.059 ns.
+In the hand-off run of the signed-off layout the worst hold slack was 0.115 ns in func (fast, clk_cfg to clk_cfg) and 0.067 ns in shift (fast, clk_tx to the port up_data[9]), and the hold cells took 1.82% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's worst hold slack on its own parasitics is 0.096 ns (shift, fast).
 
 Checks
 ~~~~~~
@@ -211,7 +209,7 @@ Checks
    * - hold report
      - every mode and corner has its rows, timed on its own SPEF, and the hold share is under the specification's limit
 
-The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the signed-off layout the widest gap was 0.0091 ns (hold of s_axi_wdata[29] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
+The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the signed-off layout the widest gap was 0.0072 ns (hold of s_axi_wdata[3] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
 
 ``make handoff-cases`` spoils a copy of a file with each case in ``tests/cases/handoff`` and passes when its check fails with the failure that the case names.
 

@@ -25,3 +25,7 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 14b,"global route, channels open at both ends (commit 7d112bf)",6352,25824,0.602,0.000,0.098,0,1610755,55,,14_floorplan_channels.rst
 14c,"repairs on the routed design (commit 7d112bf)",6352,25824,0.683,0.000,0.120,0,1615030,55,0,14_floorplan_channels.rst
 15,"sign-off (whole run, SIGNOFF PASS, gated scan outputs, channels open at both ends)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,15_gated_scan_signoff.rst
+16a,"make signoff, clean clone of commit 149ec6f (SIGNOFF PASS, lock not compared)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,16_release.rst
+16b,"make signoff, clean clone of commit 778162a (SIGNOFF PASS, 30 checks)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,16_release.rst
+16c,"extra DRC rules, layout of commit 7d112bf",,,,,,,,,0,16_release.rst
+16d,"make handoff and signoff --release, same clone (SIGNOFF PASS)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,16_release.rst

@@ -4,7 +4,7 @@ set corner $::env(CHECKED_CORNER)
 set label "hand-off view $mode $corner"
 
 # the view comes from the router's own delay calculation and flat timing from this timer. on the
-# signed-off layout they differ by at most 9 ps (the hold of an AXI input in shift at the slow
+# signed-off layout they differ by at most 7 ps (the hold of an AXI input in shift at the slow
 # corner), so figures within 20 ps agree, while a view of the wrong corner is 0.4 ns or more off.
 set tolerance 0.020
 
