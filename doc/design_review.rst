@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,24 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The latency buffers stand 90 um off the west edge behind a routing corridor, a 60 um strip east of them may be filled to 40% only, and the east column stands 60 um off the east edge, so each channel is written from one end and read from the other. A corridor of 21.6 um without cells runs along the east column's west edge, and the column edges that the buses pass lie on the router's 7.2 um grid.
      - global route with adjustments of 0.5, 0.35, 0.15 and 0.15 and no overflow, run record 14
+   * - 21
+     - A lane keeps the link of its previous event while that event waits, so with buffers deeper than one round of events a standing backlog holds lanes on their links. After a burst of 28 accepts at W = 4 in which lanes 0 and 1 keep 16 bytes and lanes 2 and 3 none, and then lanes 0 and 2 become the heavy ones at 80 bytes per accept, link 0 carries 56 bytes per accept and the rate falls to 0.716 MHz while link 1 idles (the reviewer's cycle model of the scheduler).
+     - moderate
+     - The specification states the rate with this rule (section Sizes and margins, Rates). The throttle holds the stream without loss. Taking the rule out of the scheduler is an RTL change after the release, and the reviewer's argument that the credit choice alone keeps the start order was not checked here, so the rule stays.
+     - not covered; no bench run measures the idle bytes per link under this sequence
+   * - 22
+     - The 21.6 um strip along the east column's west edge gives about 98 vertical tracks, and beside the top derandomizer the write buses of the three below it need 126 to 129, by hand count.
+     - low
+     - None. The global route of the flow ends with no gcell edge over capacity there, because the buses also take the lanes' own Metal2 and Metal4 beside the strip.
+     - global route of the flow, run record 14, and the floorplan check of the strip in CI
+   * - 23
+     - The rule that a lane's events leave in order held only for the start of their frames. A 12-byte frame on one link ends before a 36-byte frame of the same lane that started first on the other, and the rule did not say when the link is chosen.
+     - low
+     - The specification now says that the frames of a lane start in order, that a receiver orders events by the trigger number in H0, and that the link is chosen in every cycle while an event waits and fixed when its frame starts.
+     - every bench run holds each lane's frames to trigger order as they complete at up_data; no run produced a short frame that overtakes a long one, so the reversed case is not covered
+   * - 24
+     - The derandomizer read into the scheduler (5.27 ns clock-to-output at the slow corner and up to about 1.4 mm of wire) was missing from the timing budget.
+     - low
+     - The budget names it. The read data are not registered at the channel's end.
+     - setup at the slow corner in sign-off (+0.633 ns worst, run record 16)
+
