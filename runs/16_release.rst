@@ -3,8 +3,8 @@ Release 1.0: make signoff from a clean checkout, the hand-off and the release ru
 
 ``make signoff`` was run twice from a fresh clone with build/ empty, each time in one piece: the
 whole flow from synthesis to GDS, the sign-off command, the project's seven sign-off scripts, the
-predictor model and the mutant proofs. The first clone (commit 149ec6f) lay where ../shared did
-not exist beside it, so its lock check had nothing to compare. The second (commit 778162a, which
+predictor model and the mutant proofs. The first clone (commit 149ec6f) lay where the locked
+limits were not beside it, so its lock check had nothing to compare. The second (commit 778162a, which
 changed only documents, pictures, the comment beside ``extra_rules`` and the empty pending list)
 lay beside the project's checkout, and is the run that the release names. Both took about
 22 minutes on ten cores::

@@ -2135,7 +2135,7 @@ module kiruna_drs_tb;
     $finish;
   endtask
 
-  // test helpers
+  // test procedures
   task automatic wait_bx(longint bx);
     @(negedge clk_core);
     while (!aligned || (core_edge - edge_aligned) / 3 < bx) @(negedge clk_core);
