@@ -233,3 +233,4 @@ signoff: $(STAMPS)/final.done
 
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
+include eco/1.1/release.mk

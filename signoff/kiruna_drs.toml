@@ -1,13 +1,20 @@
-include = "signoff/kiruna_drs.limits.toml"
-design = "design.json"
+include = ["signoff/kiruna_drs.limits.toml", "signoff/kiruna_drs-1.1.frozen.toml"]
+name = "kiruna_drs-1.1"
+design = "designs/kiruna_drs-1.1.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
 [files]
-synth = "build/flow/results/1_2_yosys.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/release-1.1/synth/results/1_2_yosys.v"
+def = "build/release-1.1/flow/results/6_final.def"
+gds = "build/release-1.1/flow/results/6_final.gds"
+
+# the ECO starts from the final layout of release 1.0
+[frozen]
+start = "build/flow/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO of the link scheduler on the routed database of release 1.0"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,548 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 1_0_final.odb 1_0_final.sdc
+
+# the router follows every change from here on
+global_route -start_incremental
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set changes [open $::env(REPORTS_DIR)/5_5_eco_changes.txt w]
+
+proc clean_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+proc register_name {inst} {
+  regsub {\$_[A-Z0-9_]+_$} [clean_name $inst] {} base
+  return $base
+}
+
+proc is_register {master} {
+  regexp {^sg13g2_(s?dfrbp|dllr|dlh|sdfbb)} [$master getName]
+}
+
+# input pins that load a net, diodes aside
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# nets whose pins change lose their wires and are routed again
+set ::touched {}
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::touched [$net getId] $net
+  }
+}
+
+proc reconnect {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register [$inst getMaster]]} {
+    dict set registers [register_name $inst] $inst
+  }
+}
+set start_cells [llength [$block getInsts]]
+
+# new logic from the resynthesized netlist
+# each cone cell is created once, with its nets. a leaf net is the database's own net of the
+# register, port or macro pin that drives it in the new netlist.
+set leaf_nets {}
+set eco_nets {}
+set eco_cells {}
+set tie_count 0
+
+proc eco_net {key} {
+  global block eco_nets leaf_nets
+  if {[dict exists $leaf_nets $key]} {
+    return [dict get $leaf_nets $key]
+  }
+  if {![dict exists $eco_nets $key]} {
+    dict set eco_nets $key [odb::dbNet_create $block "eco11_net_[dict size $eco_nets]"]
+  }
+  return [dict get $eco_nets $key]
+}
+
+set patch [open $::env(ECO_PATCH)]
+set lines {}
+while {[gets $patch line] >= 0} {
+  lappend lines $line
+}
+close $patch
+
+foreach line $lines {
+  if {[lindex $line 0] ne "leaf"} {
+    continue
+  }
+  lassign $line - key kind name pin
+  switch $kind {
+    register {
+      if {![dict exists $registers $name]} {
+        utl::error FLW 920 "eco: the database has no register $name"
+      }
+      set iterm [[dict get $registers $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        utl::error FLW 921 "eco: $name/$pin drives no net"
+      }
+      dict set leaf_nets $key [$iterm getNet]
+    }
+    port {
+      dict set leaf_nets $key [[$block findBTerm $name] getNet]
+    }
+    macro {
+      dict set leaf_nets $key [[[$block findInst $name] findITerm $pin] getNet]
+    }
+    tie {
+      set master [expr {$name eq "hi" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set output [expr {$name eq "hi" ? "L_HI" : "L_LO"}]
+      set tie [odb::dbInst_create $block [$db findMaster $master] "eco11_tie_[incr tie_count]"]
+      set net [odb::dbNet_create $block "eco11_tie_[incr tie_count]_net"]
+      [$tie findITerm $output] connect $net
+      dict set eco_cells [$tie getName] $tie
+      dict set leaf_nets $key $net
+    }
+  }
+}
+
+foreach line $lines {
+  switch [lindex $line 0] {
+    cell {
+      lassign $line - name master
+      set inst [odb::dbInst_create $block [$db findMaster $master] "eco11_[string trim $name _]"]
+      dict set eco_cells $name $inst
+    }
+    pin {
+      lassign $line - name pin key
+      set net [eco_net $key]
+      [[dict get $eco_cells $name] findITerm $pin] connect $net
+      touch $net
+    }
+    target {
+      lassign $line - name pin key
+      set iterm [[dict get $registers $name] findITerm $pin]
+      puts $changes "rewired $name/$pin"
+      reconnect $iterm [eco_net $key]
+    }
+  }
+}
+puts "eco: [dict size $eco_cells] cells and [dict size $eco_nets] nets of new logic"
+
+# removed registers
+# the scan chain is closed over each removed flip-flop. its scan input net takes every load of
+# its output that leads on along the chain.
+proc scan_successor {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D") ||
+      ([string match scan_out_*_gate [clean_name $inst]] && $pin eq "A")} {
+    return 1
+  }
+  if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [loads [$output getNet]] {
+          if {[scan_successor $load]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set removed {}
+foreach line $lines {
+  if {[lindex $line 0] eq "remove"} {
+    lappend removed [lindex $line 1]
+  }
+}
+foreach name $removed {
+  if {![dict exists $registers $name]} {
+    utl::error FLW 922 "eco: the database has no register $name to remove"
+  }
+  set inst [dict get $registers $name]
+  set scan_in [[$inst findITerm SCD] getNet]
+  foreach load [loads [[$inst findITerm Q] getNet]] {
+    if {[scan_successor $load]} {
+      reconnect $load $scan_in
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  puts $changes "removed [clean_name $inst] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  dict unset registers $name
+}
+
+# dead logic
+# a cell whose outputs load nothing goes, and so do the cells that fed only it. registers,
+# macros and cells without outputs stay, and so does the new logic.
+proc sweep {} {
+  global block changes eco_cells
+  set new_cells {}
+  dict for {name inst} $eco_cells {
+    dict set new_cells [$inst getId] 1
+  }
+  set swept 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_register $master] || [dict exists $new_cells [$inst getId]] ||
+          [$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} {
+            set loaded 1
+          }
+        }
+      }
+      if {$outputs == 0 || $loaded} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      puts $changes "removed [clean_name $inst] [$master getName]"
+      odb::dbInst_destroy $inst
+      incr swept
+      set again 1
+    }
+  }
+
+  # nets left without a driver or a load, with their diodes
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {[driver $net] eq "" || ![llength [loads $net]]} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          puts $changes "removed [clean_name $inst] sg13g2_antennanp"
+          odb::dbInst_destroy $inst
+          incr swept
+        }
+      }
+      if {![llength [$net getITerms]]} {
+        dict unset ::touched [$net getId]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return $swept
+}
+puts "eco: [sweep] dead cells removed"
+
+# scan chains
+# each chain is walked from its scan_in port. an element is a flip-flop, a lockup latch or the
+# gate on scan_en at the end.
+proc scan_next {net} {
+  set found {}
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$load getMTerm] getName]
+    if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D") ||
+        ([string match scan_out_*_gate [clean_name $inst]] && $pin eq "A")} {
+      lappend found $load
+    } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [scan_next [$output getNet]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_elements {chain} {
+  global block
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set elements {}
+  while {1} {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      utl::error FLW 923 "eco: scan chain $chain has [llength $next] successors after [llength $elements] elements"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[string match scan_out_*_gate [clean_name $inst]]} {
+      return $elements
+    }
+    lappend elements $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+proc flop_count {elements} {
+  llength [lsearch -all -inline -glob [lmap inst $elements { [$inst getMaster] getName }] sg13g2_sdf*]
+}
+
+set chains 8
+set lengths {}
+set total 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict set elements $chain [chain_elements $chain]
+  dict set lengths $chain [flop_count [dict get $elements $chain]]
+  incr total [dict get $lengths $chain]
+}
+puts "eco: scan chains of [dict values $lengths] flip-flops"
+
+# chains are evened out at their ends. every chain ends with its run of clk_cfg flip-flops in the
+# south-west, so the last flip-flops of a long chain move to the end of a short one there, and
+# the chains keep their order of domains.
+set order [lsort -integer -decreasing -index 1 [lmap chain [dict keys $lengths] { list $chain [dict get $lengths $chain] }]]
+set targets {}
+set index 0
+foreach item $order {
+  dict set targets [lindex $item 0] [expr {$total / $chains + ($index < $total % $chains ? 1 : 0)}]
+  incr index
+}
+set donors {}
+set receivers {}
+dict for {chain length} $lengths {
+  set difference [expr {$length - [dict get $targets $chain]}]
+  if {$difference > 0} {
+    lappend donors [list $chain $difference]
+  } elseif {$difference < 0} {
+    lappend receivers [list $chain [expr {-$difference}]]
+  }
+}
+
+proc gate_input {chain} {
+  [[ord::get_db_block] findInst "scan_out_${chain}_gate"] findITerm A
+}
+
+proc synchronizer_input {inst} {
+  regexp {/stage_1(\[\d+\])?\$} [clean_name $inst]
+}
+
+foreach receiver $receivers {
+  lassign $receiver to needed
+  while {$needed > 0} {
+    set donor_index [lsearch -index 1 -integer -not $donors 0]
+    if {$donor_index < 0} {
+      utl::error FLW 924 "eco: no flip-flops left to even out scan chain $to"
+    }
+    lassign [lindex $donors $donor_index] from spare
+    set count [expr {min($spare, $needed)}]
+    set from_elements [dict get $elements $from]
+    set block_start [expr {[llength $from_elements] - $count}]
+    set moved [lrange $from_elements $block_start end]
+    set keeper [lindex $from_elements [expr {$block_start - 1}]]
+    foreach inst [concat $moved [list $keeper]] {
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        utl::error FLW 925 "eco: the end of scan chain $from holds [clean_name $inst], not a flip-flop of its last domain"
+      }
+    }
+    if {[synchronizer_input $keeper]} {
+      utl::error FLW 926 "eco: scan chain $from would end on [clean_name $keeper]"
+    }
+    set to_elements [dict get $elements $to]
+    set last [lindex $to_elements end]
+
+    reconnect [gate_input $from] [[$keeper findITerm Q] getNet]
+    reconnect [[lindex $moved 0] findITerm SCD] [[$last findITerm Q] getNet]
+    reconnect [gate_input $to] [[[lindex $moved end] findITerm Q] getNet]
+    puts $changes "scan [llength $moved] flip-flops from the end of chain $from to the end of chain $to"
+
+    dict set elements $from [lrange $from_elements 0 [expr {$block_start - 1}]]
+    dict set elements $to [concat $to_elements $moved]
+    lset donors $donor_index 1 [expr {$spare - $count}]
+    incr needed -$count
+  }
+}
+puts "eco: [sweep] dead scan buffers removed"
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend lengths [flop_count [chain_elements $chain]]
+}
+puts "eco: scan chains of $lengths flip-flops"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  utl::error FLW 927 "eco: scan chains still differ by more than one flip-flop"
+}
+
+# places of the new cells
+# a new cell starts at the mean place of the placed cells on its nets, and moves with its
+# neighbours until the cone settles. legalization then moves the new cells alone.
+proc neighbours {inst} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [[$cell getMaster] getName] ne "sg13g2_antennanp" && [$cell getPlacementStatus] ne "NONE"} {
+        lappend places [$cell getLocation]
+      }
+    }
+  }
+  return $places
+}
+
+proc mean_place {places} {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+set unplaced [dict values $eco_cells]
+for {set pass 0} {$pass < 10} {incr pass} {
+  foreach inst $unplaced {
+    set places [neighbours $inst]
+    if {[llength $places]} {
+      $inst setLocation {*}[mean_place $places]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+remove_fillers
+
+# only new cells may move or change
+# every cell of the start is held in place and kept as it is, while repair sizes and buffers the
+# new logic and legalization places it in the free sites.
+set start_ids {}
+foreach inst [$block getInsts] {
+  dict set start_ids [$inst getId] [$inst getPlacementStatus]
+}
+dict for {name inst} $eco_cells {
+  dict unset start_ids [$inst getId]
+}
+set_dont_touch [get_cells *]
+dict for {name inst} $eco_cells {
+  unset_dont_touch [sta::db_inst_to_sta $inst]
+}
+
+proc legalize {} {
+  global block start_ids
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_ids [$inst getId]]} {
+      $inst setPlacementStatus [dict get $start_ids [$inst getId]]
+    }
+  }
+  global_connect
+}
+
+# the timer takes extracted wires only from a SPEF file
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+}
+
+proc misses {} {
+  return [list \
+    [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+proc report_misses {when figures} {
+  lassign $figures setup hold slew capacitance fanout
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+    $when $setup $hold $slew $capacitance $fanout]
+}
+
+proc route_changes {} {
+  dict for {id net} $::touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $::touched] nets to route again"
+  set ::touched {}
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+}
+
+# first repair on placement estimates
+estimate_parasitics -placement
+report_misses "placed, before repair" [misses]
+repair_design_helper
+repair_timing_helper -setup
+legalize
+estimate_parasitics -placement
+report_misses "placed, after repair" [misses]
+route_changes
+
+# last repair on extracted wires
+extract
+set figures [misses]
+report_misses "routed" $figures
+lassign $figures setup hold slew capacitance fanout
+if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) || $slew + $capacitance + $fanout} {
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper
+  legalize
+  route_changes
+  extract
+  report_misses "routed, after the last repair" [misses]
+}
+unset_dont_touch [get_cells *]
+
+dict for {name inst} $eco_cells {
+  lassign [$inst getLocation] x y
+  puts $changes [format "added %s %s %.2f %.2f" [clean_name $inst] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_ids [$inst getId]] && ![string match eco11_* [clean_name $inst]]} {
+    puts $changes "added [clean_name $inst] [[$inst getMaster] getName] by repair"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+close $changes
+puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start, fill included"
+
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
