@@ -191,19 +191,30 @@ equivalence-fault: $(STAMPS)/place.done
 	  EQUIVALENCE_CASE=$(CURDIR)/tests/cases/equivalence/crc_and_to_or.sed
 
 # hand-off to chip integration
+include eco/1.1/release.mk
 include flow/handoff.mk
 include flow/pictures.mk
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
 	@cat $(HANDOFF_CHECKS)
 	@echo "PASS hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
-# checks of every landing, with one closing count of the steps
-SIGNOFF_CONFIG := signoff/kiruna_drs.toml
-TEST_STEPS := test-function check-floorplan equivalence test-equivalence-fault test-early verification
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff-1.0 HANDOFF_WORK=build/handoff_work-1.0 \
+	  HANDOFF_SOURCE=$(RESULTS)
 
-.PHONY: test signoff $(TEST_STEPS)
+# releases
+# release 1.1 is built by the ECO of eco/1.1 on the final layout of release 1.0, which this flow
+# builds from its unchanged sources. the targets that end in -1.0 sign off release 1.0 alone.
+SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
+
+# checks of every landing, with one closing count of the steps
+TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.1 equivalence \
+  equivalence-1.1 test-equivalence-fault test-early verification-1.1
+
+.PHONY: test signoff signoff-1.0 $(TEST_STEPS)
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -212,25 +223,37 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-test-function:
+test-function: release-1.1-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# release 1.0's bench on its own RTL
+test-function-1.0:
+	signoff run $(SIGNOFF_CONFIG_1_0) --only lock,design,bench --out build/signoff/ci_function_1.0
 
 # the spoiled netlist must be found unequal, not merely fail to run
 test-equivalence-fault:
 	@if $(MAKE) --no-print-directory equivalence-fault; then echo "a spoiled netlist passed"; exit 1; fi
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
-test-early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
+test-early: $(STAMPS)/place.done $(STAMPS)/r11_final.done
+	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(R11_RESULTS)/6_final.def --out build/signoff/ci_early_1.1
 
-# the whole flow, the sign-off command, the project's own sign-off scripts and its verification
-signoff: $(STAMPS)/final.done
+# the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
+# of release 1.1 and of release 1.0
+signoff: $(STAMPS)/r11_final.done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1.1 || status=1; \
+	$(MAKE) --no-print-directory verification-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: $(STAMPS)/final.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1_0) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory verification || status=1; \
 	exit $$status
 
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
-include eco/1.1/release.mk

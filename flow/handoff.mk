@@ -2,8 +2,8 @@
 # and by the flow's make, which runs each session of the router with the flow's own variables.
 ifndef OPENROAD_CMD
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_NAME := kiruna_drs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -11,10 +11,11 @@ HANDOFF_CPUS ?= 12,13
 HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
 
 # layout to hand off
-# another stored layout can be handed off with HANDOFF_SOURCE, and only the flow's own results
-# wait for the final stage.
-HANDOFF_SOURCE ?= $(RESULTS)
-HANDOFF_STAGE := $(if $(filter $(RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/final.done)
+# the current release's layout is handed off, and another stored layout can be named with
+# HANDOFF_SOURCE. only the flow's own results wait for their final stage.
+HANDOFF_SOURCE ?= $(R11_RESULTS)
+HANDOFF_STAGE := $(if $(filter $(RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/final.done) \
+  $(if $(filter $(R11_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r11_final.done)
 HANDOFF_LAYOUT := $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.odb flow/handoff.tcl
 
 HANDOFF_FLOW = $(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/flow/handoff.mk NUM_CORES=2 \

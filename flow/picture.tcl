@@ -13,6 +13,12 @@ set pixels 1200
 if {[info exists ::env(PICTURE_PIXELS)]} {
   set pixels $::env(PICTURE_PIXELS)
 }
-save_image -area [list 0 0 $width $height] -resolution [expr {$height / double($pixels)}] \
+set signals [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
+set area [list 0 0 $width $height]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+  set height [expr {[lindex $area 3] - [lindex $area 1]}]
+}
+save_image -area $area -resolution [expr {$height / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} $::env(PICTURE)
+  -display_option [list Nets/Signal $signals] $::env(PICTURE)

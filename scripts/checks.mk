@@ -133,14 +133,15 @@ check-hold-share:
 
 # utilization of the core
 # the flow's report of a stage is named after its DEF, such as 6_final_func.rpt for 6_final.def
+CHECKED_FLOORPLAN_LOG ?= $(LOG_DIR)/2_1_floorplan.log
 CHECKED_AREA_LOG ?= $(REPORTS_DIR)/$(basename $(notdir $(CHECKED_STAGE_DEF)))_func.rpt
 
 check-utilization:
 	@$(call needs,$(CHECKED_DEF),utilization)
 	@$(call needs,$(CHECKED_AREA_LOG),utilization)
-	@$(call needs,$(LOG_DIR)/2_1_floorplan.log,utilization)
+	@$(call needs,$(CHECKED_FLOORPLAN_LOG),utilization)
 	@mkdir -p $(CHECKS_DIR)
-	@CHECKED_DEF=$(CHECKED_DEF) CHECKED_FLOORPLAN_LOG=$(LOG_DIR)/2_1_floorplan.log CHECKED_AREA_LOG=$(CHECKED_AREA_LOG) \
+	@CHECKED_DEF=$(CHECKED_DEF) CHECKED_FLOORPLAN_LOG=$(CHECKED_FLOORPLAN_LOG) CHECKED_AREA_LOG=$(CHECKED_AREA_LOG) \
 	  $(OPENROAD_CMD) $(CHECKS_SCRIPTS)/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
 	grep -h '^PASS\|^FAIL' $(CHECKS_DIR)/utilization.log || \
 	  echo "FAIL utilization: the run ended with $$status, see $(CHECKS_DIR)/utilization.log"; \

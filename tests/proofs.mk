@@ -3,9 +3,13 @@
 
 include tools/checks.mk
 
-VERIFICATION_DIR := build/verification
+VERIFICATION_DIR ?= build/verification
 VERIFICATION_CASES := tests/cases/verification
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
+
+# another release's design description and bench can be named instead
+PREDICTOR_DESIGN ?= design.json
+PREDICTOR_BENCH ?= tb
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(PREDICTOR_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: verification predictor-model proofs proof-start-fill proof-queue-awake
 
@@ -18,7 +22,7 @@ verification_models := $(addprefix $(sram_verilog)/, RM_IHPSG13_1P_512x64_c2_bm_
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 verification_typ_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # PREDICTOR_RTL can name the files of a mutated copy instead
-PREDICTOR_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PREDICTOR_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PREDICTOR_DESIGN)'))['files']))")
 
 $(VERIFICATION_DIR)/cell_models.v: $(verification_typ_lib)
 	@mkdir -p $(@D)
@@ -28,7 +32,8 @@ predictor-model: $(VERIFICATION_DIR)/cell_models.v
 	@mkdir -p $(VERIFICATION_DIR)/predictor
 	@{ echo +define+FUNCTIONAL; for model in $(verification_models) $(VERIFICATION_DIR)/cell_models.v; do echo "-v $$model"; done; \
 	   echo tests/clock_gate_model.v; for file in $(PREDICTOR_RTL); do echo $$file; done; \
-	   echo tb/drs_model.sv; echo tb/drs_probe.sv; echo tb/kiruna_drs_tb.sv; } > $(VERIFICATION_DIR)/predictor/files.f
+	   echo $(PREDICTOR_BENCH)/drs_model.sv; echo $(PREDICTOR_BENCH)/drs_probe.sv; \
+	   echo $(PREDICTOR_BENCH)/kiruna_drs_tb.sv; } > $(VERIFICATION_DIR)/predictor/files.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(VERIFICATION_DIR)/predictor/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \

@@ -49,7 +49,7 @@ proc driver {net} {
 set ::touched {}
 proc touch {net} {
   if {$net ne "NULL" && $net ne ""} {
-    dict set ::touched [$net getId] $net
+    dict set ::touched [$net getName] 1
   }
 }
 
@@ -259,7 +259,7 @@ proc sweep {} {
         }
       }
       if {![llength [$net getITerms]]} {
-        dict unset ::touched [$net getId]
+        dict unset ::touched [$net getName]
         odb::dbNet_destroy $net
       }
     }
@@ -323,69 +323,135 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "eco: scan chains of [dict values $lengths] flip-flops"
 
-# chains are evened out at their ends. every chain ends with its run of clk_cfg flip-flops in the
-# south-west, so the last flip-flops of a long chain move to the end of a short one there, and
-# the chains keep their order of domains.
-set order [lsort -integer -decreasing -index 1 [lmap chain [dict keys $lengths] { list $chain [dict get $lengths $chain] }]]
-set targets {}
-set index 0
-foreach item $order {
-  dict set targets [lindex $item 0] [expr {$total / $chains + ($index < $total % $chains ? 1 : 0)}]
-  incr index
+# chains are evened out across the boundaries of their clk_core runs. each chain's clk_core run
+# is one band of the die by height, in the order of the chains, so neighbouring chains run side by
+# side along each boundary. a block of flip-flops moves from one run into its neighbour where the
+# two pass closest, and the flow across each boundary is what the chains below it have too many
+# or too few. no flip-flop that drives a port, and no lockup latch, gets a new scan load.
+proc is_flop {inst} {
+  string match sg13g2_sdf* [[$inst getMaster] getName]
 }
-set donors {}
-set receivers {}
-dict for {chain length} $lengths {
-  set difference [expr {$length - [dict get $targets $chain]}]
-  if {$difference > 0} {
-    lappend donors [list $chain $difference]
-  } elseif {$difference < 0} {
-    lappend receivers [list $chain [expr {-$difference}]]
+
+# a port hangs on the output, straight or behind one buffer
+proc drives_port {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
   }
-}
-
-proc gate_input {chain} {
-  [[ord::get_db_block] findInst "scan_out_${chain}_gate"] findITerm A
-}
-
-proc synchronizer_input {inst} {
-  regexp {/stage_1(\[\d+\])?\$} [clean_name $inst]
-}
-
-foreach receiver $receivers {
-  lassign $receiver to needed
-  while {$needed > 0} {
-    set donor_index [lsearch -index 1 -integer -not $donors 0]
-    if {$donor_index < 0} {
-      utl::error FLW 924 "eco: no flip-flops left to even out scan chain $to"
-    }
-    lassign [lindex $donors $donor_index] from spare
-    set count [expr {min($spare, $needed)}]
-    set from_elements [dict get $elements $from]
-    set block_start [expr {[llength $from_elements] - $count}]
-    set moved [lrange $from_elements $block_start end]
-    set keeper [lindex $from_elements [expr {$block_start - 1}]]
-    foreach inst [concat $moved [list $keeper]] {
-      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        utl::error FLW 925 "eco: the end of scan chain $from holds [clean_name $inst], not a flip-flop of its last domain"
+  foreach load [loads $net] {
+    if {[regexp {^sg13g2_buf} [[[$load getInst] getMaster] getName]]} {
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+          return 1
+        }
       }
     }
-    if {[synchronizer_input $keeper]} {
-      utl::error FLW 926 "eco: scan chain $from would end on [clean_name $keeper]"
-    }
-    set to_elements [dict get $elements $to]
-    set last [lindex $to_elements end]
-
-    reconnect [gate_input $from] [[$keeper findITerm Q] getNet]
-    reconnect [[lindex $moved 0] findITerm SCD] [[$last findITerm Q] getNet]
-    reconnect [gate_input $to] [[[lindex $moved end] findITerm Q] getNet]
-    puts $changes "scan [llength $moved] flip-flops from the end of chain $from to the end of chain $to"
-
-    dict set elements $from [lrange $from_elements 0 [expr {$block_start - 1}]]
-    dict set elements $to [concat $to_elements $moved]
-    lset donors $donor_index 1 [expr {$spare - $count}]
-    incr needed -$count
   }
+  return 0
+}
+
+# length of the clk_core run, which ends at the chain's first lockup latch
+proc core_length {elements} {
+  set index 0
+  foreach inst $elements {
+    if {![is_flop $inst]} {
+      return $index
+    }
+    incr index
+  }
+  return $index
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# targets of q or q + 1 flip-flops, chosen so that the fewest flip-flops cross a boundary
+set quotient [expr {$total / $chains}]
+set remainder [expr {$total % $chains}]
+proc choices {count picks start} {
+  if {$picks == 0} {
+    return [list {}]
+  }
+  set result {}
+  for {set first $start} {$first <= $count - $picks} {incr first} {
+    foreach rest [choices $count [expr {$picks - 1}] [expr {$first + 1}]] {
+      lappend result [concat $first $rest]
+    }
+  }
+  return $result
+}
+set best ""
+foreach longer [choices $chains $remainder 0] {
+  set flows {}
+  set sum 0
+  set cost 0
+  for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    set target [expr {$quotient + ($chain in $longer ? 1 : 0)}]
+    incr sum [expr {[dict get $lengths $chain] - $target}]
+    lappend flows $sum
+    incr cost [expr {abs($sum)}]
+  }
+  if {$best eq "" || $cost < [lindex $best 0]} {
+    set best [list $cost $flows]
+  }
+}
+set flows [lindex $best 1]
+
+for {set boundary 0} {$boundary < $chains - 1} {incr boundary} {
+  set flow [lindex $flows $boundary]
+  if {$flow == 0} {
+    continue
+  }
+  set from [expr {$flow > 0 ? $boundary : $boundary + 1}]
+  set to [expr {$flow > 0 ? $boundary + 1 : $boundary}]
+  set count [expr {abs($flow)}]
+  set donor [dict get $elements $from]
+  set receiver [dict get $elements $to]
+  set donor_core [core_length $donor]
+  set receiver_core [core_length $receiver]
+
+  # the block donor[start .. start + count - 1] goes between receiver[point] and receiver[point + 1],
+  # with the donor's first and last clk_core flip-flops left in place
+  set best ""
+  for {set start 1} {$start + $count < $donor_core} {incr start} {
+    set before [lindex $donor [expr {$start - 1}]]
+    set first [lindex $donor $start]
+    set last [lindex $donor [expr {$start + $count - 1}]]
+    set after [lindex $donor [expr {$start + $count}]]
+    if {[drives_port $before] || [drives_port $last]} {
+      continue
+    }
+    set closing [distance $before $after]
+    for {set point 0} {$point + 1 < $receiver_core} {incr point} {
+      set previous [lindex $receiver $point]
+      set cost [expr {$closing + [distance $previous $first] + [distance $last [lindex $receiver [expr {$point + 1}]]]}]
+      if {($best eq "" || $cost < [lindex $best 0]) && ![drives_port $previous]} {
+        set best [list $cost $start $point]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 924 "eco: no block of $count flip-flops can move from scan chain $from to $to"
+  }
+  lassign $best cost start point
+  set end [expr {$start + $count - 1}]
+  set moved [lrange $donor $start $end]
+  set before [lindex $donor [expr {$start - 1}]]
+  set after [lindex $donor [expr {$end + 1}]]
+  set previous [lindex $receiver $point]
+  set next [lindex $receiver [expr {$point + 1}]]
+
+  reconnect [$after findITerm SCD] [[$before findITerm Q] getNet]
+  reconnect [[lindex $moved 0] findITerm SCD] [[$previous findITerm Q] getNet]
+  reconnect [$next findITerm SCD] [[[lindex $moved end] findITerm Q] getNet]
+  puts $changes [format "scan %d flip-flops from chain %d, after %s, to chain %d, after %s, %.1f um of new connections" \
+    $count $from [clean_name $before] $to [clean_name $previous] [expr {$cost / double($dbu)}]]
+
+  dict set elements $from [lreplace $donor $start $end]
+  dict set elements $to [linsert $receiver [expr {$point + 1}] {*}$moved]
 }
 puts "eco: [sweep] dead scan buffers removed"
 set lengths {}
@@ -490,8 +556,9 @@ proc report_misses {when figures} {
 }
 
 proc route_changes {} {
-  dict for {id net} $::touched {
-    if {[$net getWire] ne "NULL"} {
+  dict for {name flag} $::touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -527,14 +594,12 @@ if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) || 
 }
 unset_dont_touch [get_cells *]
 
-dict for {name inst} $eco_cells {
-  lassign [$inst getLocation] x y
-  puts $changes [format "added %s %s %.2f %.2f" [clean_name $inst] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
 foreach inst [$block getInsts] {
-  if {![dict exists $start_ids [$inst getId]] && ![string match eco11_* [clean_name $inst]]} {
-    puts $changes "added [clean_name $inst] [[$inst getMaster] getName] by repair"
+  if {![dict exists $start_ids [$inst getId]]} {
+    lassign [$inst getLocation] x y
+    set source [expr {[string match eco11_* [clean_name $inst]] ? "" : " by repair"}]
+    puts $changes [format "added %s %s %.2f %.2f%s" [clean_name $inst] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $source]
   }
 }
 

@@ -71,3 +71,70 @@ $(STAMPS)/r11_final.done: $(STAMPS)/r11_final.sum
 	cp $(R11_RESULTS)/5_5_eco.sdc $(R11_RESULTS)/5_route.sdc
 	$(call R11_FLOW,flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds report-final
 	@touch $@
+
+# checks of the ECO'd layout
+# the floorplan and scan targets, equivalence of its netlist and the changed RTL, and the
+# project's own sign-off scripts on its layout and the sign-off run's parasitics
+check-floorplan-1.1: $(STAMPS)/place.done $(STAMPS)/r11_final.done
+	$(FLOW) check-floorplan PLACED_DEF_CHECKED=$(CURDIR)/$(R11_RESULTS)/6_final.def
+
+equivalence-1.1: $(STAMPS)/r11_final.done
+	$(call R11_FLOW,synth) -f $(CURDIR)/tools/equivalence.mk EQUIVALENCE_DIR=$(CURDIR)/$(R11)/equivalence \
+	  EQUIVALENCE_ODB=$(CURDIR)/$(R11_RESULTS)/6_final.odb VERILOG_FILES="$(addprefix $(CURDIR)/,$(R11_RTL))" \
+	  do-equivalence
+
+R11_CHECKS := $(R11)/checks
+R11_CHECKS_FLOW = $(call R11_FLOW,flow) -f $(CURDIR)/scripts/checks.mk NUM_CORES=4 CHECKS_DIR=$(CURDIR)/$(R11_CHECKS) \
+  CHECKED_DEF=$(CURDIR)/$(R11_RESULTS)/6_final.def CHECKED_GDS=$(CURDIR)/$(R11_RESULTS)/6_final.gds \
+  CHECKED_RTL=$(CURDIR)/$(R11_SRC)/rtl CHECKED_PARASITICS=$(CURDIR)/build/signoff/kiruna_drs-1.1/parasitics \
+  CHECKED_FLOORPLAN_LOG=$(CURDIR)/$(BUILD)/logs/2_1_floorplan.log
+
+signoff-scripts-1.1: $(STAMPS)/r11_final.done
+	@failed=""; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(R11_CHECKS_FLOW) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff scripts of release 1.1:$$failed"; exit 1; fi; \
+	echo "PASS signoff scripts of release 1.1: all $(words $(SIGNOFF_SCRIPTS))"
+
+# the predictor against its model with the release 1.1 bench, the mutant proofs of release 1.0,
+# whose units are unchanged, and the proof of the order of a lane's frames
+verification-1.1: release-1.1-sources
+	@status=0; \
+	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-1.1.json \
+	  PREDICTOR_BENCH=$(R11_SRC)/tb VERIFICATION_DIR=$(R11)/verification || status=1; \
+	$(MAKE) --no-print-directory proofs || status=1; \
+	$(MAKE) --no-print-directory order-proof || status=1; \
+	exit $$status
+
+# pictures of the ECO'd layout: the whole die with its routing for the README, and the region of
+# the new logic between the derandomizers and the scheduler
+R11_PICTURE_AREA := 760 330 1300 990
+.PHONY: picture-1.1
+picture-1.1: $(STAMPS)/r11_final.done
+	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 R11_PICTURE=$(CURDIR)/doc/layout.png
+	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=1600 PICTURE_AREA="$(R11_PICTURE_AREA)" \
+	  R11_PICTURE=$(CURDIR)/doc/layout_eco.png
+
+# the views of release 1.1 against those of release 1.0, port by port. the ECO changed no port,
+# so every figure must lie within the views' own tolerance against flat timing.
+HANDOFF_1_0 := build/handoff-1.0
+VIEWS_TOLERANCE_NS := 0.020
+VIEWS_TOLERANCE_PF := 0.0005
+compare_views = $(PYTHON_EXE) scripts/compare_views.py --new $(1) --old $(2) --name $(3) \
+  --tolerance-ns $(VIEWS_TOLERANCE_NS) --tolerance-pf $(VIEWS_TOLERANCE_PF)
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_VIEWS)
+	@status=0; \
+	for scene in $(HANDOFF_SCENES); do \
+	  [ -f $(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib ] || { echo "FAIL views: no release 1.0 view of $$scene, run make handoff-1.0"; status=1; continue; }; \
+	  $(call compare_views,$(HANDOFF)/$(HANDOFF_NAME)_$$scene.lib,$(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib,$$scene) || status=1; \
+	done; \
+	mkdir -p $(HANDOFF_WORK)/cases; spoiled=$(HANDOFF_WORK)/cases/views_throttle_late.lib; \
+	awk -f tests/cases/handoff/views_throttle_late.awk $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib > $$spoiled; \
+	if cmp -s $$spoiled $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib; then echo "views_throttle_late.awk: changes nothing"; status=1; \
+	elif $(call compare_views,$$spoiled,$(HANDOFF_1_0)/$(HANDOFF_NAME)_func_slow.lib,spoiled) > $$spoiled.log; then \
+	  echo "views_throttle_late.awk: the comparison passed a spoiled view"; status=1; \
+	else echo "views_throttle_late.awk: fails as it must"; cat $$spoiled.log; fi; \
+	exit $$status

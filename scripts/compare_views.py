@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Compares the timing views of two hand-offs port by port, table entry by table entry."""
+import argparse
+import re
+import sys
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    return re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+
+
+def parse(text):
+    """Returns nested groups as (name, argument, attributes, children)."""
+    stack = [("root", "", {}, [])]
+    items = tokens(text)
+    position = 0
+    while position < len(items):
+        item = items[position]
+        if item == "}":
+            group = stack.pop()
+            stack[-1][3].append(group)
+            position += 1
+            continue
+        name = item
+        if position + 1 < len(items) and items[position + 1] == ":":
+            value = items[position + 2].strip('"')
+            stack[-1][2][name] = value
+            position += 3
+            while position < len(items) and items[position] == ";":
+                position += 1
+            continue
+        if position + 1 < len(items) and items[position + 1] == "(":
+            close = items.index(")", position)
+            argument = " ".join(token.strip('"') for token in items[position + 2:close] if token != ",")
+            position = close + 1
+            if position < len(items) and items[position] == "{":
+                stack.append((name, argument, {}, []))
+                position += 1
+            else:
+                stack[-1][2].setdefault(name, argument)
+                while position < len(items) and items[position] == ";":
+                    position += 1
+            continue
+        position += 1
+    if len(stack) != 1:
+        sys.exit("FAIL views: unbalanced braces")
+    return stack[0]
+
+
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[ ,]+", text.strip()) if value]
+
+
+def figures(path):
+    """Each table as (index_1, index_2, values by rows), keyed by port, arc and table name."""
+    library = parse(open(path).read())
+    templates = {}
+    found = {}
+    pins = {}
+
+    def walk(group, pin):
+        name, argument, attributes, children = group
+        if name == "pin":
+            pin = argument
+            pins[pin] = float(attributes.get("capacitance", "0"))
+        arcs = {}
+        for child in children:
+            if child[0] == "timing":
+                key = (child[2].get("related_pin"), child[2].get("timing_type", "combinational"),
+                       child[2].get("timing_sense", ""), "sdf_cond" in child[2])
+                arcs[key] = arcs.get(key, 0) + 1
+                for table in child[3]:
+                    if table[0] in TABLES:
+                        template = templates.get(table[1], {})
+                        index_1 = numbers(table[2].get("index_1", template.get("index_1", "")))
+                        index_2 = numbers(table[2].get("index_2", template.get("index_2", "")))
+                        values = numbers(table[2].get("values", ""))
+                        found[(pin,) + key + (arcs[key], table[0])] = (index_1, index_2, values)
+            else:
+                walk(child, pin)
+
+    for group in library[3]:
+        for child in group[3]:
+            if child[0] == "lu_table_template":
+                templates[child[1]] = child[2]
+        walk(group, None)
+    return found, pins
+
+
+def interpolate(index, values, point):
+    if len(index) == 1:
+        return values[0]
+    for position in range(len(index) - 1):
+        if point <= index[position + 1] or position == len(index) - 2:
+            low, high = index[position], index[position + 1]
+            share = (point - low) / (high - low) if high != low else 0.0
+            return values[position] + share * (values[position + 1] - values[position])
+
+
+def value_at(table, first, second):
+    """A table's value at one point, by linear interpolation along each index."""
+    index_1, index_2, values = table
+    if not index_2:
+        return interpolate(index_1 or [0.0], values, first)
+    columns = len(index_2)
+    rows = [values[row * columns:(row + 1) * columns] for row in range(len(index_1))]
+    return interpolate(index_1, [interpolate(index_2, row, second) for row in rows], first)
+
+
+def differences(new_table, old_table):
+    """The new table against the old one at every point of the old table's own index."""
+    index_1, index_2, values = old_table
+    if len(values) != max(len(index_1), 1) * max(len(index_2), 1):
+        raise ValueError("a table's values do not fill its index")
+    for row, first in enumerate(index_1 or [0.0]):
+        for column, second in enumerate(index_2 or [0.0]):
+            old_value = values[row * max(len(index_2), 1) + column]
+            yield abs(value_at(new_table, first, second) - old_value)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--new", required=True)
+parser.add_argument("--old", required=True)
+parser.add_argument("--name", required=True)
+parser.add_argument("--tolerance-ns", type=float, required=True)
+parser.add_argument("--tolerance-pf", type=float, required=True)
+arguments = parser.parse_args()
+
+new, new_pins = figures(arguments.new)
+old, old_pins = figures(arguments.old)
+failures = []
+if not new or not old:
+    failures.append("no timing tables read")
+if set(new_pins) != set(old_pins):
+    failures.append(f"ports differ: {sorted(set(new_pins) ^ set(old_pins))[:5]}")
+if set(new) != set(old):
+    failures.append(f"{len(set(new) ^ set(old))} arcs differ, such as {sorted(set(new) ^ set(old), key=str)[0]}")
+widest = (0.0, None)
+count = 0
+for key in set(new) & set(old):
+    try:
+        gaps = list(differences(new[key], old[key]))
+    except ValueError as error:
+        failures.append(f"{error} at {key}")
+        continue
+    for gap in gaps:
+        count += 1
+        if gap > widest[0]:
+            widest = (gap, key)
+capacitance = max((abs(new_pins[pin] - old_pins[pin]), pin) for pin in set(new_pins) & set(old_pins))
+if widest[0] > arguments.tolerance_ns:
+    failures.append(f"{widest[0]:.4f} ns at {widest[1][0]} {widest[1][-1]} from {widest[1][1]}")
+if capacitance[0] > arguments.tolerance_pf:
+    failures.append(f"pin capacitance {capacitance[0]:.5f} pF apart at {capacitance[1]}")
+where = f"{widest[1][0]} {widest[1][-1]}" if widest[1] else "none"
+if failures:
+    print(f"FAIL views against the earlier release, {arguments.name}: " + "; ".join(failures))
+    sys.exit(1)
+print(f"PASS views against the earlier release, {arguments.name}: {count} table entries of {len(new_pins)} ports "
+      f"within {arguments.tolerance_ns:.3f} ns (widest gap {widest[0]:.4f} ns, {where}), pin capacitance within "
+      f"{capacitance[0]:.5f} pF")
