@@ -131,7 +131,11 @@ The throttle is raised when, for any lane, the occupancy plus 8R exceeds 256 wor
 Link scheduler and uplinks
 --------------------------
 
-The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. A lane event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. The link is chosen again in every cycle while an event waits for credit, and is fixed when its frame starts. A lane event stays on the link of the previous event of its lane until that event has started to leave, so that the frames of a lane start in order. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0. A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
+The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. An event of the lane that the scheduler served last, with no event of another lane served between them, goes to the link of that lane's previous frame. Any other event goes to the link with the larger credit (link 0 on a tie). An event waits until the credit of its link covers the whole frame. The link is chosen again in every cycle while an event waits, and is fixed when its frame starts. After the core reset, lane 3 counts as the lane served last, on link 0.
+
+The rule keeps the frames of a lane starting in trigger order. The start byte of each frame leaves at a later clk_tx edge than the start byte of the previous frame of its lane, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. Where another lane's frame was written between the two, the link with the larger credit holds at least that frame ahead of the new one. Where none was, the two links can hold equal backlogs and read on opposite clk_tx parities, and the second frame would then start one clk_tx cycle before the first on the other link, which is why it keeps the link of the first. Under a standing backlog the round robin never serves a lane twice in a row, so the rule never binds there and the credit alone shares the links. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0.
+
+A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
 
 Each uplink (drs_uplink_tx) reads its frame buffer on clk_tx and sends one byte per clk_tx cycle on up_data, bits 7:0 of an entry first. When no whole frame is waiting it sends the idle byte 0xBC. The write pointer reaches clk_tx, and the read pointer clk_core, over the synchronous 1:3 crossing.
 
@@ -147,7 +151,7 @@ Accept-queue depth. A derandomizer holds 256 words. A burst of ACCEPT_DEPTH full
 
 Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= 512, which gives L <= 394 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394.
 
-Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4), as long as the lanes share the two links evenly. Because a lane keeps the link of its previous event while that one waits, a standing backlog can hold two heavy lanes on one link, and the rate is then set by that link alone (40.08 bytes per microsecond over the bytes of its lanes per accept, 0.716 MHz for 56 bytes). The throttle holds any higher rate without loss.
+Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4), as long as the lanes share the two links evenly. Under a standing backlog the credit shares them by bytes, so the links together, and not one of them, set the rate: 80.16 bytes per microsecond over the frame bytes per accept, 1.002 MHz for 80 bytes. Release 1.0 kept a lane on the link of its previous event while that one waited, so a backlog could hold two heavy lanes on one link and the rate was then set by that link alone (40.08 bytes per microsecond over the bytes of its lanes per accept, 0.716 MHz for 56 bytes, design review case 21). The throttle holds any higher rate without loss.
 
 Size. The first synthesis at ACCEPT_DEPTH = 28, the largest depth that the burst bound allows with the two-word header, gave 25,815 cells (23,940 without buffers and ties) and 6,352 registers. The planned 31,000 cells assumed a depth of 32 and a one-word header, so the planned size is corrected to the synthesized one, and nothing is added to reach the old figure. The limits allow twice the synthesized size (52,000 cells).
 
@@ -174,3 +178,12 @@ Timing budget
 -------------
 
 The tightest paths are the latency-buffer read (6.45 ns clock-to-output plus 5% derate, about 1.1 ns left for wire, setup and uncertainty), the derandomizer read into the scheduler (5.27 ns clock-to-output at the slow corner, then up to about 1.4 mm of wire from the channel's east end), the throttle output (about 3.9 ns from the clock to the pin) and the synchronous 2:1 and 1:3 crossings, whose hold depends on the balance of the core, cfg and tx trees at the fast corner. Insertion delay is at most 2.7 ns in each domain and skew at most 0.5 ns within each domain.
+
+Releases
+--------
+
+Release 1.0 is the design as first signed off. Release 1.1 changes the link rule of the scheduler (section Link scheduler and uplinks) and no other unit, for design review case 21. Its RTL and bench changes are patches in eco/1.1 that the build applies to a copy of release 1.0's sources, so release 1.0 is still built from its own unchanged files.
+
+Release 1.1 is made as a functional ECO on the final layout of release 1.0. The changed scheduler is synthesized again, and the two RTL versions of the scheduler are compared register by register: the 44 registers of the old rule (previous_link, previous_start and previous_waiting) are gone, and only hold_active and hold_link take a new next state. The fan-in cones of those two registers are copied from the new netlist into the routed database, the removed registers and every cell that fed only them are taken out, and the new cells are placed in free sites beside their fan-in, repaired and routed, while every cell of release 1.0 keeps its place and size. Three leaf clock buffers whose every sink was removed go with them, and no other cell of the clock trees changes.
+
+The removed flip-flops came from two scan chains, which were then 24 and 20 flip-flops short. Each chain's clk_core run is one band of the die by height, in the order of the chains, so neighbouring chains pass side by side along the band boundaries. The ECO moves a block of flip-flops across each boundary where the two runs pass closest, as many as the chains below the boundary have too many or too few, and the chains end at 788 or 789 flip-flops. No flip-flop that drives a port and no lockup latch gets a new scan load, so the ports keep their timing.

@@ -91,3 +91,20 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 # layout in a run of their own (run record 16).
 [decks]
 extra_rules = false
+
+# the backlog of design review case 21, against the two links' bound of 1.002 MHz at 80 bytes
+[[goal]]
+figure = "bench_backlog_accept_rate_mhz"
+min = 0.992
+
+[[goal]]
+figure = "bench_backlog_link_share_pct"
+min = 48
+
+[[goal]]
+figure = "bench_backlog_idle_waiting_pct_link0"
+max = 1
+
+[[goal]]
+figure = "bench_backlog_idle_waiting_pct_link1"
+max = 1

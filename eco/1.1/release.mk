@@ -29,7 +29,8 @@ $(STAMPS)/r11_sources.done: $(STAMPS)/r11_sources.sum
 	@touch $@
 
 # synthesis of the changed RTL, the netlist that the ECO is compared with
-INPUTS_r11_synth := $(STAMPS)/r11_sources.done $(INPUTS_synth)
+INPUTS_r11_synth := $(filter-out constraints/% tools/% flow/%,$(INPUTS_synth)) eco/1.1/rtl.patch \
+  $(filter constraints/% tools/% flow/%,$(INPUTS_synth))
 release-1.1-synth: $(STAMPS)/r11_synth.done
 $(STAMPS)/r11_synth.sum: $(STAMPS)/r11_sources.done
 $(STAMPS)/r11_synth.done: $(STAMPS)/r11_synth.sum
@@ -37,7 +38,8 @@ $(STAMPS)/r11_synth.done: $(STAMPS)/r11_synth.sum
 	@touch $@
 
 # registers that the change removes or changes, and the fan-in cones of the changed ones
-INPUTS_r11_patch := $(STAMPS)/r11_synth.done eco/1.1/register_changes.py eco/1.1/cones.tcl
+INPUTS_r11_patch := $(R11)/synth/results/1_2_yosys.v eco/1.1/rtl.patch eco/1.1/register_changes.py \
+  eco/1.1/cones.tcl eco/1.1/stages.mk
 $(STAMPS)/r11_patch.sum: $(STAMPS)/r11_synth.done
 $(STAMPS)/r11_patch.done: $(STAMPS)/r11_patch.sum
 	python3 eco/1.1/register_changes.py --top $(R11_UNIT) --folder $(R11)/eco/changes \
@@ -50,8 +52,8 @@ $(STAMPS)/r11_patch.done: $(STAMPS)/r11_patch.sum
 	@touch $@
 
 # the ECO on the final database of release 1.0
-INPUTS_r11_eco := $(STAMPS)/r11_patch.done $(STAMPS)/final.done $(RESULTS)/6_final.odb eco/1.1/functional_eco.tcl \
-  eco/1.1/stages.mk constraints/kiruna_drs.sdc flow/config.mk tools/flow.mk
+INPUTS_r11_eco := $(R11)/eco/patch.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+  eco/1.1/functional_eco.tcl eco/1.1/stages.mk constraints/kiruna_drs.sdc flow/config.mk tools/flow.mk
 release-1.1-eco: $(STAMPS)/r11_eco.done
 $(STAMPS)/r11_eco.sum: $(STAMPS)/r11_patch.done $(STAMPS)/final.done
 $(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sum
@@ -62,8 +64,8 @@ $(STAMPS)/r11_eco.done: $(STAMPS)/r11_eco.sum
 	@touch $@
 
 # fill, final database, netlist, parasitics and GDS of the ECO
-INPUTS_r11_final := $(STAMPS)/r11_eco.done $(R11_RESULTS)/5_5_eco.odb flow/config.mk tools/flow.mk \
-  flow/stages.mk flow/report_stage.tcl constraints/kiruna_drs_shift.sdc
+INPUTS_r11_final := $(R11_RESULTS)/5_5_eco.odb flow/config.mk tools/flow.mk flow/stages.mk \
+  flow/report_stage.tcl constraints/kiruna_drs_shift.sdc
 release-1.1: $(STAMPS)/r11_final.done
 $(STAMPS)/r11_final.sum: $(STAMPS)/r11_eco.done
 $(STAMPS)/r11_final.done: $(STAMPS)/r11_final.sum
@@ -108,13 +110,15 @@ verification-1.1: release-1.1-sources
 	exit $$status
 
 # pictures of the ECO'd layout: the whole die with its routing for the README, and the region of
-# the new logic between the derandomizers and the scheduler
+# the new logic between the derandomizers and the scheduler, each cut to 64 colours
 R11_PICTURE_AREA := 760 330 1300 990
 .PHONY: picture-1.1
 picture-1.1: $(STAMPS)/r11_final.done
-	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 R11_PICTURE=$(CURDIR)/doc/layout.png
+	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 R11_PICTURE=$(CURDIR)/$(R11)/layout.png
 	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=1600 PICTURE_AREA="$(R11_PICTURE_AREA)" \
-	  R11_PICTURE=$(CURDIR)/doc/layout_eco.png
+	  R11_PICTURE=$(CURDIR)/$(R11)/layout_eco.png
+	convert $(R11)/layout.png -colors 64 PNG8:doc/layout.png
+	convert $(R11)/layout_eco.png -colors 64 PNG8:doc/layout_eco.png
 
 # the views of release 1.1 against those of release 1.0, port by port. the ECO changed no port,
 # so every figure must lie within the views' own tolerance against flat timing.
