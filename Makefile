@@ -257,3 +257,4 @@ signoff-1.0: $(STAMPS)/final.done
 
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
+include eco/1.1/backlog.mk
