@@ -2,6 +2,7 @@
 [frozen]
 except = [
   # registers of the link rule of release 1.0, which release 1.1 removes
+  "u_link_scheduler.hold_link$_DFF_PP0_",
   "u_link_scheduler.previous_link[0]$_DFFE_PP0P_",
   "u_link_scheduler.previous_link[1]$_DFFE_PP0P_",
   "u_link_scheduler.previous_link[2]$_DFFE_PP0P_",
@@ -46,17 +47,355 @@ except = [
   "u_link_scheduler.previous_waiting[1]$_DFFE_PP0P_",
   "u_link_scheduler.previous_waiting[2]$_DFFE_PP0P_",
   "u_link_scheduler.previous_waiting[3]$_DFFE_PP0P_",
+  # registers of the link rule of release 1.1, new sinks of the clk_core tree
+  "u_link_scheduler.last_start[0]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[1]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[2]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[3]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[4]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[5]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[6]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[7]$_DFFE_PP0P_",
+  "u_link_scheduler.last_start[8]$_DFFE_PP0P_",
+  "u_link_scheduler.last_waiting$_DFFE_PP0P_",
   # leaf clock buffers whose every sink was one of those registers
   "clkbuf_leaf_271__00564_",
   "clkbuf_leaf_272__00564_",
   "clkbuf_leaf_273__00564_",
-  # gates, buffers, delay cells and diodes that fed only the removed registers or the old next state of hold_active and hold_link
+  # gates, buffers, delay cells and diodes of the old next state of the changed registers, and those that fed only the removed ones
   "_20029_",
   "_20031_",
   "_20032_",
+  "_22814_",
+  "_22815_",
+  "_23260_",
+  "_23262_",
+  "_23264_",
+  "_23265_",
+  "_23266_",
+  "_23268_",
+  "_23270_",
+  "_23271_",
+  "_23272_",
+  "_23274_",
+  "_23276_",
+  "_23277_",
+  "_23278_",
+  "_23279_",
+  "_23280_",
+  "_23281_",
+  "_23282_",
+  "_23283_",
+  "_23284_",
+  "_23286_",
+  "_23288_",
   "_23289_",
+  "_23290_",
+  "_23291_",
+  "_23292_",
+  "_23294_",
+  "_23295_",
+  "_23296_",
+  "_23297_",
+  "_23299_",
+  "_23300_",
+  "_23301_",
+  "_23302_",
+  "_23304_",
+  "_23305_",
+  "_23306_",
+  "_23307_",
+  "_23309_",
+  "_23310_",
+  "_23311_",
+  "_23312_",
+  "_23314_",
+  "_23315_",
+  "_23316_",
+  "_23317_",
+  "_23384_",
+  "_23385_",
+  "_23414_",
+  "_23415_",
+  "_23416_",
+  "_23418_",
+  "_23420_",
+  "_23421_",
+  "_23423_",
+  "_23424_",
+  "_23425_",
+  "_23427_",
+  "_23428_",
+  "_23429_",
+  "_23430_",
+  "_23431_",
+  "_23433_",
+  "_23434_",
+  "_23435_",
+  "_23436_",
+  "_23437_",
+  "_23439_",
+  "_23440_",
+  "_23441_",
+  "_23442_",
+  "_23443_",
+  "_23508_",
+  "_23509_",
+  "_23510_",
+  "_23511_",
+  "_23512_",
+  "_23513_",
+  "_23514_",
+  "_23515_",
+  "_23516_",
+  "_23517_",
+  "_23518_",
+  "_23519_",
+  "_23520_",
+  "_23521_",
+  "_23522_",
+  "_23523_",
+  "_23524_",
+  "_23525_",
+  "_23526_",
+  "_23527_",
+  "_23528_",
+  "_23529_",
+  "_23530_",
+  "_23729_",
+  "_23733_",
+  "_23751_",
+  "_23752_",
+  "_23753_",
+  "_23754_",
+  "_23755_",
+  "_23756_",
+  "_23757_",
+  "_23758_",
+  "_23759_",
+  "_23760_",
+  "_23761_",
+  "_23762_",
+  "_23763_",
+  "_23764_",
+  "_23765_",
+  "_23766_",
+  "_23767_",
+  "_23768_",
+  "_23769_",
+  "_23770_",
+  "_23771_",
+  "_23772_",
+  "_23773_",
+  "_23774_",
+  "_23776_",
+  "_23777_",
+  "_23780_",
+  "_23781_",
+  "_23782_",
+  "_23783_",
+  "_23784_",
+  "_23785_",
+  "_23786_",
+  "_23787_",
+  "_23788_",
+  "_23790_",
+  "_23791_",
+  "_23793_",
+  "_23794_",
+  "_23795_",
+  "_23796_",
+  "_23797_",
+  "_23798_",
+  "_23799_",
+  "_23800_",
+  "_23801_",
+  "_23803_",
+  "_23804_",
+  "_23805_",
+  "_23806_",
+  "_23807_",
+  "_23808_",
+  "_23809_",
+  "_23810_",
+  "_23811_",
+  "_23812_",
+  "_23813_",
+  "_23814_",
+  "_23815_",
+  "_23816_",
+  "_23817_",
+  "_23818_",
+  "_23819_",
+  "_23820_",
+  "_23821_",
+  "_23822_",
+  "_23823_",
+  "_23824_",
+  "_23825_",
+  "_23826_",
+  "_23827_",
+  "_23828_",
+  "_23829_",
+  "_23830_",
+  "_23831_",
+  "_23832_",
+  "_23833_",
+  "_23834_",
+  "_23835_",
+  "_23836_",
+  "_23837_",
+  "_23838_",
+  "_23839_",
+  "_23840_",
+  "_23841_",
+  "_23842_",
+  "_23843_",
+  "_23844_",
+  "_23845_",
+  "_23846_",
+  "_23847_",
+  "_23848_",
+  "_23849_",
+  "_23862_",
+  "_23863_",
+  "_23868_",
+  "_23869_",
+  "_23877_",
+  "_23878_",
+  "_23880_",
+  "_23881_",
+  "_24048_",
+  "_24049_",
+  "_24050_",
+  "_24051_",
+  "_24052_",
+  "_24053_",
+  "_24054_",
+  "_24055_",
+  "_24056_",
+  "_24057_",
+  "_24058_",
+  "_24059_",
+  "_24060_",
+  "_24061_",
+  "_24062_",
+  "_24063_",
+  "_24064_",
+  "_24065_",
+  "_24066_",
+  "_24067_",
+  "_24068_",
+  "_24069_",
+  "_24070_",
+  "_24071_",
+  "_24072_",
+  "_24073_",
+  "_24074_",
+  "_24075_",
+  "_24076_",
+  "_24077_",
+  "_24078_",
+  "_24079_",
+  "_24080_",
+  "_24081_",
+  "_24082_",
+  "_24083_",
+  "_24084_",
+  "_24085_",
+  "_24086_",
+  "_24087_",
+  "_24088_",
+  "_24089_",
+  "_24090_",
+  "_24091_",
+  "_24092_",
+  "_24093_",
+  "_24094_",
+  "_24095_",
+  "_24096_",
+  "_24097_",
+  "_24098_",
+  "_24099_",
+  "_24100_",
+  "_24101_",
+  "_24102_",
+  "_24103_",
+  "_24104_",
+  "_24105_",
+  "_24111_",
+  "_24112_",
+  "_24113_",
   "_24115_",
   "_24116_",
+  "_24117_",
+  "_24118_",
+  "_24119_",
+  "_24120_",
+  "_24121_",
+  "_24122_",
+  "_24123_",
+  "_24124_",
+  "_24125_",
+  "_24126_",
+  "_24127_",
+  "_24128_",
+  "_24129_",
+  "_24130_",
+  "_24131_",
+  "_24132_",
+  "_24133_",
+  "_24134_",
+  "_24135_",
+  "_24136_",
+  "_24137_",
+  "_24138_",
+  "_24139_",
+  "_24140_",
+  "_24141_",
+  "_24142_",
+  "_24143_",
+  "_24144_",
+  "_24145_",
+  "_24146_",
+  "_24147_",
+  "_24148_",
+  "_24149_",
+  "_24150_",
+  "_24151_",
+  "_24152_",
+  "_24153_",
+  "_24154_",
+  "_24155_",
+  "_24156_",
+  "_24157_",
+  "_24158_",
+  "_24159_",
+  "_24160_",
+  "_24161_",
+  "_24162_",
+  "_24163_",
+  "_24164_",
+  "_24165_",
+  "_24166_",
+  "_24167_",
+  "_24168_",
+  "_24169_",
+  "_24170_",
+  "_24171_",
+  "_24172_",
+  "_24173_",
+  "_24174_",
+  "_24175_",
+  "_24176_",
+  "_24177_",
+  "_24178_",
+  "_24179_",
+  "_24180_",
+  "_24181_",
+  "_24182_",
+  "_24183_",
+  "_24184_",
   "_36354_",
   "_36355_",
   "_36356_",
@@ -81,6 +420,17 @@ except = [
   "_36375_",
   "_36376_",
   "_36377_",
+  "_36957_",
+  "_36958_",
+  "_36959_",
+  "_36960_",
+  "_36961_",
+  "_36962_",
+  "_36963_",
+  "_36964_",
+  "_36965_",
+  "_36966_",
+  "_36967_",
   "_37055_",
   "_37056_",
   "_37057_",
@@ -162,6 +512,8 @@ except = [
   "_37141_",
   "_37142_",
   "_37143_",
+  "_37930_",
+  "_37931_",
   "_37940_",
   "_37941_",
   "_37942_",
@@ -170,6 +522,7 @@ except = [
   "_37945_",
   "_37947_",
   "_37948_",
+  "_37968_",
   "_39310_",
   "_39312_",
   "_39313_",
@@ -266,14 +619,37 @@ except = [
   "_39407_",
   "_39408_",
   "_39409_",
+  "fanout3346",
+  "fanout3347",
+  "fanout3348",
+  "fanout3351",
+  "fanout3352",
+  "fanout3353",
+  "fanout3354",
+  "fanout3366",
+  "fanout3367",
+  "fanout3369",
   "fanout3871",
   "fanout3882",
   "fanout3883",
   "fanout3884",
   "fanout3885",
   "fanout3886",
+  "fanout4441",
+  "fanout4442",
+  "fanout5058",
+  "fanout5137",
+  "fanout9595",
+  "fanout9692",
   "fanout9720",
+  "fanout9750",
+  "load_slew5290",
+  "load_slew5318",
   "load_slew5672",
+  "rebuffer2126",
+  "rebuffer2142",
+  "rebuffer2170",
+  "rebuffer2171",
   "rebuffer2350",
   "rebuffer2351",
   "rebuffer2352",
@@ -283,13 +659,22 @@ except = [
   "rebuffer2409",
   "rebuffer2410",
   "rebuffer2411",
+  "rebuffer7219",
+  "rebuffer7220",
   "rebuffer7221",
   "rebuffer7222",
   "rebuffer7223",
+  "rebuffer7333",
   "rebuffer7334",
   "rebuffer7335",
+  "rebuffer7389",
+  "rebuffer7390",
+  "rebuffer7467",
+  "rebuffer7468",
+  "rebuffer7469",
   "rebuffer7534",
   "rebuffer7535",
+  "rebuffer7559",
   "rebuffer8821",
   "scan_en_tree_0_377",
   "scan_en_tree_0_382",

@@ -92,13 +92,27 @@ while {[gets $changes line] >= 0} {
   if {$kind eq "removed"} {
     puts $patch [list remove $base]
     continue
-  } elseif {$kind ne "changed"} {
-    utl::error FLW 911 "cones: the ECO does not add registers ($line)"
   }
   if {![dict exists $registers $base]} {
     utl::error FLW 910 "cones: $base is not a register of $::env(ECO_NETLIST)"
   }
-  set data [[dict get $registers $base] findITerm D]
+  set register [dict get $registers $base]
+  if {$kind eq "added"} {
+    # a new register takes its clock, reset and scan enable from a register of the same clock and
+    # reset in the database, chosen there by place
+    puts $patch [list add $base [$register getName] [[[$register findITerm Q] getNet] getName] [[$register getMaster] getName]]
+    set clock [[$register findITerm CLK] getNet]
+    set reset [[$register findITerm RESET_B] getNet]
+    foreach inst [$block getInsts] {
+      if {$inst ne $register && [is_register [$inst getMaster]] &&
+          [string match "$::env(ECO_UNIT)/*" [string map {\\ {}} [$inst getName]]] &&
+          [$inst findITerm RESET_B] ne "NULL" && [[$inst findITerm CLK] getNet] eq $clock &&
+          [[$inst findITerm RESET_B] getNet] eq $reset} {
+        puts $patch [list sibling $base [register_name $inst]]
+      }
+    }
+  }
+  set data [$register findITerm D]
   walk [$data getNet]
   puts $patch [list target $base D [net_key [$data getNet]]]
   incr targets

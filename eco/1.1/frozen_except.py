@@ -8,9 +8,12 @@ parser.add_argument("changes")
 parser.add_argument("out")
 arguments = parser.parse_args()
 
-groups = {"registers": [], "clock": [], "logic": []}
+groups = {"registers": [], "sinks": [], "clock": [], "logic": []}
 for line in open(arguments.changes):
     fields = line.split()
+    if fields[:2] == ["new", "register"]:
+        groups["sinks"].append(fields[2].replace("/", "."))
+        continue
     if fields[0] != "removed":
         continue
     name, master = fields[1], fields[2]
@@ -24,8 +27,9 @@ for line in open(arguments.changes):
 
 reasons = {
     "registers": "registers of the link rule of release 1.0, which release 1.1 removes",
+    "sinks": "registers of the link rule of release 1.1, new sinks of the clk_core tree",
     "clock": "leaf clock buffers whose every sink was one of those registers",
-    "logic": "gates, buffers, delay cells and diodes that fed only the removed registers or the old next state of hold_active and hold_link",
+    "logic": "gates, buffers, delay cells and diodes of the old next state of the changed registers, and those that fed only the removed ones",
 }
 with open(arguments.out, "w") as out:
     out.write("# written by eco/1.1/frozen_except.py from the list of changes of the release 1.1 ECO\n")

@@ -7,6 +7,7 @@ global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -93,6 +94,40 @@ while {[gets $patch line] >= 0} {
   lappend lines $line
 }
 close $patch
+
+# new registers
+# each is the scan twin of its master in the new netlist, under that netlist's name. its clock,
+# reset and scan enable come later from the nearest register of the same clock and reset.
+set twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set added {}
+set siblings {}
+foreach line $lines {
+  switch [lindex $line 0] {
+    add {
+      lassign $line - base name net_name master
+      if {![dict exists $twins $master]} {
+        utl::error FLW 928 "eco: no scan twin for $master of $name"
+      }
+      if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+        utl::error FLW 931 "eco: the database already holds $name or $net_name"
+      }
+      set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+      [$inst findITerm Q] connect [odb::dbNet_create $block $net_name]
+      dict set registers $base $inst
+      dict set eco_cells [clean_name $inst] $inst
+      lappend added $base
+      puts $changes "new register [clean_name $inst] [[$inst getMaster] getName]"
+    }
+    sibling {
+      dict lappend siblings [lindex $line 1] [lindex $line 2]
+    }
+  }
+}
 
 foreach line $lines {
   if {[lindex $line 0] ne "leaf"} {
@@ -309,6 +344,102 @@ proc chain_elements {chain} {
   }
 }
 
+# places of the new cells
+# a new cell starts at the mean place of the placed cells on its nets, and moves with its
+# neighbours until the cone settles. legalization then moves the new cells alone.
+proc neighbours {inst} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [[$cell getMaster] getName] ne "sg13g2_antennanp" && [$cell getPlacementStatus] ne "NONE"} {
+        lappend places [$cell getLocation]
+      }
+    }
+  }
+  return $places
+}
+
+proc mean_place {places} {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+set unplaced [dict values $eco_cells]
+for {set pass 0} {$pass < 10} {incr pass} {
+  foreach inst $unplaced {
+    set places [neighbours $inst]
+    if {[llength $places]} {
+      $inst setLocation {*}[mean_place $places]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# clock, reset and scan enable of the new registers, from the nearest register of the same clock
+# and reset, and a place in that register's scan chain right after it
+proc load_count {net} {
+  llength [loads $net]
+}
+
+# the nearest register, among those given, whose net on the pin has room for one more load
+proc nearest_with_room {inst candidates pin} {
+  set nearest ""
+  foreach candidate $candidates {
+    set net [[$candidate findITerm $pin] getNet]
+    if {$net eq "NULL" || [load_count $net] >= 8} {
+      continue
+    }
+    set gap [distance $inst $candidate]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $candidate]
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+foreach base $added {
+  set inst [dict get $registers $base]
+  set candidates {}
+  foreach other [dict get $siblings $base] {
+    if {[dict exists $registers $other] && $other ni $added} {
+      lappend candidates [dict get $registers $other]
+    }
+  }
+  set sibling ""
+  foreach pin {CLK RESET_B SCE} {
+    set source [nearest_with_room $inst $candidates $pin]
+    if {$source eq ""} {
+      utl::error FLW 929 "eco: no register of the same clock and reset has room on its $pin net for $base"
+    }
+    [$inst findITerm $pin] connect [[$source findITerm $pin] getNet]
+    touch [[$source findITerm $pin] getNet]
+    if {$pin eq "CLK"} {
+      set sibling $source
+    }
+  }
+  set next [scan_next [[$sibling findITerm Q] getNet]]
+  if {[llength $next] != 1} {
+    utl::error FLW 930 "eco: [clean_name $sibling] has [llength $next] scan successors"
+  }
+  reconnect [lindex $next 0] [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect [[$sibling findITerm Q] getNet]
+  touch [[$sibling findITerm Q] getNet]
+  puts $changes "scan [clean_name $inst] after [clean_name $sibling]"
+}
+
 proc flop_count {elements} {
   llength [lsearch -all -inline -glob [lmap inst $elements { [$inst getMaster] getName }] sg13g2_sdf*]
 }
@@ -362,11 +493,6 @@ proc core_length {elements} {
   return $index
 }
 
-proc distance {first second} {
-  lassign [$first getLocation] x1 y1
-  lassign [$second getLocation] x2 y2
-  expr {abs($x1 - $x2) + abs($y1 - $y2)}
-}
 
 # targets of q or q + 1 flip-flops, chosen so that the fewest flip-flops cross a boundary
 set quotient [expr {$total / $chains}]
@@ -463,44 +589,6 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   utl::error FLW 927 "eco: scan chains still differ by more than one flip-flop"
 }
 
-# places of the new cells
-# a new cell starts at the mean place of the placed cells on its nets, and moves with its
-# neighbours until the cone settles. legalization then moves the new cells alone.
-proc neighbours {inst} {
-  set places {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [[$cell getMaster] getName] ne "sg13g2_antennanp" && [$cell getPlacementStatus] ne "NONE"} {
-        lappend places [$cell getLocation]
-      }
-    }
-  }
-  return $places
-}
-
-proc mean_place {places} {
-  set xs [lmap place $places { lindex $place 0 }]
-  set ys [lmap place $places { lindex $place 1 }]
-  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-}
-
-set unplaced [dict values $eco_cells]
-for {set pass 0} {$pass < 10} {incr pass} {
-  foreach inst $unplaced {
-    set places [neighbours $inst]
-    if {[llength $places]} {
-      $inst setLocation {*}[mean_place $places]
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-
 remove_fillers
 
 # only new cells may move or change
@@ -517,20 +605,37 @@ set_dont_touch [get_cells *]
 dict for {name inst} $eco_cells {
   unset_dont_touch [sta::db_inst_to_sta $inst]
 }
+set new_nets {}
+dict for {name inst} $eco_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $new_nets [$net getName]]} {
+    lappend held_nets [sta::db_net_to_sta $net]
+  }
+}
+set_dont_touch $held_nets
+
+# the new logic crosses the east column from the derandomizers to the scheduler, and sign-off's
+# extraction at the slow corner slowed its weak cells on long wires by 0.4 ns more than the
+# router's own. its slews are held to 0.75 ns, well inside Liberty's limits, while it is repaired.
+set_max_transition 0.75 [current_design]
+
+# the cells of the start stay locked until the end, since repair also moves cells off the supply
+# rails that sag most
+foreach inst [$block getInsts] {
+  if {[dict exists $start_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 proc legalize {} {
-  global block start_ids
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_ids [$inst getId]]} {
-      $inst setPlacementStatus [dict get $start_ids [$inst getId]]
-    }
-  }
   global_connect
 }
 
@@ -593,6 +698,12 @@ if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) || 
   report_misses "routed, after the last repair" [misses]
 }
 unset_dont_touch [get_cells *]
+unset_dont_touch $held_nets
+foreach inst [$block getInsts] {
+  if {[dict exists $start_ids [$inst getId]]} {
+    $inst setPlacementStatus [dict get $start_ids [$inst getId]]
+  }
+}
 
 foreach inst [$block getInsts] {
   if {![dict exists $start_ids [$inst getId]]} {
@@ -610,4 +721,3 @@ close $changes
 puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start, fill included"
 
 write_db $::env(RESULTS_DIR)/5_5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc

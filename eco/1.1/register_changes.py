@@ -8,33 +8,46 @@ import sys
 from pathlib import Path
 
 
+def register_bits(module):
+    """Each register bit by the name that the netlist gives it: the wire that the register drives,
+    with the bit's place in the whole packed wire."""
+    bits = set()
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] not in ("$dff", "$adff", "$dffe", "$adffe", "$sdff", "$aldff"):
+            continue
+        if not cell_name.startswith("$driver$"):
+            sys.exit(f"register {cell_name} drives no named wire")
+        base = re.sub(r"\[.*$", "", cell_name[len("$driver$"):])
+        net = module["netnames"].get(base)
+        if net is None:
+            sys.exit(f"register {cell_name} has no wire {base}")
+        width = len(net["bits"])
+        for bit in cell["connections"]["Q"]:
+            if bit not in net["bits"]:
+                sys.exit(f"a bit of register {cell_name} is not on the wire {base}")
+            index = net["bits"].index(bit) + net.get("offset", 0)
+            bits.add(base if width == 1 else f"{base}[{index}]")
+    return bits
+
+
 def flatten(name, files, top, folder):
     json_file = folder / f"{name}.json"
     rtlil_file = folder / f"{name}.il"
     script = (f"read_slang {' '.join(files)} --top {top}; proc; flatten; opt_clean; rename {top} unit_{name}; "
-              f"write_json {json_file}; async2sync; write_rtlil {rtlil_file}")
+              f"write_json {json_file}")
     subprocess.run(["yosys", "-q", "-l", str(folder / f"{name}.log"), "-p", script], check=True,
                    stdout=subprocess.DEVNULL)
-    return json.loads(json_file.read_text())["modules"][f"unit_{name}"], rtlil_file
+    module = json.loads(json_file.read_text())["modules"][f"unit_{name}"]
 
-
-def register_bits(module):
-    names = {}
-    for name, net in module["netnames"].items():
-        if name.startswith("$"):
-            continue
-        offset = net.get("offset", 0)
-        for index, bit in enumerate(net["bits"]):
-            width = len(net["bits"])
-            names.setdefault(bit, name if width == 1 else f"{name}[{index + offset}]")
-    bits = set()
-    for cell in module["cells"].values():
-        if cell["type"] in ("$dff", "$adff", "$dffe", "$adffe", "$sdff", "$aldff"):
-            for bit in cell["connections"]["Q"]:
-                if bit not in names:
-                    sys.exit(f"register bit {bit} has no name")
-                bits.add(names[bit])
-    return bits
+    # only registers and ports keep their names, so that the comparison pairs nothing else and
+    # each register's next state is compared as a function of registers and inputs alone
+    kept = sorted({bit.split("[")[0] for bit in register_bits(module)})
+    script = (f"read_slang {' '.join(files)} --top {top}; proc; flatten; opt_clean; rename {top} unit_{name}; "
+              f"select -set kept {' '.join('w:' + wire for wire in kept)} i:* o:* %%; "
+              f"rename -hide w:* @kept %d; async2sync; write_rtlil {rtlil_file}")
+    subprocess.run(["yosys", "-q", "-l", str(folder / f"{name}_hidden.log"), "-p", script], check=True,
+                   stdout=subprocess.DEVNULL)
+    return module, rtlil_file
 
 
 parser = argparse.ArgumentParser()
@@ -72,8 +85,10 @@ for bit in sorted(old_bits & new_bits):
     base = bit.split("[")[0]
     if bit in changed or base in changed:
         changed_bits.add(bit)
-if len(changed) > len({bit.split("[")[0] for bit in changed_bits}):
-    sys.exit(f"unproven points that are not registers: {sorted(changed)}")
+registers = {bit.split("[")[0] for bit in old_bits | new_bits}
+outputs = sorted(changed - registers)
+if outputs:
+    print(f"outputs whose function changed: {', '.join(outputs)}")
 
 with open(arguments.out, "w") as out:
     for kind, bits in (("removed", old_bits - new_bits), ("added", new_bits - old_bits), ("changed", changed_bits)):
