@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 21
      - A lane keeps the link of its previous event while that event waits, so with buffers deeper than one round of events a standing backlog holds lanes on their links. After a burst of 28 accepts at W = 4 in which lanes 0 and 1 keep 16 bytes and lanes 2 and 3 none, and then lanes 0 and 2 become the heavy ones at 80 bytes per accept, link 0 carries 56 bytes per accept and the rate falls to 0.716 MHz while link 1 idles (the reviewer's cycle model of the scheduler).
      - moderate
-     - Release 1.1 takes the rule out of the scheduler. Only an event of the lane served last, with no other lane's event between them, keeps its lane's link, and any other event goes by credit, so under a backlog the credit alone shares the links (specification, Link scheduler and uplinks, and Rates). The change is an ECO on the layout of release 1.0 (run record 18).
+     - Release 1.1 takes the rule out of the scheduler. Every event goes by credit, and only an event of the lane served last, with no other lane's event between them, waits until its lane's frame has started, so under a backlog the credit alone shares the links (specification, Link scheduler and uplinks, and Rates). The change is an ECO on the layout of release 1.0 (run record 18).
      - the backlog run at the end of ``+test=link_order``, on release 1.0 with ``make backlog-1.0`` and on release 1.1 in every bench run; run record 17
    * - 22
      - The 21.6 um strip along the east column's west edge gives about 98 vertical tracks, and beside the top derandomizer the write buses of the three below it need 126 to 129, by hand count.
@@ -140,7 +140,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 26
      - Credit alone breaks a lane's start order. With the credits tied and the two uplinks reading on opposite clk_tx parities, event k goes to link 0, and event k + 1 of the same lane, completing with no other lane waiting, goes to link 1 and starts one clk_tx cycle earlier.
      - serious
-     - An event of the lane served last, with no other lane's event between them, keeps that lane's link. The specification states that a lane's start bytes leave at strictly later clk_tx edges, so two starts of one lane in the same cycle are out of order.
+     - An event of the lane served last, with no other lane's event between them, waits until that lane's frame has started, and then goes by credit (case 30 gives why it may not simply keep the link). The specification states that a lane's start bytes leave at strictly later clk_tx edges, so two starts of one lane in the same cycle are out of order.
      - ``make order-proof`` (the order of a lane's starts, proved on the RTL, and the rule removed gives the tie as a counterexample) and the start-order check at up_data in every bench run
    * - 27
      - Changing the scheduler in place would build the new unit into release 1.0's database, so the ECO would no longer start from release 1.0, and release 1.0's RTL, bench and mutant checks would run on the new RTL.
@@ -155,5 +155,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 29
      - Removing the rule removes about 46 clk_core registers, so a frozen clock tree would always fail, and the scan chain through the scheduler's band would lose them against the rule that chains differ by at most one flip-flop.
      - moderate
-     - The clock tree stays frozen with exactly the removed sinks and the three leaf buffers that lost every sink excepted. The ECO moves blocks of flip-flops across the band boundaries of neighbouring chains, so they differ by one at most again.
+     - The clock tree stays frozen with exactly the removed and the new sinks and the three leaf buffers that lost every sink excepted. The ECO moves blocks of flip-flops across the band boundaries of neighbouring chains, so they differ by one at most again.
      - the frozen check of the release 1.1 sign-off run, the floorplan and scan check in CI, and the scan-shift script on the release 1.1 layout, run record 18
+   * - 30
+     - The rule of case 26 as first written, in which an event of the lane served last keeps its lane's link, breaks the order it was made for. That event can land on the fuller link against the credit. After another lane's frame, the lane's next event goes by credit to the other link and starts first (lane 0 with an 8-word and a 2-word event, one 2-word event of lane 1 between, and the third lane 0 frame leaving 16 clk_tx cycles before the second, in a simulation of the scheduler and the two uplinks, and a Murphi model of the rule).
+     - serious
+     - No frame is written against the credit. The event of the lane served last waits until its lane's frame has started, and then goes by credit. The first rule had been signed off on the layout of its own ECO, which was not released.
+     - ``make order-proof`` and ``make model`` on the corrected rule, the wait probe in ``+test=link_order``, run record 18

@@ -193,12 +193,12 @@ Each link sends one byte per clk_tx cycle. Between frames, and during and after 
 
 A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes 512 - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack.
 
-The scheduler serves the lanes round robin, one lane event at a time. An event of the lane that it served last, with no event of another lane served between them, goes to the link of that lane's previous frame. Any other event goes to the link whose frame buffer has more free entries, as seen through the read pointer that crosses from clk_tx, and to link 0 when both have the same. After the core reset lane 3 counts as the lane served last, on link 0. The frames of each lane start in the order of their accepts: the start byte 0xFB of a lane's frame leaves at a later clk_tx edge than the start byte of that lane's previous frame, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. A short frame can still end before a longer frame of the same lane that started earlier on the other link, so a receiver orders each lane's events by the trigger number in H0. Frames of different lanes are in no fixed order relative to each other, except that the scheduler serves the lanes round robin. Under a standing backlog every lane has an event waiting, so no lane is served twice in a row and the free space alone shares the two links.
+The scheduler serves the lanes round robin, one lane event at a time. Each event goes to the link whose frame buffer has more free entries, as seen through the read pointer that crosses from clk_tx, and to link 0 when both have the same. An event of the lane that it served last, with no event of another lane served between them, is not written until the start byte of that lane's previous frame has left. After the core reset lane 3 counts as the lane served last, with no frame waiting. The frames of each lane start in the order of their accepts: the start byte 0xFB of a lane's frame leaves at a later clk_tx edge than the start byte of that lane's previous frame, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. A short frame can still end before a longer frame of the same lane that started earlier on the other link, so a receiver orders each lane's events by the trigger number in H0. Frames of different lanes are in no fixed order relative to each other, except that the scheduler serves the lanes round robin. Under a standing backlog every lane has an event waiting, so no lane is served twice in a row and the free space alone shares the two links.
 
 First frame after an accept
 ---------------------------
 
-The time from an accept to its frames depends on the rows that are read, the bytes that are kept and the frames queued ahead, and is not fixed in general. One case is exact, and it fixes the path from the end of a lane event through the scheduler to up_data. The design is idle when the accept queue is empty, no lane holds an event, the scheduler waits for an event, both frame buffers are empty and both links send 0xBC. An accept that finds the design idle and whose event is flagged reads no rows, and its four lane events end together. The start byte 0xFB of the first of their frames is then sent on link 0 from the first rising edge of clk_tx that comes at least 27 clk_core cycles after the clk_core edge that samples fcmd_accept. Because clk_tx is clk_core / 3, this is 27, 28 or 29 cycles, according to the phase of that edge against clk_tx, and it does not depend on the slot of the accept or on W. The first frame carries the lane that follows the last lane served, which is lane 0 after the core reset, so it goes to link 0 on the tie of the two empty frame buffers, and the other three follow on either link in round-robin order.
+The time from an accept to its frames depends on the rows that are read, the bytes that are kept and the frames queued ahead, and is not fixed in general. One case is exact, and it fixes the path from the end of a lane event through the scheduler to up_data. The design is idle when the accept queue is empty, no lane holds an event, the scheduler waits for an event, both frame buffers are empty and both links send 0xBC. An accept that finds the design idle and whose event is flagged reads no rows, and its four lane events end together. The start byte 0xFB of the first of their frames is then sent on link 0 from the first rising edge of clk_tx that comes at least 27 clk_core cycles after the clk_core edge that samples fcmd_accept. Because clk_tx is clk_core / 3, this is 27, 28 or 29 cycles, according to the phase of that edge against clk_tx, and it does not depend on the slot of the accept or on W. The first frame carries the lane that follows the last lane served, which is lane 0 after the core reset, so it goes to link 0 on the tie of the two empty frame buffers without waiting, and the other three follow on either link in round-robin order.
 
 Registers
 ---------

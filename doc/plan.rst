@@ -131,9 +131,9 @@ The throttle is raised when, for any lane, the occupancy plus 8R exceeds 256 wor
 Link scheduler and uplinks
 --------------------------
 
-The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. An event of the lane that the scheduler served last, with no event of another lane served between them, goes to the link of that lane's previous frame. Any other event goes to the link with the larger credit (link 0 on a tie). An event waits until the credit of its link covers the whole frame. The link is chosen again in every cycle while an event waits, and is fixed when its frame starts. After the core reset, lane 3 counts as the lane served last, on link 0.
+The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. An event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. The link is chosen again in every cycle while an event waits, and is fixed when its frame starts. An event of the lane that the scheduler served last, with no event of another lane served between them, also waits until the frame last written has started to leave, that is until the read pointer of its link has passed the frame's first entry. After the core reset, lane 3 counts as the lane served last, with no frame waiting.
 
-The rule keeps the frames of a lane starting in trigger order. The start byte of each frame leaves at a later clk_tx edge than the start byte of the previous frame of its lane, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. Where another lane's frame was written between the two, the link with the larger credit holds at least that frame ahead of the new one. Where none was, the two links can hold equal backlogs and read on opposite clk_tx parities, and the second frame would then start one clk_tx cycle before the first on the other link, which is why it keeps the link of the first. Under a standing backlog the round robin never serves a lane twice in a row, so the rule never binds there and the credit alone shares the links. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0.
+The rule keeps the frames of a lane starting in trigger order. The start byte of each frame leaves at a later clk_tx edge than the start byte of the previous frame of its lane, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. Every frame is written by credit, so when a frame goes to one link, the other holds at least as many entries ahead. Each later frame written to the other link adds at least six entries there, and a later frame written to the same link shows that the other link held at least the first frame's remaining entries and its own. A later frame of the lane that follows another lane's frame therefore has at least six entries (twelve clk_tx cycles) more ahead of it than the first frame, which covers the sampled pointers and the opposite parities of the two uplinks. Only a frame that directly follows its own lane's frame could tie with it, and that one waits. Under a standing backlog the round robin never serves a lane twice in a row, so the wait never binds there and the credit alone shares the links. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0.
 
 A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
 
@@ -184,6 +184,6 @@ Releases
 
 Release 1.0 is the design as first signed off. Release 1.1 changes the link rule of the scheduler (section Link scheduler and uplinks) and no other unit, for design review case 21. Its RTL and bench changes are patches in eco/1.1 that the build applies to a copy of release 1.0's sources, so release 1.0 is still built from its own unchanged files.
 
-Release 1.1 is made as a functional ECO on the final layout of release 1.0. The changed scheduler is synthesized again, and the two RTL versions of the scheduler are compared register by register: the 44 registers of the old rule (previous_link, previous_start and previous_waiting) are gone, and only hold_active and hold_link take a new next state. The fan-in cones of those two registers are copied from the new netlist into the routed database, the removed registers and every cell that fed only them are taken out, and the new cells are placed in free sites beside their fan-in, repaired and routed, while every cell of release 1.0 keeps its place and size. Three leaf clock buffers whose every sink was removed go with them, and no other cell of the clock trees changes.
+Release 1.1 is made as a functional ECO on the final layout of release 1.0. The changed scheduler is synthesized again, and the two RTL versions of the scheduler are compared register by register, with each register's next state taken as a function of registers and inputs alone. The 45 registers of the old rule (previous_link, previous_start, previous_waiting and hold_link) are gone, 10 are new (last_start and last_waiting), and 69 take a new next state, because the start of a frame now depends on the wait. The fan-in cones of the new and changed registers are copied from the new netlist into the routed database, the removed registers and every cell that fed only them or the old next states are taken out, and the new cells are placed in free sites beside their fan-in, repaired and routed, while every cell of release 1.0 keeps its place and size. The new registers are scan flip-flops on the clock, reset and scan-enable nets of the nearest register of the same clock and reset that has room for one more load. Three leaf clock buffers whose every sink was removed go with them, and no other cell of the clock trees changes.
 
-The removed flip-flops came from two scan chains, which were then 24 and 20 flip-flops short. Each chain's clk_core run is one band of the die by height, in the order of the chains, so neighbouring chains pass side by side along the band boundaries. The ECO moves a block of flip-flops across each boundary where the two runs pass closest, as many as the chains below the boundary have too many or too few, and the chains end at 788 or 789 flip-flops. No flip-flop that drives a port and no lockup latch gets a new scan load, so the ports keep their timing.
+The new flip-flops join the chain of the register whose clock they share, right after it, and the removed ones leave their chains, which were then up to 17 flip-flops apart. Each chain's clk_core run is one band of the die by height, in the order of the chains, so neighbouring chains pass side by side along the band boundaries. The ECO moves a block of flip-flops across each boundary where the two runs pass closest, as many as the chains below the boundary have too many or too few, and the chains end at 789 or 790 flip-flops. No flip-flop that drives a port and no lockup latch gets a new scan load, so the ports keep their timing.
