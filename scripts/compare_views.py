@@ -128,6 +128,7 @@ parser.add_argument("--old", required=True)
 parser.add_argument("--name", required=True)
 parser.add_argument("--tolerance-ns", type=float, required=True)
 parser.add_argument("--tolerance-pf", type=float, required=True)
+parser.add_argument("--list-ns", type=float, required=True)
 arguments = parser.parse_args()
 
 new, new_pins = figures(arguments.new)
@@ -141,6 +142,7 @@ if set(new) != set(old):
     failures.append(f"{len(set(new) ^ set(old))} arcs differ, such as {sorted(set(new) ^ set(old), key=str)[0]}")
 widest = (0.0, None)
 count = 0
+moved = {}
 for key in set(new) & set(old):
     try:
         gaps = list(differences(new[key], old[key]))
@@ -151,6 +153,9 @@ for key in set(new) & set(old):
         count += 1
         if gap > widest[0]:
             widest = (gap, key)
+        arc = (key[0], key[2], key[-1])
+        if gap > arguments.list_ns and gap > moved.get(arc, 0.0):
+            moved[arc] = gap
 capacitance = max((abs(new_pins[pin] - old_pins[pin]), pin) for pin in set(new_pins) & set(old_pins))
 if widest[0] > arguments.tolerance_ns:
     failures.append(f"{widest[0]:.4f} ns at {widest[1][0]} {widest[1][-1]} from {widest[1][1]}")
@@ -158,8 +163,12 @@ if capacitance[0] > arguments.tolerance_pf:
     failures.append(f"pin capacitance {capacitance[0]:.5f} pF apart at {capacitance[1]}")
 where = f"{widest[1][0]} {widest[1][-1]}" if widest[1] else "none"
 if failures:
+    for (port, kind, table), gap in sorted(moved.items(), key=lambda item: -item[1]):
+        print(f"moved {arguments.name}: {port} {kind} {table} by {gap:.4f} ns")
     print(f"FAIL views against the earlier release, {arguments.name}: " + "; ".join(failures))
     sys.exit(1)
+for (port, kind, table), gap in sorted(moved.items(), key=lambda item: -item[1]):
+    print(f"moved {arguments.name}: {port} {kind} {table} by {gap:.4f} ns")
 print(f"PASS views against the earlier release, {arguments.name}: {count} table entries of {len(new_pins)} ports "
       f"within {arguments.tolerance_ns:.3f} ns (widest gap {widest[0]:.4f} ns, {where}), pin capacitance within "
       f"{capacitance[0]:.5f} pF")

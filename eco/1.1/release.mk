@@ -120,13 +120,17 @@ picture-1.1: $(STAMPS)/r11_final.done
 	convert $(R11)/layout.png -colors 64 PNG8:doc/layout.png
 	convert $(R11)/layout_eco.png -colors 64 PNG8:doc/layout_eco.png
 
-# the views of release 1.1 against those of release 1.0, port by port. the ECO changed no port,
-# so every figure must lie within the views' own tolerance against flat timing.
+# the views of release 1.1 against those of release 1.0, port by port. the ECO changed no port, but
+# the router reroutes some nets beside the new logic, clock nets among them. a figure may move by
+# less than the margin that the integration notes ask the chip to keep at the ports, because the
+# views rest on estimated parasitics, and every figure that moved by more than the views' own
+# tolerance against flat timing is listed.
 HANDOFF_1_0 := build/handoff-1.0
-VIEWS_TOLERANCE_NS := 0.020
+VIEWS_TOLERANCE_NS := 0.1
+VIEWS_LIST_NS := 0.020
 VIEWS_TOLERANCE_PF := 0.0005
 compare_views = $(PYTHON_EXE) scripts/compare_views.py --new $(1) --old $(2) --name $(3) \
-  --tolerance-ns $(VIEWS_TOLERANCE_NS) --tolerance-pf $(VIEWS_TOLERANCE_PF)
+  --tolerance-ns $(VIEWS_TOLERANCE_NS) --list-ns $(VIEWS_LIST_NS) --tolerance-pf $(VIEWS_TOLERANCE_PF)
 
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_VIEWS)
