@@ -62,28 +62,16 @@
        good = !rx_dead[c] && !byte_chance(seed, id, c, w, 3, rx_gap);
        if (rx_first && w == 0 && c == live) good = 1;
        data[8 * c +: 8] = good ? value : ((byte_tag(seed, id, c, w) ^ 8'h5A) | 8'h80);
-@@ -1010,6 +1020,110 @@
+@@ -1010,6 +1020,71 @@
    logic core_pin_before = 1'b0;
    longint tx_release_mark = -1;
    longint both_idle = 0;
 +  longint link_start_edge [LINKS] = '{0, 0};
-+  bit link_start_gap [LINKS] = '{0, 0};
 +  bit link_idle_before [LINKS] = '{1, 1};
 +
 +  // the link of the first frame after both links were idle
 +  bit idle_choice_pending [LINKS] = '{0, 0};
-+  int last_lane_seen [LINKS] = '{-1, -1};
-+  longint last_seen_start [LINKS] = '{0, 0};
-+  int last_seen_entries [LINKS] = '{0, 0};
-+  bit last_seen_gap [LINKS] = '{0, 0};
-+  bit last_served_reset = 1;
-+  bit last_served_unknown = 0;
 +  longint idle_choices = 0;
-+  longint idle_choices_known = 0;
-+  int idle_first_lane = -1;
-+  int idle_first_link = -1;
-+  longint idle_firsts = 0;
-+  int lane_last_link [LANES] = '{-1, -1, -1, -1};
 +
 +  // start order of each lane's frames
 +  int start_trigger [LANES][$];
@@ -136,44 +124,17 @@
 +    end
 +  endfunction
 +
-+  // After a core reset the scheduler's last frame counts as lane 3 on link 0, so the first frame goes to
-+  // link 0. Otherwise an event of the lane served last goes to that frame's link and any other event to
-+  // link 0, because both credits are full. The frame written last is known when one link's last frame
-+  // started after an idle byte and so late that it was written after the other link's last frame was
-+  // published. Otherwise link 1 is right only where link 1's last frame carried the same lane.
++  // Both frame buffers are empty after 64 idle bytes on each link, so the credits tie, and the frame that
++  // the scheduler wrote last has left, so no event waits for it. The first frame then goes to link 0,
++  // whichever lane it carries and whichever lane was served before.
 +  function automatic void check_idle_choice(int link, int lane);
-+    int known;
-+    int expected;
-+    note($sformatf("first frame after idle links: lane %0d on link %0d, last frames lane %0d at edge %0d (gap %0d) and lane %0d at edge %0d (gap %0d)",
-+                   lane, link, last_lane_seen[0], last_seen_start[0], last_seen_gap[0], last_lane_seen[1], last_seen_start[1],
-+                   last_seen_gap[1]));
-+    if (last_served_unknown) return;
 +    idle_choices++;
-+    if (last_served_reset) begin
-+      if (link != 0) fail($sformatf("first frame after a core reset (lane %0d) went to link %0d", lane, link));
-+      return;
-+    end
-+    known = -1;
-+    for (int l = 0; l < LINKS; l++) begin
-+      if (last_lane_seen[l] >= 0 && last_seen_gap[l]
-+          && (last_lane_seen[1 - l] < 0 || last_seen_start[l] - last_seen_start[1 - l] >= 3 + (last_seen_entries[l] + 3) / 3))
-+        known = l;
-+    end
-+    if (known >= 0) begin
-+      idle_choices_known++;
-+      expected = lane == last_lane_seen[known] ? known : 0;
-+      if (link != expected)
-+        fail($sformatf("first frame after both links were idle (lane %0d) went to link %0d, the last frame was lane %0d on link %0d",
-+                       lane, link, last_lane_seen[known], known));
-+    end else if (link == 1 && last_lane_seen[1] != lane) begin
-+      fail($sformatf("first frame after both links were idle (lane %0d) went to link 1, whose last frame was lane %0d",
-+                     lane, last_lane_seen[1]));
-+    end
++    if (link != 0) fail($sformatf("first frame after both links were idle (lane %0d) went to link %0d", lane, link));
 +  endfunction
  
    function automatic void mark_optional();
      for (int lane = 0; lane < LANES; lane++) for (int i = 0; i < lane_queue[lane].size(); i++) acc_optional[lane_queue[lane][i]] = 1;
-@@ -1232,7 +1346,7 @@
+@@ -1232,7 +1307,7 @@
      end
    endfunction
  
@@ -182,7 +143,7 @@
      bit [7:0] descriptor;
      int lane;
      int count;
-@@ -1280,6 +1394,15 @@
+@@ -1280,6 +1355,15 @@
      if (acc_maybe_lost[a] && !acc_optional[a] && acc_lanes_lost[a] > 0)
        fail($sformatf("trigger %0d lost on some lanes only", acc_trigger[a]));
      check_event(a, lane, words, start_time);
@@ -198,7 +159,7 @@
      if (order_log_on) begin
        order_link.push_back(link);
        order_lane.push_back(lane);
-@@ -1295,12 +1418,13 @@
+@@ -1295,12 +1379,12 @@
          fail($sformatf("link %0d sent %02h between frames", link, value));
          return;
        end
@@ -210,28 +171,15 @@
        link_bytes[link].push_back(value);
        link_start_time[link] = $time - core_period * 3 / 2;
 +      link_start_edge[link] = tx_edge;
-+      link_start_gap[link] = link_idle_before[link];
        frames_started[link]++;
        link_need[link] = 0;
        return;
-@@ -1313,10 +1437,26 @@
+@@ -1313,10 +1397,14 @@
          return;
        end
        link_need[link] = 4 + 4 * value[3:0];
-+      if (idle_choice_pending[link] && link_start_edge[1 - link] != link_start_edge[link]) begin
-+        check_idle_choice(link, value[7:6]);
-+        idle_first_lane = value[7:6];
-+        idle_first_link = link;
-+        idle_firsts++;
-+      end
++      if (idle_choice_pending[link] && link_start_edge[1 - link] != link_start_edge[link]) check_idle_choice(link, value[7:6]);
 +      idle_choice_pending[link] = 0;
-+      lane_last_link[value[7:6]] = link;
-+      last_lane_seen[link] = value[7:6];
-+      last_seen_start[link] = link_start_edge[link];
-+      last_seen_entries[link] = 2 + 2 * value[3:0];
-+      last_seen_gap[link] = link_start_gap[link];
-+      last_served_unknown = 0;
-+      last_served_reset = 0;
      end
      if (link_need[link] > 0 && link_bytes[link].size() == link_need[link]) begin
 +      check_start_order(link, link_bytes[link], link_start_edge[link]);
@@ -241,7 +189,7 @@
        link_state[link] = 0;
      end
    endfunction
-@@ -1332,9 +1472,10 @@
+@@ -1332,9 +1420,10 @@
        end
        if (pick < 0) return;
        if (link_state[1 - pick] == 1 && link_start_time[1 - pick] < done_start[pick][0]) return;
@@ -253,7 +201,7 @@
      end
    endfunction
  
-@@ -1342,6 +1483,7 @@
+@@ -1342,6 +1431,7 @@
      logic tx_pin;
      logic core_pin;
      bit idle;
@@ -261,27 +209,22 @@
      tx_pin = rst_tx_n;
      core_pin = rst_core_n;
      if (tx_pin !== 1'b1) begin
-@@ -1353,6 +1495,9 @@
+@@ -1353,6 +1443,7 @@
      if (tx_pin_before === 1'b1 && tx_pin !== 1'b1) begin
        cut_until = tx_edge + 4;
        mark_optional();
-+      last_lane_seen = '{-1, -1};
 +      idle_choice_pending = '{0, 0};
-+      if (!last_served_reset) last_served_unknown = 1;
        if (core_served) begin
          model_tx_resets_low++;
          model_tx_resets_high++;
-@@ -1362,13 +1507,24 @@
+@@ -1362,13 +1453,21 @@
      end
      if (tx_pin_before !== 1'b1 && tx_pin === 1'b1) tx_release_mark = tx_edge + 6;
      if (tx_edge == tx_release_mark) mark_optional();
 -    if (core_pin_before === 1'b1 && core_pin !== 1'b1) cut_until = tx_edge + 5;
 +    if (core_pin_before === 1'b1 && core_pin !== 1'b1) begin
 +      cut_until = tx_edge + 5;
-+      last_lane_seen = '{-1, -1};
 +      idle_choice_pending = '{0, 0};
-+      last_served_reset = 1;
-+      last_served_unknown = 0;
 +      start_history_clear();
 +    end
      tx_pin_before = tx_pin;
@@ -297,7 +240,7 @@
        if (!tx_reset_applied) continue;
        if ($isunknown(value)) fail($sformatf("up_data link %0d unknown", l));
        if (tx_edge <= cut_until) begin
-@@ -1381,7 +1537,22 @@
+@@ -1381,7 +1480,22 @@
          continue;
        end
        if (value !== IDLE_BYTE || link_state[l] != 0) idle = 0;
@@ -320,66 +263,44 @@
      end
      both_idle = idle ? both_idle + 1 : 0;
      drain_frames();
-@@ -2129,6 +2300,9 @@
+@@ -2129,6 +2243,9 @@
      end
      $display("summary: %0d accepts, %0d frames, %0d payloads unchecked, %0d events with either flag allowed, %0d receive epochs",
               accept_count, frames_seen[0] + frames_seen[1], unchecked_payloads, ambiguous_flags, epoch_count);
-+    $display("start order: %0d pairs of one lane's frames compared, %0d first frames after idle links checked (%0d with the last frame known)",
-+             start_pairs, idle_choices, idle_choices_known);
++    $display("start order: %0d pairs of one lane's frames compared, %0d first frames after idle links checked",
++             start_pairs, idle_choices);
 +    if (start_pairs == 0) fail("no two frames of one lane were compared for start order");
      predictor_report();
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", errors);
-@@ -3304,13 +3478,14 @@
+@@ -3304,7 +3421,6 @@
      int start_lane;
      int last_position [LINKS];
      int written [LINKS];
 -    int held [LANES];
-+    int lane_before [LINKS];
      int predicted;
      int index [LANES * 64];
      bit seen [LANES * 64];
- 
-     wait_quiet();
-     drain();
-+    lane_before = last_lane_seen;
-     @(negedge clk_tx);
-     rst_tx_n <= 1'b0;
-     repeat (4) @(negedge clk_tx);
-@@ -3343,9 +3518,11 @@
-       return;
-     end
- 
--    // place of each lane event in the round robin, which starts at the first frame on link 0
-+    // place of each lane event in the round robin, which starts at the first frame on link 0 unless the
-+    // first event followed a frame of its own lane onto link 1
-     start_lane = -1;
-     foreach (order_link[i]) if (start_lane < 0 && order_link[i] == 0) start_lane = order_lane[i];
-+    if (order_lane[0] == lane_before[1] && order_link[0] == 1) start_lane = order_lane[0];
-     foreach (seen[k]) seen[k] = 0;
-     last_position = '{-1, -1};
-     foreach (order_link[i]) begin
-@@ -3363,10 +3540,10 @@
+@@ -3363,10 +3479,10 @@
        last_position[order_link[i]] = k;
      end
  
 -    // byte credit with the read pointers held: the larger credit, link 0 on a tie, and a lane whose
 -    // previous frame has not started to leave stays on its link, until a frame no longer fits
 +    // byte credit with the read pointers held: the larger credit, link 0 on a tie, until a frame no longer
-+    // fits. The round robin never serves a lane twice in a row here, except that the first event may
-+    // follow the last frame before the uplink reset, of its own lane, onto that frame's link.
++    // fits. No event waits here. The uplink reset cleared the frame written last, and under the backlog
++    // the round robin never serves a lane twice in a row.
      written = '{0, 0};
 -    held = '{-1, -1, -1, -1};
      predicted = 0;
      for (int k = 0; k < LANES * count; k++) begin
        int i;
-@@ -3374,13 +3551,13 @@
+@@ -3374,13 +3490,12 @@
        int entries;
        i = index[k];
        entries = 2 + 2 * order_words[i];
 -      link = held[order_lane[i]] >= 0 ? held[order_lane[i]] : (written[1] < written[0] ? 1 : 0);
 +      link = written[1] < written[0] ? 1 : 0;
-+      if (k == 0 && lane_before[order_link[i]] == order_lane[i]) link = order_link[i];
        if (256 - written[link] < entries) break;
        if (order_link[i] != link)
          fail($sformatf("lane %0d event of trigger %0d went to link %0d with %0d and %0d entries written, expected link %0d",
@@ -389,38 +310,108 @@
        predicted++;
      end
      $display("backlog: %0d lane events in round robin from lane %0d, the links of the first %0d predicted, %0d and %0d entries",
-@@ -3388,6 +3565,337 @@
+@@ -3388,6 +3503,415 @@
      if (predicted < 16) fail($sformatf("only %0d frames fitted before the frame buffers filled", predicted));
    endtask
  
-+  // After the core reset and a flagged accept, whose four lane events complete together, lanes 0 to 3 were
-+  // served in turn and lane 3 was served last. Lanes 0 to 2 then keep one byte and lane 3 none, so lane 3
-+  // writes its header one cycle earlier and is served alone, directly after its own frame, whose link
-+  // it must take although both credits are full.
-+  int hold_probes [LINKS] = '{0, 0};
++  // Probe of the wait, from idle links with lane 3 served last, as after the flagged accepts. clk_tx stops,
++  // so no frame starts to leave. Accept G reads two rows, and lane 1 keeps three words more than the others,
++  // so lanes 0 to 3 are served in turn onto links 0, 1 and 0, and lane 3 onto link 0 on the tie of 12
++  // entries. Accept P reads one row in which lane 3 keeps no byte and the others one, so lane 3 is served
++  // alone, directly after its own frame, and must wait. Once clk_tx runs, link 0 starts lane 3 of G at the
++  // edge at which link 1 has sent lane 1 of G. An event that did not wait would stand behind lane 1 on link 1
++  // and start at that same edge. One that waited is written after lane 3 of G started to leave, at least
++  // floor(N / 3) + 3 edges before its own start for N entries, and goes by credit to the empty link 1.
++  int wait_probes = 0;
 +
-+  task automatic hold_probe();
-+    longint firsts_before;
-+    longint limit;
-+    int expected;
++  task automatic wait_probe();
++    int first;
++    int found [2][LANES];
++    int expected_link;
++    int written [LINKS];
++    frame_record_t held;
++    frame_record_t waited;
++    longint gap;
++    longint latest;
++    bit [LINKS-1:0] possible;
 +    wait_quiet();
 +    while (!(both_idle > 40 && done_bytes[0].size() == 0 && done_bytes[1].size() == 0)) @(negedge clk_tx);
 +    set_latency(20);
++    set_window(2);
++    lane_row_bytes = '{0, 6, 0, 0};
++    core_cycles(3 * 40);
++    foreach (record_idle[l]) begin
++      record_idle[l].delete();
++      record_start[l].delete();
++      record_read[l].delete();
++    end
++    record_frames.delete();
++    record_entries = '{0, 0};
++    @(negedge clk_tx);
++    tx_clock_on = 0;
++
++    first = accept_count;
++    accept_pulse();
++    core_cycles(3 * 50);
 +    set_window(1);
 +    lane_row_bytes = '{1, 1, 1, 0};
 +    core_cycles(3 * 40);
-+    expected = lane_last_link[3];
-+    firsts_before = idle_firsts;
 +    accept_pulse();
-+    limit = core_edge + 2000;
-+    while (idle_firsts == firsts_before && core_edge < limit) @(negedge clk_core);
-+    if (idle_firsts == firsts_before) fail("no frame after the hold probe's accept");
-+    else if (idle_first_lane != 3) fail($sformatf("hold probe: lane %0d was served first, not lane 3 alone", idle_first_lane));
-+    else if (idle_first_link != expected)
-+      fail($sformatf("lane 3 event served after its own frame on link %0d went to link %0d", expected, idle_first_link));
-+    else hold_probes[expected]++;
++    core_cycles(300);
++    backlog_recording = 1;
++    @(negedge clk_core);
++    tx_clock_on = 1;
 +    drain();
++    backlog_recording = 0;
 +    lane_row_bytes = '{-1, -1, -1, -1};
++
++    // frames of both accepts
++    foreach (found[k, lane]) found[k][lane] = -1;
++    foreach (record_frames[i]) begin
++      int k;
++      k = record_frames[i].accept - first;
++      if (k >= 0 && k < 2) found[k][record_frames[i].lane] = i;
++    end
++    foreach (found[k, lane]) begin
++      if (found[k][lane] < 0) begin
++        fail($sformatf("wait probe: no lane %0d frame of its accept %0d", lane, k));
++        return;
++      end
++    end
++
++    // accept G with the read pointers held, by credit in round-robin order
++    written = '{0, 0};
++    for (int lane = 0; lane < LANES; lane++) begin
++      frame_record_t frame;
++      frame = record_frames[found[0][lane]];
++      expected_link = written[1] < written[0] ? 1 : 0;
++      if (frame.link != expected_link)
++        fail($sformatf("wait probe: lane %0d of trigger %0d went to link %0d with %0d and %0d entries written, expected link %0d",
++                       lane, acc_trigger[frame.accept], frame.link, written[0], written[1], expected_link));
++      written[frame.link] += frame.entries;
++    end
++    held = record_frames[found[0][3]];
++    waited = record_frames[found[1][3]];
++    if (held.link != 0 || written[0] - held.entries != written[1]) begin
++      fail($sformatf("wait probe: lane 3 of trigger %0d on link %0d with %0d and %0d entries written, not on the tie that the probe needs",
++                     acc_trigger[held.accept], held.link, written[0], written[1]));
++      return;
++    end
++
++    // the wait, then the choice by credit from the snapshots between the two frames
++    gap = waited.start - held.start;
++    latest = waited.start - (waited.entries / 3 + 3);
++    possible = 0;
++    for (longint q = held.start - 2; q <= latest + 1; q++) possible[int'(credit_at(1, written[1], q) > credit_at(0, written[0], q))] = 1;
++    $display("wait probe: lane 3 of trigger %0d on link %0d, %0d edges after lane 3 of trigger %0d on link %0d, links possible by credit %b",
++             acc_trigger[waited.accept], waited.link, gap, acc_trigger[held.accept], held.link, possible);
++    if (gap < waited.entries / 3 + 3)
++      fail($sformatf("wait probe: lane 3 frame of trigger %0d started %0d edges after its previous frame, so it was written before that frame started",
++                     acc_trigger[waited.accept], gap));
++    else if (!possible[waited.link])
++      fail($sformatf("wait probe: lane 3 frame of trigger %0d went to link %0d, against the credit after its previous frame started",
++                     acc_trigger[waited.accept], waited.link));
++    else if (possible == 2'b10) wait_probes++;
 +    set_window(4);
 +  endtask
 +
@@ -466,12 +457,13 @@
 +  // Link choice on running links. The scheduler writes one frame at a time in round-robin order, so the
 +  // entries written to each link before an event are known from the frames at up_data, and the entries
 +  // read from the low bytes sent. The choice uses both read pointers as sampled at one clk_core edge, placed
-+  // here after a clk_tx edge q of the record, with one edge of slack either way for the crossing. An event of
-+  // the lane served just before goes to that frame's link, any other to the link with the larger credit
-+  // (link 0 on a tie), and it starts at the first snapshot at which the chosen link has room for the whole
-+  // frame. Its wait starts N + 7 core cycles after the previous frame of N entries started, when the lane's
-+  // event is already complete, and a frame leaves at least two clk_tx edges after its snapshot. A choice is
-+  // accepted when any snapshot within these bounds gives it.
++  // here after a clk_tx edge q of the record, with one edge of slack either way for the crossing. Every event
++  // goes to the link with the larger credit (link 0 on a tie), and it starts at the first snapshot at which
++  // that link has room for the whole frame. Its wait starts N + 7 core cycles after the previous frame of
++  // N entries started, when the lane's event is already complete, and a frame leaves at least two clk_tx
++  // edges after its snapshot. An event of the lane served just before also waits until that frame has
++  // started to leave, and then leaves at least floor(N / 3) + 3 edges after it. A choice is accepted when
++  // any snapshot within these bounds gives it.
 +  function automatic int running_choice(bit quiet, output int decided);
 +    int written [LINKS];
 +    longint low;
@@ -487,7 +479,6 @@
 +    foreach (record_order[n]) begin
 +      frame_record_t frame;
 +      bit hold;
-+      int hold_link;
 +      longint first_room;
 +      longint from;
 +      longint to;
@@ -497,14 +488,22 @@
 +      bit [LINKS-1:0] possible;
 +      frame = record_frames[record_order[n]];
 +      hold = previous >= 0 && record_frames[previous].lane == frame.lane;
-+      hold_link = previous >= 0 ? record_frames[previous].link : 0;
++      if (hold) begin
++        if (low < record_frames[previous].start - 1) low = record_frames[previous].start - 1;
++        if (frame.start - record_frames[previous].start < frame.entries / 3 + 3) begin
++          wrong++;
++          if (!quiet && wrong <= 5)
++            fail($sformatf("lane %0d event of trigger %0d started %0d edges after its lane's previous frame, before which it was written",
++                           frame.lane, acc_trigger[frame.accept], frame.start - record_frames[previous].start));
++        end
++      end
 +
-+      // first snapshot with room on the link that the rule picks
++      // first snapshot with room on the link of the larger credit
 +      first_room = low - 1;
 +      while (first_room <= frame.start) begin
 +        int credit [LINKS];
 +        for (int l = 0; l < LINKS; l++) credit[l] = credit_at(l, written[l], first_room);
-+        if (hold ? credit[hold_link] >= frame.entries : (credit[0] >= frame.entries || credit[1] >= frame.entries)) break;
++        if (credit[0] >= frame.entries || credit[1] >= frame.entries) break;
 +        first_room++;
 +      end
 +
@@ -517,7 +516,7 @@
 +      match_high = to;
 +      for (longint q = from; q <= to; q++) begin
 +        int link;
-+        link = hold ? hold_link : int'(credit_at(1, written[1], q) > credit_at(0, written[0], q));
++        link = int'(credit_at(1, written[1], q) > credit_at(0, written[0], q));
 +        possible[link] = 1;
 +        if (link == frame.link) begin
 +          if (!matched) match_low = q;
@@ -532,7 +531,7 @@
 +          fail($sformatf("lane %0d event of trigger %0d went to link %0d with %0d and %0d entries written, %0d and %0d read at clk_tx edge %0d, %s",
 +                         frame.lane, acc_trigger[frame.accept], frame.link, written[0], written[1],
 +                         entries_read(0, from), entries_read(1, from), from + record_first_edge,
-+                         hold ? "after its own lane" : "by credit"));
++                         hold ? "after its own lane's frame started" : "by credit"));
 +        match_low = from;
 +        match_high = to;
 +      end
@@ -727,15 +726,15 @@
    // round-robin order and link choice under unequal lane loads, and the first frame after an idle design
    task automatic test_link_order();
      longint delay;
-@@ -3433,14 +3941,19 @@
+@@ -3433,14 +3957,19 @@
          if (first_lane != 0)
            fail($sformatf("first frame of trigger %0d carried lane %0d, expected lane 0", acc_trigger[accept], first_lane));
        end
-+      hold_probe();
++      wait_probe();
 +      set_latency(LATENCY_MAX);
      end
-+    $display("hold probe: lane 3 followed its own frame onto link 0 %0d times and onto link 1 %0d times", hold_probes[0], hold_probes[1]);
-+    if (hold_probes[1] == 0) fail("no hold probe ended on link 1, where the credit alone would choose link 0");
++    if (wait_probes != 2) fail($sformatf("%0d of 2 wait probes had link 1 as the only choice by credit", wait_probes));
++    if (idle_choices == 0) fail("no first frame after idle links was checked");
      set_latency(20);
      drain();
      foreach (flagged[i]) if (acc_flag[flagged[i]] != 1) fail($sformatf("trigger %0d was not flagged", acc_trigger[flagged[i]]));
@@ -748,7 +747,7 @@
    endtask
  
    // all resets together, from a random start
-@@ -3529,6 +4042,10 @@
+@@ -3529,6 +4058,10 @@
        "all_resets": test_all_resets();
        "tx_stall": test_tx_stall();
        "link_order": test_link_order();
