@@ -68,8 +68,12 @@ time and gave the same figures as on its RTL.
 The link choice on running links is checked in this run alone. The bench rebuilds the order in
 which the scheduler served the lanes as a strict round robin that must match each link's own
 frame order, counts each link's entries written from the frame sizes and its entries read from
-up_data, and bounds each decision in time from the frame starts. All 8,516 decisions of release
-1.1 had exactly one possible link, and none broke the rule. On release 1.0 4,201 broke it, which
-is the old rule at work. Under a backlog no lane is served twice in a row, so the hold of release
-1.1 is never used here. It is tested on idle links instead, by a probe in ``+test=link_order``
-that serves lane 3 alone twice after a core reset and requires its second frame on link 1.
+up_data, and bounds each decision in time from the frame starts. Every event must go by credit,
+and an event that follows its own lane's frame may only use the credits after that frame started.
+All 8,516 decisions of release 1.1 had exactly one possible link, and none broke the rule. On
+release 1.0 4,201 broke it, which is the old rule at work, printed and not judged there. Under a
+backlog no lane is served twice in a row, so the wait of release 1.1 is never used in this run.
+A probe in ``+test=link_order`` tests it instead: lane 3 is served alone twice after its frame went
+to link 0 on a tie, and its second frame must start at least five clk_tx edges after the first and
+go by credit, which is link 1. These figures are the same with the first rule of release 1.1 and
+with the corrected one (run record 18), because neither binds under a backlog.
