@@ -15,3 +15,23 @@ kiruna_drs,setup_slack_ns,0.633366
 kiruna_drs,synth_cells,25815
 kiruna_drs,timed_endpoints,32984
 kiruna_drs,wire_length_um,2.38071e+06
+kiruna_drs-1.1,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs-1.1,bench_backlog_idle_waiting_pct_link0,0.03
+kiruna_drs-1.1,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs-1.1,bench_backlog_link_share_pct,50
+kiruna_drs-1.1,bench_event_cycles,12
+kiruna_drs-1.1,bench_row_cycles,3
+kiruna_drs-1.1,bench_throttle_cycles,4
+kiruna_drs-1.1,cell_area_um2,663856
+kiruna_drs-1.1,core_area_um2,2.94471e+06
+kiruna_drs-1.1,die_area_um2,2.97555e+06
+kiruna_drs-1.1,excepted_endpoints,426
+kiruna_drs-1.1,exceptions,9
+kiruna_drs-1.1,hold_slack_ns,0.096205
+kiruna_drs-1.1,max_delays_ns,8.316
+kiruna_drs-1.1,period_ns,8.316
+kiruna_drs-1.1,power_mw,29.1163
+kiruna_drs-1.1,setup_slack_ns,0.633151
+kiruna_drs-1.1,synth_cells,25077
+kiruna_drs-1.1,timed_endpoints,32809
+kiruna_drs-1.1,wire_length_um,2.42226e+06
