@@ -212,7 +212,7 @@ SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 
 # checks of every landing, with one closing count of the steps
 TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.1 equivalence \
-  equivalence-1.1 test-equivalence-fault test-early verification-1.1
+  equivalence-1.1 test-equivalence-fault test-early test-verification-1.1
 
 .PHONY: test signoff signoff-1.0 $(TEST_STEPS)
 test:
@@ -258,3 +258,4 @@ signoff-1.0: $(STAMPS)/final.done
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
 include eco/1.1/backlog.mk
+include eco/1.1/order_proof.mk

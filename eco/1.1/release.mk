@@ -100,14 +100,21 @@ signoff-scripts-1.1: $(STAMPS)/r11_final.done
 	echo "PASS signoff scripts of release 1.1: all $(words $(SIGNOFF_SCRIPTS))"
 
 # the predictor against its model with the release 1.1 bench, the mutant proofs of release 1.0,
-# whose units are unchanged, and the proof of the order of a lane's frames
+# whose units are unchanged, and the proofs of the order of a lane's frames. a landing proves the
+# rule alone, since the start order takes the proof's whole time-out.
+VERIFICATION_1_1_PROOFS ?= order-proof order-proof-fault
+
+.PHONY: verification-1.1 test-verification-1.1
 verification-1.1: release-1.1-sources
 	@status=0; \
 	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-1.1.json \
 	  PREDICTOR_BENCH=$(R11_SRC)/tb VERIFICATION_DIR=$(R11)/verification || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
-	$(MAKE) --no-print-directory order-proof || status=1; \
+	for proof in $(VERIFICATION_1_1_PROOFS); do $(MAKE) --no-print-directory $$proof || status=1; done; \
 	exit $$status
+
+test-verification-1.1:
+	@$(MAKE) --no-print-directory verification-1.1 VERIFICATION_1_1_PROOFS="order-proof-rule order-proof-fault"
 
 # pictures of the ECO'd layout: the whole die with its routing for the README, and the region of
 # the new logic between the derandomizers and the scheduler, each cut to 64 colours

@@ -11,7 +11,7 @@ module drs_fb_sram (
   output logic [15:0] read_data
 );
 
-  // left undriven, the proof script makes it free in every step
+  // cut free in the proof script
   logic [15:0] any_data;
 
   always_ff @(posedge clk_read) begin

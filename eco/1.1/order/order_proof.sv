@@ -1,20 +1,25 @@
 // The link scheduler and both uplinks, unchanged, with free derandomizer inputs. Two properties:
 // a lane's frames start in the order in which the scheduler takes their events, and an event taken
-// directly after a frame of its own lane goes to that frame's link.
+// directly after a frame of its own lane starts only once the first entry of that frame has been
+// read. A start is the clk_tx edge at which an uplink reads the first entry of a frame, so a start
+// byte leaves one clk_tx cycle later on either link. Two starts of one lane at the same edge are out
+// of order.
 //
 // Assumptions:
-// - clk_core and clk_tx rise together at every third core edge. Neither clock stops.
-// - the pointers cross as in the chip, on ordinary flip-flops: the scheduler samples each read
+// - clk_tx rises with every third clk_core edge. It may skip any of these edges (a stopped clock)
+//   and rise again at a later one. clk_core runs.
+// - the pointers cross on ordinary flip-flops, as in the chip: the scheduler samples each read
 //   pointer and tx_running at every core edge, each uplink samples its write pointer and
 //   core_running at every tx edge.
-// - the credits are free to tie, because the derandomizer inputs choose every event length.
-// - both domains start in reset. Either reset pin may fall at any time, alone or with the other,
-//   and then stays low for at least 8 clk_tx cycles, the specification's minimum. A frame that a
-//   reset of either domain drops is not checked, so a pair of frames with such a reset between
-//   them is not checked either.
+// - nothing keeps the credits apart, because the derandomizer data choose every event length.
+// - both domains start in reset. After that either reset pin may fall at any time, alone or with
+//   the other, and then stays low for at least 8 clk_tx edges, the specification's minimum. Both
+//   resets pass through the reset synchronizers. A pair of frames is not checked once a reset of
+//   either domain, or a loss of tx_running seen by the scheduler, comes after the first of them
+//   starts, because that drops the frames still waiting.
 // - the derandomizer side changes only at core edges, shows no event during the core reset, and
-//   an event that it shows stays shown until the scheduler releases it. Its data are free, so
-//   every event length of 2 to 8 words is possible.
+//   an event that it shows stays shown until the scheduler releases it. Nothing ties one lane's
+//   events to another's.
 // - the frame buffer keeps no data (drs_fb_sram is replaced), and the scheduler's data word, CRC,
 //   derandomizer address and frame-buffer data and address are cut free in the script.
 module order_proof
@@ -78,44 +83,6 @@ module order_proof
     if (first_cycle) begin
       assume (!u_reset_sync_core.stage_1 && !u_reset_sync_core.stage_2);
       assume (!u_reset_sync_tx.stage_1 && !u_reset_sync_tx.stage_2);
-    end
-  end
-
-  // minimum reset length, 8 clk_tx cycles
-  logic [3:0] core_pin_low;
-  logic [3:0] tx_pin_low;
-
-  always_ff @(posedge clk_core) begin
-    if (first_cycle) begin
-      core_pin_low <= 4'd1;
-      tx_pin_low <= 4'd1;
-    end else begin
-      if (rst_core_pin_n) begin
-        core_pin_low <= 4'd0;
-      end else if (core_pin_low == 4'd0) begin
-        core_pin_low <= 4'd1;
-      end else if (tx_edge && core_pin_low != 4'd15) begin
-        core_pin_low <= core_pin_low + 4'd1;
-      end
-      if (rst_tx_pin_n) begin
-        tx_pin_low <= 4'd0;
-      end else if (tx_pin_low == 4'd0) begin
-        tx_pin_low <= 4'd1;
-      end else if (tx_edge && tx_pin_low != 4'd15) begin
-        tx_pin_low <= tx_pin_low + 4'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    if (first_cycle) begin
-      assume (!rst_core_pin_n && !rst_tx_pin_n);
-    end
-    if (core_pin_low != 4'd0 && core_pin_low <= 4'd8) begin
-      assume (!rst_core_pin_n);
-    end
-    if (tx_pin_low != 4'd0 && tx_pin_low <= 4'd8) begin
-      assume (!rst_tx_pin_n);
     end
   end
 
@@ -193,6 +160,40 @@ module order_proof
     .up_data(up_data[1])
   );
 
+  // minimum reset length: a reset pin that falls stays low for 8 clk_tx edges
+  logic       core_pin_was_low;
+  logic       tx_pin_was_low;
+  logic [3:0] core_reset_edges;
+  logic [3:0] tx_reset_edges;
+
+  always_ff @(posedge clk_core) begin
+    core_pin_was_low <= !rst_core_pin_n;
+    tx_pin_was_low <= !rst_tx_pin_n;
+    if (rst_core_pin_n) begin
+      core_reset_edges <= '0;
+    end else if (tx_edge && core_reset_edges != 4'd15) begin
+      core_reset_edges <= core_reset_edges + 4'd1;
+    end
+    if (rst_tx_pin_n) begin
+      tx_reset_edges <= '0;
+    end else if (tx_edge && tx_reset_edges != 4'd15) begin
+      tx_reset_edges <= tx_reset_edges + 4'd1;
+    end
+  end
+
+  always_comb begin
+    if (first_cycle) begin
+      assume (!rst_core_pin_n && !rst_tx_pin_n);
+      assume (core_reset_edges == '0 && tx_reset_edges == '0);
+    end
+    if (core_pin_was_low && core_reset_edges < 4'd8) begin
+      assume (!rst_core_pin_n);
+    end
+    if (tx_pin_was_low && tx_reset_edges < 4'd8) begin
+      assume (!rst_tx_pin_n);
+    end
+  end
+
   // derandomizer side
   logic [LANES-1:0] sampled_available;
   logic [LANES-1:0] sampled_release;
@@ -225,9 +226,14 @@ module order_proof
   assign uplink_read = {u_uplink_1.read_enable, u_uplink_0.read_enable};
   assign uplink_pointer = fb_read_pointer;
 
-  // tagged pair: a frame of the tagged lane, picked freely, and the next frame of that lane. the
-  // proof script makes tagged_lane a free constant.
+  // tagged pair: a frame of the tagged lane, picked freely, and the next frame of that lane.
+  // tagged_lane has no reset and holds its first value.
   logic [1:0] tagged_lane;
+
+  always_ff @(posedge clk_core) begin
+    tagged_lane <= tagged_lane;
+  end
+
   logic       ghost_clear;
 
   assign ghost_clear = !core_reset_n || !tx_reset_n || !u_scheduler.tx_ok;
@@ -240,12 +246,22 @@ module order_proof
   logic       second_link;
   logic [8:0] second_position;
   logic       second_started;
-  logic       between;
   logic       first_read;
   logic       second_read;
 
   assign first_read = first_armed && uplink_read[first_link] && uplink_pointer[first_link] == first_position;
   assign second_read = second_armed && uplink_read[second_link] && uplink_pointer[second_link] == second_position;
+
+  // set when a frame of another lane starts after the first tagged frame
+  logic       between;
+
+  always_ff @(posedge clk_core) begin
+    if (first_cycle || ghost_clear || !first_armed) begin
+      between <= 1'b0;
+    end else if (u_scheduler.start && u_scheduler.lane != tagged_lane) begin
+      between <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (first_cycle || ghost_clear) begin
@@ -257,7 +273,6 @@ module order_proof
       second_link <= 1'b0;
       second_position <= '0;
       second_started <= 1'b0;
-      between <= 1'b0;
     end else begin
       if (u_scheduler.start) begin
         if (!first_armed) begin
@@ -266,14 +281,10 @@ module order_proof
             first_link <= u_scheduler.chosen_link;
             first_position <= u_scheduler.local_pointer[u_scheduler.chosen_link];
           end
-        end else if (!second_armed) begin
-          if (u_scheduler.lane == tagged_lane) begin
-            second_armed <= 1'b1;
-            second_link <= u_scheduler.chosen_link;
-            second_position <= u_scheduler.local_pointer[u_scheduler.chosen_link];
-          end else begin
-            between <= 1'b1;
-          end
+        end else if (!second_armed && u_scheduler.lane == tagged_lane) begin
+          second_armed <= 1'b1;
+          second_link <= u_scheduler.chosen_link;
+          second_position <= u_scheduler.local_pointer[u_scheduler.chosen_link];
         end
       end
       if (tx_edge && first_read) begin
@@ -286,33 +297,269 @@ module order_proof
   end
 
   // start order: the next frame's first entry is read at a later tx edge than the first frame's
+`ifdef CHECK_ORDER
   always_comb begin
     if (!first_cycle && !ghost_clear && second_read && !second_started) begin
       assert (first_started);
     end
   end
+`endif
 
-  // the rule: an event taken directly after a frame of its own lane goes to that frame's link
-  logic last_valid;
+  // the rule: an event taken directly after a frame of its own lane starts only once the first
+  // entry of that frame has been read by its uplink
+  logic       last_valid;
   logic [1:0] last_lane;
-  logic last_link;
+  logic       last_link;
+  logic [8:0] last_position;
+  logic       last_read;
+  logic       last_started;
+
+  assign last_read = last_valid && uplink_read[last_link] && uplink_pointer[last_link] == last_position;
 
   always_ff @(posedge clk_core) begin
-    if (first_cycle || !core_reset_n) begin
+    if (first_cycle || ghost_clear) begin
       last_valid <= 1'b0;
       last_lane <= '0;
       last_link <= 1'b0;
+      last_position <= '0;
+      last_started <= 1'b0;
     end else if (u_scheduler.start) begin
       last_valid <= 1'b1;
       last_lane <= u_scheduler.lane;
       last_link <= u_scheduler.chosen_link;
+      last_position <= u_scheduler.local_pointer[u_scheduler.chosen_link];
+      last_started <= 1'b0;
+    end else if (tx_edge && last_read) begin
+      last_started <= 1'b1;
     end
   end
 
+`ifdef CHECK_RULE
   always_comb begin
-    if (!first_cycle && core_reset_n && u_scheduler.start && last_valid && u_scheduler.lane == last_lane) begin
-      assert (u_scheduler.chosen_link == last_link);
+    if (!first_cycle && !ghost_clear && u_scheduler.start && last_valid && u_scheduler.lane == last_lane) begin
+      assert (last_started);
     end
   end
+`endif
+
+  // pointers by link, and invariants that make the properties inductive
+  logic [LINKS-1:0][8:0] written;
+  logic [LINKS-1:0][8:0] published;
+  logic [LINKS-1:0][8:0] write_seen;
+  logic [LINKS-1:0][8:0] read;
+  logic [LINKS-1:0][8:0] read_seen;
+  logic                  up;
+
+  assign written = u_scheduler.local_pointer;
+  assign published = fb_write_pointer;
+  assign write_seen = {u_uplink_1.write_pointer_sampled, u_uplink_0.write_pointer_sampled};
+  assign read = fb_read_pointer;
+  assign read_seen = u_scheduler.read_pointer_sampled;
+  assign up = !first_cycle && !ghost_clear;
+
+`ifdef CHECK_INVARIANTS
+  logic [LINKS-1:0] core_seen;
+  logic [LINKS-1:0] data_ready;
+
+  assign core_seen = {u_uplink_1.core_running_sampled, u_uplink_0.core_running_sampled};
+  assign data_ready = {u_uplink_1.data_ready, u_uplink_0.data_ready};
+
+  always_comb begin
+    if (!first_cycle) begin
+      assert (tx_running[0] == tx_running[1]);
+      assert (core_reset_edges == '0 || core_pin_was_low);
+      assert (tx_reset_edges == '0 || tx_pin_was_low);
+      if (!rst_core_pin_n && core_pin_was_low) begin
+        assert (!u_reset_sync_core.stage_1);
+      end
+      if (!rst_core_pin_n && core_reset_edges >= 4'd2) begin
+        assert (!core_reset_n && !core_running);
+      end
+      if (!rst_tx_pin_n && tx_reset_edges >= 4'd1) begin
+        assert (!u_reset_sync_tx.stage_1);
+      end
+      assert (u_reset_sync_core.stage_1 == !core_pin_was_low);
+      if (!u_reset_sync_tx.stage_1 && tx_reset_n) begin
+        assert (!rst_tx_pin_n && tx_reset_edges == 4'd1);
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        if (!rst_core_pin_n && core_reset_edges >= 4'd2) begin
+          assert (!core_seen[l] && write_seen[l] == '0);
+        end
+        if ((!rst_core_pin_n && core_reset_edges >= 4'd3) || (u_reset_sync_core.stage_1 && !core_reset_n)
+            || (core_reset_n && !core_running)) begin
+          assert (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
+        end
+        if (!tx_running[l]) begin
+          assert (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
+        end
+        if (core_reset_n && !core_seen[l]) begin
+          assert (read[l] == '0 && !data_ready[l]);
+        end
+        if ((!rst_tx_pin_n && tx_reset_edges >= 4'd2) || (u_reset_sync_tx.stage_1 && !tx_reset_n)) begin
+          assert (!tx_reset_n);
+        end
+        if ((!rst_tx_pin_n && tx_reset_edges >= 4'd3) || (u_reset_sync_tx.stage_1 && !tx_reset_n)
+            || (tx_reset_n && !tx_running[l]) || (tx_running[l] && !u_scheduler.tx_running_sampled[l])) begin
+          assert (written[l] == '0 && published[l] == '0);
+        end
+        if ((!rst_tx_pin_n && tx_reset_edges >= 4'd3) || (u_reset_sync_tx.stage_1 && !tx_reset_n)
+            || (tx_reset_n && !tx_running[l])) begin
+          assert (!u_scheduler.tx_running_sampled[l]);
+        end
+      end
+    end
+
+    if (!first_cycle && core_reset_n) begin
+      assert (u_scheduler.state <= 4'd8);
+      if (u_scheduler.state != 4'd0) begin
+        assert (u_scheduler.lane == u_scheduler.last_lane);
+      end
+      if (u_scheduler.state >= 4'd5) begin
+        assert (u_scheduler.words >= 4'd2 && u_scheduler.words <= 4'd8);
+      end
+      if (u_scheduler.state == 4'd7) begin
+        assert (u_scheduler.entry >= 5'd1 && u_scheduler.entry < u_scheduler.frame_entries);
+        assert (u_scheduler.crc_entry == (u_scheduler.entry == u_scheduler.frame_entries - 5'd1));
+      end
+    end
+
+    if (up) begin
+      if (u_scheduler.state == 4'd7 && !u_scheduler.dropped) begin
+        assert (5'(written[u_scheduler.link] - published[u_scheduler.link]) == u_scheduler.entry);
+        assert (9'(written[u_scheduler.link] - published[u_scheduler.link]) < 9'd18);
+      end
+      if (u_scheduler.state == 4'd8 && !u_scheduler.dropped) begin
+        assert (9'(written[u_scheduler.link] - published[u_scheduler.link]) == 9'(u_scheduler.frame_entries));
+      end
+      if ((u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) && !u_scheduler.dropped) begin
+        assert (10'(9'(published[u_scheduler.link] - read[u_scheduler.link])) + 10'(u_scheduler.frame_entries) <= 10'd256);
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        if (u_scheduler.state <= 4'd6) begin
+          assert (10'(u_scheduler.credit[l]) + 10'(9'(written[l] - read[l])) <= 10'd256);
+        end
+        if (u_scheduler.state == 4'd6 && u_scheduler.credit_enough[l]) begin
+          assert (10'(9'(written[l] - read[l])) + 10'(u_scheduler.frame_entries) <= 10'd256);
+        end
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        assert (9'(written[l] - read[l]) <= 9'd256);
+        assert (9'(written[l] - read_seen[l]) <= 9'd256);
+        assert (9'(written[l] - published[l]) <= 9'd18);
+        assert (9'(published[l] - read[l]) <= 9'(written[l] - read[l]));
+        assert (9'(write_seen[l] - read[l]) <= 9'(published[l] - read[l]));
+        assert (9'(read[l] - read_seen[l]) <= 9'd1);
+        if (!((u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) && u_scheduler.link == 1'(l) && !u_scheduler.dropped)) begin
+          assert (written[l] == published[l]);
+        end
+      end
+    end
+
+    if (up && last_valid) begin
+      assert (u_scheduler.link == last_link);
+      assert (u_scheduler.last_start == last_position);
+      if (u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) begin
+        assert (u_scheduler.lane == last_lane);
+        assert (!u_scheduler.dropped);
+      end else if (u_scheduler.state == 4'd0) begin
+        assert (u_scheduler.last_lane == last_lane);
+      end else begin
+        assert (u_scheduler.hold_active == (u_scheduler.lane == last_lane));
+      end
+      if (!last_started) begin
+        assert (9'(last_position - read[last_link]) <= 9'd250);
+        assert (9'(last_position - read_seen[last_link]) <= 9'd251);
+        if (u_scheduler.state != 4'd7 && u_scheduler.state != 4'd8) begin
+          assert (u_scheduler.last_waiting);
+        end
+      end
+    end
+  end
+
+`ifdef CHECK_ORDER
+  // entries still to leave, counted in clk_tx edges: an uplink with entries to send reads one entry
+  // every second edge, so entry x of link l is read after 2 * (x - read) + data_ready edges
+  function automatic logic [10:0] edges_to(input logic [8:0] position, input logic [8:0] pointer,
+                                           input logic ready);
+    edges_to = {1'b0, 9'(position - pointer), 1'b0} + 11'(ready);
+  endfunction
+
+  logic [LINKS-1:0][8:0] final_written;
+  logic [10:0]           first_edges;
+  logic [10:0]           other_edges;
+  logic [10:0]           second_edges;
+  logic                  other_link;
+  logic                  ahead_seen;
+  logic                  first_seen;
+  logic                  best;
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      if ((u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) && u_scheduler.link == 1'(l) && !u_scheduler.dropped) begin
+        final_written[l] = published[l] + 9'(u_scheduler.frame_entries);
+      end else begin
+        final_written[l] = written[l];
+      end
+    end
+  end
+
+  assign other_link = !first_link;
+  assign first_edges = edges_to(first_position, read[first_link], data_ready[first_link]);
+  assign other_edges = edges_to(final_written[other_link], read[other_link], data_ready[other_link]);
+  assign second_edges = edges_to(second_position, read[second_link], data_ready[second_link]);
+  assign ahead_seen = 9'(write_seen[first_link] - read[first_link]) >= 9'(first_position - read[first_link]);
+  assign first_seen = 9'(write_seen[first_link] - read[first_link]) > 9'(first_position - read[first_link]);
+  assign best = u_scheduler.best_link;
+
+  always_comb begin
+    if (!first_cycle) begin
+      assert (!second_armed || first_armed);
+      assert (!between || first_armed);
+      assert (!second_started || second_armed);
+      assert (!first_started || first_armed);
+    end
+
+    if (up) begin
+      assert (core_seen[0] == core_seen[1]);
+
+      // the larger credit is never more than one read behind
+      if (u_scheduler.state >= 4'd2 && u_scheduler.state <= 4'd6) begin
+        assert (edges_to(written[!best], read[!best], data_ready[!best]) + 11'd2
+                >= edges_to(written[best], read[best], data_ready[best]));
+      end
+
+      if (first_armed && !first_started) begin
+        assert (9'(first_position - read[first_link]) <= 9'd250);
+        assert (!second_armed || between);
+        if (!second_armed && !between) begin
+          assert (last_valid && last_lane == tagged_lane && last_link == first_link);
+          assert (last_position == first_position && !last_started);
+        end
+        if (!between && (u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8)) begin
+          assert (published[first_link] == first_position);
+          assert (u_scheduler.link == first_link);
+        end else begin
+          assert (10'(9'(first_position - read[first_link])) + 10'd6 <= 10'(9'(published[first_link] - read[first_link])));
+        end
+        if (!second_armed && !between) begin
+          assert (other_edges + 11'd3 >= first_edges + 11'(!ahead_seen));
+        end
+        if (!second_armed && between) begin
+          assert (other_edges >= first_edges + 11'd3 + 11'(!first_seen));
+        end
+        if (second_armed && second_link == first_link) begin
+          assert (9'(second_position - read[first_link]) > 9'(first_position - read[first_link]));
+          assert (9'(second_position - read[first_link]) <= 9'd256);
+        end
+        if (second_armed && second_link != first_link) begin
+          assert (9'(second_position - read[second_link]) <= 9'd256);
+          assert (second_edges >= first_edges + 11'd1 + 11'(!first_seen));
+        end
+      end
+    end
+  end
+`endif
+`endif
 
 endmodule

@@ -1,0 +1,47 @@
+[tasks]
+rule
+order
+no_wait
+no_wait_rule
+
+[options]
+rule: mode prove
+rule: depth 4
+order: mode prove
+order: depth 4
+no_wait: mode bmc
+no_wait: depth 60
+no_wait_rule: mode bmc
+no_wait_rule: depth 60
+multiclock off
+
+[engines]
+rule: smtbmc z3
+order: smtbmc z3
+no_wait: abc bmc3
+no_wait_rule: abc bmc3
+
+[script]
+rule: read_slang -DCHECK_RULE -DCHECK_INVARIANTS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+order: read_slang -DCHECK_ORDER -DCHECK_RULE -DCHECK_INVARIANTS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+no_wait: read_slang -DCHECK_ORDER drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler_no_wait.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+no_wait_rule: read_slang -DCHECK_RULE drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler_no_wait.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+prep -top order_proof
+flatten
+formalff -declockgate
+select -assert-none w:clk_tx %x:+[CLK] %ci1 t:*dff* %i
+cutpoint w:u_scheduler.word w:u_scheduler.crc w:u_scheduler.word_address w:u_scheduler.fb_data w:u_scheduler.fb_address
+cutpoint w:u_uplink_0.u_fb_sram.any_data w:u_uplink_1.u_fb_sram.any_data
+opt_clean
+
+[files]
+build/release-1.1/src/rtl/drs_pkg.sv
+build/release-1.1/src/rtl/drs_reset_sync.sv
+build/release-1.1/src/rtl/drs_crc16.sv
+rule: build/release-1.1/src/rtl/drs_link_scheduler.sv
+order: build/release-1.1/src/rtl/drs_link_scheduler.sv
+no_wait: build/release-1.1/order/drs_link_scheduler_no_wait.sv
+no_wait_rule: build/release-1.1/order/drs_link_scheduler_no_wait.sv
+build/release-1.1/src/rtl/drs_uplink_tx.sv
+eco/1.1/order/fb_sram_abstract.sv
+eco/1.1/order/order_proof.sv
