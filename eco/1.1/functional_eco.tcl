@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_0_final.odb 1_0_final.sdc
 
-# the router follows every change from here on
+# the router follows every change from here on, with the flow's layers and adjustments
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 set ::clock_tree_built 1
@@ -672,6 +673,12 @@ proc route_changes {} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
 }
+
+# the new cells are spread by a routability-driven placement around the held cells of the start,
+# since their mean places fell in the mouths of the derandomizer channels, which the global route
+# then overfilled
+global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) -skip_io
+legalize
 
 # first repair on placement estimates
 estimate_parasitics -placement
