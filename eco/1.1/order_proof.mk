@@ -5,27 +5,55 @@ ORDER_CASES := eco/1.1/order
 ORDER_TIMEOUT ?= 600
 ORDER_FAULTS := no_wait no_wait_rule
 
-ORDER_TASKS ?= rule order
+ORDER_TASKS ?= rule links order
 
 .PHONY: order-proof order-proof-rule order-proof-fault model model-fault
 
-# the rule and the start order, each by k-induction on z3 with the invariants in the harness
+# the rule, the link invariants and the start order, each by k-induction on z3 with the invariants in
+# the harness. links assumes what rule proves, and order assumes both, so each counts only after the
+# tasks it rests on have passed in the same run.
 order-proof-rule:
 	@$(MAKE) --no-print-directory order-proof ORDER_TASKS=rule
 
+# the order task runs once per order invariant of the harness, its last step being the start order
+ORDER_LAST := $(shell grep -c '`ORDER_INVARIANT.[0-9]' $(ORDER_CASES)/order_proof.sv)
+ORDER_STEPS := $(shell seq 0 $(ORDER_LAST))
+
 order-proof: $(STAMPS)/r11_sources.done
 	@mkdir -p $(ORDER_DIR)
-	@status=0; \
+	@grep -q 'ORDER_LAST = $(ORDER_LAST);' $(ORDER_CASES)/order_proof.sv || { echo "FAIL order proof: the harness does not have $(ORDER_LAST) order steps"; exit 1; }
+	@status=0; proved=; \
 	for task in $(ORDER_TASKS); do \
-	  rm -rf $(ORDER_DIR)/$$task; \
-	  timeout $(ORDER_TIMEOUT) sby -f -d $(ORDER_DIR)/$$task $(ORDER_CASES)/order.sby $$task > $(ORDER_DIR)/$$task.log 2>&1; \
-	  if grep -q 'DONE (PASS' $(ORDER_DIR)/$$task.log && grep -q 'Status returned by engine for induction: pass' $(ORDER_DIR)/$$task.log; then \
-	    echo "PASS order proof, $$task: k-induction, $$(grep -h -o 'Elapsed clock time.*' $(ORDER_DIR)/$$task.log | tail -1)"; \
-	  elif grep -q 'DONE' $(ORDER_DIR)/$$task.log; then \
-	    echo "FAIL order proof, $$task: $$(grep -h 'Assert failed\|failed assertion\|DONE\|ERROR' $(ORDER_DIR)/$$task.log | head -2 | sed 's/.*engine_0[^:]*: //' | tr '\n' ' ')"; \
-	    status=1; \
+	  case $$task in links) needs=rule ;; order) needs="rule links" ;; *) needs= ;; esac; \
+	  missing=; \
+	  for need in $$needs; do case " $$proved " in *" $$need "*) ;; *) missing="$$missing $$need" ;; esac; done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL order proof, $$task: rests on$$missing, not proved in this run"; status=1; continue; \
+	  fi; \
+	  if [ $$task = order ]; then steps="$(ORDER_STEPS)"; else steps=all; fi; \
+	  failure=; seconds=0; \
+	  for step in $$steps; do \
+	    run=$$task; sby_file=$(ORDER_CASES)/order.sby; \
+	    if [ $$step != all ]; then \
+	      run=$${task}_$$step; sby_file=$(ORDER_DIR)/$$run.sby; \
+	      sed 's/-DASSUME_LINK_INVARIANTS /&-DORDER_STEP='$$step' /' $(ORDER_CASES)/order.sby > $$sby_file; \
+	      grep -q "ORDER_STEP=$$step " $$sby_file || { failure="step $$step not set"; break; }; \
+	    fi; \
+	    rm -rf $(ORDER_DIR)/$$run; \
+	    timeout $(ORDER_TIMEOUT) sby -f -d $(ORDER_DIR)/$$run $$sby_file $$task > $(ORDER_DIR)/$$run.log 2>&1; \
+	    if grep -q 'DONE (PASS' $(ORDER_DIR)/$$run.log && grep -q 'Status returned by engine for induction: pass' $(ORDER_DIR)/$$run.log; then \
+	      seconds=$$((seconds + $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' $(ORDER_DIR)/$$run.log | tail -1))); \
+	    elif grep -q 'DONE' $(ORDER_DIR)/$$run.log; then \
+	      failure="$$run $$(grep -h 'Assert failed\|failed assertion\|DONE\|ERROR' $(ORDER_DIR)/$$run.log | head -2 | sed 's/.*engine_0[^:]*: //' | tr '\n' ' ')"; break; \
+	    else \
+	      failure="$$run no result within $(ORDER_TIMEOUT) s"; break; \
+	    fi; \
+	  done; \
+	  if [ -z "$$failure" ]; then \
+	    echo "PASS order proof, $$task: k-induction, $$seconds s in $$(echo $$steps | wc -w) run(s)"; \
+	    proved="$$proved $$task"; \
 	  else \
-	    echo "FAIL order proof, $$task: no result within $(ORDER_TIMEOUT) s"; \
+	    echo "FAIL order proof, $$task: $$failure"; \
 	    status=1; \
 	  fi; \
 	done; \

@@ -1,5 +1,6 @@
 [tasks]
 rule
+links
 order
 no_wait
 no_wait_rule
@@ -7,8 +8,10 @@ no_wait_rule
 [options]
 rule: mode prove
 rule: depth 4
+links: mode prove
+links: depth 2
 order: mode prove
-order: depth 4
+order: depth 1
 no_wait: mode bmc
 no_wait: depth 60
 no_wait_rule: mode bmc
@@ -17,13 +20,15 @@ multiclock off
 
 [engines]
 rule: smtbmc z3
+links: smtbmc z3
 order: smtbmc z3
 no_wait: abc bmc3
 no_wait_rule: abc bmc3
 
 [script]
 rule: read_slang -DCHECK_RULE -DCHECK_INVARIANTS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
-order: read_slang -DCHECK_ORDER -DCHECK_RULE -DCHECK_INVARIANTS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+links: read_slang -DCHECK_RULE -DCHECK_INVARIANTS -DASSUME_INVARIANTS -DCHECK_LINKS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
+order: read_slang -DCHECK_ORDER -DCHECK_RULE -DCHECK_INVARIANTS -DASSUME_INVARIANTS -DCHECK_LINKS -DASSUME_LINK_INVARIANTS drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
 no_wait: read_slang -DCHECK_ORDER drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler_no_wait.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
 no_wait_rule: read_slang -DCHECK_RULE drs_pkg.sv drs_reset_sync.sv drs_crc16.sv drs_link_scheduler_no_wait.sv drs_uplink_tx.sv fb_sram_abstract.sv order_proof.sv --top order_proof
 prep -top order_proof
@@ -39,6 +44,7 @@ build/release-1.1/src/rtl/drs_pkg.sv
 build/release-1.1/src/rtl/drs_reset_sync.sv
 build/release-1.1/src/rtl/drs_crc16.sv
 rule: build/release-1.1/src/rtl/drs_link_scheduler.sv
+links: build/release-1.1/src/rtl/drs_link_scheduler.sv
 order: build/release-1.1/src/rtl/drs_link_scheduler.sv
 no_wait: build/release-1.1/order/drs_link_scheduler_no_wait.sv
 no_wait_rule: build/release-1.1/order/drs_link_scheduler_no_wait.sv

@@ -22,6 +22,12 @@
 //   events to another's.
 // - the frame buffer keeps no data (drs_fb_sram is replaced), and the scheduler's data word, CRC,
 //   derandomizer address and frame-buffer data and address are cut free in the script.
+//
+// The invariants are proved in three steps, so that each induction stays small. The rule task
+// proves the rule with the reset, pointer and scheduler invariants. The links task assumes those
+// and proves the link invariants (sampled uplink state, and the larger credit never more than one
+// read behind). The order task assumes both sets and proves the invariants of the tagged frames and
+// then the start order, one per run (ORDER_STEP).
 module order_proof
   import drs_pkg::*;
 (
@@ -34,6 +40,12 @@ module order_proof
   input logic [LANES-1:0][31:0] read_data,
   input logic                   pick
 );
+
+`ifdef ASSUME_INVARIANTS
+`define INVARIANT assume
+`else
+`define INVARIANT assert
+`endif
 
   // clk_tx from clk_core through a clock gate, which the proof script turns into enables
   logic [1:0] tx_count;
@@ -296,11 +308,21 @@ module order_proof
     end
   end
 
+`ifndef ORDER_STEP
+`define ORDER_STEP -1
+`endif
+  // ORDER_STEP n checks the order invariant n alone, assumes those before it, and assumes those after
+  // it one cycle late, so that every split run rests only on what the others prove at earlier cycles
+  localparam int ORDER_STEP = `ORDER_STEP;
+  localparam int ORDER_LAST = 17;
+
   // start order: the next frame's first entry is read at a later tx edge than the first frame's
 `ifdef CHECK_ORDER
   always_comb begin
     if (!first_cycle && !ghost_clear && second_read && !second_started) begin
-      assert (first_started);
+      if (ORDER_STEP < 0 || ORDER_STEP == ORDER_LAST) begin
+        assert (first_started);
+      end
     end
   end
 `endif
@@ -337,7 +359,7 @@ module order_proof
 `ifdef CHECK_RULE
   always_comb begin
     if (!first_cycle && !ghost_clear && u_scheduler.start && last_valid && u_scheduler.lane == last_lane) begin
-      assert (last_started);
+      `INVARIANT (last_started);
     end
   end
 `endif
@@ -366,118 +388,117 @@ module order_proof
 
   always_comb begin
     if (!first_cycle) begin
-      assert (tx_running[0] == tx_running[1]);
-      assert (core_reset_edges == '0 || core_pin_was_low);
-      assert (tx_reset_edges == '0 || tx_pin_was_low);
+      `INVARIANT (tx_running[0] == tx_running[1]);
+      `INVARIANT (core_reset_edges == '0 || core_pin_was_low);
+      `INVARIANT (tx_reset_edges == '0 || tx_pin_was_low);
       if (!rst_core_pin_n && core_pin_was_low) begin
-        assert (!u_reset_sync_core.stage_1);
+        `INVARIANT (!u_reset_sync_core.stage_1);
       end
       if (!rst_core_pin_n && core_reset_edges >= 4'd2) begin
-        assert (!core_reset_n && !core_running);
+        `INVARIANT (!core_reset_n && !core_running);
       end
       if (!rst_tx_pin_n && tx_reset_edges >= 4'd1) begin
-        assert (!u_reset_sync_tx.stage_1);
+        `INVARIANT (!u_reset_sync_tx.stage_1);
       end
-      assert (u_reset_sync_core.stage_1 == !core_pin_was_low);
+      `INVARIANT (u_reset_sync_core.stage_1 == !core_pin_was_low);
       if (!u_reset_sync_tx.stage_1 && tx_reset_n) begin
-        assert (!rst_tx_pin_n && tx_reset_edges == 4'd1);
+        `INVARIANT (!rst_tx_pin_n && tx_reset_edges == 4'd1);
       end
       for (int l = 0; l < LINKS; l++) begin
         if (!rst_core_pin_n && core_reset_edges >= 4'd2) begin
-          assert (!core_seen[l] && write_seen[l] == '0);
+          `INVARIANT (!core_seen[l] && write_seen[l] == '0);
         end
         if ((!rst_core_pin_n && core_reset_edges >= 4'd3) || (u_reset_sync_core.stage_1 && !core_reset_n)
             || (core_reset_n && !core_running)) begin
-          assert (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
+          `INVARIANT (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
         end
         if (!tx_running[l]) begin
-          assert (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
+          `INVARIANT (!core_seen[l] && write_seen[l] == '0 && read[l] == '0 && !data_ready[l]);
         end
         if (core_reset_n && !core_seen[l]) begin
-          assert (read[l] == '0 && !data_ready[l]);
+          `INVARIANT (read[l] == '0 && !data_ready[l]);
         end
         if ((!rst_tx_pin_n && tx_reset_edges >= 4'd2) || (u_reset_sync_tx.stage_1 && !tx_reset_n)) begin
-          assert (!tx_reset_n);
+          `INVARIANT (!tx_reset_n);
         end
         if ((!rst_tx_pin_n && tx_reset_edges >= 4'd3) || (u_reset_sync_tx.stage_1 && !tx_reset_n)
             || (tx_reset_n && !tx_running[l]) || (tx_running[l] && !u_scheduler.tx_running_sampled[l])) begin
-          assert (written[l] == '0 && published[l] == '0);
+          `INVARIANT (written[l] == '0 && published[l] == '0);
         end
         if ((!rst_tx_pin_n && tx_reset_edges >= 4'd3) || (u_reset_sync_tx.stage_1 && !tx_reset_n)
             || (tx_reset_n && !tx_running[l])) begin
-          assert (!u_scheduler.tx_running_sampled[l]);
+          `INVARIANT (!u_scheduler.tx_running_sampled[l]);
         end
       end
     end
 
     if (!first_cycle && core_reset_n) begin
-      assert (u_scheduler.state <= 4'd8);
+      `INVARIANT (u_scheduler.state <= 4'd8);
       if (u_scheduler.state != 4'd0) begin
-        assert (u_scheduler.lane == u_scheduler.last_lane);
+        `INVARIANT (u_scheduler.lane == u_scheduler.last_lane);
       end
       if (u_scheduler.state >= 4'd5) begin
-        assert (u_scheduler.words >= 4'd2 && u_scheduler.words <= 4'd8);
+        `INVARIANT (u_scheduler.words >= 4'd2 && u_scheduler.words <= 4'd8);
       end
       if (u_scheduler.state == 4'd7) begin
-        assert (u_scheduler.entry >= 5'd1 && u_scheduler.entry < u_scheduler.frame_entries);
-        assert (u_scheduler.crc_entry == (u_scheduler.entry == u_scheduler.frame_entries - 5'd1));
+        `INVARIANT (u_scheduler.entry >= 5'd1 && u_scheduler.entry < u_scheduler.frame_entries);
+        `INVARIANT (u_scheduler.crc_entry == (u_scheduler.entry == u_scheduler.frame_entries - 5'd1));
       end
     end
 
     if (up) begin
       if (u_scheduler.state == 4'd7 && !u_scheduler.dropped) begin
-        assert (5'(written[u_scheduler.link] - published[u_scheduler.link]) == u_scheduler.entry);
-        assert (9'(written[u_scheduler.link] - published[u_scheduler.link]) < 9'd18);
+        `INVARIANT (5'(written[u_scheduler.link] - published[u_scheduler.link]) == u_scheduler.entry);
+        `INVARIANT (9'(written[u_scheduler.link] - published[u_scheduler.link]) < 9'd18);
       end
       if (u_scheduler.state == 4'd8 && !u_scheduler.dropped) begin
-        assert (9'(written[u_scheduler.link] - published[u_scheduler.link]) == 9'(u_scheduler.frame_entries));
+        `INVARIANT (9'(written[u_scheduler.link] - published[u_scheduler.link]) == 9'(u_scheduler.frame_entries));
       end
       if ((u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) && !u_scheduler.dropped) begin
-        assert (10'(9'(published[u_scheduler.link] - read[u_scheduler.link])) + 10'(u_scheduler.frame_entries) <= 10'd256);
+        `INVARIANT (10'(9'(published[u_scheduler.link] - read[u_scheduler.link])) + 10'(u_scheduler.frame_entries) <= 10'd256);
       end
       for (int l = 0; l < LINKS; l++) begin
         if (u_scheduler.state <= 4'd6) begin
-          assert (10'(u_scheduler.credit[l]) + 10'(9'(written[l] - read[l])) <= 10'd256);
+          `INVARIANT (10'(u_scheduler.credit[l]) + 10'(9'(written[l] - read[l])) <= 10'd256);
         end
         if (u_scheduler.state == 4'd6 && u_scheduler.credit_enough[l]) begin
-          assert (10'(9'(written[l] - read[l])) + 10'(u_scheduler.frame_entries) <= 10'd256);
+          `INVARIANT (10'(9'(written[l] - read[l])) + 10'(u_scheduler.frame_entries) <= 10'd256);
         end
       end
       for (int l = 0; l < LINKS; l++) begin
-        assert (9'(written[l] - read[l]) <= 9'd256);
-        assert (9'(written[l] - read_seen[l]) <= 9'd256);
-        assert (9'(written[l] - published[l]) <= 9'd18);
-        assert (9'(published[l] - read[l]) <= 9'(written[l] - read[l]));
-        assert (9'(write_seen[l] - read[l]) <= 9'(published[l] - read[l]));
-        assert (9'(read[l] - read_seen[l]) <= 9'd1);
+        `INVARIANT (9'(written[l] - read[l]) <= 9'd256);
+        `INVARIANT (9'(written[l] - read_seen[l]) <= 9'd256);
+        `INVARIANT (9'(written[l] - published[l]) <= 9'd18);
+        `INVARIANT (9'(published[l] - read[l]) <= 9'(written[l] - read[l]));
+        `INVARIANT (9'(write_seen[l] - read[l]) <= 9'(published[l] - read[l]));
+        `INVARIANT (9'(read[l] - read_seen[l]) <= 9'd1);
         if (!((u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) && u_scheduler.link == 1'(l) && !u_scheduler.dropped)) begin
-          assert (written[l] == published[l]);
+          `INVARIANT (written[l] == published[l]);
         end
       end
     end
 
     if (up && last_valid) begin
-      assert (u_scheduler.link == last_link);
-      assert (u_scheduler.last_start == last_position);
+      `INVARIANT (u_scheduler.link == last_link);
+      `INVARIANT (u_scheduler.last_start == last_position);
       if (u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8) begin
-        assert (u_scheduler.lane == last_lane);
-        assert (!u_scheduler.dropped);
+        `INVARIANT (u_scheduler.lane == last_lane);
+        `INVARIANT (!u_scheduler.dropped);
       end else if (u_scheduler.state == 4'd0) begin
-        assert (u_scheduler.last_lane == last_lane);
+        `INVARIANT (u_scheduler.last_lane == last_lane);
       end else begin
-        assert (u_scheduler.hold_active == (u_scheduler.lane == last_lane));
+        `INVARIANT (u_scheduler.hold_active == (u_scheduler.lane == last_lane));
       end
       if (!last_started) begin
-        assert (9'(last_position - read[last_link]) <= 9'd250);
-        assert (9'(last_position - read_seen[last_link]) <= 9'd251);
+        `INVARIANT (9'(last_position - read[last_link]) <= 9'd250);
+        `INVARIANT (9'(last_position - read_seen[last_link]) <= 9'd251);
         if (u_scheduler.state != 4'd7 && u_scheduler.state != 4'd8) begin
-          assert (u_scheduler.last_waiting);
+          `INVARIANT (u_scheduler.last_waiting);
         end
       end
     end
   end
 
-`ifdef CHECK_ORDER
   // entries still to leave, counted in clk_tx edges: an uplink with entries to send reads one entry
   // every second edge, so entry x of link l is read after 2 * (x - read) + data_ready edges
   function automatic logic [10:0] edges_to(input logic [8:0] position, input logic [8:0] pointer,
@@ -485,6 +506,47 @@ module order_proof
     edges_to = {1'b0, 9'(position - pointer), 1'b0} + 11'(ready);
   endfunction
 
+  logic best;
+
+  assign best = u_scheduler.best_link;
+
+  // the link invariants are proved in the links task, on the invariants above, and assumed in the
+  // order task
+`ifdef CHECK_LINKS
+`ifdef ASSUME_LINK_INVARIANTS
+`define LINK_INVARIANT assume
+`else
+`define LINK_INVARIANT assert
+`endif
+
+  always_comb begin
+    if (!first_cycle && core_reset_n) begin
+      `LINK_INVARIANT (u_scheduler.tx_running_sampled[0] == u_scheduler.tx_running_sampled[1]);
+      for (int l = 0; l < LINKS; l++) begin
+        if (!u_scheduler.tx_running_sampled[l]) begin
+          `LINK_INVARIANT (read[l] == '0 && !data_ready[l] && write_seen[l] == '0);
+        end
+      end
+    end
+
+    if (up) begin
+      `LINK_INVARIANT (core_seen[0] == core_seen[1]);
+      for (int l = 0; l < LINKS; l++) begin
+        if (read[l] != read_seen[l]) begin
+          `LINK_INVARIANT (tx_count == 2'd0 && data_ready[l]);
+        end
+      end
+
+      // the larger credit is never more than one read behind
+      if (u_scheduler.state >= 4'd2 && u_scheduler.state <= 4'd6) begin
+        `LINK_INVARIANT (edges_to(written[!best], read[!best], data_ready[!best]) + 11'd2
+                         >= edges_to(written[best], read[best], data_ready[best]));
+      end
+    end
+  end
+`endif
+
+`ifdef CHECK_ORDER
   logic [LINKS-1:0][8:0] final_written;
   logic [10:0]           first_edges;
   logic [10:0]           other_edges;
@@ -492,7 +554,6 @@ module order_proof
   logic                  other_link;
   logic                  ahead_seen;
   logic                  first_seen;
-  logic                  best;
 
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
@@ -510,51 +571,61 @@ module order_proof
   assign second_edges = edges_to(second_position, read[second_link], data_ready[second_link]);
   assign ahead_seen = 9'(write_seen[first_link] - read[first_link]) >= 9'(first_position - read[first_link]);
   assign first_seen = 9'(write_seen[first_link] - read[first_link]) > 9'(first_position - read[first_link]);
-  assign best = u_scheduler.best_link;
+
+`define ORDER_INVARIANT(n, condition) \
+  if (ORDER_STEP < 0 || ORDER_STEP == n) assert (condition); \
+  else if (n < ORDER_STEP) assume (condition); \
+  else held[n] = condition
+
+  logic [ORDER_LAST-1:0] held;
+  logic [ORDER_LAST-1:0] held_before;
+
+  always_ff @(posedge clk_core) begin
+    held_before <= held;
+  end
 
   always_comb begin
     if (!first_cycle) begin
-      assert (!second_armed || first_armed);
-      assert (!between || first_armed);
-      assert (!second_started || second_armed);
-      assert (!first_started || first_armed);
+      assume (&held_before);
+    end
+  end
+
+  always_comb begin
+    held = '1;
+    if (!first_cycle) begin
+      `ORDER_INVARIANT(0, !second_armed || first_armed);
+      `ORDER_INVARIANT(1, !between || first_armed);
+      `ORDER_INVARIANT(2, !second_started || second_armed);
+      `ORDER_INVARIANT(3, !first_started || first_armed);
     end
 
     if (up) begin
-      assert (core_seen[0] == core_seen[1]);
-
-      // the larger credit is never more than one read behind
-      if (u_scheduler.state >= 4'd2 && u_scheduler.state <= 4'd6) begin
-        assert (edges_to(written[!best], read[!best], data_ready[!best]) + 11'd2
-                >= edges_to(written[best], read[best], data_ready[best]));
-      end
-
       if (first_armed && !first_started) begin
-        assert (9'(first_position - read[first_link]) <= 9'd250);
-        assert (!second_armed || between);
+        `ORDER_INVARIANT(4, 9'(first_position - read[first_link]) <= 9'd250);
+        `ORDER_INVARIANT(5, !second_armed || between);
         if (!second_armed && !between) begin
-          assert (last_valid && last_lane == tagged_lane && last_link == first_link);
-          assert (last_position == first_position && !last_started);
+          `ORDER_INVARIANT(6, last_valid && last_lane == tagged_lane && last_link == first_link);
+          `ORDER_INVARIANT(7, last_position == first_position && !last_started);
         end
         if (!between && (u_scheduler.state == 4'd7 || u_scheduler.state == 4'd8)) begin
-          assert (published[first_link] == first_position);
-          assert (u_scheduler.link == first_link);
+          `ORDER_INVARIANT(8, published[first_link] == first_position);
+          `ORDER_INVARIANT(9, u_scheduler.link == first_link);
         end else begin
-          assert (10'(9'(first_position - read[first_link])) + 10'd6 <= 10'(9'(published[first_link] - read[first_link])));
+          `ORDER_INVARIANT(10, 10'(9'(first_position - read[first_link])) + 10'd6 <= 10'(9'(published[first_link] - read[first_link])));
         end
         if (!second_armed && !between) begin
-          assert (other_edges + 11'd3 >= first_edges + 11'(!ahead_seen));
+          `ORDER_INVARIANT(11, other_edges + 11'd3 >= first_edges + 11'(!ahead_seen));
         end
         if (!second_armed && between) begin
-          assert (other_edges >= first_edges + 11'd3 + 11'(!first_seen));
+          `ORDER_INVARIANT(12, other_edges >= first_edges + 11'd3 + 11'(!first_seen));
         end
         if (second_armed && second_link == first_link) begin
-          assert (9'(second_position - read[first_link]) > 9'(first_position - read[first_link]));
-          assert (9'(second_position - read[first_link]) <= 9'd256);
+          `ORDER_INVARIANT(13, 9'(second_position - read[first_link]) > 9'(first_position - read[first_link]));
+          `ORDER_INVARIANT(14, 9'(second_position - read[first_link]) <= 9'd256);
         end
         if (second_armed && second_link != first_link) begin
-          assert (9'(second_position - read[second_link]) <= 9'd256);
-          assert (second_edges >= first_edges + 11'd1 + 11'(!first_seen));
+          `ORDER_INVARIANT(15, 9'(second_position - read[second_link]) <= 9'd256);
+          `ORDER_INVARIANT(16, second_edges >= first_edges + 11'd1 + 11'(!first_seen));
         end
       end
     end
