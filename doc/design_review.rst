@@ -141,17 +141,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Credit alone breaks a lane's start order. With the credits tied and the two uplinks reading on opposite clk_tx parities, event k goes to link 0, and event k + 1 of the same lane, completing with no other lane waiting, goes to link 1 and starts one clk_tx cycle earlier.
      - serious
      - An event of the lane served last, with no other lane's event between them, waits until that lane's frame has started, and then goes by credit (case 30 gives why it may not simply keep the link). The specification states that a lane's start bytes leave at strictly later clk_tx edges, so two starts of one lane in the same cycle are out of order.
-     - ``make order-proof`` (the order of a lane's starts, proved on the RTL, and the rule removed gives the tie as a counterexample) and the start-order check at up_data in every bench run
+     - ``make order-proof`` (the order of a lane's starts, proved on the RTL, and a copy without the wait gives a counterexample, run record 19) and the start-order check at up_data in every bench run
    * - 27
      - Changing the scheduler in place would build the new unit into release 1.0's database, so the ECO would no longer start from release 1.0, and release 1.0's RTL, bench and mutant checks would run on the new RTL.
      - serious
      - Release 1.0 keeps its unchanged sources. Release 1.1 takes its changes as patches applied to a copy, with its own design description, synthesis result, ECO database and configuration.
-     - ``make signoff`` and ``make signoff-1.0`` from one clean clone, run record 19
+     - ``make signoff`` and ``make signoff-1.0`` from one clean clone, run record 20
    * - 28
      - The lock ties a configuration to the locked limits by its file's name, and the record check keeps its rows by configuration name, so two releases under one name would share a build folder and a record.
      - moderate
      - Each release's configuration is a file named kiruna_drs.toml, release 1.0's in signoff/1.0, and release 1.1's is named kiruna_drs-1.1.
-     - the lock and record checks of both releases in one clone, run record 19
+     - the lock and record checks of both releases in one clone, run record 20
    * - 29
      - Removing the rule removes about 46 clk_core registers, so a frozen clock tree would always fail, and the scan chain through the scheduler's band would lose them against the rule that chains differ by at most one flip-flop.
      - moderate
@@ -161,4 +161,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The rule of case 26 as first written, in which an event of the lane served last keeps its lane's link, breaks the order it was made for. That event can land on the fuller link against the credit. After another lane's frame, the lane's next event goes by credit to the other link and starts first (lane 0 with an 8-word and a 2-word event, one 2-word event of lane 1 between, and the third lane 0 frame leaving 16 clk_tx cycles before the second, in a simulation of the scheduler and the two uplinks, and a Murphi model of the rule).
      - serious
      - No frame is written against the credit. The event of the lane served last waits until its lane's frame has started, and then goes by credit. The first rule had been signed off on the layout of its own ECO, which was not released.
-     - ``make order-proof`` and ``make model`` on the corrected rule, the wait probe in ``+test=link_order``, run record 18
+     - ``make order-proof`` and ``make model`` on the corrected rule, the wait probe in ``+test=link_order``, run records 18 and 19

@@ -133,7 +133,7 @@ Link scheduler and uplinks
 
 The scheduler serves the four lanes in round-robin order, one whole completed lane event at a time. Each link has a byte credit, the free space of its frame buffer as seen through the read pointer that crosses from clk_tx. An event goes to the link with the larger credit (link 0 on a tie) and waits until that credit covers the whole frame. The link is chosen again in every cycle while an event waits, and is fixed when its frame starts. An event of the lane that the scheduler served last, with no event of another lane served between them, also waits until the frame last written has started to leave, that is until the read pointer of its link has passed the frame's first entry. After the core reset, lane 3 counts as the lane served last, with no frame waiting.
 
-The rule keeps the frames of a lane starting in trigger order. The start byte of each frame leaves at a later clk_tx edge than the start byte of the previous frame of its lane, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. Every frame is written by credit, so when a frame goes to one link, the other holds at least as many entries ahead. Each later frame written to the other link adds at least six entries there, and a later frame written to the same link shows that the other link held at least the first frame's remaining entries and its own. A later frame of the lane that follows another lane's frame therefore has at least six entries (twelve clk_tx cycles) more ahead of it than the first frame, which covers the sampled pointers and the opposite parities of the two uplinks. Only a frame that directly follows its own lane's frame could tie with it, and that one waits. Under a standing backlog the round robin never serves a lane twice in a row, so the wait never binds there and the credit alone shares the links. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0.
+The rule keeps the frames of a lane starting in trigger order. The start byte of each frame leaves at a later clk_tx edge than the start byte of the previous frame of its lane, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. Every frame is written by credit, so when a frame goes to one link, the other holds at least as many entries ahead. Each later frame written to the other link adds at least six entries there, and a later frame written to the same link shows that the other link held at least the first frame's remaining entries and its own. A later frame of the lane that follows another lane's frame therefore has at least six entries (twelve clk_tx cycles) more ahead of it than the first frame, which covers the sampled pointers and the opposite parities of the two uplinks. Only a frame that directly follows its own lane's frame could tie with it, and that one waits. The order is proved on the RTL. Under a standing backlog the round robin never serves a lane twice in a row, so the wait never binds there and the credit alone shares the links. A short frame on one link can still end before a longer one of the same lane on the other, so a receiver orders the events by the trigger number in H0.
 
 A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
 

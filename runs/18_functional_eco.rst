@@ -6,8 +6,8 @@ an ECO on the final database of release 1.0, whose DEF is the same file as that 
 (record 16). This record covers two ECOs: the first, with the rule that the plan of release 1.1
 named, and the second, with the rule that replaced it after the first was shown to break the order
 of a lane's frames (design review case 30). The figures of the second come from the layout that
-commit 6f350c3 builds, with partial sign-off runs (frozen, slack, electrical, clocks, routing,
-equiv, placement, antenna); the whole runs are in record 19.
+commit 024bd98 builds, with partial sign-off runs (frozen, slack, electrical, clocks, routing,
+placement); the whole runs are in record 20.
 
 First ECO
 ---------
@@ -63,6 +63,20 @@ nets to 0.75 ns while it repairs them, with every net and cell of the start left
 by one site off the supply rails that sag most. The cells of the start are now locked from the
 removal of the fill to the end of the stage.
 
+Placed at the mean place of their nets, 154 of the new cells fell into the east mouth of the
+third derandomizer channel, the tightest spot of release 1.0's global route. The incremental route
+of the ECO ended 43 tracks over the adjusted capacity at 37 gcell edges, and a fresh global route
+of the ECO'd placement (all signal wires removed, the flow's layers and adjustments) ended 136
+tracks over at 100 edges, where the same route of release 1.0's final placement ends with none::
+
+    [INFO GRT-0752] Incremental routing of 1124 nets left an overflow of 46. Rerouting them with the nets around the congestion, in up to 50 passes.
+    [INFO GRT-9010] 37 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+    [INFO GRT-9010] 100 gcell edges exceed the adjusted capacity by 136 tracks; all have free tracks.
+
+The stage now spreads the new cells by an incremental, routability-driven global placement around
+the held cells of the start before it legalizes them. The incremental route then left an overflow
+of 3 that its own passes cleared, and the fresh global route of the placement ends with none.
+
 .. list-table::
    :header-rows: 1
 
@@ -71,22 +85,19 @@ removal of the fill to the end of the stage.
      - Release 1.1, second ECO
    * - setup slack, func, slow, typical, fast (ns)
      - +0.633, +2.579, +2.886
-     - +0.633, +2.570, +2.879
+     - +0.633, +2.569, +2.879
    * - setup slack, shift, slow, typical, fast (ns)
      - +16.815, +17.651, +18.094
-     - +16.776, +17.633, +18.086
+     - +16.797, +17.642, +18.089
    * - hold slack, func, slow, typical, fast (ns)
      - +0.366, +0.207, +0.105
-     - +0.365, +0.207, +0.099
+     - +0.334, +0.193, +0.099
    * - hold slack, shift, slow, typical, fast (ns)
      - +0.281, +0.162, +0.096
-     - +0.282, +0.162, +0.096
-   * - clock latency, skew (ns)
-     - 1.970, 0.241
-     - 1.972, 0.259
-   * - cell area, utilization
-     - 664,615 um2, 54.8%
-     - 663,856 um2, 54.8%
+     - +0.282, +0.163, +0.096
+   * - global route, tracks over the adjusted capacity
+     - 0
+     - 0 (43 before the spreading)
 
 The frozen check compared the final DEF with release 1.0's. It allowed by exact names the 664
 removed cells and the 58 changes of the clock trees (45 removed and 10 new sinks, and three leaf
@@ -99,9 +110,9 @@ ports, pins, pin order, outline, placement or clock trees.
    * - Frozen figure
      - First ECO
      - Second ECO
-   * - cells added (new logic, and buffers of repair)
+   * - cells added (new logic and buffers of repair)
      - 129
-     - 764 (547 and 217)
+     - 654
    * - cells removed
      - 290
      - 664
@@ -113,7 +124,7 @@ ports, pins, pin order, outline, placement or clock trees.
      - 0
    * - nets rerouted
      - 666
-     - 1,874
+     - 1,745
 
 The router's rework beside the new logic also rerouted a clk_tx trunk net
 (clknet_3_0_0__00567_), which moved up_data[4]'s clock to output in the views by 0.025 ns at slow.
