@@ -48,15 +48,26 @@ only what an earlier run proved:
    * - rule
      - the rule (a start of the lane served last comes after its previous frame's first entry was read) and about 80 invariants of the resets, pointers, frames and credits
      - 4
-     - 167 s
+     - 154 s
    * - links
      - five invariants of the two links, among them that the link with the larger credit is never more than one read behind while an event is prepared
      - 2
-     - 18 s
+     - 16 s
    * - order
      - 17 invariants of the tagged frame and the lane's next frame, one a run, then the order itself
      - 1
-     - 213 s in 18 runs
+     - 260 s in 18 runs
+
+The times are those of ``make verification-1.1`` in a clean clone of commit 662728f, which also
+ran the predictor model and the mutant proofs of release 1.0, and then ``make model model-fault``::
+
+    PASS order proof, rule: k-induction, 154 s in 1 run(s)
+    PASS order proof, links: k-induction, 16 s in 1 run(s)
+    PASS order proof, order: k-induction, 260 s in 18 run(s)
+    PASS order proof fault, no_wait: counterexample at step 55
+    PASS order proof fault, no_wait_rule: counterexample at step 47
+    PASS model, release 1.1 rule: 554021 states
+    PASS model fault: no wait fails, frames of a lane start out of order
 
 Run n of the order task checks one invariant, assumes the earlier ones in the same cycle and the
 later ones a cycle late, through a register, so that no run rests on what it proves, and each run

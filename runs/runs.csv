@@ -29,3 +29,10 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 16b,"make signoff, clean clone of commit 778162a (SIGNOFF PASS, 30 checks)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,16_release.rst
 16c,"extra DRC rules, layout of commit 7d112bf",,,,,,,,,0,16_release.rst
 16d,"make handoff and signoff --release, same clone (SIGNOFF PASS)",6352,25824,0.633,0.000,0.096,0,1615030,55,0,16_release.rst
+17a,"case 21 backlog, release 1.1 bench on release 1.0 RTL (0.716 MHz, make backlog-1.0)",,,,,,,,,,17_case21_backlog.rst
+17b,"case 21 backlog, release 1.1 RTL (1.002 MHz, make backlog-1.1)",,,,,,,,,,17_case21_backlog.rst
+18a,"first ECO of release 1.1 (first rule), whole sign-off, SIGNOFF PASS, not released",6308,25114,0.634,0.000,0.096,,660902,55,0,18_functional_eco.rst
+18b,"second ECO (corrected rule), new cells at their mean places, partial sign-off",6317,25077,0.633,0.000,0.096,43,663856,55,,18_functional_eco.rst
+18c,"second ECO, new cells spread before legalization, partial sign-off",6317,25077,0.633,0.000,0.096,0,662786,55,,18_functional_eco.rst
+19a,"order proof of the corrected rule, clean clone of commit 662728f (make verification-1.1)",,,,,,,,,,19_order_proof.rst
+20a,"make signoff, clean clone of commit 024bd98, release 1.1 (SIGNOFF PASS, 31 checks)",6317,25077,0.633,0.000,0.096,0,662786,55,0,20_release_1_1.rst
