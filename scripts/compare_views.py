@@ -127,6 +127,7 @@ parser.add_argument("--new", required=True)
 parser.add_argument("--old", required=True)
 parser.add_argument("--name", required=True)
 parser.add_argument("--tolerance-ns", type=float, required=True)
+parser.add_argument("--tolerance-pct", type=float, required=True)
 parser.add_argument("--tolerance-pf", type=float, required=True)
 parser.add_argument("--list-ns", type=float, required=True)
 arguments = parser.parse_args()
@@ -156,11 +157,17 @@ for key in set(new) & set(old):
         arc = (key[0], key[2], key[-1])
         if gap > arguments.list_ns and gap > moved.get(arc, 0.0):
             moved[arc] = gap
+# a pin's capacitance may move by the percentage or the absolute bar, whichever is larger
 capacitance = max((abs(new_pins[pin] - old_pins[pin]), pin) for pin in set(new_pins) & set(old_pins))
+over = [pin for pin in set(new_pins) & set(old_pins)
+        if abs(new_pins[pin] - old_pins[pin]) > max(arguments.tolerance_pf,
+                                                     abs(old_pins[pin]) * arguments.tolerance_pct / 100.0)]
 if widest[0] > arguments.tolerance_ns:
     failures.append(f"{widest[0]:.4f} ns at {widest[1][0]} {widest[1][-1]} from {widest[1][1]}")
-if capacitance[0] > arguments.tolerance_pf:
-    failures.append(f"pin capacitance {capacitance[0]:.5f} pF apart at {capacitance[1]}")
+if over:
+    pin = sorted(over)[0]
+    failures.append(f"pin capacitance {abs(new_pins[pin] - old_pins[pin]):.5f} pF apart at {pin}, "
+                    f"{len(over)} pins over {arguments.tolerance_pct:g}% and {arguments.tolerance_pf:g} pF")
 where = f"{widest[1][0]} {widest[1][-1]}" if widest[1] else "none"
 if failures:
     for (port, kind, table), gap in sorted(moved.items(), key=lambda item: -item[1]):
@@ -171,4 +178,4 @@ for (port, kind, table), gap in sorted(moved.items(), key=lambda item: -item[1])
     print(f"moved {arguments.name}: {port} {kind} {table} by {gap:.4f} ns")
 print(f"PASS views against the earlier release, {arguments.name}: {count} table entries of {len(new_pins)} ports "
       f"within {arguments.tolerance_ns:.3f} ns (widest gap {widest[0]:.4f} ns, {where}), pin capacitance within "
-      f"{capacitance[0]:.5f} pF")
+      f"{arguments.tolerance_pct:g}% or {arguments.tolerance_pf:g} pF (widest gap {capacitance[0]:.5f} pF, {capacitance[1]})")

@@ -132,12 +132,16 @@ picture-1.1: $(STAMPS)/r11_final.done
 # less than the margin that the integration notes ask the chip to keep at the ports, because the
 # views rest on estimated parasitics, and every figure that moved by more than the views' own
 # tolerance against flat timing is listed.
+# a pin's capacitance may move by 1% or 0.5 fF, whichever is larger, as sign-off holds rebuilt
+# Liberty figures to 1% or 0.5 ps, since the router's rework can move a port's own wire.
 HANDOFF_1_0 := build/handoff-1.0
 VIEWS_TOLERANCE_NS := 0.1
 VIEWS_LIST_NS := 0.020
+VIEWS_TOLERANCE_PCT := 1
 VIEWS_TOLERANCE_PF := 0.0005
 compare_views = $(PYTHON_EXE) scripts/compare_views.py --new $(1) --old $(2) --name $(3) \
-  --tolerance-ns $(VIEWS_TOLERANCE_NS) --list-ns $(VIEWS_LIST_NS) --tolerance-pf $(VIEWS_TOLERANCE_PF)
+  --tolerance-ns $(VIEWS_TOLERANCE_NS) --list-ns $(VIEWS_LIST_NS) --tolerance-pct $(VIEWS_TOLERANCE_PCT) \
+  --tolerance-pf $(VIEWS_TOLERANCE_PF)
 
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_VIEWS)
@@ -146,10 +150,14 @@ handoff-compare: $(HANDOFF_VIEWS)
 	  [ -f $(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib ] || { echo "FAIL views: no release 1.0 view of $$scene, run make handoff-1.0"; status=1; continue; }; \
 	  $(call compare_views,$(HANDOFF)/$(HANDOFF_NAME)_$$scene.lib,$(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib,$$scene) || status=1; \
 	done; \
-	mkdir -p $(HANDOFF_WORK)/cases; spoiled=$(HANDOFF_WORK)/cases/views_throttle_late.lib; \
-	awk -f tests/cases/handoff/views_throttle_late.awk $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib > $$spoiled; \
-	if cmp -s $$spoiled $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib; then echo "views_throttle_late.awk: changes nothing"; status=1; \
-	elif $(call compare_views,$$spoiled,$(HANDOFF_1_0)/$(HANDOFF_NAME)_func_slow.lib,spoiled) > $$spoiled.log; then \
-	  echo "views_throttle_late.awk: the comparison passed a spoiled view"; status=1; \
-	else echo "views_throttle_late.awk: fails as it must"; cat $$spoiled.log; fi; \
+	mkdir -p $(HANDOFF_WORK)/cases; \
+	for case in views_throttle_late views_scan_in_heavier; do \
+	  spoiled=$(HANDOFF_WORK)/cases/$$case.lib; expected=$$(sed -n '1s/^# fails with: //p' tests/cases/handoff/$$case.awk); \
+	  awk -f tests/cases/handoff/$$case.awk $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib > $$spoiled; \
+	  if cmp -s $$spoiled $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib; then echo "$$case.awk: changes nothing"; status=1; \
+	  elif $(call compare_views,$$spoiled,$(HANDOFF_1_0)/$(HANDOFF_NAME)_func_slow.lib,spoiled) > $$spoiled.log; then \
+	    echo "$$case.awk: the comparison passed a spoiled view"; status=1; \
+	  elif grep -q "^FAIL.*$$expected" $$spoiled.log; then echo "$$case.awk: fails as it must"; grep '^FAIL' $$spoiled.log; \
+	  else echo "$$case.awk: fails, but not with '$$expected'"; grep '^FAIL' $$spoiled.log; status=1; fi; \
+	done; \
 	exit $$status
