@@ -2,8 +2,11 @@ Sign-off scripts
 ================
 
 Kiruna-DRS is signed off by the installed sign-off command, configured in
-``signoff/kiruna_drs.toml``. Seven short scripts of the project judge what that command does not
-measure. ``make signoff-scripts`` runs them on the final layout after the sign-off command, and
+``signoff/kiruna_drs.toml`` for release 1.1 and ``signoff/1.0/kiruna_drs.toml`` for release 1.0.
+Seven short scripts of the project judge what that command does not measure. ``make
+signoff-scripts-1.1`` runs them on release 1.1's final layout, with its RTL and the sign-off run's
+parasitics, and ``make signoff-scripts`` on release 1.0's. Both follow the sign-off command in
+``make signoff`` and ``make signoff-1.0``, and
 ``make signoff-scripts-cases`` shows that each of them fails on a spoiled input. Each script
 prints one line that starts with PASS or FAIL and gives its figure, and ends with a non-zero
 status on a miss. A script that cannot run, for want of a file, a tool or a line in a report,
@@ -59,8 +62,9 @@ and its outputs go under ``build/checks``.
 Inputs
 ------
 
-The scripts read the final layout, ``build/flow/results/6_final.def`` and ``6_final.gds``, as
-the sign-off command does. Another layout can be given on the command line, for example the
+The scripts read the final layout, ``build/flow/results/6_final.def`` and ``6_final.gds`` for
+release 1.0 and ``build/release-1.1/flow/results`` for release 1.1 (outputs under
+``build/release-1.1/checks``), as the sign-off command does. Another layout can be given on the command line, for example the
 placed design while the later stages are being built, and a single script can be named::
 
     make signoff-scripts CHECKED_DEF=build/flow/results/3_place.def

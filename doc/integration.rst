@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. Figures marked as those of the signed-off layout come from the release run (run record *Release 1.0*): ``make signoff`` and then ``make handoff`` in a clean clone (section Hand-off).
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 1.1, whose boundary is that of release 1.0 (section Release 1.1). Figures marked as those of the signed-off layout come from its release run (run record *Release 1.1*): ``make signoff`` and then ``make handoff`` in a clean clone (section Hand-off).
 
 Clocks
 ------
@@ -30,7 +30,7 @@ Clocks
 
 clk_core, clk_cfg and clk_tx must arrive at the block's ports with at most 0.100 ns of skew between any two of them, at every corner. Their crossings inside the block are single-cycle paths with no synchronizer, and the block's constraints carry this allowance in the uncertainty of every path between two of these clocks. A larger skew costs hold margin on these crossings one for one.
 
-The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.970 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
+The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.971 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
 
 Resets
 ------
@@ -115,17 +115,17 @@ The supply pins are vertical TopMetal1 straps over the full height of the block,
      - Share of the supply
    * - specification's budget for block and chip together
      - 3%
-   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.3 mW)
-     - 0.060% (0.71 mV)
+   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.1 mW)
+     - 0.062% (0.75 mV)
    * - left for the chip, from its supply to the block's straps
-     - 2.940% (35.3 mV at 1.20 V)
+     - 2.938% (35.3 mV at 1.20 V)
 
 The block draws nothing on TopMetal2, which the project's TopMetal2 script checks on the final GDS. TopMetal2 over the whole block is the chip's, and the kit's spacing rules for wide TopMetal2 lines are the chip's to meet there.
 
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.0 come from the layout that the flow of commit 778162a built there, and were written and checked by the hand-off rules of commit 31a9771, which changed only the views check. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.0`` writes release 1.0's views into ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.1 come from the layout that commit 024bd98 built there, and those of release 1.0, rebuilt in the same clone by ``make handoff-1.0``, are identical to the files of its own release run. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The report gives, for each mode, the worst hold slack at each corner and its end
 
 A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
 
-In the hand-off run of the signed-off layout the worst hold slack was 0.115 ns in func (fast, clk_cfg to clk_cfg) and 0.067 ns in shift (fast, clk_tx to the port up_data[9]), and the hold cells took 1.82% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's worst hold slack on its own parasitics is 0.096 ns (shift, fast).
+In the hand-off run of the signed-off layout the worst hold slack was 0.107 ns in func (fast, clk_core to clk_core, at the latency-buffer input A_DIN[55]) and 0.071 ns in shift (fast, clk_tx to the port up_data[9]), and the hold cells took 1.83% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's worst hold slack on its own parasitics is 0.096 ns (shift, fast).
 
 Checks
 ~~~~~~
@@ -237,6 +237,34 @@ The views check states its tolerance and the reason for it, and prints both the 
    * - ``hold_rows_estimated.sed``
      - the hold rows, with func fast marked as timed on estimated parasitics
      - rows not timed on the corner's SPEF
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the link rule of the scheduler, inside the block (specification, Link scheduler and uplinks). It is an ECO on the layout of release 1.0, and the outline, the pins and their order, the LEF, the supply straps and the clock ports are those of release 1.0. The frozen check of its sign-off run found no cell of release 1.0 moved or resized, and no change of the clock trees but the scheduler's own sinks and three of their leaf buffers. The chip needs no change.
+
+``make handoff-compare`` compares the views of release 1.1 with those of release 1.0, rebuilt by ``make handoff-1.0``, at every table entry of every port, and fails where a figure moved by more than the 0.1 ns of margin that the chip keeps at the ports. It lists every figure that moved by more than 0.020 ns, the tolerance of the views against flat timing. In the hand-off run of the signed-off layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or pin
+     - Figure
+     - Moved by (ns)
+   * - up_data[4]
+     - clock to output, func and shift, slow
+     - 0.025
+   * - throttle
+     - clock to output (fall), func and shift, slow
+     - 0.023
+   * - clk_core, scan_clk
+     - minimum pulse width (fall), slow
+     - 0.021
+   * - up_data[6]
+     - clock to output (rise), shift, slow
+     - 0.020
+
+Every other figure of every view moved by less than 0.020 ns, and every pin's capacitance by less than 1% or 0.5 fF (the widest, 0.6 fF at scan_in[3]). The router reworked wires beside the new logic, clock nets of clk_tx among them, which the uplink outputs feel. The ECO moved no port figure by as much as the 0.1 ns of margin that the chip keeps at the ports.
 
 Layout by unit
 --------------
