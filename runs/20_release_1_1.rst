@@ -214,5 +214,13 @@ built the same layout and gave the same sign-off figures, and every step of it p
 It took 33 minutes and ended with status 0. Its final DEF is the one above (the same DEF file in all three
 builds).
 
-Not checked: the density rules (no fill is drawn), and ``.ci/run`` on the final commit, which
-passed in a fresh clone of commit 024bd98 with an empty HOME in 22 minutes (9 steps passed).
+Not checked: the density rules (no fill is drawn).
+
+``.ci/run`` passed in a fresh clone of commit 024bd98 with an empty HOME in 22 minutes (9 steps
+passed), and again in a fresh clone of commit 1ad19e6, which changed only documents, run records,
+the views comparison and the pictures since then, with an empty HOME in 20 minutes::
+
+    PASS order proof, rule: k-induction, 165 s in 1 run(s)
+    PASS order proof fault, no_wait: counterexample at step 55
+    PASS order proof fault, no_wait_rule: counterexample at step 47
+    9 passed, 0 failed

@@ -36,3 +36,4 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 18c,"second ECO, new cells spread before legalization, partial sign-off",6317,25077,0.633,0.000,0.096,0,662786,55,,18_functional_eco.rst
 19a,"order proof of the corrected rule, clean clone of commit 662728f (make verification-1.1)",,,,,,,,,,19_order_proof.rst
 20a,"make signoff, clean clone of commit 024bd98, release 1.1 (SIGNOFF PASS, 31 checks)",6317,25077,0.633,0.000,0.096,0,662786,55,0,20_release_1_1.rst
+20b,".ci/run, fresh clone of commit 1ad19e6, empty HOME (9 steps passed, 20 min)",,,,,,,,,,20_release_1_1.rst
