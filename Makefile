@@ -123,6 +123,7 @@ check-floorplan: $(STAMPS)/place.done
 	@for case in tests/cases/*.sed; do \
 	  name=$(BUILD)/cases/$$(basename $$case .sed); \
 	  sed -E -f $$case $(RESULTS)/3_place.def > $$name.def; \
+	  if cmp -s $$name.def $(RESULTS)/3_place.def; then echo "$$case: changes nothing"; exit 1; fi; \
 	  if $(FLOW) check-floorplan PLACED_DEF_CHECKED=$(CURDIR)/$$name.def > $$name.log 2>&1; then \
 	    echo "$$case: the check passed a spoiled layout"; exit 1; \
 	  fi; \
@@ -192,8 +193,10 @@ equivalence-fault: $(STAMPS)/place.done
 
 # hand-off to chip integration
 include eco/1.1/release.mk
+include eco/1.2/release.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include eco/1.2/handoff.mk
 
 .PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
@@ -206,15 +209,17 @@ handoff-1.0:
 
 # releases
 # release 1.1 is built by the ECO of eco/1.1 on the final layout of release 1.0, which this flow
-# builds from its unchanged sources. the targets that end in -1.0 sign off release 1.0 alone.
+# builds from its unchanged sources, and release 1.2 by the spare-cell stage of eco/1.2 on the
+# final layout of release 1.1. the targets that end in -1.0 and -1.1 sign off those releases alone.
 SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 
 # checks of every landing, with one closing count of the steps
-TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.1 equivalence \
-  equivalence-1.1 test-equivalence-fault test-early test-verification-1.1
+TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.2 equivalence \
+  equivalence-1.2 test-equivalence-fault test-early test-verification-1.1
 
-.PHONY: test signoff signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -235,15 +240,23 @@ test-equivalence-fault:
 	@if $(MAKE) --no-print-directory equivalence-fault; then echo "a spoiled netlist passed"; exit 1; fi
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
-test-early: $(STAMPS)/place.done $(STAMPS)/r11_final.done
+test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
-	signoff run $(SIGNOFF_CONFIG) --early $(R11_RESULTS)/6_final.def --out build/signoff/ci_early_1.1
+	signoff run $(SIGNOFF_CONFIG) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
-# of release 1.1 and of release 1.0
-signoff: $(STAMPS)/r11_final.done
+# of release 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its verification.
+signoff: $(STAMPS)/r12_final.done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1.2 || status=1; \
+	$(MAKE) --no-print-directory check-spares-1.2 check-spares-1.2-cases || status=1; \
+	$(MAKE) --no-print-directory verification-1.1 || status=1; \
+	exit $$status
+
+signoff-1.1: $(STAMPS)/r11_final.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1_1) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1.1 || status=1; \
 	$(MAKE) --no-print-directory verification-1.1 || status=1; \
 	exit $$status

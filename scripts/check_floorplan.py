@@ -111,8 +111,8 @@ def from_port(design, net, port):
 
 def trace_chain(design, start_net, flops):
     """Follows a chain from a net to scan_out through buffers, inverters, lockup latches and the
-    output gate on scan_en."""
-    length, last, net, seen = 0, None, start_net, set()
+    output gate on scan_en, and gives its flip-flops in order and where it ends."""
+    members, net, seen = [], start_net, set()
     while net and net not in seen:
         seen.add(net)
         sinks, ends, frontier = [], [], [net]
@@ -131,13 +131,12 @@ def trace_chain(design, start_net, flops):
                       and from_port(design, design["driven"].get((component, SCAN_OUT_GATE[2])), "scan_en")):
                     frontier.append(design["driven"].get((component, SCAN_OUT_GATE[3])))
         if ends and not sinks:
-            return length, last, ends[0]
+            return members, ends[0]
         if len(sinks) != 1:
-            return length, last, f"{len(sinks)} next flip-flops"
-        last = sinks[0]
-        length += 1
-        net = design["driven"].get((last, "Q"))
-    return length, last, "a loop"
+            return members, f"{len(sinks)} next flip-flops"
+        members.append(sinks[0])
+        net = design["driven"].get((sinks[0], "Q"))
+    return members, "a loop"
 
 
 def main():
@@ -156,6 +155,7 @@ def main():
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare and tie cells")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -258,17 +258,29 @@ def main():
           f"supply shapes on {', '.join(sorted(design['special_layers']))}")
 
     # scan chains
-    flops = {n for n, (m, _) in design["components"].items() if m.startswith("sg13g2_sdfrbp")}
-    lengths = []
+    # spare flip-flops are counted apart, and none may be in a chain
+    registers = {n for n, (m, _) in design["components"].items() if m.startswith("sg13g2_sdfrbp")}
+    spares = {n for n in registers if bare(n).startswith(args.spare_prefix)}
+    flops = registers - spares
+    lengths, chained = [], set()
     for chain in range(args.chains):
         start = next((net for net, conns in design["nets"].items()
                       if ("PIN", f"scan_in[{chain}]") in conns), None)
-        length, last, end = trace_chain(design, start, flops)
-        lengths.append(length)
-        check(end == f"scan_out[{chain}]" and not re.search(r"/stage_1(\[\d+\])?\$", bare(last or "")),
-              f"chain {chain}: {length} flip-flops from scan_in[{chain}] to {end}, last {bare(last or '-')}")
-    check(max(lengths) - min(lengths) <= 1 and sum(lengths) == len(flops),
-          f"{args.chains} chains of {min(lengths)} to {max(lengths)} hold all {len(flops)} flip-flops")
+        members, end = trace_chain(design, start, registers)
+        lengths.append(len(members))
+        chained.update(members)
+        last = bare(members[-1]) if members else "-"
+        check(end == f"scan_out[{chain}]" and not re.search(r"/stage_1(\[\d+\])?\$", last),
+              f"chain {chain}: {len(members)} flip-flops from scan_in[{chain}] to {end}, last {last}")
+    missing = sorted(flops - chained)
+    held = f"{len(flops) - len(missing)} of the {len(flops)}" if missing else f"all {len(flops)}"
+    check(max(lengths) - min(lengths) <= 1 and not missing,
+          f"{args.chains} chains of {min(lengths)} to {max(lengths)} hold {held} flip-flops of the design"
+          + (f", {len(missing)} left out, such as {bare(missing[0])}" if missing else ""))
+    chained_spares = sorted(spares & chained)
+    check(not chained_spares,
+          f"{len(spares)} spare flip-flops ({args.spare_prefix}*), {len(chained_spares)} of them in a chain"
+          + (f", such as {bare(chained_spares[0])}" if chained_spares else ""))
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0

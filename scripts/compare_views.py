@@ -55,6 +55,32 @@ def numbers(text):
     return [float(value) for value in re.split(r"[ ,]+", text.strip()) if value]
 
 
+def leakage(library):
+    """The library's leakage unit, and the cell's cell_leakage_power and state values, if any."""
+    unit = None
+    total = None
+    states = []
+    for group in library[3]:
+        unit = group[2].get("leakage_power_unit", unit)
+        for cell in group[3]:
+            if cell[0] != "cell":
+                continue
+            if "cell_leakage_power" in cell[2]:
+                total = float(cell[2]["cell_leakage_power"])
+            states += [float(child[2]["value"]) for child in cell[3]
+                       if child[0] == "leakage_power" and "value" in child[2]]
+    return unit, total, states
+
+
+def leakage_text(figure):
+    unit, total, states = figure
+    if total is None and not states:
+        return "none"
+    unit = re.sub(r"^1(?=[a-zA-Z])", "", unit or "")
+    text = f"{total:g} {unit}" if total is not None else "no cell_leakage_power"
+    return text + (f" and {len(states)} state values from {min(states):g} to {max(states):g} {unit}" if states else "")
+
+
 def figures(path):
     """Each table as (index_1, index_2, values by rows), keyed by port, arc and table name."""
     library = parse(open(path).read())
@@ -88,7 +114,7 @@ def figures(path):
             if child[0] == "lu_table_template":
                 templates[child[1]] = child[2]
         walk(group, None)
-    return found, pins
+    return found, pins, leakage(library)
 
 
 def interpolate(index, values, point):
@@ -132,8 +158,8 @@ parser.add_argument("--tolerance-pf", type=float, required=True)
 parser.add_argument("--list-ns", type=float, required=True)
 arguments = parser.parse_args()
 
-new, new_pins = figures(arguments.new)
-old, old_pins = figures(arguments.old)
+new, new_pins, new_leakage = figures(arguments.new)
+old, old_pins, old_leakage = figures(arguments.old)
 failures = []
 if not new or not old:
     failures.append("no timing tables read")
@@ -169,6 +195,14 @@ if over:
     failures.append(f"pin capacitance {abs(new_pins[pin] - old_pins[pin]):.5f} pF apart at {pin}, "
                     f"{len(over)} pins over {arguments.tolerance_pct:g}% and {arguments.tolerance_pf:g} pF")
 where = f"{widest[1][0]} {widest[1][-1]}" if widest[1] else "none"
+
+# leakage is reported apart and held to no bar, since spare cells add to it
+if new_leakage[1:] == (None, []) and old_leakage[1:] == (None, []):
+    print(f"leakage {arguments.name}: neither view carries leakage, so the comparison leaves it out")
+else:
+    print(f"leakage {arguments.name}: {leakage_text(new_leakage)} in the new view, {leakage_text(old_leakage)} "
+          f"in the earlier one, reported and not compared")
+
 if failures:
     for (port, kind, table), gap in sorted(moved.items(), key=lambda item: -item[1]):
         print(f"moved {arguments.name}: {port} {kind} {table} by {gap:.4f} ns")

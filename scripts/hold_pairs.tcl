@@ -60,6 +60,28 @@ if {$mode eq "func"} {
     puts "FAIL hold report: no root clock mux u_clock_mux_*/u_mux in $::env(CHECKED_DEF)"
     exit 1
   }
+
+  # a spare flip-flop that no fix has used has every input, its clock too, on a tie net of its
+  # cluster, so it hangs on no tree and is left out. a used spare must hang on a tree.
+  set unused_spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match spare_* $name] || ![dict exists $register_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" ||
+          ![regexp {^spare_c[0-9]+_low_} [[$iterm getNet] getName]])} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      dict set unused_spares $name 1
+    }
+  }
+  puts "$mode $corner: [dict size $unused_spares] unused spare flip-flops left out"
+
   set domains [lsort $domains]
   foreach domain $domains {
     dict set sources $domain {}
@@ -72,6 +94,9 @@ if {$mode eq "func"} {
     foreach pin $pins {
       set inst [instance_of $pin]
       set name [lindex [split [get_full_name $pin] /] end]
+      if {[dict exists $unused_spares $inst]} {
+        continue
+      }
       if {![dict exists $domain_of $inst]} {
         puts "FAIL hold report: register $inst hangs on no domain tree"
         exit 1

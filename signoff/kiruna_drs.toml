@@ -1,20 +1,22 @@
-include = ["signoff/kiruna_drs.limits.toml", "signoff/kiruna_drs-1.1.frozen.toml"]
-name = "kiruna_drs-1.1"
+include = "signoff/kiruna_drs.limits.toml"
+name = "kiruna_drs-1.2"
 design = "designs/kiruna_drs-1.1.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
+# the function is release 1.1's, so the final netlist is compared with its synthesis and its RTL
 [files]
 synth = "build/release-1.1/synth/results/1_2_yosys.v"
-def = "build/release-1.1/flow/results/6_final.def"
-gds = "build/release-1.1/flow/results/6_final.gds"
+def = "build/release-1.2/flow/results/6_final.def"
+gds = "build/release-1.2/flow/results/6_final.gds"
 
-# the ECO starts from the final layout of release 1.0
+# spare cells and their ties are added to the final layout of release 1.1, and nothing else changes
 [frozen]
-start = "build/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the link scheduler on the routed database of release 1.0"
+start = "build/release-1.1/flow/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+except = ["spare_*"]
+reason = "spare cells and their tie cells and nets, all named spare_, added to the base layers of release 1.1 for later metal-only fixes"
 
 [[mode]]
 name = "func"

@@ -142,22 +142,3 @@ VIEWS_TOLERANCE_PF := 0.0005
 compare_views = $(PYTHON_EXE) scripts/compare_views.py --new $(1) --old $(2) --name $(3) \
   --tolerance-ns $(VIEWS_TOLERANCE_NS) --list-ns $(VIEWS_LIST_NS) --tolerance-pct $(VIEWS_TOLERANCE_PCT) \
   --tolerance-pf $(VIEWS_TOLERANCE_PF)
-
-.PHONY: handoff-compare
-handoff-compare: $(HANDOFF_VIEWS)
-	@status=0; \
-	for scene in $(HANDOFF_SCENES); do \
-	  [ -f $(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib ] || { echo "FAIL views: no release 1.0 view of $$scene, run make handoff-1.0"; status=1; continue; }; \
-	  $(call compare_views,$(HANDOFF)/$(HANDOFF_NAME)_$$scene.lib,$(HANDOFF_1_0)/$(HANDOFF_NAME)_$$scene.lib,$$scene) || status=1; \
-	done; \
-	mkdir -p $(HANDOFF_WORK)/cases; \
-	for case in views_throttle_late views_scan_in_heavier; do \
-	  spoiled=$(HANDOFF_WORK)/cases/$$case.lib; expected=$$(sed -n '1s/^# fails with: //p' tests/cases/handoff/$$case.awk); \
-	  awk -f tests/cases/handoff/$$case.awk $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib > $$spoiled; \
-	  if cmp -s $$spoiled $(HANDOFF)/$(HANDOFF_NAME)_func_slow.lib; then echo "$$case.awk: changes nothing"; status=1; \
-	  elif $(call compare_views,$$spoiled,$(HANDOFF_1_0)/$(HANDOFF_NAME)_func_slow.lib,spoiled) > $$spoiled.log; then \
-	    echo "$$case.awk: the comparison passed a spoiled view"; status=1; \
-	  elif grep -q "^FAIL.*$$expected" $$spoiled.log; then echo "$$case.awk: fails as it must"; grep '^FAIL' $$spoiled.log; \
-	  else echo "$$case.awk: fails, but not with '$$expected'"; grep '^FAIL' $$spoiled.log; status=1; fi; \
-	done; \
-	exit $$status
