@@ -2,11 +2,13 @@ Sign-off scripts
 ================
 
 Kiruna-DRS is signed off by the installed sign-off command, configured in
-``signoff/kiruna_drs.toml`` for release 1.1 and ``signoff/1.0/kiruna_drs.toml`` for release 1.0.
+``signoff/kiruna_drs.toml`` for release 1.2, ``signoff/1.1/kiruna_drs.toml`` for release 1.1 and
+``signoff/1.0/kiruna_drs.toml`` for release 1.0.
 Seven short scripts of the project judge what that command does not measure. ``make
-signoff-scripts-1.1`` runs them on release 1.1's final layout, with its RTL and the sign-off run's
-parasitics, and ``make signoff-scripts`` on release 1.0's. Both follow the sign-off command in
-``make signoff`` and ``make signoff-1.0``, and
+signoff-scripts-1.2`` runs them on release 1.2's final layout, with its RTL and the sign-off run's
+parasitics, ``make signoff-scripts-1.1`` on release 1.1's and ``make signoff-scripts`` on release
+1.0's. Each follows the sign-off command in ``make signoff``, ``make signoff-1.1`` and ``make
+signoff-1.0``, and
 ``make signoff-scripts-cases`` shows that each of them fails on a spoiled input. Each script
 prints one line that starts with PASS or FAIL and gives its figure, and ends with a non-zero
 status on a miss. A script that cannot run, for want of a file, a tool or a line in a report,
@@ -38,7 +40,9 @@ fails in the same way.
      - ``scripts/hold_share.tcl``, ``scripts/hold_pairs.tcl``
      - final DEF and SPEF
      - hold buffers and delay cells take under 8% of the standard-cell area, and the hold report
-       by domain pair is complete
+       by domain pair is complete. Spare and tie cells whose every input is still on a tie net of
+       their cluster lie on no path and count in neither area, and such a spare flip-flop, which
+       hangs on no tree, is left out of the domains
    * - ``check-utilization``
      - ``scripts/utilization.tcl``
      - final DEF, flow logs
@@ -54,6 +58,17 @@ fails in the same way.
      - no pin of a clock network is over a clock-path slew limit of the constraints, or the
        constraints set none
 
+Release 1.2 adds the spare script, ``scripts/check_spares.py`` (``make check-spares-1.2``), which
+measures the clusters on the final DEF against the rules of the specification, section Spare
+cells: the mix of each cluster, the spares' share of the standard-cell area (3.0 to 4.5%), each
+cluster's spread, spares in a keep-out, a corridor, a blockage of the floorplan or an east channel
+mouth, the largest distance from a logic cell and from a register to a cluster centre, logic near
+every cluster, the ties, open outputs and no spare in a scan chain. It reports for each cluster and
+clock domain the distance to a clock leaf with fewer than 8 sinks. ``make check-spares-1.2-cases``
+runs it on three spoiled copies of the layout under ``tests/cases/signoff_scripts`` (a cluster in
+a macro, an open spare input and a wrong cell), each of which must fail with the line that its
+first comment names. Both follow the seven scripts in ``make signoff``.
+
 The targets live in ``scripts/checks.mk``, which the root Makefile hands to the flow's make, so
 that the scripts see the flow's own variables (libraries of each corner, LEF files, results and
 logs). The simulator's command line is kept in ``tools/checks.mk``. Every run uses four threads,
@@ -63,8 +78,9 @@ Inputs
 ------
 
 The scripts read the final layout, ``build/flow/results/6_final.def`` and ``6_final.gds`` for
-release 1.0 and ``build/release-1.1/flow/results`` for release 1.1 (outputs under
-``build/release-1.1/checks``), as the sign-off command does. Another layout can be given on the command line, for example the
+release 1.0, ``build/release-1.1/flow/results`` for release 1.1 and
+``build/release-1.2/flow/results`` for release 1.2 (outputs under ``build/release-1.1/checks`` and
+``build/release-1.2/checks``), as the sign-off command does. Another layout can be given on the command line, for example the
 placed design while the later stages are being built, and a single script can be named::
 
     make signoff-scripts CHECKED_DEF=build/flow/results/3_place.def

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - No frame is written against the credit. The event of the lane served last waits until its lane's frame has started, and then goes by credit. The first rule had been signed off on the layout of its own ECO, which was not released.
      - ``make order-proof`` and ``make model`` on the corrected rule, the wait probe in ``+test=link_order``, run records 18 and 19
+   * - 31
+     - A uniform 150 um grid of clusters puts 75 to 99 points on the rows and still leaves 2,382 to 3,160 logic cells and 315 to 484 registers of release 1.1 more than 150 um from a cluster (u_latency_buffer/row[68], between two latency-buffer macros, 273 to 357 um away), while 12 to 18 points have no logic within 150 um.
+     - serious
+     - Clusters are placed to cover the logic, the macro channels and the east strip included, by a greedy cover of the logic cells, and none stands where no logic lies within 150 um (specification, Spare cells).
+     - the spare script on the final layout of release 1.2, largest distance from a logic cell and from a register to a cluster, run record 21
+   * - 32
+     - The floorplan and scan check requires the eight chains to hold every sg13g2_sdfrbp* instance, so the unchained spare flip-flops fail it on release 1.2's layout.
+     - serious
+     - Spare flip-flops stay outside the chains until a fix uses one. The check counts the design's flip-flops without the spare prefix, fails on a spare flip-flop in a chain, and still fails on a design flip-flop that is left out of its chain.
+     - the floorplan and scan check on release 1.2 in CI, and its spoiled case with one design flip-flop unchained
+   * - 33
+     - Some points have no room for a cluster within 20 um (165 um2 free at one point in the lower frame-buffer channel, the nearest gap for a flip-flop 77 um away), and a corner-anchored grid puts a cluster into the east mouth of the third derandomizer channel, where release 1.1's first ECO placement overflowed by 43 tracks.
+     - moderate
+     - No spare stands in the east mouths of the derandomizer and frame-buffer channels. A point is taken only where its cluster finds free sites within its spread, and in the crowded derandomizer channels a cluster may reach 30 um along the channel. The spare script reports each cluster's spread.
+     - a fresh global route of the release 1.2 placement with no overflow, and the spread column of the spare script, run record 21
+   * - 34
+     - The mix was not this design's. a22oi_1 (3,643 uses) and xnor2_1 (724) were missing while mux2_1 (4 uses) was in it, and with no delay cell a metal-only fix on an SRAM input path, which needs up to 1.05 ns of hold at the slow corner, could not close hold.
+     - moderate
+     - The mix follows the synthesized netlist's cell use and release 1.1's ECO, with a22oi_1, xnor2_1 and inv_1, and a dlygate4sd3_1 in clusters within 150 um of a macro channel.
+     - the spare script's count by type, run record 21
+   * - 35
+     - 635 of 873 clock leaf nets already hold 8 sinks, the fanout limit, and for 15 of 44 clusters near the clk_core tree the nearest leaf with room is over 100 um away (up to 585 um), so a spare flip-flop could not be clocked in a metal-only fix.
+     - moderate
+     - Each cluster holds two buf_4, one of which can start a new clock leaf from a leaf net with room. The spare script reports, for each cluster and clock domain, the distance to a leaf with room.
+     - the spare script's clock-access column, run record 21

@@ -125,7 +125,7 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.0`` writes release 1.0's views into ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work``, and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.1 come from the layout that commit 024bd98 built there, and those of release 1.0, rebuilt in the same clone by ``make handoff-1.0``, are identical to the files of its own release run. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.1 come from the layout that commit 024bd98 built there, and those of release 1.0, rebuilt in the same clone by ``make handoff-1.0``, are identical to the files of its own release run. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +188,8 @@ Hold report
 
 The report gives, for each mode, the worst hold slack at each corner and its endpoint for every pair of launch and capture domains that has a hold check, and the reason for each pair that has none. In func each clock is a domain, and a port counts with the clock of its delay. In shift every register runs on scan_clk through the tree of its functional clock and counts in that clock's domain, and the ports form a domain of their own. An endpoint is marked when it is an SRAM pin, a scan input, a lockup latch, the first stage of a synchronizer or an output port.
 
+A spare flip-flop that no fix has used hangs on no tree (section Spare cells), so it has no hold check and is left out of the domains. Unused spare and tie cells are also left out of the hold share, which is the share of the design's own cells.
+
 A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
 
 In the hand-off run of the signed-off layout the worst hold slack was 0.107 ns in func (fast, clk_core to clk_core, at the latency-buffer input A_DIN[55]) and 0.071 ns in shift (fast, clk_tx to the port up_data[9]), and the hold cells took 1.83% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's worst hold slack on its own parasitics is 0.096 ns (shift, fast).
@@ -243,7 +245,7 @@ Release 1.1
 
 Release 1.1 changes only the link rule of the scheduler, inside the block (specification, Link scheduler and uplinks). It is an ECO on the layout of release 1.0, and the outline, the pins and their order, the LEF, the supply straps and the clock ports are those of release 1.0. The frozen check of its sign-off run found no cell of release 1.0 moved or resized, and no change of the clock trees but the scheduler's own sinks and three of their leaf buffers. The chip needs no change.
 
-``make handoff-compare`` compares the views of release 1.1 with those of release 1.0, rebuilt by ``make handoff-1.0``, at every table entry of every port, and fails where a figure moved by more than the 0.1 ns of margin that the chip keeps at the ports. It lists every figure that moved by more than 0.020 ns, the tolerance of the views against flat timing. In the hand-off run of the signed-off layout:
+``make handoff-compare-1.1`` compares the views of release 1.1, rebuilt by ``make handoff-1.1``, with those of release 1.0, rebuilt by ``make handoff-1.0``, at every table entry of every port, and fails where a figure moved by more than the 0.1 ns of margin that the chip keeps at the ports. It lists every figure that moved by more than 0.020 ns, the tolerance of the views against flat timing. In the hand-off run of the signed-off layout:
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +267,107 @@ Release 1.1 changes only the link rule of the scheduler, inside the block (speci
      - 0.020
 
 Every other figure of every view moved by less than 0.020 ns, and every pin's capacitance by less than 1% or 0.5 fF (the widest, 0.6 fF at scan_in[3]). The router reworked wires beside the new logic, clock nets of clk_tx among them, which the uplink outputs feel. The ECO moved no port figure by as much as the 0.1 ns of margin that the chip keeps at the ports.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of the final layout of release 1.1 and changes nothing else, so that a later fix can be made in the metal layers alone. Every cell of release 1.1 keeps its place, and the outline, the pins and their order, the LEF, the supply straps and the clock ports are those of release 1.1. Every spare input is tied low and every spare output is open, so the function is that of release 1.1. The chip needs no change.
+
+``make handoff-compare`` compares the views of release 1.2 with those of release 1.1, rebuilt by ``make handoff-1.1``, at every table entry of every port. It holds them to the bars of release 1.1 against release 1.0 (section Release 1.1) and runs the same two spoiled views. The timing views carry no leakage, and the comparison says so for each view. The spares add leakage, which is therefore reported apart and has no bar: for each corner, the leakage of each release's hand-off netlist, summed from the ``cell_leakage_power`` of every cell in that corner's Liberty files, and the part of it in the spare and tie cells.
+
+FIGURES FROM RUN: the figures of ``make handoff-compare`` that moved by more than 0.020 ns, the widest pin capacitance gap, and the leakage of both releases and of the spares at slow, typ and fast.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters. A cluster holds the cells that small fixes of this design need, chosen from the cell use of the synthesized netlist and of the ECO of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a register with reset and scan, like every register of the design
+   * - sg13g2_a22oi_1, sg13g2_nand2_1, sg13g2_o21ai_1, sg13g2_inv_1
+     - 2 each
+     - logic
+   * - sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_xnor2_1
+     - 1 each
+     - logic
+   * - sg13g2_buf_4
+     - 2
+     - a long wire, or a new clock leaf
+   * - sg13g2_dlygate4sd3_1
+     - 1, only where the cluster's centre lies within 150 um of a macro channel
+     - hold on an SRAM input
+   * - sg13g2_tielo
+     - 5
+     - ties of the cluster's inputs, at most eight on each
+
+A cluster thus holds 15 spare cells of 252 um2, or 16 of 269 um2 with the delay cell, and five tie cells for its 39 or 40 inputs, since the cell library limits a net to a fanout of 8.
+
+The layout holds 84 clusters, 54 of them with a delay cell, so 1,314 spare cells (168 each of sdfrbpq_1, a22oi_1, nand2_1, o21ai_1, inv_1 and buf_4, 84 each of nor2_1, a21oi_1 and xnor2_1, and 54 dlygate4sd3_1) and 420 tie cells. Together they take 25,115 um2, 3.65% of the 687,901 um2 of standard cells (3.79% of release 1.1's 662,786 um2), as the spare script measured them on the final DEF (run record 21).
+
+Every logic cell (a standard cell with an input) and every register of the design has a cluster within 150 um, measured as the Manhattan distance from the cell's centre to the cluster's centre, which is the centre of the box around its cells. Every cell of a cluster lies within 20 um of that centre in x and in y, and within 30 um along the channel for a cluster in a crowded derandomizer channel. No spare stands in a macro keep-out, in the cell-free corridors beside the two macro columns, in the partly filled strip east of the latency buffers, or in the east mouths of the derandomizer and frame-buffer channels.
+
+On the final layout the farthest logic cell lies 144.8 um from a cluster centre and the farthest register 141.7 um. Every cluster outside the channels reaches at most 17.8 um from its centre, and the four clusters in the second and third derandomizer channels reach 22.1 to 26.9 um along the channel.
+
+Every spare and tie cell is named ``spare_c<NN>_<cell>_<k>``, where NN is the cluster's number, ``<cell>`` the cell's name without ``sg13g2_``, and k counts the cells of that type in the cluster (``spare_c07_sdfrbpq_1_0``, ``spare_c07_tielo_2``). The tie nets are named ``spare_c<NN>_low_<k>``. No other cell or net of the design starts with ``spare_``.
+
+Each spare input is on a tie net of its own cluster, driven by the L_LO output of one of its sg13g2_tielo cells. A spare flip-flop has D, SCD, SCE, RESET_B and CLK tied low, so it is held in reset at 0, hangs on no clock tree and belongs to no scan chain. The spare and tie cells and the tie nets are dont_touch in the final database, so that no repair of the flow resizes, moves or removes them. The DEF does not carry this mark.
+
+``doc/spares.csv`` lists every spare and tie cell with its cluster, its cell, the lower left corner of its placed box (``x_um``, ``y_um``, as the DEF places it), its orientation, and the centre of its cluster. It is a generated file, written by ``make spare-places`` (scripts/spare_places.py) from the final DEF of release 1.2, and its first line says so.
+
+.. image:: layout_spares.png
+   :width: 600
+
+The picture shows the cells of each cluster and its number over the macros and the standard cells, with the 150 um that the cluster covers drawn as a diamond. It is a generated file, written by ``make picture-spares`` (scripts/picture_spares.py) from the same DEF.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix after the base layers are committed changes only wires and vias. Every cell stays where it is, fill cells included, and the fix connects spare cells in place of new ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In a metal-only fix
+   * - Metal1 to Metal5, Via1 to Via4
+     - may change, on the nets that the fix touches (Metal1 only for pin access, as in the flow)
+   * - Activ, GatPoly, Cont, the implant and well layers, and every other layer below Metal1
+     - never change
+   * - TopVia1, TopMetal1
+     - never change, since they hold the block's power grid and supply pins
+   * - TopVia2, TopMetal2
+     - never drawn, since they belong to the chip
+
+The router keeps to the flow's routing layers, Metal2 to Metal5, so it draws nothing on TopMetal1, and it leaves the supply straps, which are special wires, as they are.
+
+A fix is a script of its own in ``eco/``, run by make as a stage on a copy of the final database of release 1.2, as the ECO of release 1.1 was run on that of release 1.0. An RTL change is a patch in ``eco/`` that make applies to a copy of the sources, and its synthesis gives the netlist that the fix is compared with. The script takes these steps:
+
+#. It reads the database and the constraints, and starts an incremental global route (``global_route -start_incremental``).
+#. For each spare that the fix uses, it clears dont_touch on the cell and on its tie net, disconnects each input that the fix needs from the tie net, and connects it to its net of the fix. It then connects the output to the net that the spare drives. Inputs that the fix leaves alone stay tied.
+#. It destroys the wires of every net whose connections changed (``odb::dbWire_destroy``), tie nets that lost a load included.
+#. It ends the incremental global route (``global_route -end_incremental``) and routes in detail (``detailed_route``).
+#. It writes the result as the fill stage's database and constraints (``6_1_fill.odb``, ``6_1_fill.sdc``) of a new flow variant, so that the flow's own steps write the final report, the netlist, the parasitics and the GDS.
+
+No step places, legalizes, resizes or removes a cell, and the fill stays in place because the frozen check counts fill cells among the base layers. A tie cell whose loads all moved to the fix stays in place with its output open.
+
+A spare flip-flop that a fix uses needs a clock and a reset of the domain whose logic it joins.
+
+- Its CLK goes to a clock leaf net of that domain, a net of the tree that drives register clock pins, with fewer than 8 sinks. The trees were built to the fanout limit of 8, and most leaves are full. Where no leaf with room is near, a spare buf_4 of the cluster starts a new leaf: its input joins a leaf net with room and its output drives the flip-flop's CLK. The buffer makes that flip-flop's clock later than its neighbours', so the skew of its domain must stay within 0.5 ns and its paths are timed again at sign-off. In shift mode the flip-flop takes scan_clk through the same leaf, since scan_clk reaches each domain's tree through its root multiplexer.
+- Its RESET_B goes to the reset net of the nearest register of the same domain. That net must also have room under the fanout limit, or a spare buf_4 drives the flip-flop's reset as it would its clock.
+- It joins the scan chain of the nearest flip-flop of its domain, right after it: SCD takes that flip-flop's Q, SCE goes to the scan_en net of that flip-flop, and the Q of the spare drives the SCD that the neighbour drove before. The fix renames it out of the spare prefix (the cell and its place stay), so that the floorplan and scan check counts it as a flip-flop of the design, which must be in a chain, and fails on a spare that is chained under its spare name. Its chain is then one flip-flop longer, and a fix that uses spares in one chain only may have to move a chain end as release 1.1 did to keep the chains within one flip-flop of each other.
+
+The spare script reports, for each cluster and clock domain, the distance to the nearest leaf net with fewer than 8 sinks. 184 of the 693 clk_core leaves have room. For clk_core the median over the clusters is 45 um and the largest 477 um, and 25 clusters have no such leaf within 100 um, so a fix there starts a new leaf with a buf_4. clk_rx, clk_tx and clk_cfg have few leaves (130, 15 and 14), and a cluster far from their registers reaches them only over a long wire (up to 1,142, 1,702 and 2,200 um), which a fix in those domains must time.
+
+For a hold fix on an SRAM input, the delay cell of a cluster beside the macro channels goes in series with the input's net, and it needs no clock.
+
+A fix is signed off under its own configuration, named for its release, which includes the specification's limits unchanged. Its ``[frozen]`` table starts from the final DEF of release 1.2 and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Its exceptions name exactly the spare cells that the fix connects, each by its instance name and with the fix as the reason, so that a change to any other cell fails. ``equiv`` compares the final netlist with the netlist synthesized from the changed RTL, and ``rtl`` with the changed RTL. Every other check runs as it does for a release, and so do the project's own sign-off scripts, the hand-off and the comparison of the views with those of release 1.2.
 
 Layout by unit
 --------------

@@ -174,6 +174,83 @@ Test and clock gating
 
 Every flip-flop is a scan flip-flop in one of eight chains (scan_in[7:0] to scan_out[7:0]) of equal length within one flip-flop. A chain visits the domains in a fixed order, with a lockup latch (sg13g2_dllrq_1) at each change of domain. No chain ends on the first stage of a synchronizer. scan_en gets a buffer tree. The scan ports stand in the RTL with the outputs tied low. Clock gates are sg13g2_slgcp_1 cells in drs_clock_gate with their test enable on scan_en. The RTL gates each accept-queue entry, the configuration registers and each lane when idle.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold spare cells, so that a fix found after the chip's base layers are committed can be made in the metal layers alone. Spares stand in clusters. The mix of a cluster follows the cell use of release 1.1's synthesized netlist and the cells that release 1.1's functional ECO added (654, of which a22oi_1 96, xnor2_1 84, inv_1 79, o21ai_1 65, nand2_1 58 and 10 scan flip-flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Uses in the netlist
+     - Uses in the ECO
+     - Purpose
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 6,298
+     - 10
+     - a register with reset and scan, like every register of the design
+   * - sg13g2_a22oi_1
+     - 2
+     - 3,643
+     - 96
+     - small logic
+   * - sg13g2_nand2_1
+     - 2
+     - 2,428
+     - 58
+     - small logic
+   * - sg13g2_o21ai_1
+     - 2
+     - 2,412
+     - 65
+     - small logic
+   * - sg13g2_inv_1
+     - 2
+     - 2,487
+     - 79
+     - small logic
+   * - sg13g2_nor2_1
+     - 1
+     - 840
+     - 33
+     - small logic
+   * - sg13g2_a21oi_1
+     - 1
+     - 737
+     - 16
+     - small logic
+   * - sg13g2_xnor2_1
+     - 1
+     - 724
+     - 84
+     - small logic
+   * - sg13g2_buf_4
+     - 2
+     - none
+     - none
+     - a long wire of a fix, or the driver of a new clock leaf where the leaves nearby already hold 8 sinks
+   * - sg13g2_dlygate4sd3_1
+     - 1, in clusters within 150 um of a macro channel
+     - none
+     - none
+     - hold on an SRAM input, which needs up to 1.05 ns at the slow corner
+   * - sg13g2_tielo
+     - 5
+     - none
+     - none
+     - ties of the cluster's 39 or 40 inputs
+
+The netlist's counts are of release 1.1's synthesis, with the flip-flops before their swap to scan twins. The mix of the plan had one or two tie cells. It has five, because every input of a cluster is tied and Liberty's fanout limit of 8 holds on the tie nets too.
+
+Every input of a spare is tied low, RESET_B included, so each spare flip-flop holds 0. Its clock pin is tied, not on a tree, and its outputs are open. Spare flip-flops stay outside the scan chains until a fix uses one, and the floorplan and scan check counts the design's flip-flops without them. Spare and tie cells, and the tie nets, are named spare_cNN_ (NN is the cluster) and are dont_touch.
+
+A logic cell is a standard cell with an input, so fill, decap, antenna diodes and tie cells are none. Every logic cell and every register has a cluster centre within 150 um (Manhattan, from the cell's centre), in the macro channels and the east strip too, and every cluster has logic within 150 um. A cluster's centre is the centre of the box around its cells. Its cells lie within 20 um of its centre in x and in y. In the derandomizer channels of the east column, which are 70 to 90% full, a cluster may reach 30 um from its centre along the channel. No spare stands in a macro keep-out (10 um), in the cell-free corridors west of the latency buffers and along the east column, in the partly filled strip east of the latency buffers, or in the east mouth of a derandomizer or frame-buffer channel, which is the channel's last 60 um and the strip east of it at the channel's height.
+
+The clusters are placed by ``eco/1.2/spares.tcl`` on release 1.1's final database. It covers the logic by a greedy choice of points on a 20 um grid, each the point that covers most uncovered logic and whose cluster finds free sites within the spread around it, and drops points that others cover wholly. Every cell of release 1.1 is locked, the spares are legalized alone, and only their tie nets are routed, with the wires of release 1.1 kept where the router allows. The stage gave 84 clusters of 20 or 21 cells (1,734 cells, 54 delay cells among them), four of them spread along a derandomizer channel, with 25,115 um2 of spares, 3.65% of the standard-cell area with the spares.
+
 Timing budget
 -------------
 

@@ -82,10 +82,11 @@ def clusters_of(components, sizes, units):
     return dict(sorted(clusters.items(), key=lambda item: int(item[0])))
 
 
+# a cluster's centre is the centre of the box around its cells
 def centre(cells):
-    xs = [(box[0] + box[2]) / 2 for *_, box in cells]
-    ys = [(box[1] + box[3]) / 2 for *_, box in cells]
-    return sum(xs) / len(xs), sum(ys) / len(ys)
+    boxes = [box for *_, box in cells]
+    return ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
 
 
 def shown(path):

@@ -116,15 +116,15 @@ verification-1.1: release-1.1-sources
 test-verification-1.1:
 	@$(MAKE) --no-print-directory verification-1.1 VERIFICATION_1_1_PROOFS="order-proof-rule order-proof-fault"
 
-# pictures of the ECO'd layout: the whole die with its routing for the README, and the region of
-# the new logic between the derandomizers and the scheduler, each cut to 64 colours
+# pictures of the ECO'd layout: the whole die with its routing, kept in build/ since the README
+# shows the current release, and the region of the new logic between the derandomizers and the
+# scheduler, cut to 64 colours
 R11_PICTURE_AREA := 760 330 1300 990
 .PHONY: picture-1.1
 picture-1.1: $(STAMPS)/r11_final.done
 	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 R11_PICTURE=$(CURDIR)/$(R11)/layout.png
 	$(call R11_FLOW,flow) do-r11-picture PICTURE_ROUTING=1 PICTURE_PIXELS=1600 PICTURE_AREA="$(R11_PICTURE_AREA)" \
 	  R11_PICTURE=$(CURDIR)/$(R11)/layout_eco.png
-	convert $(R11)/layout.png -colors 64 PNG8:doc/layout.png
 	convert $(R11)/layout_eco.png -colors 64 PNG8:doc/layout_eco.png
 
 # the views of release 1.1 against those of release 1.0, port by port. the ECO changed no port, but

@@ -16,3 +16,9 @@ check-spares:
 	  --east-corridor $(MACRO_EAST_CORRIDOR) --radius $(SPARE_RADIUS) --spread $(SPARE_SPREAD) \
 	  --channel-spread $(SPARE_LONG_SPREADS) --prefix $(SPARE_PREFIX) --fanout $(SPARE_FANOUT) \
 	  --csv $(SPARES_DIR)/spares.csv | tee $(SPARES_DIR)/spares.txt
+
+# picture of the final layout with its routing
+.PHONY: do-r12-picture
+do-r12-picture:
+	DEF_FILE=$(RESULTS_DIR)/6_final.def PICTURE=$(R12_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl

@@ -82,3 +82,10 @@ check-spares-1.2-cases: $(STAMPS)/r12_final.done
 	  else echo "$$name: fails, but not with 'FAIL spares $$expected'"; grep -h '^FAIL' $(R12_CHECKS)/cases/$$name.log; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# picture of the final layout for the README, cut to 64 colours
+.PHONY: picture-1.2
+picture-1.2: $(STAMPS)/r12_final.done
+	$(call R12_FLOW,flow) -f $(CURDIR)/eco/1.2/checks.mk do-r12-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 \
+	  R12_PICTURE=$(CURDIR)/$(R12)/layout.png
+	convert $(R12)/layout.png -colors 64 PNG8:doc/layout.png
