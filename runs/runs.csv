@@ -39,6 +39,6 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 20b,".ci/run, fresh clone of commit 1ad19e6, empty HOME (9 steps passed, 20 min)",,,,,,,,,,20_release_1_1.rst
 21a,"spare stage trial on release 1.1's layout, placement only: cells at the point, legalizer spreads them (91 clusters, widest spread 54.5 um)",,,,,,,,,,21_spare_cells.rst
 21b,"spare stage trial, own sites within 18 um, 13 bins, tie cells not logic (101 clusters, 4.36%)",,,,,,,,,,21_spare_cells.rst
-21c,"spare stage at commit 940175c's inputs with the spare CLK pins open, whole sign-off (FAIL structure and constrained)",6317,25077,0.633,0.000,0.096,0,687901,56,,21_spare_cells.rst
+21c,"spare stage in the working tree before commit 940175c, spare CLK pins open, whole sign-off (FAIL structure and constrained)",6317,25077,0.633,0.000,0.096,0,687901,56,,21_spare_cells.rst
 21d,"spare stage of commit 940175c, 84 clusters, whole sign-off with --record (SIGNOFF PASS, 30 checks)",6317,25077,0.633,0.000,0.096,0,687901,56,0,21_spare_cells.rst
 21e,"release 1.1 configuration on its own layout, same working tree (SIGNOFF PASS, 31 checks)",6317,25077,0.633,0.000,0.096,0,662786,55,0,21_spare_cells.rst
