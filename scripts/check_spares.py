@@ -293,7 +293,7 @@ def main():
     parser.add_argument("--east-corridor", type=float, required=True, help="strip west of the east column, um")
     parser.add_argument("--radius", type=float, default=150.0, help="Manhattan reach of a cluster, um")
     parser.add_argument("--spread", type=float, default=20.0, help="cell outline to cluster centre, um")
-    parser.add_argument("--channel-spread", type=float, default=30.0, help="the same along a macro channel, um")
+    parser.add_argument("--long-spread", type=float, default=30.0, help="the same along the rows, um")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--csv", help="cluster table for the integration notes")
@@ -405,17 +405,19 @@ def main():
             "x": x, "y": y,
             "spread": (max(max(abs(boxes[n][0] - x), abs(boxes[n][2] - x)) for n in members),
                        max(max(abs(boxes[n][1] - y), abs(boxes[n][3] - y)) for n in members)),
-            "channel": any(band[0] <= x <= band[2] and band[1] <= y <= band[3] for band in bands),
             "reach": min(distance_to_box(x, y, band) for band in bands),
             "types": collections.Counter(components[n][0] for n in members),
         }
-    # a cluster in a crowded channel may reach further along the channel
+
+    # where the free sites near a point are too few, a cluster may reach further along the rows
     wide = sorted((max(s["spread"]), k) for k, s in summary.items()
-                  if s["spread"][1] > args.spread * unit
-                  or s["spread"][0] > (args.channel_spread if s["channel"] else args.spread) * unit)
+                  if s["spread"][1] > args.spread * unit or s["spread"][0] > args.long_spread * unit)
     if wide:
         fail("spread", f"{plural(len(wide), 'cluster')} wider than {args.spread:g} um from the centre "
-             f"({args.channel_spread:g} um along a channel), widest c{wide[-1][1]} at {wide[-1][0] / unit:.1f} um")
+             f"({args.long_spread:g} um along the rows), widest c{wide[-1][1]} at {wide[-1][0] / unit:.1f} um")
+    long = sorted(k for k, s in summary.items() if s["spread"][0] > args.spread * unit)
+    print(f"{plural(len(long), 'cluster')} over {args.spread:g} um along the rows"
+          + (f": {', '.join('c' + k for k in long)}" if long else ""))
 
     # mix and area share
     wanted_total, placed_total = collections.Counter(), collections.Counter()

@@ -14,7 +14,7 @@ check-spares:
 	set -o pipefail; $(PYTHON_EXE) $(PROJECT_DIR)/scripts/check_spares.py --def $(SPARES_DEF) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --keepout $(MACRO_KEEPOUT) --channel $(MACRO_CHANNEL) \
 	  --east-corridor $(MACRO_EAST_CORRIDOR) --radius $(SPARE_RADIUS) --spread $(SPARE_SPREAD) \
-	  --channel-spread $(SPARE_LONG_SPREADS) --prefix $(SPARE_PREFIX) --fanout $(SPARE_FANOUT) \
+	  --long-spread $(SPARE_LONG_SPREADS) --prefix $(SPARE_PREFIX) --fanout $(SPARE_FANOUT) \
 	  --csv $(SPARES_DIR)/spares.csv | tee $(SPARES_DIR)/spares.txt
 
 # picture of the final layout with its routing

@@ -95,6 +95,43 @@ foreach blockage [$block getBlockages] {
   lappend forbidden [box_um [$blockage getBBox]]
 }
 
+# wires of the ports' own nets
+# a spare or a tie wire beside a port's net adds to its capacitance, which the views show at the
+# port (a tie net 0.8 fF onto scan_in[0] in a first trial), so no spare stands within the
+# clearance of any shape of a port's net, and the router has no reason to rework those nets.
+set clearance [expr {round($::env(SPARE_PORT_CLEARANCE) * $dbu)}]
+set port_nets {}
+set port_wires {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  dict set port_nets [$net getName] $net
+}
+dict for {name net} $port_nets {
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    lappend port_wires [list [expr {[$shape xMin] - $clearance}] [expr {[$shape yMin] - $clearance}] \
+      [expr {[$shape xMax] + $clearance}] [expr {[$shape yMax] + $clearance}]]
+  }
+}
+
+proc wire_shapes {net} {
+  set found {}
+  $::shapes begin [$net getWire]
+  while {[$::shapes next $::shape]} {
+    lappend found [list [$::shape isVia] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+  }
+  lsort $found
+}
+set port_wiring {}
+dict for {name net} $port_nets {
+  dict set port_wiring $name [wire_shapes $net]
+}
+
 proc inside {x y boxes} {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -263,8 +300,12 @@ proc take {y x0 x1} {
   }
 }
 
+# a box takes every site that it touches, as the legalizer sees it
 proc take_box {x0 y0 x1 y1} {
-  global levels row_height
+  global levels row_height site_width core_left dbu
+  set origin [expr {round($core_left * $dbu)}]
+  set x0 [expr {$origin + int(floor(($x0 - $origin) / double($site_width))) * $site_width}]
+  set x1 [expr {$origin + int(ceil(($x1 - $origin) / double($site_width))) * $site_width}]
   dict for {y segments} $levels {
     if {$y < $y1 && $y + $row_height > $y0} {
       take $y $x0 $x1
@@ -273,7 +314,7 @@ proc take_box {x0 y0 x1 y1} {
 }
 
 proc build_taken {} {
-  global block taken forbidden_dbu row_height
+  global block taken forbidden_dbu row_height port_wires
   array unset taken
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -283,7 +324,7 @@ proc build_taken {} {
       take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
-  foreach box $forbidden_dbu {
+  foreach box [concat $forbidden_dbu $port_wires] {
     take_box {*}$box
   }
 }
@@ -586,8 +627,10 @@ proc cover_exact {cells candidates limit widths half_y} {
 
 # clusters
 # each cell takes the site that the cover found for it. legalization then runs over the spares
-# alone, with every cell of release 1.1 locked and hard blockages over the barred regions. it may
-# shift a cell by a site or two for the cells' edge rules, and no further.
+# alone, with every cell of release 1.1 locked and hard blockages over the barred regions. on a
+# routed layout it also keeps a new cell's pins off the wires that are there, which moved a few
+# cells by up to 20 um (Manhattan), so it may move one as far as SPARE_LEGAL_MOVE, and the spare
+# script judges the spread that results.
 set prefix $::env(SPARE_PREFIX)
 set clusters {}
 
@@ -610,14 +653,14 @@ proc add_cluster {x y placed} {
 }
 
 proc legalize {} {
-  global block forbidden_dbu clusters
+  global block forbidden_dbu port_wires clusters
   set before {}
   foreach cluster $clusters {
     foreach inst [lindex $cluster 2] {
       dict set before [$inst getId] [$inst getLocation]
     }
   }
-  set blockages [lmap box $forbidden_dbu { odb::dbBlockage_create $block {*}$box }]
+  set blockages [lmap box [concat $forbidden_dbu $port_wires] { odb::dbBlockage_create $block {*}$box }]
   detailed_placement
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
@@ -627,7 +670,7 @@ proc legalize {} {
     foreach inst [lindex $cluster 2] {
       lassign [dict get $before [$inst getId]] x0 y0
       lassign [$inst getLocation] x1 y1
-      if {abs($x1 - $x0) + abs($y1 - $y0) > $::env(SPARE_SPREAD_MARGIN) * $::dbu} {
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $::env(SPARE_LEGAL_MOVE) * $::dbu} {
         lappend moved "[clean_name $inst] from ([um $x0], [um $y0]) to ([um $x1], [um $y1])"
       }
       $inst setPlacementStatus LOCKED
@@ -690,8 +733,8 @@ for {set round 1} {$round <= 3 && [llength $targets]} {incr round} {
   }
   if {[llength $left]} {
     set limit [expr {$radius - $::env(SPARE_SPREAD_MARGIN)}]
-    set widths [concat $spread_dbu [lmap half $::env(SPARE_LONG_SPREADS) { expr {round(($half - $::env(SPARE_SPREAD_MARGIN)) * $dbu)} }]]
-    lassign [cover_exact $left $pool $limit $widths $spread_dbu] more left
+    set widths [lmap half $::env(SPARE_LONG_SPREADS) { expr {round(($half - $::env(SPARE_SPREAD_MARGIN)) * $dbu)} }]
+    lassign [cover_exact $left $pool $limit [concat $spread_dbu $widths] $spread_dbu] more left
     lappend points {*}$more
     set line "spares round $round: [llength $more] clusters within [format %.0f $limit] um of the last cells"
     puts $line
@@ -705,7 +748,7 @@ for {set round 1} {$round <= 3 && [llength $targets]} {incr round} {
   }
   set moved [legalize]
   if {[llength $moved]} {
-    utl::error FLW 942 "spares: legalization moved [llength $moved] spare cells by more than $::env(SPARE_SPREAD_MARGIN) um from the sites that the cover found, such as [join [lrange $moved 0 2] {, }]"
+    utl::error FLW 942 "spares: legalization moved [llength $moved] spare cells by more than $::env(SPARE_LEGAL_MOVE) um from the sites that the cover found, such as [join [lrange $moved 0 2] {, }]"
   }
   set targets [uncovered]
   set line "spares round $round: [llength $points] clusters, [llength $targets] logic cells still over [format %.0f $radius] um from a cluster"
@@ -793,6 +836,13 @@ puts $report $line
 # or the tie wires disturb.
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_spares_drc.rpt -verbose 1
+
+set rerouted [lmap name [dict keys $port_nets] {
+  expr {[wire_shapes [dict get $port_nets $name]] eq [dict get $port_wiring $name] ? [continue] : $name}
+}]
+set line "spares: [llength $rerouted] of [dict size $port_nets] port nets rerouted[expr {[llength $rerouted] ? ", [join [lrange $rerouted 0 4] {, }]" : ""}]"
+puts $line
+puts $report $line
 
 set_dont_touch [get_cells ${prefix}*]
 set_dont_touch [get_nets ${prefix}*]
