@@ -175,7 +175,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 33
      - Some points have no room for a cluster within 20 um (165 um2 free at one point in the lower frame-buffer channel, the nearest gap for a flip-flop 77 um away), and a corner-anchored grid puts a cluster into the east mouth of the third derandomizer channel, where release 1.1's first ECO placement overflowed by 43 tracks.
      - moderate
-     - No spare stands in the east mouths of the derandomizer and frame-buffer channels. A point is taken only where its cluster finds free sites within its spread, and in the crowded derandomizer channels a cluster may reach 30 um along the channel. The spare script reports each cluster's spread.
+     - No spare stands in the east mouths of the derandomizer and frame-buffer channels. A point is taken only where its cluster finds free sites within its spread, and where the free sites are too few, as in the crowded derandomizer channels, a cluster may reach 30 um along the rows. The spare script reports each cluster's spread.
      - a fresh global route of the release 1.2 placement with no overflow, and the spread column of the spare script, run record 21
    * - 34
      - The mix was not this design's. a22oi_1 (3,643 uses) and xnor2_1 (724) were missing while mux2_1 (4 uses) was in it, and with no delay cell a metal-only fix on an SRAM input path, which needs up to 1.05 ns of hold at the slow corner, could not close hold.

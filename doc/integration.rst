@@ -275,7 +275,27 @@ Release 1.2 adds spare cells to the base layers of the final layout of release 1
 
 ``make handoff-compare`` compares the views of release 1.2 with those of release 1.1, rebuilt by ``make handoff-1.1``, at every table entry of every port. It holds them to the bars of release 1.1 against release 1.0 (section Release 1.1) and runs the same two spoiled views. The timing views carry no leakage, and the comparison says so for each view. The spares add leakage, which is therefore reported apart and has no bar: for each corner, the leakage of each release's hand-off netlist, summed from the ``cell_leakage_power`` of every cell in that corner's Liberty files, and the part of it in the spare and tie cells.
 
-FIGURES FROM RUN: the figures of ``make handoff-compare`` that moved by more than 0.020 ns, the widest pin capacitance gap, and the leakage of both releases and of the spares at slow, typ and fast.
+In the hand-off run of the release layout no figure of any view moved by as much as 0.020 ns, so none is listed. The widest move was 0.009 ns (the fall constraint of s_axi_araddr[6], func and shift at slow), and the widest change of a pin's capacitance 0.1 fF (clk_rx and scan_in[0]). The router reworked 278 nets of release 1.1 beside the spares and their tie wires, and none of the 260 nets of the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Leakage of release 1.1 (uW)
+     - Leakage of release 1.2 (uW)
+     - Of it in spare and tie cells (uW)
+   * - slow
+     - 49.541
+     - 50.938
+     - 1.397 (+2.82%)
+   * - typ
+     - 10.235
+     - 10.569
+     - 0.334 (+3.26%)
+   * - fast
+     - 23.084
+     - 23.872
+     - 0.788 (+3.41%)
 
 Spare cells
 ~~~~~~~~~~~
@@ -309,11 +329,11 @@ The spares stand in clusters. A cluster holds the cells that small fixes of this
 
 A cluster thus holds 15 spare cells of 252 um2, or 16 of 269 um2 with the delay cell, and five tie cells for its 39 or 40 inputs, since the cell library limits a net to a fanout of 8.
 
-The layout holds 84 clusters, 54 of them with a delay cell, so 1,314 spare cells (168 each of sdfrbpq_1, a22oi_1, nand2_1, o21ai_1, inv_1 and buf_4, 84 each of nor2_1, a21oi_1 and xnor2_1, and 54 dlygate4sd3_1) and 420 tie cells. Together they take 25,115 um2, 3.65% of the 687,901 um2 of standard cells (3.79% of release 1.1's 662,786 um2), as the spare script measured them on the final DEF (run record 21).
+The layout holds 86 clusters, 57 of them with a delay cell, so 1,347 spare cells (172 each of sdfrbpq_1, a22oi_1, nand2_1, o21ai_1, inv_1 and buf_4, 86 each of nor2_1, a21oi_1 and xnor2_1, and 57 dlygate4sd3_1) and 430 tie cells. Together they take 25,741 um2, 3.74% of the 688,527 um2 of standard cells (3.88% of release 1.1's 662,786 um2), as the spare script measured them on the final DEF (run record 21).
 
-Every logic cell (a standard cell with an input) and every register of the design has a cluster within 150 um, measured as the Manhattan distance from the cell's centre to the cluster's centre, which is the centre of the box around its cells. Every cell of a cluster lies within 20 um of that centre in x and in y, and within 30 um along the channel for a cluster in a crowded derandomizer channel. No spare stands in a macro keep-out, in the cell-free corridors beside the two macro columns, in the partly filled strip east of the latency buffers, or in the east mouths of the derandomizer and frame-buffer channels.
+Every logic cell (a standard cell with an input) and every register of the design has a cluster within 150 um, measured as the Manhattan distance from the cell's centre to the cluster's centre, which is the centre of the box around its cells. Every cell of a cluster lies within 20 um of that centre in x and in y, and within 30 um along the rows where the free sites near its point are too few (the crowded derandomizer channels and the receive FIFOs at the west edge). No spare stands in a macro keep-out, in the cell-free corridors beside the two macro columns, in the partly filled strip east of the latency buffers, in the east mouths of the derandomizer and frame-buffer channels, or within 5 um of a wire of a port's net, so the ports' own nets keep their wires and capacitance.
 
-On the final layout the farthest logic cell lies 144.8 um from a cluster centre and the farthest register 141.7 um. Every cluster outside the channels reaches at most 17.8 um from its centre, and the four clusters in the second and third derandomizer channels reach 22.1 to 26.9 um along the channel.
+On the final layout the farthest logic cell lies 146.1 um from a cluster centre and the farthest register 143.3 um. 80 clusters reach at most 17.8 um from their centres, and six reach 20.6 to 26.9 um along the rows, four in the second and third derandomizer channels (c79, c80, c81 and c84) and two beside the receive FIFOs (c82 and c83).
 
 Every spare and tie cell is named ``spare_c<NN>_<cell>_<k>``, where NN is the cluster's number, ``<cell>`` the cell's name without ``sg13g2_``, and k counts the cells of that type in the cluster (``spare_c07_sdfrbpq_1_0``, ``spare_c07_tielo_2``). The tie nets are named ``spare_c<NN>_low_<k>``. No other cell or net of the design starts with ``spare_``.
 
@@ -363,7 +383,7 @@ A spare flip-flop that a fix uses needs a clock and a reset of the domain whose 
 - Its RESET_B goes to the reset net of the nearest register of the same domain. That net must also have room under the fanout limit, or a spare buf_4 drives the flip-flop's reset as it would its clock.
 - It joins the scan chain of the nearest flip-flop of its domain, right after it: SCD takes that flip-flop's Q, SCE goes to the scan_en net of that flip-flop, and the Q of the spare drives the SCD that the neighbour drove before. The fix renames it out of the spare prefix (the cell and its place stay), so that the floorplan and scan check counts it as a flip-flop of the design, which must be in a chain, and fails on a spare that is chained under its spare name. Its chain is then one flip-flop longer, and a fix that uses spares in one chain only may have to move a chain end as release 1.1 did to keep the chains within one flip-flop of each other.
 
-The spare script reports, for each cluster and clock domain, the distance to the nearest leaf net with fewer than 8 sinks. 184 of the 693 clk_core leaves have room. For clk_core the median over the clusters is 45 um and the largest 477 um, and 25 clusters have no such leaf within 100 um, so a fix there starts a new leaf with a buf_4. clk_rx, clk_tx and clk_cfg have few leaves (130, 15 and 14), and a cluster far from their registers reaches them only over a long wire (up to 1,142, 1,702 and 2,200 um), which a fix in those domains must time.
+The spare script reports, for each cluster and clock domain, the distance to the nearest leaf net with fewer than 8 sinks. 184 of the 693 clk_core leaves have room. For clk_core the median over the clusters is 50 um and the largest 477 um, and 21 clusters have no such leaf within 100 um, so a fix there starts a new leaf with a buf_4. clk_rx, clk_tx and clk_cfg have few leaves (130, 15 and 14), and a cluster far from their registers reaches them only over a long wire (up to 1,142, 1,702 and 2,200 um), which a fix in those domains must time.
 
 For a hold fix on an SRAM input, the delay cell of a cluster beside the macro channels goes in series with the input's net, and it needs no clock.
 

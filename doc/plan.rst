@@ -247,9 +247,9 @@ The netlist's counts are of release 1.1's synthesis, with the flip-flops before 
 
 Every input of a spare is tied low, RESET_B included, so each spare flip-flop holds 0. Its clock pin is tied, not on a tree, and its outputs are open. Spare flip-flops stay outside the scan chains until a fix uses one, and the floorplan and scan check counts the design's flip-flops without them. Spare and tie cells, and the tie nets, are named spare_cNN_ (NN is the cluster) and are dont_touch.
 
-A logic cell is a standard cell with an input, so fill, decap, antenna diodes and tie cells are none. Every logic cell and every register has a cluster centre within 150 um (Manhattan, from the cell's centre), in the macro channels and the east strip too, and every cluster has logic within 150 um. A cluster's centre is the centre of the box around its cells. Its cells lie within 20 um of its centre in x and in y. In the derandomizer channels of the east column, which are 70 to 90% full, a cluster may reach 30 um from its centre along the channel. No spare stands in a macro keep-out (10 um), in the cell-free corridors west of the latency buffers and along the east column, in the partly filled strip east of the latency buffers, or in the east mouth of a derandomizer or frame-buffer channel, which is the channel's last 60 um and the strip east of it at the channel's height.
+A logic cell is a standard cell with an input, so fill, decap, antenna diodes and tie cells are none. Every logic cell and every register has a cluster centre within 150 um (Manhattan, from the cell's centre), in the macro channels and the east strip too, and every cluster has logic within 150 um. A cluster's centre is the centre of the box around its cells. Its cells lie within 20 um of its centre in x and in y. Where the free sites within 20 um of a point are too few for a cluster, as in the derandomizer channels of the east column, which are 70 to 90% full, and beside the receive FIFOs at the west edge, a cluster may reach 30 um from its centre along the rows. No spare stands in a macro keep-out (10 um), in the cell-free corridors west of the latency buffers and along the east column, in the partly filled strip east of the latency buffers, or in the east mouth of a derandomizer or frame-buffer channel, which is the channel's last 60 um and the strip east of it at the channel's height. No spare stands within 5 um of a wire of a port's net, because a tie wire beside it adds to the port's capacitance in the views (0.8 fF onto scan_in[0] in a first layout, over the 0.5 fF that the views may move).
 
-The clusters are placed by ``eco/1.2/spares.tcl`` on release 1.1's final database. It covers the logic by a greedy choice of points on a 20 um grid, each the point that covers most uncovered logic and whose cluster finds free sites within the spread around it, and drops points that others cover wholly. Every cell of release 1.1 is locked, the spares are legalized alone, and only their tie nets are routed, with the wires of release 1.1 kept where the router allows. The stage gave 84 clusters of 20 or 21 cells (1,734 cells, 54 delay cells among them), four of them spread along a derandomizer channel, with 25,115 um2 of spares, 3.65% of the standard-cell area with the spares.
+The clusters are placed by ``eco/1.2/spares.tcl`` on release 1.1's final database. It covers the logic by a greedy choice of points on a 20 um grid, each the point that covers most uncovered logic and whose cluster finds free sites within the spread around it, and drops points that others cover wholly. Every cell of release 1.1 is locked, the spares are legalized alone, and only their tie nets are routed, with the wires of release 1.1 kept where the router allows. The stage gave 86 clusters of 20 or 21 cells (1,777 cells, 57 delay cells among them), six of them spread along the rows by 20.6 to 26.9 um, with 25,741 um2 of spares, 3.74% of the standard-cell area with the spares.
 
 Timing budget
 -------------
@@ -264,3 +264,5 @@ Release 1.0 is the design as first signed off. Release 1.1 changes the link rule
 Release 1.1 is made as a functional ECO on the final layout of release 1.0. The changed scheduler is synthesized again, and the two RTL versions of the scheduler are compared register by register, with each register's next state taken as a function of registers and inputs alone. The 45 registers of the old rule (previous_link, previous_start, previous_waiting and hold_link) are gone, 10 are new (last_start and last_waiting), and 69 take a new next state, because the start of a frame now depends on the wait. The fan-in cones of the new and changed registers are copied from the new netlist into the routed database, the removed registers and every cell that fed only them or the old next states are taken out, and the new cells are placed in free sites beside their fan-in, repaired and routed, while every cell of release 1.0 keeps its place and size. The new registers are scan flip-flops on the clock, reset and scan-enable nets of the nearest register of the same clock and reset that has room for one more load. Three leaf clock buffers whose every sink was removed go with them, and no other cell of the clock trees changes.
 
 The new flip-flops join the chain of the register whose clock they share, right after it, and the removed ones leave their chains, which were then up to 17 flip-flops apart. Each chain's clk_core run is one band of the die by height, in the order of the chains, so neighbouring chains pass side by side along the band boundaries. The ECO moves a block of flip-flops across each boundary where the two runs pass closest, as many as the chains below the boundary have too many or too few, and the chains end at 789 or 790 flip-flops. No flip-flop that drives a port and no lockup latch gets a new scan load, so the ports keep their timing.
+
+Release 1.2 adds the spare cells of section Spare cells to the final layout of release 1.1 and changes nothing else. The stage runs on release 1.1's final database with every one of its cells locked, places the clusters, legalizes the spares alone and routes their tie nets incrementally, so that the router reworks only the wires of release 1.1 that the new cells and tie wires disturb. Its function is release 1.1's, so it is compared with release 1.1's synthesized netlist and RTL, and release 1.1 and release 1.0 are still built and signed off from their own files.

@@ -6,7 +6,9 @@ Spare cells). The stage ``eco/1.2/spares.tcl`` runs on release 1.1's final datab
 the one of record 20 (md5 41b0b4f6...), and ``make release-1.2`` takes it with the flow's final
 steps to GDS in 35 s. This record gives the trials that shaped the stage, the stage's figures and
 the sign-off runs on its layout at commit 940175c, whose DEF (md5 9d1120d6...) the stage built
-again byte for byte from the same inputs.
+again byte for byte from the same inputs. A clean clone then showed that layout's views moving at
+one port, and the stage of commit 7156bee, which keeps spares away from the ports' nets, built the
+layout of the release (md5 895d7065...). Both are given here.
 
 Placement of the clusters
 -------------------------
@@ -190,16 +192,98 @@ its two new spoiled layouts, one with a design flip-flop closed out of chain 2 a
 spare in a chain. eqcheck proves the final netlist equal to release 1.1's RTL (``make
 equivalence-1.2``), with the open spares among the 864 cells that only load a net.
 
+Views at the ports
+------------------
+
+In a clean clone of commit c7ef9dd, ``make signoff`` gave SIGNOFF PASS on the first layout, with
+the record within its bars, but ``make handoff-compare`` failed at one port in every view::
+
+    FAIL views against the earlier release, func_slow: pin capacitance 0.00110 pF apart at scan_in[0], 1 pins over 1% and 0.0005 pF
+
+scan_in[0] runs from the south edge up the east corridor and over the first derandomizer on
+Metal5 to its input buffer in that macro's channel. The hand-off SPEF of release 1.2 held a new
+coupling of 0.84 fF between it and spare_c67_low_1, a tie net of cluster 67, which the router had
+laid on Metal3 under the port's wire. The stage now keeps every spare 5 um from each shape of the
+wires of the 260 port nets, takes those boxes as blockages while it legalizes, and reports which
+port nets the router reworked. On the routed layout the legalizer also keeps a new cell's pins off
+the wires that lie there, and it moved two cells of cluster 68 by 20 um, so the stage accepts moves
+of up to 25 um and leaves the spread to the spare script. The clearance changed the cover: 86
+clusters, six of them reaching 20.6 to 26.9 um along the rows, four in the derandomizer channels and
+two beside the receive FIFOs at the west edge. The specification and the spare script therefore
+allow 30 um along the rows wherever the free sites are too few, and 20 um across them.
+
+::
+
+    spares round 1: 6 clusters spread along x up to 30 um
+    spares round 1: 85 clusters, 1 logic cells still over 150 um from a cluster
+    spares round 2: 1 clusters, 0 logic cells still over 150 um from a cluster
+    spares: 86 clusters, 25741 um2 of 688527 um2 of standard cells (3.74%), widest spread 26.9 um
+    spares: 0 of 260 port nets rerouted
+
+The router reworked 278 nets of release 1.1 (23 clock leaf nets) and none of the ports', and the
+fresh global route ends with no overflow (``Total 1847737 332213 17.98% 0 / 0 / 0``). The hand-off
+of the working tree then passed the comparison with release 1.1's views, widest move 0.009 ns and
+pin capacitance 0.1 fF. The whole sign-off run with ``--record`` gave SIGNOFF PASS in 14 minutes,
+with 1,777 cells added, none removed, moved or resized and 708 nets rerouted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2, second layout
+     - Difference
+   * - setup slack, func, slow, typical, fast (ns)
+     - +0.6332, +2.5692, +2.8791
+     - +0.6333, +2.5694, +2.8792
+     - +0.1, +0.2, +0.1 ps
+   * - setup slack, shift, slow, typical, fast (ns)
+     - +16.7970, +17.6415, +18.0891
+     - +16.7958, +17.6409, +18.0888
+     - -1.2, -0.6, -0.3 ps
+   * - hold slack, func, slow, typical, fast (ns)
+     - +0.3345, +0.1933, +0.0987
+     - +0.3345, +0.1933, +0.0987
+     - +0.1, +0.0, +0.0 ps
+   * - hold slack, shift, slow, typical, fast (ns)
+     - +0.2820, +0.1626, +0.0963
+     - +0.2818, +0.1625, +0.0963
+     - -0.2, -0.1, -0.0 ps
+   * - clock latency, skew (ns)
+     - 1.9709, 0.2515
+     - 1.9710, 0.2514
+     - +0.1, -0.0 ps
+   * - power, of it leakage (mW)
+     - 29.0748, 0.01011
+     - 29.0789, 0.01042
+     - +0.004 mW, +0.31 uW (+3.1%)
+   * - IR drop (mV)
+     - 0.745
+     - 0.740
+     - -0.005 mV
+   * - standard-cell area (um2), utilization
+     - 662,786, 54.8%
+     - 688,527, 55.7%
+     - +25,741 um2
+
+No worst slack moved by 5 ps or more. The spare script on the second layout::
+
+    6 clusters over 20 um along the rows: c79, c80, c81, c82, c83, c84
+    farthest logic cell eco11_23566 146.1 um from c79
+    farthest register u_accept_queue/g_entry[17].value[18]$_DFF_PP0_ 143.3 um from c74
+    PASS spares: 86 clusters of 1777 cells, 3.74% of 688,527 um2 of standard cells, spread 26.9 um, logic within 146.1 um and registers within 143.3 um of a cluster centre
+
 Open points
 -----------
 
-- The router cannot hold the wires of release 1.1 that the new cells and tie wires disturb, so 274
-  of its nets have new wires. The frozen check lists them as rerouted, and the timing table above
-  gives what they cost.
-- Four clusters in the second and third derandomizer channels reach 22.1 to 26.9 um from their
-  centres along the channel, over the 20 um of the plan and under the 30 um that the specification
-  allows there.
-- For clk_core, 25 clusters have no leaf with room within 100 um, and clusters far from the
+- The router cannot hold the wires of release 1.1 that the new cells and tie wires disturb, so 278
+  of its nets have new wires on the second layout. The frozen check lists them as rerouted, and the
+  timing tables give what they cost.
+- Six clusters reach 20.6 to 26.9 um from their centres along the rows, over the 20 um of the plan
+  and under the 30 um that the specification allows where the free sites are too few.
+- The clearance from the ports' nets keeps tie wires away from those nets' own wires, not from the
+  wires of nets that a port's input buffer drives further in.
+- For clk_core, 21 clusters of the second layout have no leaf with room within 100 um, and clusters far from the
   registers of clk_rx, clk_tx and clk_cfg reach those trees only over long wires. The spare script
   reports these distances and has no bar on them.
 - The stage decides whether a cluster holds a delay cell at its planned point, and the spare script

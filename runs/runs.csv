@@ -42,3 +42,5 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 21c,"spare stage in the working tree before commit 940175c, spare CLK pins open, whole sign-off (FAIL structure and constrained)",6317,25077,0.633,0.000,0.096,0,687901,56,,21_spare_cells.rst
 21d,"spare stage of commit 940175c, 84 clusters, whole sign-off with --record (SIGNOFF PASS, 30 checks)",6317,25077,0.633,0.000,0.096,0,687901,56,0,21_spare_cells.rst
 21e,"release 1.1 configuration on its own layout, same working tree (SIGNOFF PASS, 31 checks)",6317,25077,0.633,0.000,0.096,0,662786,55,0,21_spare_cells.rst
+21f,"make signoff, clean clone of commit c7ef9dd, release 1.2 first layout (SIGNOFF PASS, 31 checks); make handoff-compare failed at scan_in[0] (1.1 fF)",6317,25077,0.633,0.000,0.096,0,687901,56,0,21_spare_cells.rst
+21g,"spare stage of commit 7156bee, 5 um from the ports' nets, 86 clusters, whole sign-off with --record (SIGNOFF PASS, 30 checks)",6317,25077,0.633,0.000,0.096,0,688527,56,0,21_spare_cells.rst

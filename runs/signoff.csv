@@ -42,16 +42,16 @@ kiruna_drs-1.2,bench_backlog_link_share_pct,50
 kiruna_drs-1.2,bench_event_cycles,12
 kiruna_drs-1.2,bench_row_cycles,3
 kiruna_drs-1.2,bench_throttle_cycles,4
-kiruna_drs-1.2,cell_area_um2,687901
+kiruna_drs-1.2,cell_area_um2,688527
 kiruna_drs-1.2,core_area_um2,2.94471e+06
 kiruna_drs-1.2,die_area_um2,2.97555e+06
 kiruna_drs-1.2,excepted_endpoints,426
 kiruna_drs-1.2,exceptions,9
-kiruna_drs-1.2,hold_slack_ns,0.096259
+kiruna_drs-1.2,hold_slack_ns,0.096275
 kiruna_drs-1.2,max_delays_ns,8.316
 kiruna_drs-1.2,period_ns,8.316
-kiruna_drs-1.2,power_mw,29.0798
-kiruna_drs-1.2,setup_slack_ns,0.633366
+kiruna_drs-1.2,power_mw,29.0789
+kiruna_drs-1.2,setup_slack_ns,0.633282
 kiruna_drs-1.2,synth_cells,25077
 kiruna_drs-1.2,timed_endpoints,32809
-kiruna_drs-1.2,wire_length_um,2.40797e+06
+kiruna_drs-1.2,wire_length_um,2.40856e+06
