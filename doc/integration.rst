@@ -125,7 +125,7 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone that ran ``make signoff`` for the release. The views of release 1.1 come from the layout that commit 024bd98 built there, and those of release 1.0, rebuilt in the same clone by ``make handoff-1.0``, are identical to the files of its own release run. ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone of commit 132093b that ran ``make signoff`` for release 1.2, and ``make handoff-1.1`` rebuilt release 1.1's views in the same clone (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 .. list-table::
    :header-rows: 1

@@ -44,3 +44,8 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 21e,"release 1.1 configuration on its own layout, same working tree (SIGNOFF PASS, 31 checks)",6317,25077,0.633,0.000,0.096,0,662786,55,0,21_spare_cells.rst
 21f,"make signoff, clean clone of commit c7ef9dd, release 1.2 first layout (SIGNOFF PASS, 31 checks); make handoff-compare failed at scan_in[0] (1.1 fF)",6317,25077,0.633,0.000,0.096,0,687901,56,0,21_spare_cells.rst
 21g,"spare stage of commit 7156bee, 5 um from the ports' nets, 86 clusters, whole sign-off with --record (SIGNOFF PASS, 30 checks)",6317,25077,0.633,0.000,0.096,0,688527,56,0,21_spare_cells.rst
+22a,"make signoff, clean clone of commit 132093b, release 1.2 (SIGNOFF PASS, 31 checks; spare script and its cases pass)",6317,25077,0.633,0.000,0.096,0,688527,56,0,22_release_1_2.rst
+22b,"make signoff-1.1 and make signoff-1.0, clean clone of commit c7ef9dd (SIGNOFF PASS, 31 and 30 checks)",,,,,,,,,,22_release_1_2.rst
+22c,"make handoff-1.1, make handoff, make handoff-compare and signoff run --release, clean clone of commit 132093b (SIGNOFF PASS)",,,,,,,,,0,22_release_1_2.rst
+22d,"extra DRC rules on the release 1.2 layout, run of their own (0 markers in six tiles, 41 min)",,,,,,,,,0,22_release_1_2.rst
+22e,".ci/run, fresh clone of commit 132093b, empty HOME (9 steps passed, 20 min)",,,,,,,,,,22_release_1_2.rst
