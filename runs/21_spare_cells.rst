@@ -189,7 +189,7 @@ a latency-buffer macro (keep-out, mix and coverage), a spare input taken off its
 an xnor2 turned into an xor2 (mix). The floorplan and scan check passes on the layout with 8 chains
 of 789 to 790 flip-flops holding all 6,317 of the design and none of the 168 spares, and fails on
 its two new spoiled layouts, one with a design flip-flop closed out of chain 2 and one with a
-spare in a chain. eqcheck proves the final netlist equal to release 1.1's RTL (``make
+spare in a chain. The equivalence step proves the final netlist equal to release 1.1's RTL (``make
 equivalence-1.2``), with the open spares among the 864 cells that only load a net.
 
 Views at the ports
