@@ -194,6 +194,7 @@ equivalence-fault: $(STAMPS)/place.done
 # hand-off to chip integration
 include eco/1.1/release.mk
 include eco/1.2/release.mk
+include release/2.0/release.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include eco/1.2/handoff.mk
@@ -210,8 +211,11 @@ handoff-1.0:
 # releases
 # release 1.1 is built by the ECO of eco/1.1 on the final layout of release 1.0, which this flow
 # builds from its unchanged sources, and release 1.2 by the spare-cell stage of eco/1.2 on the
-# final layout of release 1.1. the targets that end in -1.0 and -1.1 sign off those releases alone.
+# final layout of release 1.1. release 2.0 is a flow of its own from release 1.1's sources with the
+# patch of release/2.0, inside release 1.2's boundary. the targets that end in -1.0, -1.1 and -1.2
+# sign off those releases alone.
 SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+SIGNOFF_CONFIG_1_2 := signoff/1.2/kiruna_drs.toml
 SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 
@@ -219,7 +223,7 @@ SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.2 equivalence \
   equivalence-1.2 test-equivalence-fault test-early test-verification-1.1
 
-.PHONY: test signoff signoff-1.1 signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -228,7 +232,7 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-test-function: release-1.1-sources
+test-function: release-2.0-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # release 1.0's bench on its own RTL
@@ -242,13 +246,22 @@ test-equivalence-fault:
 
 test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
-	signoff run $(SIGNOFF_CONFIG) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
+	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
-# of release 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its verification.
-signoff: $(STAMPS)/r12_final.done
+# of release 2.0, 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its
+# verification.
+signoff: $(STAMPS)/r20_release.done
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-2.0 || status=1; \
+	$(MAKE) --no-print-directory check-spares-2.0 check-spares-2.0-cases || status=1; \
+	$(MAKE) --no-print-directory verification-2.0 || status=1; \
+	exit $$status
+
+signoff-1.2: $(STAMPS)/r12_final.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1_2) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1.2 || status=1; \
 	$(MAKE) --no-print-directory check-spares-1.2 check-spares-1.2-cases || status=1; \
 	$(MAKE) --no-print-directory verification-1.1 || status=1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. That review found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Each cluster holds two buf_4, one of which can start a new clock leaf from a leaf net with room. The spare script reports, for each cluster and clock domain, the distance to a leaf with room.
      - the spare script's clock-access column, run record 21
+   * - 36
+     - The reset synchronizers have no reset of their own, so in a netlist run from a random start with the synchronizer's second stage at 0 the domain reset is low from the first clock edge, and a register behind a shut gate gets no edge during reset. A counter gated at its increment (TX_RESETS at tx_reset_seen) keeps its random value, so ``+test=registers`` reads it non-zero, and in the RTL the scheduler's lane group, gated at its selection, keeps its last lane at 0 instead of 3 and serves lane 1 before lane 0 after reset.
+     - serious
+     - Every enable of release 2.0 is ORed with the inverse of an ungated awake flip-flop of its unit, which the domain's reset clears, as the lanes' gates are (specification, Test and clock gating).
+     - sign-off's gate-level runs from random starts on both netlists, and the reset-start test (``make reset-start``), which holds every reset from the first edge, reads every counter and checks that lane 0 is served first, on the RTL and both netlists, with a spoiled gate that it must fail
+   * - 37
+     - Beside the latency-buffer channels the nearest clk_core leaves belong to the capture and row gates, so a spare flip-flop hung on the nearest leaf with room would load about 4 cycles in 120, while the spare script still counted the cluster as clocked.
+     - moderate
+     - The clock access of a cluster counts only ungated leaves with room, and gated leaves are reported apart with their gate's enable.
+     - the spare script's clock-access columns on release 2.0's layout (``make check-spares-2.0``)
+   * - 38
+     - The estimate of the clock at about 5 mW left out the roughly 310 new gated leaves (0.6 to 0.8 mW) and about 180 flip-flops of the accept queue and the configuration registers' response data that were still clocked in every cycle.
+     - minor
+     - The estimate is about 18 mW, and the accept queue's head, following, expiry and trigger-count registers and the response data are gated too. The target stays at most 20.0 mW.
+     - sign-off's power_mw on release 2.0, with the table of power by unit before and after (``make power-report``)
+   * - 39
+     - The frozen bench binds its predictor probe into drs_occupancy_predictor by name and samples that module's clk, so a gate outside the module, or renamed signals, would break the frozen bench.
+     - moderate
+     - The predictor's gate sits inside the module, which keeps clk, occupancy and level.
+     - the predictor model run and the bench on release 2.0's RTL
+   * - 40
+     - The frozen table kept ports, pins, pin order and outline but not the macros' places and orientations, and release 2.0's RTL written over rtl/ would stop make from rebuilding releases 1.0 to 1.2.
+     - moderate
+     - The floorplan check holds every macro to release 1.2's place and orientation. Release 2.0's RTL is its own patch on a copy of release 1.1's, built as release 1.1's is.
+     - the floorplan check on release 2.0 with its spoiled case, and one clean clone that signs off releases 2.0, 1.2, 1.1 and 1.0 each to its own figures

@@ -1,22 +1,25 @@
 include = "signoff/kiruna_drs.limits.toml"
-name = "kiruna_drs-1.2"
-design = "designs/kiruna_drs-1.1.json"
+name = "kiruna_drs-2.0"
+design = "designs/kiruna_drs-2.0.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
-# the function is release 1.1's, so the final netlist is compared with its synthesis and its RTL
 [files]
-synth = "build/release-1.1/synth/results/1_2_yosys.v"
-def = "build/release-1.2/flow/results/6_final.def"
-gds = "build/release-1.2/flow/results/6_final.gds"
+synth = "build/release-2.0/flow/results/1_2_yosys.v"
+def = "build/release-2.0/release/results/6_final.def"
+gds = "build/release-2.0/release/results/6_final.gds"
 
-# spare cells and their ties are added to the final layout of release 1.1, and nothing else changes
+# the chip places release 2.0 where release 1.2 stood, so its boundary is release 1.2's. synthesis,
+# placement, clock trees and routing are new.
 [frozen]
-start = "build/release-1.1/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-except = ["spare_*"]
-reason = "spare cells and their tie cells and nets, all named spare_, added to the base layers of release 1.1 for later metal-only fixes"
+start = "build/release-1.2/flow/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new implementation of release 1.1's function with clock gating, inside release 1.2's outline and pins"
+
+# the whole workload run, as for release 1.2
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -110,3 +113,8 @@ max = 1
 [[goal]]
 figure = "bench_backlog_idle_waiting_pct_link1"
 max = 1
+
+# power at the workload run
+[[goal]]
+figure = "power_mw"
+max = 20.0
