@@ -307,5 +307,6 @@ power-report-case:
 
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
+include tests/reset_start.mk
 include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk
