@@ -156,6 +156,8 @@ def main():
     parser.add_argument("--layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare and tie cells")
+    parser.add_argument("--macros-from", metavar="DEF",
+                        help="a layout whose macros every macro must match in place and orientation")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -230,6 +232,23 @@ def main():
                  if place and name not in boxes and not master.startswith("sg13g2_fill")
                  and any(overlap(box_of(design, sizes, name), halo) for halo in halos)]
     check(not intruders, f"{len(intruders)} cells inside the {args.keepout:.0f} um macro keep-outs")
+
+    # macros held to an earlier layout
+    if args.macros_from:
+        earlier = read_def(args.macros_from)
+        held = {n: c for n, c in earlier["components"].items() if c[0].startswith("RM_IHPSG13")}
+        check(set(held) == set(macros),
+              f"{len(macros)} macros, {len(held)} in {args.macros_from}"
+              + "".join(f", {bare(n)} only in one" for n in sorted(set(held) ^ set(macros))))
+        for name in sorted(set(held) & set(macros)):
+            master, (x, y, orient) = design["components"][name]
+            old_master, (old_x, old_y, old_orient) = held[name]
+            place = (x / design["unit"], y / design["unit"])
+            old_place = (old_x / earlier["unit"], old_y / earlier["unit"])
+            check(master == old_master and orient == old_orient
+                  and all(abs(a - b) < 0.0005 for a, b in zip(place, old_place)),
+                  f"{bare(name)} at ({place[0]:.3f}, {place[1]:.3f}) {orient}, "
+                  f"earlier layout ({old_place[0]:.3f}, {old_place[1]:.3f}) {old_orient}")
 
     # pins
     unit = design["unit"]
