@@ -27,6 +27,7 @@ DOMAINS = ("clk_core", "clk_rx", "clk_tx", "clk_cfg")
 SCAN_CLOCK = "scan_clk"
 CLOCK_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y"), "sg13g2_slgcp": ("CLK", "GCLK")}
 CLOCK_MUX = ("sg13g2_mux2", ("A0", "A1"), "X")
+CLOCK_GATE = ("sg13g2_slgcp", "GATE")
 
 DEF_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
                 "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
@@ -235,10 +236,12 @@ def channel_bands(macros, channel):
     return bands
 
 
-def clock_leaves(design, cells, drivers, pin_net, prefix):
-    """Gives each register clock net on a tree with the domain whose port it traces back to."""
+def clock_leaves(design, cells, drivers, pin_net, prefix, gates=None):
+    """Gives each register clock net on a tree with the domain whose port it traces back to, and
+    fills gates, where given, with the clock gates between each net and that port, nearest first."""
     components, nets = design["components"], design["nets"]
     domains = {}
+    above = {} if gates is None else gates
 
     def trace(net, visiting):
         if net in domains:
@@ -249,6 +252,7 @@ def clock_leaves(design, cells, drivers, pin_net, prefix):
         ports = [pin for component, pin in nets.get(net, []) if component == "PIN"]
         driven = drivers.get(net, [])
         found = None
+        chain = ()
         if ports:
             found = next((p for p in ports if p in DOMAINS or p == SCAN_CLOCK), ports[0])
         elif len(driven) == 1:
@@ -256,12 +260,18 @@ def clock_leaves(design, cells, drivers, pin_net, prefix):
             master = components[component][0]
             through = prefixed(master, CLOCK_THROUGH)
             if through and pin == through[1]:
-                found = trace(pin_net.get((component, through[0])), visiting)
+                source = pin_net.get((component, through[0]))
+                found = trace(source, visiting)
+                chain = ((component,) if master.startswith(CLOCK_GATE[0]) else ()) + above.get(source, ())
             elif master.startswith(CLOCK_MUX[0]) and pin == CLOCK_MUX[2]:
-                sources = {trace(pin_net.get((component, p)), visiting) for p in CLOCK_MUX[1]}
+                traced = {p: trace(pin_net.get((component, p)), visiting) for p in CLOCK_MUX[1]}
+                sources = set(traced.values())
                 sources.discard(SCAN_CLOCK)
                 found = sources.pop() if len(sources) == 1 else None
+                chain = next((above.get(pin_net.get((component, p)), ()) for p in CLOCK_MUX[1]
+                              if found is not None and traced[p] == found), ())
         domains[net] = found
+        above[net] = chain
         return found
 
     leaves, lost = [], []
@@ -297,6 +307,8 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--csv", help="cluster table for the integration notes")
+    parser.add_argument("--gated-apart", action="store_true",
+                        help="count clock access to ungated leaves only and list gated leaves apart")
     args = parser.parse_args()
 
     failed = []
@@ -526,7 +538,8 @@ def main():
         fail("scan", f"{plural(len(chained), 'spare flip-flop')} in a scan chain, {chained[0]}")
 
     # clock leaves with room
-    leaves, lost = clock_leaves(design, cells, drivers, pin_net, args.prefix)
+    gates = {} if args.gated_apart else None
+    leaves, lost = clock_leaves(design, cells, drivers, pin_net, args.prefix, gates)
     if lost:
         fail("clock leaves", f"{plural(len(lost), 'leaf net')} without a clock port, such as {bare(lost[0])}")
     counted = collections.Counter(domain for _, domain, _ in leaves)
@@ -535,7 +548,7 @@ def main():
             fail("clock leaves", f"no leaf net traces to {domain}")
     open_points = collections.defaultdict(list)
     for net, domain, sinks in leaves:
-        if sinks < args.fanout:
+        if sinks < args.fanout and not (gates and gates.get(net)):
             open_points[domain] += [centre(boxes[c]) for c, _ in nets[net] if c in boxes]
     for key in order:
         x, y = summary[key]["x"], summary[key]["y"]
@@ -543,10 +556,40 @@ def main():
             domain: min((abs(px - x) + abs(py - y) for px, py in open_points[domain]), default=None)
             for domain in DOMAINS}
 
+    # gated leaves with room
+    # a spare flip-flop on a gated leaf loads only while that gate is open, so these leaves are
+    # kept out of the access figures above and listed with the gate nearest the leaf and its enable
+    if gates is not None:
+        enables, gated_points, every_point = {}, [], collections.defaultdict(list)
+        for net, domain, sinks in leaves:
+            chain = gates.get(net, ())
+            for gate in chain:
+                enable = pin_net.get((gate, CLOCK_GATE[1]))
+                enables[gate] = enable if enable is not None and len(nets[enable]) > 1 else None
+            if sinks < args.fanout:
+                points = [centre(boxes[c]) for c, _ in nets[net] if c in boxes]
+                every_point[domain] += points
+                if chain:
+                    gated_points += [(px, py, domain, net, chain) for px, py in points]
+        open_gates = sorted(gate for gate, enable in enables.items() if enable is None)
+        if open_gates:
+            fail("clock gates", f"{plural(len(open_gates), 'clock gate')} without an enable net on "
+                 f"{CLOCK_GATE[1]}, such as {bare(open_gates[0])}")
+        nested = sorted({chain[1] for _, _, _, _, chain in gated_points if len(chain) > 1})
+        for key in order:
+            x, y = summary[key]["x"], summary[key]["y"]
+            summary[key]["gated"] = min(((abs(px - x) + abs(py - y), domain, net, chain[0])
+                                         for px, py, domain, net, chain in gated_points), default=None)
+            summary[key]["lost"] = {
+                domain: summary[key]["access"][domain] is None or any(
+                    abs(px - x) + abs(py - y) < summary[key]["access"][domain] for px, py in every_point[domain])
+                for domain in DOMAINS if every_point[domain]}
+
     # cluster table
     print()
     print(f"{'cluster':8} {'x':>7} {'y':>7} {'spread x':>8} {'spread y':>8} {'cells':>5} {'delay':>5}  "
-          + " ".join(f"{d:>8}" for d in DOMAINS))
+          + " ".join(f"{d:>8}" for d in DOMAINS)
+          + (f" {'gated':>8} {'domain':8} gate and enable" if gates is not None else ""))
     rows = []
     for key in order:
         entry = summary[key]
@@ -554,15 +597,23 @@ def main():
         rows.append([f"c{key}", f"{entry['x'] / unit:.1f}", f"{entry['y'] / unit:.1f}",
                      f"{max(entry['spread']) / unit:.1f}", len(clusters[key]),
                      "yes" if entry["types"][DELAY_CELL] else "no"] + access)
-        print(f"{rows[-1][0]:8} {rows[-1][1]:>7} {rows[-1][2]:>7} {entry['spread'][0] / unit:8.1f} "
-              f"{entry['spread'][1] / unit:8.1f} {rows[-1][4]:5} {rows[-1][5]:>5}  "
-              + " ".join(f"{a or 'none':>8}" for a in access))
+        line = (f"{rows[-1][0]:8} {rows[-1][1]:>7} {rows[-1][2]:>7} {entry['spread'][0] / unit:8.1f} "
+                f"{entry['spread'][1] / unit:8.1f} {rows[-1][4]:5} {rows[-1][5]:>5}  "
+                + " ".join(f"{a or 'none':>8}" for a in access))
+        if gates is not None:
+            gated = entry["gated"]
+            apart = ["", "", "", ""] if gated is None else [
+                f"{gated[0] / unit:.1f}", gated[1], bare(gated[3]), bare(enables[gated[3]] or "")]
+            rows[-1] += apart
+            line += f" {apart[0] or 'none':>8} {apart[1]:8} {apart[2]} {apart[3]}".rstrip()
+        print(line)
     if args.csv:
         try:
             with open(args.csv, "w", newline="") as stream:
                 writer = csv.writer(stream)
                 writer.writerow(["cluster", "centre_x_um", "centre_y_um", "spread_um", "cells", "delay_cell"]
-                                + [f"{d}_leaf_um" for d in DOMAINS])
+                                + [f"{d}_leaf_um" for d in DOMAINS]
+                                + (["gated_leaf_um", "gated_domain", "gate", "enable"] if gates is not None else []))
                 writer.writerows(rows)
         except OSError as error:
             fail("table", str(error))
@@ -578,9 +629,22 @@ def main():
     print()
     for domain in DOMAINS:
         distances = [summary[k]["access"][domain] for k in order if summary[k]["access"][domain] is not None]
-        with_room = sum(1 for _, d, sinks in leaves if d == domain and sinks < args.fanout)
-        print(f"{domain}: {plural(counted[domain], 'leaf net')}, {with_room} under {args.fanout} sinks, "
-              "farthest from a cluster " + (f"{max(distances) / unit:.1f} um" if distances else "none"))
+        if gates is None:
+            with_room = sum(1 for _, d, sinks in leaves if d == domain and sinks < args.fanout)
+            print(f"{domain}: {plural(counted[domain], 'leaf net')}, {with_room} under {args.fanout} sinks, "
+                  "farthest from a cluster " + (f"{max(distances) / unit:.1f} um" if distances else "none"))
+            continue
+        gated = [(net, sinks) for net, d, sinks in leaves if d == domain and gates.get(net)]
+        behind = {gates[net][0] for net, _ in gated}
+        free = sum(1 for net, d, sinks in leaves if d == domain and sinks < args.fanout and not gates.get(net))
+        lost = sum(1 for k in order if summary[k]["lost"].get(domain))
+        print(f"{domain}: {plural(counted[domain], 'leaf net')}, {len(gated)} behind {plural(len(behind), 'gate')}, "
+              f"{free} ungated and {sum(1 for _, sinks in gated if sinks < args.fanout)} gated under "
+              f"{args.fanout} sinks, farthest from a cluster by an ungated leaf "
+              + (f"{max(distances) / unit:.1f} um" if distances else "none")
+              + f", {plural(lost, 'cluster')} whose nearest leaf with room is gated")
+    if gates is not None and nested:
+        print(f"{plural(len(nested), 'clock gate')} below another gate, such as {bare(nested[0])}")
     for kind, name in farthest.items():
         print(f"farthest {kind} {bare(name)} {reach[name][0] / unit:.1f} um from c{reach[name][1]}")
     print(f"{plural(len(tie_nets), 'tie net')}, at most "

@@ -23,6 +23,9 @@ export FOOTPRINT_TCL = $(RELEASE_DIR)/pins.tcl
 # macros
 export MACRO_PLACEMENT_TCL = $(RELEASE_DIR)/macros.tcl
 export MACRO_MOUTH_DENSITY = 40
+# blocks of rows kept free in each macro channel for the spare clusters: width in um, rows, and
+# the longest distance in um between two blocks along a channel
+export SPARE_ROOM = 36 3 200
 
 # placement
 # with every pin fixed the flow skips its first global placement, so the stitch hook places the
