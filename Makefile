@@ -195,6 +195,8 @@ equivalence-fault: $(STAMPS)/place.done
 include eco/1.1/release.mk
 include eco/1.2/release.mk
 include release/2.0/release.mk
+include release/2.0/spares.mk
+include release/2.0/checks.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include eco/1.2/handoff.mk
@@ -220,8 +222,9 @@ SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 
 # checks of every landing, with one closing count of the steps
-TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.2 equivalence \
-  equivalence-1.2 test-equivalence-fault test-early test-verification-1.1
+TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.2 check-floorplan-2.0 \
+  equivalence equivalence-1.2 equivalence-2.0-placed test-equivalence-fault test-early \
+  test-verification-1.1 test-verification-2.0
 
 .PHONY: test signoff signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
@@ -244,9 +247,10 @@ test-equivalence-fault:
 	@if $(MAKE) --no-print-directory equivalence-fault; then echo "a spoiled netlist passed"; exit 1; fi
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
-test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done
+test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_place.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
+	signoff run $(SIGNOFF_CONFIG) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
 # of release 2.0, 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its
@@ -308,5 +312,6 @@ power-report-case:
 # verification beyond the sign-off bench: the predictor against its model and the mutant proofs
 include tests/proofs.mk
 include tests/reset_start.mk
+include tests/counts.mk
 include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk

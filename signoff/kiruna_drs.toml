@@ -114,6 +114,18 @@ max = 1
 figure = "bench_backlog_idle_waiting_pct_link1"
 max = 1
 
+# benches of their own for release 2.0: every reset held from the first clock edge, and the counts of
+# lost accepts past 65,536 and of flagged events around receive restarts
+[[extra_bench]]
+top = "kiruna_drs_reset_start_tb"
+files = ["tests/reset_start_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5"]
+
+[[extra_bench]]
+top = "kiruna_drs_counts_tb"
+files = ["tests/counts_tb.sv"]
+plusargs = ["+test=lost_carry", "+test=restart +seed=1", "+test=restart +seed=2", "+test=restart +seed=3"]
+
 # power at the workload run
 [[goal]]
 figure = "power_mw"
