@@ -313,5 +313,7 @@ power-report-case:
 include tests/proofs.mk
 include tests/reset_start.mk
 include tests/counts.mk
+include tests/gating/gating.mk
+gating-proofs gating-proofs-fault: release-2.0-sources
 include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk
