@@ -199,6 +199,7 @@ include release/2.0/spares.mk
 include release/2.0/checks.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
 
 .PHONY: handoff handoff-1.0

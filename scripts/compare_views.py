@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Compares the timing views of two hand-offs port by port, table entry by table entry."""
 import argparse
+import csv
+import os
 import re
 import sys
 
@@ -10,8 +12,9 @@ def tokens(text):
     return re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
 
 
-def parse(text):
-    """Returns nested groups as (name, argument, attributes, children)."""
+def parse(text, unread=None):
+    """Returns nested groups as (name, argument, attributes, children). Tokens that fit no group,
+    attribute or statement are added to unread."""
     stack = [("root", "", {}, [])]
     items = tokens(text)
     position = 0
@@ -42,6 +45,8 @@ def parse(text):
                 while position < len(items) and items[position] == ";":
                     position += 1
             continue
+        if unread is not None:
+            unread.append(item)
         position += 1
     if len(stack) != 1:
         sys.exit("FAIL views: unbalanced braces")
@@ -81,9 +86,9 @@ def leakage_text(figure):
     return text + (f" and {len(states)} state values from {min(states):g} to {max(states):g} {unit}" if states else "")
 
 
-def figures(path):
+def figures(path, unread=None):
     """Each table as (index_1, index_2, values by rows), keyed by port, arc and table name."""
-    library = parse(open(path).read())
+    library = parse(open(path).read(), unread)
     templates = {}
     found = {}
     pins = {}
@@ -137,15 +142,27 @@ def value_at(table, first, second):
     return interpolate(index_1, [interpolate(index_2, row, second) for row in rows], first)
 
 
-def differences(new_table, old_table):
-    """The new table against the old one at every point of the old table's own index."""
+def points(new_table, old_table):
+    """The old and the new value at every point of the old table's own index."""
     index_1, index_2, values = old_table
     if len(values) != max(len(index_1), 1) * max(len(index_2), 1):
         raise ValueError("a table's values do not fill its index")
     for row, first in enumerate(index_1 or [0.0]):
         for column, second in enumerate(index_2 or [0.0]):
             old_value = values[row * max(len(index_2), 1) + column]
-            yield abs(value_at(new_table, first, second) - old_value)
+            yield first, second, old_value, value_at(new_table, first, second)
+
+
+def differences(new_table, old_table):
+    """The new table against the old one at every point of the old table's own index."""
+    for _, _, old_value, new_value in points(new_table, old_table):
+        yield abs(new_value - old_value)
+
+
+def arc_text(key):
+    related, kind, early, number = key[1], key[2], key[4], key[5]
+    text = kind + (f" from {related}" if related else "") + (" early" if early else "")
+    return text + (f" {number}" if number > 1 else "")
 
 
 parser = argparse.ArgumentParser()
@@ -156,7 +173,96 @@ parser.add_argument("--tolerance-ns", type=float, required=True)
 parser.add_argument("--tolerance-pct", type=float, required=True)
 parser.add_argument("--tolerance-pf", type=float, required=True)
 parser.add_argument("--list-ns", type=float, required=True)
+parser.add_argument("--moves-table", help="CSV file that takes every figure over the bars in place of a failure, "
+                    "for a name MODE_CORNER; lost or new ports and arcs and unread text still fail")
 arguments = parser.parse_args()
+
+
+def listed_comparison():
+    """Figures over the bars go into the table, and anything that cannot be compared fails."""
+    failures = []
+    scene = arguments.name.rsplit("_", 1)
+    if len(scene) != 2:
+        failures.append(f"the name {arguments.name} is not MODE_CORNER")
+        scene = [arguments.name, ""]
+
+    views = []
+    for path in (arguments.new, arguments.old):
+        unread = []
+        try:
+            views.append(figures(path, unread))
+        except ValueError as error:
+            print(f"FAIL views against the earlier release, {arguments.name}: {path} does not read: {error}")
+            sys.exit(1)
+        if unread:
+            failures.append(f"{len(unread)} unread tokens in {path}, such as {' '.join(unread[:6])}")
+    (new, new_pins, new_leakage), (old, old_pins, old_leakage) = views
+    if not new or not old:
+        failures.append("no timing tables read")
+
+    lost_ports = sorted(set(old_pins) - set(new_pins))
+    new_ports = sorted(set(new_pins) - set(old_pins))
+    if lost_ports:
+        failures.append(f"ports lost {lost_ports[:5]}")
+    if new_ports:
+        failures.append(f"ports new {new_ports[:5]}")
+    for what, keys in (("lost", set(old) - set(new)), ("new", set(new) - set(old))):
+        if keys:
+            ports = sorted({key[0] for key in keys})
+            first = sorted(keys, key=str)[0]
+            failures.append(f"arcs {what} at {', '.join(ports[:5])}: {len(keys)} tables, such as "
+                            f"{first[0]} {arc_text(first)} {first[-1]}")
+
+    rows = []
+    count = 0
+    widest = (0.0, None)
+    for key in sorted(set(new) & set(old), key=str):
+        try:
+            compared = list(points(new[key], old[key]))
+        except (ValueError, IndexError) as error:
+            failures.append(f"{error or 'a table does not fill its index'} at {key[0]} {arc_text(key)} {key[-1]}")
+            continue
+        count += len(compared)
+        first, second, old_value, new_value = max(compared, key=lambda point: abs(point[3] - point[2]))
+        gap = abs(new_value - old_value)
+        if gap > widest[0]:
+            widest = (gap, key)
+        if gap > arguments.tolerance_ns:
+            index_2 = f"{second:g}" if old[key][1] else ""
+            rows.append([key[0], arc_text(key), key[-1], *scene, f"{first:g}", index_2, f"{old_value:.4f}",
+                         f"{new_value:.4f}", f"{new_value - old_value:+.4f}", "ns"])
+    for pin in sorted(set(new_pins) & set(old_pins)):
+        gap = abs(new_pins[pin] - old_pins[pin])
+        if gap > max(arguments.tolerance_pf, abs(old_pins[pin]) * arguments.tolerance_pct / 100.0):
+            rows.append([pin, "pin", "capacitance", *scene, "", "", f"{old_pins[pin]:.4f}", f"{new_pins[pin]:.4f}",
+                         f"{new_pins[pin] - old_pins[pin]:+.4f}", "pF"])
+
+    if new_leakage[1:] == (None, []) and old_leakage[1:] == (None, []):
+        print(f"leakage {arguments.name}: neither view carries leakage, so the comparison leaves it out")
+    else:
+        print(f"leakage {arguments.name}: {leakage_text(new_leakage)} in the new view, {leakage_text(old_leakage)} "
+              f"in the earlier one, reported and not compared")
+    if failures:
+        print(f"FAIL views against the earlier release, {arguments.name}: " + "; ".join(failures))
+        sys.exit(1)
+
+    rows.sort(key=lambda row: (row[0], row[1], row[2]))
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.moves_table)), exist_ok=True)
+    with open(arguments.moves_table, "w", newline="") as table:
+        writer = csv.writer(table, lineterminator="\n")
+        writer.writerow(["port", "arc", "table", "mode", "corner", "index_1", "index_2", "old", "new", "moved", "unit"])
+        writer.writerows(rows)
+    ports = len({row[0] for row in rows})
+    where = f"{widest[1][0]} {arc_text(widest[1])} {widest[1][-1]}" if widest[1] else "none"
+    print(f"PASS views against the earlier release, {arguments.name}: {count} table entries of {len(new_pins)} ports "
+          f"compared, the same ports and arcs in both, and {len(rows)} figures of {ports} ports over "
+          f"{arguments.tolerance_ns:.3f} ns or the capacitance bar listed in {arguments.moves_table} (widest move "
+          f"{widest[0]:.4f} ns, {where})")
+
+
+if arguments.moves_table:
+    listed_comparison()
+    sys.exit(0)
 
 new, new_pins, new_leakage = figures(arguments.new)
 old, old_pins, old_leakage = figures(arguments.old)
