@@ -261,7 +261,9 @@ signoff: $(STAMPS)/r20_release.done
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.0 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.0 check-spares-2.0-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-2.0-final || status=1; \
 	$(MAKE) --no-print-directory verification-2.0 || status=1; \
+	$(MAKE) --no-print-directory power-report-2.0 power-report-case || status=1; \
 	exit $$status
 
 signoff-1.2: $(STAMPS)/r12_final.done

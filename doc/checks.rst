@@ -2,13 +2,13 @@ Sign-off scripts
 ================
 
 Kiruna-DRS is signed off by the installed sign-off command, configured in
-``signoff/kiruna_drs.toml`` for release 1.2, ``signoff/1.1/kiruna_drs.toml`` for release 1.1 and
-``signoff/1.0/kiruna_drs.toml`` for release 1.0.
+``signoff/kiruna_drs.toml`` for release 2.0, ``signoff/1.2/kiruna_drs.toml`` for release 1.2,
+``signoff/1.1/kiruna_drs.toml`` for release 1.1 and ``signoff/1.0/kiruna_drs.toml`` for release 1.0.
 Seven short scripts of the project judge what that command does not measure. ``make
-signoff-scripts-1.2`` runs them on release 1.2's final layout, with its RTL and the sign-off run's
-parasitics, ``make signoff-scripts-1.1`` on release 1.1's and ``make signoff-scripts`` on release
-1.0's. Each follows the sign-off command in ``make signoff``, ``make signoff-1.1`` and ``make
-signoff-1.0``, and
+signoff-scripts-2.0`` runs them on release 2.0's final layout, with its RTL and the sign-off run's
+parasitics, ``make signoff-scripts-1.2`` on release 1.2's, ``make signoff-scripts-1.1`` on release
+1.1's and ``make signoff-scripts`` on release 1.0's. Each follows the sign-off command in ``make
+signoff``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``, and
 ``make signoff-scripts-cases`` shows that each of them fails on a spoiled input. Each script
 prints one line that starts with PASS or FAIL and gives its figure, and ends with a non-zero
 status on a miss. A script that cannot run, for want of a file, a tool or a line in a report,

@@ -153,7 +153,7 @@ Latency cap. A queued event must be read before its rows are overwritten. The ol
 
 Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4), as long as the lanes share the two links evenly. Under a standing backlog the credit shares them by bytes, so the links together, and not one of them, set the rate: 80.16 bytes per microsecond over the frame bytes per accept, 1.002 MHz for 80 bytes. Release 1.0 kept a lane on the link of its previous event while that one waited, so a backlog could hold two heavy lanes on one link and the rate was then set by that link alone (40.08 bytes per microsecond over the bytes of its lanes per accept, 0.716 MHz for 56 bytes, design review case 21). The throttle holds any higher rate without loss.
 
-Size. The first synthesis at ACCEPT_DEPTH = 28, the largest depth that the burst bound allows with the two-word header, gave 25,815 cells (23,940 without buffers and ties) and 6,352 registers. The planned 31,000 cells assumed a depth of 32 and a one-word header, so the planned size is corrected to the synthesized one, and nothing is added to reach the old figure. The limits allow twice the synthesized size (52,000 cells).
+Size. The first synthesis at ACCEPT_DEPTH = 28, the largest depth that the burst bound allows with the two-word header, gave 25,815 cells (23,940 without buffers and ties) and 6,352 registers. The planned 31,000 cells assumed a depth of 32 and a one-word header, so the planned size is corrected to the synthesized one, and nothing is added to reach the old figure. The limits allow twice the synthesized size (52,000 cells). Release 2.0's synthesis gives 23,258 cells, 1,819 fewer than release 1.1's, because a gated register holds its value without a multiplexer in front of it.
 
 Core size. The macros cover 0.950 mm2 (three 784.48 x 191.34, four 702.83 x 136.97 and two 419.95 x 136.97 um). With about 0.70 mm2 of standard cells, 52% utilization gives a core of 3.17 mm2, about 1,455 um wide and 2,183 um high. The first synthesis fixes the figure.
 
@@ -169,10 +169,139 @@ Power
 
 Metal1 and Metal5 both run horizontally in this kit, so the Metal1 rails join vertical TopMetal1 straps, which are the block's supply pins, through via stacks. Metal5 straps form a sparse macro grid over each SRAM, crossing its vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and joining the TopMetal1 straps. Nothing is drawn on TopMetal2. Static IR drop stays within 3% of the supply on each rail.
 
+The block stands on about 30,000 modules of the detector, so each milliwatt is about 30 W of supply and cooling there. At the workload run (the bench's sustained 1 MHz accept rate, 340 us) release 1.2 draws 29.08 mW, most of it in flip-flops that are clocked in every cycle and their trees, although the readout side works about a tenth of the time. Release 2.0 must draw at most 20.0 mW at the same workload, a goal of its sign-off configuration. Gating the groups of section Test and clock gating brings the flip-flops from 14.66 to 5.37 mW and the clock trees, with the gates, from 8.04 to 4.33 mW, so release 2.0 draws 15.83 mW (run record 25). The latency-buffer macros, which write a row in every BX, draw 4.03 mW of it, unchanged.
+
 Test and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop in one of eight chains (scan_in[7:0] to scan_out[7:0]) of equal length within one flip-flop. A chain visits the domains in a fixed order, with a lockup latch (sg13g2_dllrq_1) at each change of domain. No chain ends on the first stage of a synchronizer. scan_en gets a buffer tree. The scan ports stand in the RTL with the outputs tied low. Clock gates are sg13g2_slgcp_1 cells in drs_clock_gate with their test enable on scan_en. The RTL gates each accept-queue entry, the configuration registers and each lane when idle.
+Every flip-flop is a scan flip-flop in one of eight chains (scan_in[7:0] to scan_out[7:0]) of equal length within one flip-flop. A chain visits the domains in a fixed order, with a lockup latch (sg13g2_dllrq_1) at each change of domain. No chain ends on the first stage of a synchronizer. scan_en gets a buffer tree. The scan ports stand in the RTL with the outputs tied low. Clock gates are sg13g2_slgcp_1 cells in drs_clock_gate with their test enable on scan_en, so shift mode clocks every flip-flop. Releases 1.0 to 1.2 gate each accept-queue entry, the configuration registers and each lane when idle.
+
+Release 2.0 also gates every register group that holds its value in most cycles at the workload, at its natural enable, which is the OR of the conditions under which the group loads a new value. A gate serves at least 8 flip-flops. Every enable is ORed with the inverse of an ungated awake flip-flop of its unit, which the domain reset clears and which is set at the first edge after the reset, as the lanes' gates are. The reset synchronizers have no reset of their own, so the domain reset can be low from the first clock edge, and an asynchronous reset that is low from the start acts in simulation only at a clock edge. The awake term opens every gate of the unit through reset, so every register behind a gate is cleared in that case too (design review case 36).
+
+.. list-table:: Gated groups of release 2.0
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Enable
+     - Gates
+     - Flip-flops
+   * - receive FIFO (each of 12)
+     - storage entry k
+     - a write at entry k
+     - 4
+     - 16 each
+   * - receive FIFO (each of 12)
+     - word pair
+     - first word of a BX (word_phase low)
+     - 1
+     - 8
+   * - latency buffer
+     - row, per macro part
+     - row_capture
+     - 3
+     - 64 each
+   * - latency buffer
+     - capture, per macro part
+     - a read at the macro in the cycle before (read_sampled)
+     - 3
+     - 64 each
+   * - latency buffer
+     - rows written
+     - a write below the saturation, or a restart
+     - 1
+     - 10
+   * - readout
+     - buffer entry k (row and last flag)
+     - read_valid at entry k
+     - 2
+     - 193 each
+   * - readout
+     - waiting event
+     - pop or event start
+     - 1
+     - 40
+   * - readout
+     - current event
+     - event start
+     - 1
+     - 39
+   * - readout
+     - reads left and read row
+     - pop or read request
+     - 1
+     - 12
+   * - counters
+     - each counter (both halves and the carry)
+     - its increment
+     - 9
+     - 33 each
+   * - derandomizer (each of 4)
+     - write, completed and base pointers
+     - event begin, payload write or header write
+     - 1
+     - 26
+   * - derandomizer (each of 4)
+     - read pointer
+     - release
+     - 1
+     - 9
+   * - predictor
+     - occupancies and queue level
+     - push, pop, any lane's done or release
+     - 1
+     - 46
+   * - predictor
+     - reserve machine
+     - a configuration change, or the machine not done
+     - 1
+     - 75
+   * - accept queue
+     - head
+     - pop, push into an empty or single queue, or the head ageing out
+     - 1
+     - 48
+   * - accept queue
+     - entry behind the head
+     - pop
+     - 1
+     - 28
+   * - accept queue
+     - expiry flags
+     - push, or any entry's age reaching its limit
+     - 1
+     - 28
+   * - accept queue
+     - trigger count
+     - registered accept
+     - 1
+     - 24
+   * - configuration registers
+     - response data and error
+     - an access
+     - 1
+     - 33
+   * - link scheduler
+     - sequence (state, lane, last lane, word address, map count, length)
+     - a state other than the selection, or a lane found
+     - 1
+     - 31
+   * - link scheduler
+     - frame (pointers, CRC, entry, link, frame-buffer address and data)
+     - a stopped uplink, or the states of waiting for credit, writing and publishing a frame
+     - 1
+     - 93
+   * - link scheduler
+     - derandomizer word
+     - a read in the cycle before (read_issued)
+     - 1
+     - 32
+
+Three groups hold a value between loads that release 1.1 replaced in every cycle, and each is used only when it is loaded. The capture registers hold between reads, and the readout takes them only with read_valid. The scheduler's frame-buffer address and data hold outside the frame states, and the frame buffer takes them only with its write enable. The scheduler's word holds after a read, where release 1.1's followed the selected derandomizer's output, which changes only after a read of that derandomizer. Every other group loads exactly what release 1.1's loads in every cycle.
+
+In the synthesized netlist 131 gates hold 5,846 of the 6,311 flip-flops (92.6%): 4,982 of 5,151 in clk_core and 864 of 986 in clk_rx, while clk_tx and clk_cfg have no gate. Synthesis removes the readout's current-event registers, whose value no output reads, with their gate.
+
+The input registers at the pins, the small control registers of each unit (counts in flight, indices, flags), the uplinks, the AXI slave, the BX timer and the receive start stay on their domain's tree. Each enable comes from registers or shallow logic, because its check at the gate's clock pin lies earlier in the tree than the flip-flops' clock pins. The deepest are the pop of the readout, which ANDs the four lanes' ready and room, and the accept queue's expiry enable, an OR over 28 comparisons of nine-bit ages.
 
 Spare cells
 -----------
@@ -251,10 +380,65 @@ A logic cell is a standard cell with an input, so fill, decap, antenna diodes an
 
 The clusters are placed by ``eco/1.2/spares.tcl`` on release 1.1's final database. It covers the logic by a greedy choice of points on a 20 um grid, each the point that covers most uncovered logic and whose cluster finds free sites within the spread around it, and drops points that others cover wholly. Every cell of release 1.1 is locked, the spares are legalized alone, and only their tie nets are routed, with the wires of release 1.1 kept where the router allows. The stage gave 86 clusters of 20 or 21 cells (1,777 cells, 57 delay cells among them), six of them spread along the rows by 20.6 to 26.9 um, with 25,741 um2 of spares, 3.74% of the standard-cell area with the spares.
 
+Release 2.0 takes its clusters from the same stage with the same rules, on the final database of its own flow. Its placement filled the macro channels so far that 261 cells had no room for a cluster within 140 um, so the flow keeps blocks of three rows by 36 um free in every channel, at most 200 um apart along it, and removes them just before the stage. The flow's regions that keep the port registers beside their pins are removed there too, because the stage's legalizer keeps other cells out of them while its cover counts their free sites, which moved one cluster beside the south pins by 43 um. Every placed cell is locked by then. A spare flip-flop needs a clock leaf with room: the spare script counts only leaves that no gate stops, and reports the nearest gated leaf with room apart, with its gate and enable, since a spare on such a leaf is clocked only when that gate opens (design review case 37).
+
 Timing budget
 -------------
 
 The tightest paths are the latency-buffer read (6.45 ns clock-to-output plus 5% derate, about 1.1 ns left for wire, setup and uncertainty), the derandomizer read into the scheduler (5.27 ns clock-to-output at the slow corner, then up to about 1.4 mm of wire from the channel's east end), the throttle output (about 3.9 ns from the clock to the pin) and the synchronous 2:1 and 1:3 crossings, whose hold depends on the balance of the core, cfg and tx trees at the fast corner. Insertion delay is at most 2.7 ns in each domain and skew at most 0.5 ns within each domain.
+
+Verification of release 2.0
+---------------------------
+
+Release 2.0 runs release 1.1's bench unchanged, with its twelve runs, and the predictor model. Each gated unit is also compared with release 1.1's unit by a formal proof with its clock gates modelled (``make gating-proofs``). A harness instantiates both units on the same inputs, clock and asynchronous reset, with release 1.1's modules renamed in a copy made at run time. The gate cell is modelled as a latch that is transparent while the clock is low and an AND, with every clock as a signal. The reset is asserted in the first step and may be asserted again at any later step. scan_en is held at 0, because shift mode is covered by the scan-shift simulation. SRAM macros are cut at their pins: the two copies' read data are free but equal while every pin of both macros has agreed, and the pins are proved equal. Each proof is a k-induction over every input sequence, with the relations between registers that it needs proved as part of the induction. A step is one solver step, and a clock cycle takes at least two. ``make gating-proofs-fault`` spoils one enable of each unit and requires a counterexample from reset for each.
+
+.. list-table:: Formal comparison of each gated unit with release 1.1's
+   :header-rows: 1
+
+   * - Unit
+     - Equivalence
+     - Assumption
+     - Depth (steps)
+   * - drs_rx_control with the 12 drs_rx_fifo
+     - every output and register
+     - none
+     - 16
+   * - drs_latency_buffer
+     - every register and SRAM pin, read_data while read_valid
+     - SRAM read data as above
+     - 10
+   * - drs_readout
+     - every output and register
+     - none
+     - 10
+   * - drs_counters
+     - every output and register
+     - none
+     - 10
+   * - drs_derandomizer
+     - every output, SRAM pin and register
+     - SRAM read data as above
+     - 10
+   * - drs_occupancy_predictor
+     - every output and register, occupancy and level included
+     - none
+     - 10
+   * - drs_accept_queue
+     - every output and register
+     - none
+     - 6
+   * - drs_config_regs
+     - every output (every register is one)
+     - none
+     - 10
+   * - drs_link_scheduler
+     - every output, fb_write_address and fb_write_data while fb_write_enable
+     - each lane's read_data changes only in the cycle after an edge at which its read_enable was high, as in the kit's model of the two-port SRAM
+     - 30
+
+The proofs apply the reset by its level, so they do not show the awake term of the enables. The reset-start test covers it (tests/reset_start_tb.sv, ``make reset-start``): every reset is held low from before the first clock edge, from zero, random and test-mode starts, on the RTL and on both netlists, every counter must read 0, the status registers their reset values, and the first event after the reset must leave as lane 0's frame and then lanes 1, 2 and 3. The top level's wiring of scan_en and of the receive enables is covered by the bench, not by the proofs, and the final netlist is proved equal to release 2.0's RTL by the equivalence step and sign-off.
+
+Mutants are drawn from release 2.0's RTL. Two benches of their own run beside release 1.1's as sign-off's extra benches: the reset-start test, and a bench of counts (tests/counts_tb.sv) that holds 66,536 lost accepts, so that ACCEPTS_LOST carries into its upper half, and sweeps accepts at the smallest latency across receive restarts, where an event at the boundary of the rows written must be flagged.
 
 Releases
 --------
@@ -266,3 +450,7 @@ Release 1.1 is made as a functional ECO on the final layout of release 1.0. The 
 The new flip-flops join the chain of the register whose clock they share, right after it, and the removed ones leave their chains, which were then up to 17 flip-flops apart. Each chain's clk_core run is one band of the die by height, in the order of the chains, so neighbouring chains pass side by side along the band boundaries. The ECO moves a block of flip-flops across each boundary where the two runs pass closest, as many as the chains below the boundary have too many or too few, and the chains end at 789 or 790 flip-flops. No flip-flop that drives a port and no lockup latch gets a new scan load, so the ports keep their timing.
 
 Release 1.2 adds the spare cells of section Spare cells to the final layout of release 1.1 and changes nothing else. The stage runs on release 1.1's final database with every one of its cells locked, places the clusters, legalizes the spares alone and routes their tie nets incrementally, so that the router reworks only the wires of release 1.1 that the new cells and tie wires disturb. Its function is release 1.1's, so it is compared with release 1.1's synthesized netlist and RTL, and release 1.1 and release 1.0 are still built and signed off from their own files.
+
+Release 2.0 recovers power by clock gating (section Test and clock gating) and keeps release 1.1's function cycle for cycle at every port. Its RTL is a patch in release/2.0 that the build applies to a copy of release 1.1's sources, and its bench is release 1.1's, with the same twelve runs. Unlike the earlier releases it is a new implementation, synthesized, placed, clocked and routed anew by the flow of release 1.0 with the settings of release/2.0, inside release 1.2's boundary: the outline, the nine macros at their places and orientations, and every pin where release 1.2 has it, so that the chip places release 2.0 where release 1.2 stood. The spare clusters of section Spare cells are placed on its final layout by release 1.2's stage with its rules. Each gated unit is compared with release 1.1's unit by a formal run (section Verification of release 2.0), and the final netlist with release 2.0's RTL.
+
+The placer left most clock gates far from their groups (half of them over 100 um from their group's centre, up to 479 um), so the flow moves each gate to the centre of its flip-flops before legalization, and the tree below it is built for that group. Gates whose group spans two macro channels land in one of them. The east mouths of the derandomizer and frame-buffer channels are blocked for cells, because the mouth of the third derandomizer channel overflowed by 11 tracks in the first global route of a release 2.0 placement, as it had in releases 1.0 and 1.1.
