@@ -49,3 +49,14 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 22c,"make handoff-1.1, make handoff, make handoff-compare and signoff run --release, clean clone of commit 132093b (SIGNOFF PASS)",,,,,,,,,0,22_release_1_2.rst
 22d,"extra DRC rules on the release 1.2 layout, run of their own (0 markers in six tiles, 41 min)",,,,,,,,,0,22_release_1_2.rst
 22e,".ci/run, fresh clone of commit 132093b, empty HOME (9 steps passed, 20 min)",,,,,,,,,,22_release_1_2.rst
+23a,"power by unit, register group and clock tree of release 1.2's sign-off run (make power-report-1.2)",,,,,,,,,,23_power_release_1_2.rst
+24a,"release 2.0 RTL of commit f0d3a06, frozen bench, coverage and mutants (FAIL mutants: 25 of 30 by the frozen bench)",,,,,,,,,,24_clock_gating_rtl.rst
+24b,"release 2.0 RTL with the reset-start and counts benches as extra benches (28 of 30 and 18 of 20 mutants)",,,,,,,,,,24_clock_gating_rtl.rst
+24c,"formal comparison of the nine gated units with release 1.1's (make gating-proofs, all proved; make gating-proofs-fault, nine counterexamples)",,,,,,,,,,24_clock_gating_rtl.rst
+25a,"release 2.0 flow on release 1.1's RTL, global route (stopped, 11 tracks over at the third derandomizer channel's mouth)",6317,,0.536,0.000,0.097,11,1606564,55,,25_layout_release_2_0.rst
+25b,"release 2.0 flow on release 1.1's RTL, east mouths blocked, final",6317,,0.687,0.000,0.122,0,1608358,55,0,25_layout_release_2_0.rst
+25c,"release 2.0 flow on the gating RTL, final; sign-off electrical FAIL at a frame buffer's A_DIN[5] slew",6311,23258,0.574,0.000,0.121,0,,,0,25_layout_release_2_0.rst
+25d,"release 2.0 flow with the slew step after the routed repairs, final",6311,23258,0.574,0.000,0.121,0,1602340,54,0,25_layout_release_2_0.rst
+25e,"spare stage on the flow's final layout (FAIL: 261 logic cells without room for a cluster within 140 um)",,,,,,,,,,25_layout_release_2_0.rst
+25f,"spare stage with 32 blocks of rows kept free in the channels (FAIL: one cluster moved 43 um by the legalizer)",,,,,,,,,,25_layout_release_2_0.rst
+25g,"spare stage with the port registers' regions removed, 85 clusters; whole sign-off (SIGNOFF PASS after --record, 15.83 mW)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,25_layout_release_2_0.rst

@@ -55,3 +55,10 @@ test-verification-2.0: release-2.0-sources
 	$(MAKE) --no-print-directory reset-start-rtl reset-start-fault || status=1; \
 	$(MAKE) --no-print-directory gating-proofs-fault || status=1; \
 	exit $$status
+
+# picture of the final layout with its routing, cut to 64 colours for the README
+.PHONY: picture-2.0
+picture-2.0: $(STAMPS)/r20_release.done
+	$(R20_RELEASE_FLOW) -f $(CURDIR)/eco/1.2/checks.mk do-r12-picture PICTURE_ROUTING=1 PICTURE_PIXELS=2400 \
+	  R12_PICTURE=$(CURDIR)/$(R20)/layout.png
+	convert $(R20)/layout.png -colors 64 PNG8:doc/layout.png
