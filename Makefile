@@ -318,5 +318,7 @@ include tests/reset_start.mk
 include tests/counts.mk
 include tests/gating/gating.mk
 gating-proofs gating-proofs-fault: release-2.0-sources
+include tests/mutants_2_0.mk
+proofs-2.0 proofs-2.0-fault proof-mutant-90-2.0 proof-mutant-110-2.0 proof-mutant-90-2.0-fault proof-mutant-110-2.0-fault: release-2.0-sources
 include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk

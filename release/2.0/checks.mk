@@ -27,13 +27,13 @@ signoff-scripts-2.0: $(STAMPS)/r20_release.done
 	echo "PASS signoff scripts of release 2.0: all $(words $(SIGNOFF_SCRIPTS))"
 
 # the predictor against its model with the release 1.1 bench, the proofs of mutants 18 and 90 of
-# release 1.0, the comparison of each gated unit with release 1.1's, and the test of a reset held
-# from the first edge on the RTL and both netlists
+# release 1.0 and of release 2.0's mutants 90 and 110, the comparison of each gated unit with
+# release 1.1's, and the test of a reset held from the first edge on the RTL and both netlists
 verification-2.0: release-2.0-sources $(STAMPS)/r20_release.done
 	@status=0; \
 	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-2.0.json \
 	  PREDICTOR_BENCH=$(R20_SRC)/tb VERIFICATION_DIR=$(R20)/verification || status=1; \
-	$(MAKE) --no-print-directory proofs || status=1; \
+	$(MAKE) --no-print-directory proofs proofs-2.0 proofs-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-fault || status=1; \
 	$(MAKE) --no-print-directory reset-start-rtl reset-start-fault || status=1; \
 	$(MAKE) --no-print-directory reset-start-netlist || status=1; \
