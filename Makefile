@@ -300,13 +300,13 @@ power-report-2.0:
 	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0 \
 	  POWER_NETLIST=$(R20)/release/results/6_final.v POWER_OUT=build/power/2.0
 
-# a netlist with a clock leaf net left without its driver must stop the report
+# release 2.0's netlist with a clock leaf net left without its driver must stop the report
 power-report-case:
 	@mkdir -p build/power/cases; case=tests/cases/power/undriven_clock_net.sed; \
 	expected=$$(sed -n '1s/^# fails with: //p' $$case); copy=build/power/cases/undriven_clock_net.v; \
-	sed -E -f $$case $(R12_RESULTS)/6_final.v > $$copy; \
-	if cmp -s $$copy $(R12_RESULTS)/6_final.v; then echo "undriven_clock_net: changes nothing"; exit 1; fi; \
-	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-1.2 \
+	sed -E -f $$case $(R20_RELEASE_RESULTS)/6_final.v > $$copy; \
+	if cmp -s $$copy $(R20_RELEASE_RESULTS)/6_final.v; then echo "undriven_clock_net: changes nothing"; exit 1; fi; \
+	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0 \
 	    POWER_NETLIST=$$copy POWER_OUT=build/power/cases/out > build/power/cases/undriven_clock_net.log 2>&1; then \
 	  echo "undriven_clock_net: the report passed a spoiled netlist"; exit 1; fi; \
 	grep -q "$$expected" build/power/cases/undriven_clock_net.log || { echo "undriven_clock_net: fails, but not with '$$expected'"; exit 1; }; \

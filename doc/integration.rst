@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 1.1, whose boundary is that of release 1.0 (section Release 1.1). Figures marked as those of the signed-off layout come from its release run (run record *Release 1.1*): ``make signoff`` and then ``make handoff`` in a clean clone (section Hand-off).
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0, which implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off run 26c of release 2.0's final layout with its spare cells, in the clean clone of commit 35b2cb2 that ran ``make signoff`` (run record 26 and section Hand-off). A figure of an earlier release names that release.
 
 Clocks
 ------
@@ -30,7 +30,7 @@ Clocks
 
 clk_core, clk_cfg and clk_tx must arrive at the block's ports with at most 0.100 ns of skew between any two of them, at every corner. Their crossings inside the block are single-cycle paths with no synchronizer, and the block's constraints carry this allowance in the uncertainty of every path between two of these clocks. A larger skew costs hold margin on these crossings one for one.
 
-The block's own trees add their insertion delay behind each clock port (sign-off gives a clock latency of 1.971 ns for the signed-off layout). The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
+The block's own trees add their insertion delay behind each clock port, and section Release 2.0 gives it for each domain. The timing views carry it on their clock pins, so the chip balances its tree against the views and not against the bare ports.
 
 Resets
 ------
@@ -71,7 +71,7 @@ After rst_rx_n is released, each front-end chip must keep rx_valid low until it 
 Pins
 ----
 
-Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um deep, at the position that the LEF gives. The spans below are those of the pin centres in the signed-off layout, measured along the edge from the die's lower left corner.
+Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um deep, at the position that the LEF gives. The spans below are those of the pin centres in the release layout, measured along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The supply pins are vertical TopMetal1 straps over the full height of the block,
      - Share of the supply
    * - specification's budget for block and chip together
      - 3%
-   * - the block's own drop, worst rail, from its straps to its cells (signed-off layout, 29.1 mW)
+   * - the block's own drop, worst rail, from its straps to its cells (release 1.2's signed-off layout, 29.1 mW)
      - 0.062% (0.75 mV)
    * - left for the chip, from its supply to the block's straps
      - 2.938% (35.3 mV at 1.20 V)
@@ -125,7 +125,7 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of the final layout into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the signed-off layout, whose figures are quoted below, is this command in the clean clone of commit 132093b that ran ``make signoff`` for release 1.2, and ``make handoff-1.1`` rebuilt release 1.1's views in the same clone (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of release 2.0's final layout, the one with its spare cells, into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.2``, ``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is 26c, this command in the clean clone of commit 35b2cb2 that ran ``make signoff`` for release 2.0, with ``make handoff-1.2`` in the same clone (run record 26). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,14 @@ Hand-off
 Parasitics
 ~~~~~~~~~~
 
-The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On the signed-off layout, flat timing of the hand-off netlist on sign-off's parasitics put the port figures up to 0.091 ns from those on the hand-off's SPEF (the hold of rx_data[15] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.088 ns later (throttle in func at typical). The chip should therefore keep 0.1 ns of margin on the hold of the block's inputs and on the arrival of its outputs.
+The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On release 1.2's signed-off layout, flat timing of the hand-off netlist on sign-off's parasitics put the port figures up to 0.091 ns from those on the hand-off's SPEF (the hold of rx_data[15] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.088 ns later (throttle in func at typical). The chip should therefore keep 0.1 ns of margin on the hold of the block's inputs and on the arrival of its outputs. This comparison has not been repeated on release 2.0's layout.
 
 Timing views
 ~~~~~~~~~~~~
 
 There are six timing views, func and shift at each corner. A func view times clk_core, clk_cfg, clk_tx and clk_rx with test_mode and scan_en held at 0. A shift view times scan_clk alone, with test_mode, scan_en and the resets held at 1.
 
-Each view is written in a router session of its own, with one corner's Liberty and SPEF, from the mode's committed constraints without their ``set_driving_cell`` lines, because a timing model counts a port's driver into every arc. The session lists the libraries that it holds and stops if any is not of its corner. In the hand-off run of the signed-off layout every view session held exactly the four files of its corner (the cells and the three SRAMs). The views carry the constraints' 5% derate in their setup and hold checks but not in their clock-to-output arcs, so the chip must apply the same derate to the block. The router leaves exceptions with ``-through`` or ``-to`` out of a view, and none of the block's exceptions lies on a path from or to a port, as the views check shows.
+Each view is written in a router session of its own, with one corner's Liberty and SPEF, from the mode's committed constraints without their ``set_driving_cell`` lines, because a timing model counts a port's driver into every arc. The session lists the libraries that it holds and stops if any is not of its corner. In the hand-off run of the release layout every view session held exactly the four files of its corner (the cells and the three SRAMs). The views carry the constraints' 5% derate in their setup and hold checks but not in their clock-to-output arcs, so the chip must apply the same derate to the block. The router leaves exceptions with ``-through`` or ``-to`` out of a view, and none of the block's exceptions lies on a path from or to a port, as the views check shows.
 
 The SDC files are written by the router from the committed constraints at the slow corner, with the clock trees built. Each port delay therefore counts from a named register clock pin near the mean arrival of its clock (``-reference_pin``), and the files need no procedures of their own. The reason for each exception is given in the committed constraints.
 
@@ -192,7 +192,7 @@ A spare flip-flop that no fix has used hangs on no tree (section Spare cells), s
 
 A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
 
-In the hand-off run of the signed-off layout the worst hold slack was 0.107 ns in func (fast, clk_core to clk_core, at the latency-buffer input A_DIN[55]) and 0.071 ns in shift (fast, clk_tx to the port up_data[9]), and the hold cells took 1.83% of the standard-cell area. These slacks are estimates on the hand-off's SPEF, and sign-off's worst hold slack on its own parasitics is 0.096 ns (shift, fast).
+In the hand-off run of the release layout the worst hold slack was 0.119 ns in func (fast, clk_cfg to clk_cfg, at the AXI4-Lite slave's register request_address[10]) and 0.076 ns in shift (fast, clk_cfg to the port s_axi_rdata[26]), and the hold cells took 2.98% of the standard-cell area. These slacks are estimates on the hand-off's SPEF. Sign-off's worst hold slack on its own parasitics is 0.067 ns (shift, fast).
 
 Checks
 ~~~~~~
@@ -211,7 +211,7 @@ Checks
    * - hold report
      - every mode and corner has its rows, timed on its own SPEF, and the hold share is under the specification's limit
 
-The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the signed-off layout the widest gap was 0.0072 ns (hold of s_axi_wdata[3] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
+The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the release layout the widest gap was 0.0074 ns (hold of s_axi_wdata[2] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
 
 ``make handoff-cases`` spoils a copy of a file with each case in ``tests/cases/handoff`` and passes when its check fails with the failure that the case names.
 
@@ -273,7 +273,7 @@ Release 1.2
 
 Release 1.2 adds spare cells to the base layers of the final layout of release 1.1 and changes nothing else, so that a later fix can be made in the metal layers alone. Every cell of release 1.1 keeps its place, and the outline, the pins and their order, the LEF, the supply straps and the clock ports are those of release 1.1. Every spare input is tied low and every spare output is open, so the function is that of release 1.1. The chip needs no change.
 
-``make handoff-compare`` compares the views of release 1.2 with those of release 1.1, rebuilt by ``make handoff-1.1``, at every table entry of every port. It holds them to the bars of release 1.1 against release 1.0 (section Release 1.1) and runs the same two spoiled views. The timing views carry no leakage, and the comparison says so for each view. The spares add leakage, which is therefore reported apart and has no bar: for each corner, the leakage of each release's hand-off netlist, summed from the ``cell_leakage_power`` of every cell in that corner's Liberty files, and the part of it in the spare and tie cells.
+``make handoff-compare-1.2`` compares the views of release 1.2, rebuilt by ``make handoff-1.2``, with those of release 1.1, rebuilt by ``make handoff-1.1``, at every table entry of every port. It holds them to the bars of release 1.1 against release 1.0 (section Release 1.1) and runs the same two spoiled views. The timing views carry no leakage, and the comparison says so for each view. The spares add leakage, which is therefore reported apart and has no bar: for each corner, the leakage of each release's hand-off netlist, summed from the ``cell_leakage_power`` of every cell in that corner's Liberty files, and the part of it in the spare and tie cells.
 
 In the hand-off run of the release layout no figure of any view moved by as much as 0.020 ns, so none is listed. The widest move was 0.009 ns (the fall constraint of s_axi_araddr[6], func and shift at slow), and the widest change of a pin's capacitance 0.1 fF (clk_rx and scan_in[0]). The router reworked 278 nets of release 1.1 beside the spares and their tie wires, and none of the 260 nets of the ports.
 
@@ -388,6 +388,248 @@ The spare script reports, for each cluster and clock domain, the distance to the
 For a hold fix on an SRAM input, the delay cell of a cluster beside the macro channels goes in series with the input's net, and it needs no clock.
 
 A fix is signed off under its own configuration, named for its release, which includes the specification's limits unchanged. Its ``[frozen]`` table starts from the final DEF of release 1.2 and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Its exceptions name exactly the spare cells that the fix connects, each by its instance name and with the fix as the reason, so that a change to any other cell fails. ``equiv`` compares the final netlist with the netlist synthesized from the changed RTL, and ``rtl`` with the changed RTL. Every other check runs as it does for a release, and so do the project's own sign-off scripts, the hand-off and the comparison of the views with those of release 1.2.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1, cycle for cycle at every port, and clock gates that clock most of its registers only when they load, to lower its power (specification, Test and clock gating). It is a new implementation of release 1.1's RTL with clock gates added, so synthesis, placement, clock trees and routing are new, and spare cells are added to its base layers by the stage and rules of release 1.2 (section Spare cells). The outline, the pins and their order, the supply straps and the places of the macros are those of release 1.2. Its LEF is release 1.2's but for the antenna figures of the pins (``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALMETALSIDEAREA``), which follow the new wires and differ at 256 of the 260 signal pins. The chip needs no change at the boundary, but every timing figure of the block comes from a new layout, and the chip must take the new views.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` compares the views of release 2.0 with those of release 1.2, rebuilt by ``make handoff-1.2``, at every table entry of every port, in both modes at every corner. A figure that moved by more than 0.1 ns, the margin that the chip keeps at the ports, and a pin capacitance that moved by more than 1% or 0.5 fF, are not failures here but changes that the chip must time again, and each is written into a table. The comparison fails on a port or an arc that only one release has, and on any text of a view that it cannot read. ``make views-table-2.0`` runs the comparison and, when it passes, gathers its tables into ``doc/views_2_0.csv``, a generated file that says so in its first line.
+
+Each row of ``doc/views_2_0.csv`` is one figure of one port in one mode at one corner. ``arc`` is the timing type with the clock pin that it is related to, marked ``early`` for the early-time groups that the views carry beside the late ones, and ``table`` is the Liberty table. ``old`` is release 1.2's value and ``new`` release 2.0's, both at the table point where they differ most, which ``index_1`` and ``index_2`` give in the units of the view's template (transitions in ns, loads in pF). ``moved`` is the new value less the old, so a positive move is a longer setup or hold requirement at an input, or a later output or clock arrival. Pin capacitances have rows of their own in pF.
+
+In the hand-off run of the release layout 5,761 figures moved by more than the bars, 1,348 of them pin capacitances, and every one of the 260 signal ports has at least one. The table below sums them up by interface, over both modes and every corner, from ``doc/views_2_0.csv``. A port counts once for each kind of figure that moved at it. The largest moves against the chip are at up_data[3], whose clock-to-output is up to 0.80 ns later in func and 0.91 ns later in shift, and at rx_data[24], whose setup requirement is up to 0.48 ns longer in func, both at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Ports moved
+     - Moves
+   * - rx_data, rx_valid, rst_rx_n
+     - setup
+     - 108 of 109
+     - -0.700 to +0.478
+   * -
+     - hold
+     - 107 of 109
+     - -0.402 to +0.686
+   * -
+     - capacitance
+     - 103 of 109
+     - -25.5 fF to +49.5 fF
+   * - up_data, rst_tx_n
+     - setup
+     - 1 of 1
+     - -0.128 to -0.110
+   * -
+     - hold
+     - 1 of 1
+     - +0.131 to +0.147
+   * -
+     - clock to output
+     - 16 of 16
+     - -0.238 to +0.915
+   * -
+     - capacitance
+     - 13 of 17
+     - -9.4 fF to +4.1 fF
+   * - throttle
+     - clock to output
+     - 1 of 1
+     - -0.373 to -0.113
+   * - fcmd_accept, fcmd_bx_reset, rst_core_n
+     - setup
+     - 3 of 3
+     - -0.499 to -0.117
+   * -
+     - hold
+     - 3 of 3
+     - +0.101 to +0.495
+   * -
+     - capacitance
+     - 3 of 3
+     - -2.3 fF to +0.8 fF
+   * - s_axi_*, rst_cfg_n
+     - setup
+     - 65 of 66
+     - -0.406 to -0.101
+   * -
+     - hold
+     - 66 of 66
+     - +0.101 to +0.458
+   * -
+     - clock to output
+     - 41 of 41
+     - +0.100 to +0.389
+   * -
+     - capacitance
+     - 88 of 107
+     - -10.3 fF to +10.6 fF
+   * - scan_in, scan_out, scan_en, test_mode
+     - setup
+     - 7 of 10
+     - -0.437 to +0.130
+   * -
+     - hold
+     - 6 of 10
+     - +0.101 to +0.448
+   * -
+     - clock to output
+     - 8 of 8
+     - +0.100 to +0.463
+   * -
+     - capacitance
+     - 17 of 18
+     - -46.7 fF to +49.5 fF
+   * - clk_core, clk_cfg, clk_tx, clk_rx, scan_clk
+     - clock latency
+     - 5 of 5
+     - +0.104 to +0.307
+   * -
+     - pulse width and period
+     - 2 of 5
+     - -0.179 to +0.200
+   * -
+     - capacitance
+     - 5 of 5
+     - -6.7 fF to +2.7 fF
+
+Clock latency
+~~~~~~~~~~~~~
+
+The views give the latency of each tree as the earliest and the latest arrival of a rising edge at the registers behind the clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), read here at an input transition of 0 ns. The latest arrival grew by up to 0.31 ns (clk_core at slow). The figures are those of the func views for the four functional clocks and of the shift views for scan_clk, in the hand-off runs of release 2.0 (26c) and of release 1.2 (run record 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.2 (ns)
+     - Release 2.0 (ns)
+   * - clk_core
+     - slow
+     - 1.558 to 1.822
+     - 1.767 to 2.129
+   * -
+     - typ
+     - 0.967 to 1.134
+     - 1.102 to 1.313
+   * -
+     - fast
+     - 0.634 to 0.754
+     - 0.720 to 0.860
+   * - clk_cfg
+     - slow
+     - 1.697 to 1.703
+     - 1.986 to 1.991
+   * -
+     - typ
+     - 1.053 to 1.056
+     - 1.234 to 1.237
+   * -
+     - fast
+     - 0.710 to 0.712
+     - 0.836 to 0.837
+   * - clk_tx
+     - slow
+     - 1.614 to 1.760
+     - 1.759 to 1.910
+   * -
+     - typ
+     - 1.013 to 1.104
+     - 1.097 to 1.200
+   * -
+     - fast
+     - 0.677 to 0.738
+     - 0.729 to 0.803
+   * - clk_rx
+     - slow
+     - 1.635 to 1.666
+     - 1.775 to 1.864
+   * -
+     - typ
+     - 1.031 to 1.055
+     - 1.112 to 1.179
+   * -
+     - fast
+     - 0.697 to 0.716
+     - 0.738 to 0.790
+   * - scan_clk
+     - slow
+     - 1.709 to 1.973
+     - 1.912 to 2.274
+   * -
+     - typ
+     - 1.060 to 1.227
+     - 1.192 to 1.403
+   * -
+     - fast
+     - 0.689 to 0.808
+     - 0.772 to 0.912
+
+Leakage
+~~~~~~~
+
+The views carry no leakage, so ``make handoff-compare`` sums it for each corner from each release's hand-off netlist with the ``cell_leakage_power`` of every cell in that corner's Liberty files. It is reported and held to no bar. Both releases hold spare and tie cells, 1,755 in release 2.0 and 1,777 in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2 (uW)
+     - Of it in spare and tie cells (uW)
+     - Release 2.0 (uW)
+     - Of it in spare and tie cells (uW)
+   * - slow
+     - 50.938
+     - 1.397
+     - 50.519
+     - 1.378
+   * - typ
+     - 10.569
+     - 0.334
+     - 10.463
+     - 0.329
+   * - fast
+     - 23.872
+     - 0.788
+     - 23.598
+     - 0.777
+
+What the chip times again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must time again, with the views of release 2.0:
+
+- every path to and from the block's ports, in both modes at every corner, since every port has a figure that moved,
+- the balance of its clock tree against the new latency of each domain, and the alignment of clk_core, clk_cfg and clk_tx at the block's ports (section Clocks),
+- the drive of each of its nets into the block's inputs, against the new pin capacitances,
+- its antenna check on the wires that reach the block's pins, with the new antenna figures of the LEF.
+
+The margin of 0.1 ns on the hold of the inputs and the arrival of the outputs applies as for the earlier releases (section Parasitics).
+
+Spoiled views
+~~~~~~~~~~~~~
+
+``make handoff-compare`` first spoils a copy of release 2.0's func slow view with each case below and compares it with release 1.2's view, and passes only when the comparison fails with the failure that the case names. The two spoiled views of the earlier comparisons (section Release 1.2) are held to release 2.0's own func slow view instead, since only the bars catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Spoiled file
+     - Failure
+   * - ``views_arc_removed.awk``
+     - the func slow view, without the setup arc of fcmd_accept
+     - arcs lost at fcmd_accept
+   * - ``views_colon_lost.sed``
+     - the func slow view, with the colon of the capacitance line of throttle removed
+     - text that the comparison cannot read
 
 Layout by unit
 --------------

@@ -453,4 +453,4 @@ Release 1.2 adds the spare cells of section Spare cells to the final layout of r
 
 Release 2.0 recovers power by clock gating (section Test and clock gating) and keeps release 1.1's function cycle for cycle at every port. Its RTL is a patch in release/2.0 that the build applies to a copy of release 1.1's sources, and its bench is release 1.1's, with the same twelve runs. Unlike the earlier releases it is a new implementation, synthesized, placed, clocked and routed anew by the flow of release 1.0 with the settings of release/2.0, inside release 1.2's boundary: the outline, the nine macros at their places and orientations, and every pin where release 1.2 has it, so that the chip places release 2.0 where release 1.2 stood. The spare clusters of section Spare cells are placed on its final layout by release 1.2's stage with its rules. Each gated unit is compared with release 1.1's unit by a formal run (section Verification of release 2.0), and the final netlist with release 2.0's RTL.
 
-The placer left most clock gates far from their groups (half of them over 100 um from their group's centre, up to 479 um), so the flow moves each gate to the centre of its flip-flops before legalization, and the tree below it is built for that group. Gates whose group spans two macro channels land in one of them. The east mouths of the derandomizer and frame-buffer channels are blocked for cells, because the mouth of the third derandomizer channel overflowed by 11 tracks in the first global route of a release 2.0 placement, as it had in releases 1.0 and 1.1.
+The placer left most clock gates far from their groups (half of them over 100 um from their group's centre, up to 479 um), so the flow moves each gate to the centre of its flip-flops before legalization, and the tree below it is built for that group. Gates whose group spans two macro channels land in one of them. The trees are built in clusters of at most 8 sinks, because Liberty's fanout limit of 8 holds on clock nets too, with a skew bound of 0.2 ns, and each buffer is sized by its load: buf_4 at leaves whose eight clock pins stand close together, buf_8 where a leaf's wire is longer, buf_16 on the long trunks near the roots, and buf_1 and buf_2 as delay in the ungated branches of clk_core, which would otherwise arrive early against the gated ones. A gated group's subtree has one to four levels below its gate. The gates cost about 0.3 ns of insertion delay against release 1.2 (2.37 ns against 2.05 ns at the latest sink), within the limit of 2.7 ns. The east mouths of the derandomizer and frame-buffer channels are blocked for cells, because the mouth of the third derandomizer channel overflowed by 11 tracks in the first global route of a release 2.0 placement, as it had in releases 1.0 and 1.1.
