@@ -299,7 +299,7 @@ Release 2.0 also gates every register group that holds its value in most cycles 
 
 Three groups hold a value between loads that release 1.1 replaced in every cycle, and each is used only when it is loaded. The capture registers hold between reads, and the readout takes them only with read_valid. The scheduler's frame-buffer address and data hold outside the frame states, and the frame buffer takes them only with its write enable. The scheduler's word holds after a read, where release 1.1's followed the selected derandomizer's output, which changes only after a read of that derandomizer. Every other group loads exactly what release 1.1's loads in every cycle.
 
-In the synthesized netlist 131 gates hold 5,846 of the 6,311 flip-flops (92.6%): 4,982 of 5,151 in clk_core and 864 of 986 in clk_rx, while clk_tx and clk_cfg have no gate. Synthesis removes the readout's current-event registers, whose value no output reads, with their gate.
+In the final netlist 131 gates hold 5,846 of the 6,311 flip-flops (92.6%): 4,982 of 5,151 in clk_core and 864 of 986 in clk_rx, while clk_tx and clk_cfg have no gate. Synthesis removes the readout's current-event registers, whose value no output reads, with their gate.
 
 The input registers at the pins, the small control registers of each unit (counts in flight, indices, flags), the uplinks, the AXI slave, the BX timer and the receive start stay on their domain's tree. Each enable comes from registers or shallow logic, because its check at the gate's clock pin lies earlier in the tree than the flip-flops' clock pins. The deepest are the pop of the readout, which ANDs the four lanes' ready and room, and the accept queue's expiry enable, an OR over 28 comparisons of nine-bit ages.
 

@@ -97,3 +97,15 @@ What was not run
 ----------------
 
 The order proof of release 1.1 (``make order-proof``) reads release 1.1's scheduler and was not made to run on release 2.0's. In a trial outside make, with copies of its harness that read the gated scheduler and its clock gates, the rule, the links and the order proved as on release 1.1, and the copy without the wait failed at steps 55 and 47.
+
+Open points of the interface description
+----------------------------------------
+
+Writing the two new benches from the interface description left these points open, and each bench takes the RTL's behaviour as stated here. They are not yet written into the description.
+
+- Whether a reset of clk_tx still held when the core leaves its own reset is counted in TX_RESETS. The reset-start test expects 0 when rst_tx_n rises at least four clk_tx cycles before rst_core_n, and 0 or 1 otherwise; the RTL gave 0.
+- RX_STATUS reads with its THROTTLE bit high after reset, where its reset column gives 0.
+- The first trigger number after the core reset is 0, as the frozen model has it.
+- The count of rows written must be 0 from a stop of the receive path to its next start, where the flag rule speaks of rows written since the start.
+- Which BX holds the first row written after a start, and whether the first word pair after a reset of clk_rx is written, cannot be seen at the ports, so the counts bench finds the boundary from the rows' contents.
+

@@ -60,3 +60,11 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 25e,"spare stage on the flow's final layout (FAIL: 261 logic cells without room for a cluster within 140 um)",,,,,,,,,,25_layout_release_2_0.rst
 25f,"spare stage with 32 blocks of rows kept free in the channels (FAIL: one cluster moved 43 um by the legalizer)",,,,,,,,,,25_layout_release_2_0.rst
 25g,"spare stage with the port registers' regions removed, 85 clusters; whole sign-off (SIGNOFF PASS after --record, 15.83 mW)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,25_layout_release_2_0.rst
+26a,"make signoff, clean clone of commit 35b2cb2, release 2.0 (SIGNOFF PASS, 31 checks; power-report-case failed for want of release 1.2's sign-off folder)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
+26b,"signoff run --release, same clone (SIGNOFF FAIL: mutants, 25 of 30 by the frozen bench alone; 30 checks passed)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
+26c,"make handoff-1.2, make handoff, make handoff-compare and make views-table-2.0, same clone (PASS)",,,,,,,,,,26_release_2_0.rst
+26d,"make signoff-1.2, make signoff-1.1 and make signoff-1.0, same clone (SIGNOFF PASS, 31, 31 and 30 checks)",,,,,,,,,,26_release_2_0.rst
+26e,"extra DRC rules on the release 2.0 layout, run of their own (0 markers in six tiles, 39 min)",,,,,,,,,0,26_release_2_0.rst
+26f,".ci/run, fresh clone of commit 35b2cb2, empty HOME (12 steps passed, 32 min on three CPUs)",,,,,,,,,,26_release_2_0.rst
+26g,"make signoff, clean clone of commit 3da0ae3, release 2.0 (SIGNOFF PASS, 31 checks, make ended with 0)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
+26h,"signoff run --release, same clone (SIGNOFF FAIL: mutants, 25 of 30)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
