@@ -12,6 +12,9 @@ Release 2.0 was built and signed off from a clean clone of commit 35b2cb2 with b
    * - 26a ``make signoff``
      - SIGNOFF PASS, 31 checks; every script, proof and test passed but ``power-report-case``, so make ended with 2
      - 36 min, from an empty build/
+   * - 26i ``.ci/run`` in a fresh clone of commit 9ce8d88 with an empty HOME, not beside the locked files
+     - 12 steps passed, 0 failed
+     - 27 min on eight CPUs
    * - 26g ``make signoff`` in a clean clone of commit 3da0ae3, the case corrected
      - SIGNOFF PASS, 31 checks, every script, proof and test passed, make ended with 0, the same final DEF
      - 57 min, from an empty build/, on five CPUs beside the other runs
@@ -127,4 +130,4 @@ The kit's extra DRC rules ran on the release layout of the working tree, the sam
 What was not run
 ----------------
 
-The density rules were not run, because no fill is drawn. The check of the hand-off SPEF against sign-off's parasitics was not repeated on release 2.0's layout. The order proof of release 1.1 was not run on release 2.0's scheduler by make.
+CI now checks release 2.0 beside the older releases and takes 27 minutes on eight CPUs, against 20 for release 1.2's nine steps, most of the rise in the mutants of release 2.0's slower bench and its two extra benches. The density rules were not run, because no fill is drawn. The check of the hand-off SPEF against sign-off's parasitics was not repeated on release 2.0's layout. The order proof of release 1.1 was not run on release 2.0's scheduler by make.

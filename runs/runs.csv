@@ -68,3 +68,4 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 26f,".ci/run, fresh clone of commit 35b2cb2, empty HOME (12 steps passed, 32 min on three CPUs)",,,,,,,,,,26_release_2_0.rst
 26g,"make signoff, clean clone of commit 3da0ae3, release 2.0 (SIGNOFF PASS, 31 checks, make ended with 0)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
 26h,"signoff run --release, same clone (SIGNOFF FAIL: mutants, 25 of 30)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
+26i,".ci/run, fresh clone of commit 9ce8d88, empty HOME (12 steps passed, 27 min on eight CPUs)",,,,,,,,,,26_release_2_0.rst
