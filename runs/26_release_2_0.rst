@@ -130,4 +130,4 @@ The kit's extra DRC rules ran on the release layout of the working tree, the sam
 What was not run
 ----------------
 
-CI now checks release 2.0 beside the older releases and takes 27 minutes on eight CPUs, against 20 for release 1.2's nine steps, most of the rise in the mutants of release 2.0's slower bench and its two extra benches. The density rules were not run, because no fill is drawn. The check of the hand-off SPEF against sign-off's parasitics was not repeated on release 2.0's layout. The order proof of release 1.1 was not run on release 2.0's scheduler by make.
+CI now checks release 2.0 beside the older releases and takes 27 minutes on eight CPUs, against 20 for release 1.2's nine steps. The density rules were not run, because no fill is drawn. The check of the hand-off SPEF against sign-off's parasitics was not repeated on release 2.0's layout. The order proof of release 1.1 was not run on release 2.0's scheduler by make.
