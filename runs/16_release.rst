@@ -1,5 +1,5 @@
 Release 1.0: make signoff from a clean checkout, the hand-off and the release run
-================================================================================
+=================================================================================
 
 ``make signoff`` was run twice from a fresh clone with build/ empty, each time in one piece: the
 whole flow from synthesis to GDS, the sign-off command, the project's seven sign-off scripts, the

@@ -119,7 +119,7 @@ in 13 minutes and wrote release 1.2's rows of runs/signoff.csv::
     SIGNOFF PASS kiruna_drs-1.2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The frozen check against release 1.1's final DEF found every item kept, with 1,734 cells added,
-none removed, moved or resized, and 694 nets rerouted. Its notes say that the spare_ exception
+none removed, moved or resized, and 694 nets rerouted. Its notes say that the ``spare_`` exception
 allowed 1,734 changes of the netlist and 168 of the clock trees, which are the spare flip-flops.
 
 Release 1.1's configuration ran whole on its own layout in the same working tree and gave SIGNOFF
