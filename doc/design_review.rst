@@ -191,7 +191,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The reset synchronizers have no reset of their own, so in a netlist run from a random start with the synchronizer's second stage at 0 the domain reset is low from the first clock edge, and a register behind a shut gate gets no edge during reset. A counter gated at its increment (TX_RESETS at tx_reset_seen) keeps its random value, so ``+test=registers`` reads it non-zero, and in the RTL the scheduler's lane group, gated at its selection, keeps its last lane at 0 instead of 3 and serves lane 1 before lane 0 after reset.
      - serious
      - Every enable of release 2.0 is ORed with the inverse of an ungated awake flip-flop of its unit, which the domain's reset clears, as the lanes' gates are (specification, Test and clock gating).
-     - sign-off's gate-level runs from random starts on both netlists, and the reset-start test (``make reset-start``), which holds every reset from the first edge, reads every counter and checks that lane 0 is served first, on the RTL and both netlists, with a spoiled gate that it must fail
+     - sign-off's gate-level runs from random starts on both netlists, the reset-start test (``make reset-start``), which holds every reset from the first edge, reads every counter and checks that lane 0 is served first, on the RTL and both netlists, with a spoiled gate that it must fail, and the reset proofs of the nine gated units from any start state (``make reset-proofs``), each with a spoiled awake term that must give a counterexample
    * - 37
      - Beside the latency-buffer channels the nearest clk_core leaves belong to the capture and row gates, so a spare flip-flop hung on the nearest leaf with room would load about 4 cycles in 120, while the spare script still counted the cluster as clocked.
      - moderate

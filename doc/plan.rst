@@ -374,7 +374,7 @@ From release 1.2 the base layers hold spare cells, so that a fix found after the
 
 The netlist's counts are of release 1.1's synthesis, with the flip-flops before their swap to scan twins. The mix of the plan had one or two tie cells. It has five, because every input of a cluster is tied and Liberty's fanout limit of 8 holds on the tie nets too.
 
-Every input of a spare is tied low, RESET_B included, so each spare flip-flop holds 0. Its clock pin is tied, not on a tree, and its outputs are open. Spare flip-flops stay outside the scan chains until a fix uses one, and the floorplan and scan check counts the design's flip-flops without them. Spare and tie cells, and the tie nets, are named spare_cNN_ (NN is the cluster) and are dont_touch.
+Every input of a spare is tied low, RESET_B included, so each spare flip-flop holds 0. Its clock pin is tied, not on a tree, and its outputs are open. Spare flip-flops stay outside the scan chains until a fix uses one, and the floorplan and scan check counts the design's flip-flops without them. Spare and tie cells, and the tie nets, are named ``spare_cNN_`` (NN is the cluster) and are dont_touch.
 
 A logic cell is a standard cell with an input, so fill, decap, antenna diodes and tie cells are none. Every logic cell and every register has a cluster centre within 150 um (Manhattan, from the cell's centre), in the macro channels and the east strip too, and every cluster has logic within 150 um. A cluster's centre is the centre of the box around its cells. Its cells lie within 20 um of its centre in x and in y. Where the free sites within 20 um of a point are too few for a cluster, as in the derandomizer channels of the east column, which are 70 to 90% full, and beside the receive FIFOs at the west edge, a cluster may reach 30 um from its centre along the rows. No spare stands in a macro keep-out (10 um), in the cell-free corridors west of the latency buffers and along the east column, in the partly filled strip east of the latency buffers, or in the east mouth of a derandomizer or frame-buffer channel, which is the channel's last 60 um and the strip east of it at the channel's height. No spare stands within 5 um of a wire of a port's net, because a tie wire beside it adds to the port's capacitance in the views (0.8 fF onto scan_in[0] in a first layout, over the 0.5 fF that the views may move).
 
@@ -436,7 +436,81 @@ Release 2.0 runs release 1.1's bench unchanged, with its twelve runs, and the pr
      - each lane's read_data changes only in the cycle after an edge at which its read_enable was high, as in the kit's model of the two-port SRAM
      - 30
 
-The proofs apply the reset by its level, so they do not show the awake term of the enables. The reset-start test covers it (tests/reset_start_tb.sv, ``make reset-start``): every reset is held low from before the first clock edge, from zero, random and test-mode starts, on the RTL and on both netlists, every counter must read 0, the status registers their reset values, and the first event after the reset must leave as lane 0's frame and then lanes 1, 2 and 3. The top level's wiring of scan_en and of the receive enables is covered by the bench, not by the proofs, and the final netlist is proved equal to release 2.0's RTL by the equivalence step and sign-off.
+The comparison proofs apply the reset by its level, so they do not show the awake terms of the enables. The reset proofs below prove them on each unit's RTL, and the reset-start test (tests/reset_start_tb.sv, ``make reset-start``) runs them on the RTL and on both netlists: every reset is held low from before the first clock edge, from zero, random and test-mode starts, every counter must read 0, the status registers their reset values, and the first event after the reset must leave as lane 0's frame and then lanes 1, 2 and 3. The top level's wiring of scan_en and of the receive enables is covered by the bench, not by the proofs, and the final netlist is proved equal to release 2.0's RTL by the equivalence step and sign-off.
+
+Each of the nine gated units is also proved to reach its reset state from any start (``make reset-proofs``). A harness holds the domain's reset pin low for the minimum length of the interface description (section Resets) and then high. For rst_core_n that is 8 clk_tx cycles, which are 24 clk_core edges, and for rst_rx_n 8 clk_rx edges. The pin reaches the unit through the domain's drs_reset_sync with test_mode at 0. Every flip-flop, every gate's latch and both synchronizer stages start free, scan_en is held at 0, and every other input is free in every step. The clock is a signal that is low in the first step and toggles at every step. The gates are modelled as in the comparison proofs, and the SRAM macros are cut at their pins with free read data.
+
+An asynchronous reset is modelled as a simulator applies it. A register takes its reset value when its reset falls, and at an edge of its own clock while the reset is low or was low just before the edge. A register whose domain reset is low from the first step therefore keeps its start value until its gated clock has an edge, which is the case of design review case 36 that the awake terms are there for. Applied by its level, the reset would clear such a register with no edge at all, and the awake terms would not matter.
+
+Every register that the RTL resets must hold its reset value in every cycle from the second clock edge after the pin falls up to the first edge after the domain reset rises. The domain reset rises at the second edge after the pin rises (edge 26 of clk_core, edge 10 of clk_rx), so the last cycle checked is the one in which the unit leaves reset. The configuration registers are compared with the reset values of the register map (interface description, section Registers). The other units are compared with their RTL's reset branch, since the interface description gives their state after reset as a whole. The harness also proves that the domain reset is low after every edge from the 2nd to the 25th of clk_core (the 9th of clk_rx) and high from the 26th (the 10th). The property ends at a fixed step, so a bounded check to that step from every start state decides it completely. Because the start is free, the result holds for every longer reset too. The flow stops before the check if a register with an asynchronous reset lies outside the cone of every assertion, or if anything but the harness's clock and edge count has a start value. No unit holds a sum wider than 24 bits, so the runs use Yices. A run of all eighteen proofs on z3 outside make gave the same verdicts.
+
+.. list-table:: Reset of each gated unit from any start state
+   :header-rows: 1
+
+   * - Unit
+     - Registers at their reset values
+     - Pin low (edges)
+     - Depth (steps)
+     - Time (s)
+     - Spoiled gate
+   * - drs_rx_control with the 12 drs_rx_fifo
+     - control, request synchronizer, awake flag, and every FIFO's input, word-pair and storage registers
+     - 8 of clk_rx
+     - 21
+     - 3
+     - storage entry 2, in every FIFO
+   * - drs_latency_buffer
+     - row, macro pins, capture, read pipeline, rows written, awake flag
+     - 24 of clk_core
+     - 53
+     - 1
+     - rows written
+   * - drs_readout
+     - waiting and current event, reads, buffer, hand-out, awake flag
+     - 24 of clk_core
+     - 53
+     - 2
+     - current event
+   * - drs_counters
+     - the nine counters with their carries, awake flag
+     - 24 of clk_core
+     - 53
+     - 2
+     - TX_RESETS
+   * - drs_derandomizer
+     - write, completed, base and read pointers, room, awake flag
+     - 24 of clk_core
+     - 53
+     - 0
+     - read pointer
+   * - drs_occupancy_predictor
+     - occupancies, queue level, reserve machine, over, throttle (high), awake flag
+     - 24 of clk_core
+     - 53
+     - 1
+     - reserve machine
+   * - drs_accept_queue
+     - every entry and expiry flag, head, write pointer, level and its flags, trigger number, input register, awake flag
+     - 24 of clk_core
+     - 53
+     - 14
+     - trigger number
+   * - drs_config_regs
+     - LATENCY, WINDOW, THROTTLE_RTT and the four rules at the register map's values, response, core_running
+     - 24 of clk_core
+     - 53
+     - 1
+     - response data and error
+   * - drs_link_scheduler
+     - sequence (last_lane at 3), frame, word, frame-buffer pointers and port, credit, sampled uplink state, read and release requests, awake flag
+     - 24 of clk_core
+     - 53
+     - 3
+     - sequence
+
+The times are those of one ``make reset-proofs`` with two units at a time, 18 s in all. ``make reset-proofs-fault`` takes the awake term out of the gate named in the table (tests/cases/reset_proofs) and requires a counterexample for each unit. Every spoiled copy fails at the second clock edge, with the domain reset low from the first step, in 6 s in all. A run outside make that took each awake term out in turn gave a counterexample for every gate except two, the receive FIFOs' word-pair gate and the scheduler's frame gate. Their enables are high through reset without it, because word_phase is low and tx_ok is low once the sampled uplink state is cleared, so those two awake terms are not needed to clear their registers.
+
+The reset proofs leave out the top level's wiring of the resets, scan_en and test_mode, and scan and test mode, in which the pin drives the domain reset directly. They leave out the units without new gates (the lanes, BX timer, receive start, uplinks and AXI slave), the SRAM contents, the netlists, which the reset-start test runs, and the function after reset, which the comparison proofs and the bench cover. The clock's fixed period of two steps loses nothing for a unit on one clock, because every register and latch takes its input from the step before a rising edge. A pin whose edges meet clock edges can be sampled low at one edge fewer (23 or 7), which the runs in make do not cover. Runs outside make with the pin low at 23 and 7 edges, and at 2, also passed.
 
 Mutants are drawn from release 2.0's RTL. Two benches of their own run beside release 1.1's as sign-off's extra benches: the reset-start test, and a bench of counts (tests/counts_tb.sv) that holds 66,536 lost accepts, so that ACCEPTS_LOST carries into its upper half, and sweeps accepts at the smallest latency across receive restarts, where an event at the boundary of the rows written must be flagged.
 

@@ -1,0 +1,1 @@
+s/\.enable(accept_q || !queue_awake)/.enable(accept_q)/

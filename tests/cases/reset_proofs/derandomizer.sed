@@ -1,0 +1,1 @@
+s/\.enable(release_valid || !derandomizer_awake)/.enable(release_valid)/

@@ -1,0 +1,1 @@
+s/\.enable(event_start || !readout_awake)/.enable(event_start)/

@@ -1,0 +1,1 @@
+s/assign entry_enable\[entry\] = (write_enable && write_address == 2'(entry)) || !rx_awake;/assign entry_enable[entry] = (write_enable \&\& write_address == 2'(entry)) || (!rx_awake \&\& entry != 2);/
