@@ -172,7 +172,11 @@ Hand-off
 Parasitics
 ~~~~~~~~~~
 
-The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower. On release 1.2's signed-off layout, flat timing of the hand-off netlist on sign-off's parasitics put the port figures up to 0.091 ns from those on the hand-off's SPEF (the hold of rx_data[15] in func at slow, where the hand-off figure is the more optimistic), and the outputs up to 0.088 ns later (throttle in func at typical). The chip should therefore keep 0.1 ns of margin on the hold of the block's inputs and on the arrival of its outputs. This comparison has not been repeated on release 2.0's layout.
+The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower.
+
+``make handoff-spef-check`` times the hand-off netlist flat on both sets of parasitics, in func and shift at every corner, each in a session of its own, and compares every port figure: the setup and hold requirement of each input and the earliest and latest arrival of each output, counted from the clock's edge at its port, so that the reference pins of the constraints do not move them. On release 2.0's layout, which release 2.0.1 keeps, the widest difference is 0.113 ns, at the hold of scan_in[6] in func at typical, where the hand-off figure is the more optimistic. Twenty-four figures of scan_in[6], scan_in[1] and rst_core_n differ by 0.100 ns or more, because the clock reaches their registers 0.10 to 0.12 ns later on sign-off's parasitics while their data paths move by 0.003 ns. The outputs arrive up to 0.088 ns later (throttle in func at typical). On release 1.2's layout the widest difference was 0.091 ns (the hold of rx_data[15] in func at slow), and the notes then asked for 0.1 ns of margin.
+
+The chip must therefore keep 0.15 ns of margin on the hold of the block's inputs and on the arrival of its outputs. The check fails when any figure differs by that margin or more, or when a figure is missing on either side, and a copy of the slow SPEF with more capacitance on the net of throttle must make it fail (``make handoff-spef-check-cases``).
 
 Timing views
 ~~~~~~~~~~~~
@@ -611,7 +615,7 @@ The chip must time again, with the views of release 2.0:
 - the drive of each of its nets into the block's inputs, against the new pin capacitances,
 - its antenna check on the wires that reach the block's pins, with the new antenna figures of the LEF.
 
-The margin of 0.1 ns on the hold of the inputs and the arrival of the outputs applies as for the earlier releases (section Parasitics).
+The margin of 0.15 ns on the hold of the inputs and the arrival of the outputs applies to release 2.0's layout, where 0.1 ns, which served the earlier releases, does not cover three inputs (section Parasitics).
 
 Spoiled views
 ~~~~~~~~~~~~~
