@@ -45,11 +45,12 @@ eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # a stage is redone when the sum of its inputs changes. the sum file is only rewritten when it
-# differs, so its date moves with the content alone.
+# differs, so its date moves with the content alone. the new sum gets a name of its own in each
+# make, because the checks of a landing run side by side and each make computes the sums again.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(FLOW) do-1_2_netlist do-1_synth
@@ -197,6 +198,9 @@ include eco/1.2/release.mk
 include release/2.0/release.mk
 include release/2.0/spares.mk
 include release/2.0/checks.mk
+include release/2.0.1/release.mk
+include release/2.0.1/order_proof.mk
+include release/2.0.1/spef_check.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include release/2.0/handoff.mk
@@ -222,21 +226,86 @@ SIGNOFF_CONFIG_1_2 := signoff/1.2/kiruna_drs.toml
 SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 
-# checks of every landing, with one closing count of the steps
-TEST_STEPS := test-function test-function-1.0 check-floorplan check-floorplan-1.2 check-floorplan-2.0 \
-  equivalence equivalence-1.2 equivalence-2.0-placed test-equivalence-fault test-early \
-  test-verification-1.1 test-verification-2.0
+# checks of every landing. the sources are made first, and the steps then run side by side,
+# TEST_JOBS at a time, the longest first, each in a make of its own with its log, result and time in
+# build/test. test-layouts makes every stage that the layout steps read, once, before they start. a
+# step keeps its own thread count (the flow 8, the simulator 2 to 4, each proof 1 to 3), and
+# TEST_JOBS follows the machine's CPUs.
+TEST := build/test
+TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $$jobs -gt 6 ] && jobs=6; echo $$jobs)
+TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done
+TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
+  equivalence-2.0-placed test-equivalence-fault test-early
+TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
+  test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 $(TEST_LAYOUT_STEPS)
 
 .PHONY: test signoff signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
+	@rm -rf $(TEST); mkdir -p $(TEST)
+	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources
+	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS:%=$(TEST)/%.result)
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if grep -qs "^step $$step passed" $(TEST)/$$step.result; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
+	for step in $(TEST_STEPS); do cat $(TEST)/$$step.result 2>/dev/null; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-test-function: release-2.0-sources
+# $(call test_step,STEP) runs a step in a make of its own. the make is named through a variable, so
+# that it takes none of the calling make's job slots and its output is printed whole at the end.
+test_make := env MAKEFLAGS= $(MAKE) --no-print-directory
+test_step = start=$$(date +%s); \
+  if $(test_make) $(1) > $(TEST)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  cat $(TEST)/$(1).log; echo "step $(1) $$result in $$(( $$(date +%s) - start )) s" | tee $(TEST)/$(1).result
+
+# the layout steps read the stages that test-layouts made, and do not start without them
+$(TEST)/%.result:
+	@mkdir -p $(TEST)
+	@$(call test_step,$*)
+
+$(TEST_LAYOUT_STEPS:%=$(TEST)/%.result): $(TEST)/test-layouts.result
+	@if grep -qs '^step test-layouts passed' $<; then $(call test_step,$(basename $(notdir $@))); \
+	else echo "step $(basename $(notdir $@)) failed: no layouts" | tee $@; fi
+
+test-layouts: $(TEST_STAGES)
+
+# the verification of releases 1.1 and 2.0 in steps that can run side by side
+test-predictor-1.1: release-1.1-sources
+	@$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-1.1.json \
+	  PREDICTOR_BENCH=$(R11_SRC)/tb VERIFICATION_DIR=$(R11)/verification
+
+test-proofs-1.0:
+	@$(MAKE) --no-print-directory proofs
+
+test-order-1.1:
+	@status=0; \
+	$(MAKE) --no-print-directory order-proof-rule || status=1; \
+	$(MAKE) --no-print-directory order-proof-fault || status=1; \
+	exit $$status
+
+# a landing proves the link rule alone on each scheduler, since the start order takes minutes
+test-order-2.0:
+	@status=0; \
+	$(MAKE) --no-print-directory order-proof-2.0 ORDER_TASKS=rule || status=1; \
+	$(MAKE) --no-print-directory order-proof-2.0-fault || status=1; \
+	exit $$status
+
+test-gating-fault: gating-proofs-fault
+
+test-reset-proofs: release-2.0-sources
+	@status=0; \
+	$(MAKE) --no-print-directory reset-proofs || status=1; \
+	$(MAKE) --no-print-directory reset-proofs-fault || status=1; \
+	exit $$status
+
+test-reset-start: release-2.0-sources
+	@status=0; \
+	$(MAKE) --no-print-directory reset-start-rtl || status=1; \
+	$(MAKE) --no-print-directory reset-start-fault || status=1; \
+	exit $$status
+
+test-function: release-2.0-sources release-2.0.1-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # release 1.0's bench on its own RTL
@@ -256,13 +325,15 @@ test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_p
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
 # of release 2.0, 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its
 # verification.
-signoff: $(STAMPS)/r20_release.done
+signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.0 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.0 check-spares-2.0-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-2.0-final || status=1; \
 	$(MAKE) --no-print-directory verification-2.0 || status=1; \
+	$(MAKE) --no-print-directory reset-proofs reset-proofs-fault || status=1; \
+	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory power-report-2.0 power-report-case || status=1; \
 	exit $$status
 
@@ -297,7 +368,7 @@ power-report-1.2:
 	  POWER_NETLIST=$(R12_RESULTS)/6_final.v POWER_OUT=build/power/1.2
 
 power-report-2.0:
-	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0 \
+	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.1 \
 	  POWER_NETLIST=$(R20)/release/results/6_final.v POWER_OUT=build/power/2.0
 
 # release 2.0's netlist with a clock leaf net left without its driver must stop the report
@@ -306,7 +377,7 @@ power-report-case:
 	expected=$$(sed -n '1s/^# fails with: //p' $$case); copy=build/power/cases/undriven_clock_net.v; \
 	sed -E -f $$case $(R20_RELEASE_RESULTS)/6_final.v > $$copy; \
 	if cmp -s $$copy $(R20_RELEASE_RESULTS)/6_final.v; then echo "undriven_clock_net: changes nothing"; exit 1; fi; \
-	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0 \
+	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.1 \
 	    POWER_NETLIST=$$copy POWER_OUT=build/power/cases/out > build/power/cases/undriven_clock_net.log 2>&1; then \
 	  echo "undriven_clock_net: the report passed a spoiled netlist"; exit 1; fi; \
 	grep -q "$$expected" build/power/cases/undriven_clock_net.log || { echo "undriven_clock_net: fails, but not with '$$expected'"; exit 1; }; \
@@ -317,6 +388,7 @@ include tests/proofs.mk
 include tests/reset_start.mk
 include tests/counts.mk
 include tests/gating/gating.mk
+include tests/reset_proofs/reset_proofs.mk
 gating-proofs gating-proofs-fault: release-2.0-sources
 include tests/mutants_2_0.mk
 proofs-2.0 proofs-2.0-fault proof-mutant-90-2.0 proof-mutant-110-2.0 proof-mutant-90-2.0-fault proof-mutant-110-2.0-fault: release-2.0-sources

@@ -80,8 +80,8 @@
   "bench": {
     "top": "kiruna_drs_tb",
     "files": [
-      "build/release-2.0/src/tb/drs_model.sv",
-      "build/release-2.0/src/tb/kiruna_drs_tb.sv"
+      "build/release-2.0.1/src/tb/drs_model.sv",
+      "build/release-2.0.1/src/tb/kiruna_drs_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -104,7 +104,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/release-2.0/src/tb/drs_model.sv",
+  "model": "build/release-2.0.1/src/tb/drs_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
