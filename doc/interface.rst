@@ -161,7 +161,7 @@ Fast commands
 
 fcmd_accept and fcmd_bx_reset are sampled at each rising edge of clk_core. The cycle that follows the sampling edge is the cycle of the command. Let E0 be the edge that samples the first fcmd_bx_reset after the core reset. BX k then holds the three cycles that follow edges E0 + 1 + 3k, E0 + 2 + 3k and E0 + 3 + 3k (slots 0, 1 and 2), and its BX number is k mod 3564 until a later fcmd_bx_reset. A later fcmd_bx_reset sampled at edge E makes the BX that starts at the next slot 0 BX number 0. If E is not a slot-2 edge (E = E0 + 3 + 3k) the pulse is counted in BX_RESET_SLIPS, and the BX number is still loaded, from the next slot 0 on.
 
-An accept in BX k (by the timeline above, whatever the BX number) with latency L and window W makes an event whose first row is the row written in BX k - L and whose BX number is the BX number of BX k minus L, modulo 3564. An accept is lost, counted in ACCEPTS_LOST, and still takes a trigger number, when the queue holds 28 entries at the start of its cycle (a pop in the same cycle does not help), or when the timer is not yet aligned. A change of LATENCY or WINDOW applies to accepts from the cycle after the register write.
+An accept in BX k (by the timeline above, whatever the BX number) with latency L and window W makes an event whose first row is the row written in BX k - L and whose BX number is the BX number of BX k minus L, modulo 3564. An accept is lost, counted in ACCEPTS_LOST, and still takes a trigger number, when the queue holds 28 entries at the start of its cycle (a pop in the same cycle does not help), or when the timer is not yet aligned. The first accept sampled after the core reset takes trigger number 0, and every later one, lost or not, takes the next number modulo 2^24 (bench run ``+test=registers`` for the first, ``+test=core_reset`` after 65,600 lost accepts). A change of LATENCY or WINDOW applies to accepts from the cycle after the register write.
 
 The throttle changes exactly four core cycles after the clk_core edge that launches the fcmd_accept which caused it. It is high from the third clk_core edge after rst_core_n falls (the reset is asserted through its synchronizer) until the receive path first starts after the reset, and while the reserve is being computed.
 
@@ -171,6 +171,10 @@ Receive channels
 rx_data and rx_valid are sampled at each rising edge of clk_rx. After the release of rst_rx_n every rx_valid must stay low until the cycle of the first word of a BX. The first cycle with any rx_valid high is word 0, the next is word 1, and words alternate from then on. A byte whose rx_valid is low is taken as 0x00. The row written in BX k holds, for each channel, the two words of one crossing, and every channel holds the same crossing.
 
 After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 0 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
+
+The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but not written, so the first row written after the next start holds the second crossing sent after the reset. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
+
+The count of rows written, which the flag rule of the specification (section Accept queue and readout) compares with each event's age, is cleared when the receive path stops and counts only the rows written since the next start. From a stop to the next start it is 0, so every event popped then is flagged, and so is every later event whose first row lies before the start (bench run ``+test=rx_reset``, three pauses of clk_rx and three resets of clk_rx, one in each accept slot).
 
 Uplinks
 -------
@@ -248,7 +252,7 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
      - RX_STATUS
      - RO
      - 0, 1, 3:2, 5:4, 6, 7, 15:8
-     - 0
+     - 0x0040
      - ALIGNED, RUNNING, START_FILL (fill at the last start, held until the next start), RX_PHASE, THROTTLE, RESERVE_READY, RESERVE (R)
    * - 0x024
      - QUEUE_LEVEL
@@ -311,7 +315,9 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
      - 0
      - core cycles with the throttle high
 
-The rules reset to RULE0 = 1 accept in 3 BX, RULE1 = 2 in 25, RULE2 = 3 in 100 and RULE3 = 4 in 240, all enabled (0x80010003, 0x80020019, 0x80030064 and 0x800400F0). With T_RTT = 255 this gives R = 8. Counters wrap at 2^32 and are cleared only by the core reset.
+The rules reset to RULE0 = 1 accept in 3 BX, RULE1 = 2 in 25, RULE2 = 3 in 100 and RULE3 = 4 in 240, all enabled (0x80010003, 0x80020019, 0x80030064 and 0x800400F0). With T_RTT = 255 this gives R = 8. Counters wrap at 2^32 and are cleared only by the core reset. RX_STATUS reads 0x0040 in and right after the core reset, with THROTTLE set, because the throttle stays high until the receive path first starts. RESERVE_READY and RESERVE (8 for the reset rules) follow once the reserve is computed (bench run ``+test=registers``).
+
+TX_RESETS counts a reset of clk_tx when the core, out of its own reset, sees link 0's uplink stop running. A reset of clk_tx that is asserted while rst_core_n holds the core in reset is not counted, whether it ends before or after the core leaves its reset (bench run ``+test=registers``, clk_tx released six cycles before the core and less than one cycle before it).
 
 Requests that meet
 ------------------

@@ -512,7 +512,27 @@ The times are those of one ``make reset-proofs`` with two units at a time, 18 s 
 
 The reset proofs leave out the top level's wiring of the resets, scan_en and test_mode, and scan and test mode, in which the pin drives the domain reset directly. They leave out the units without new gates (the lanes, BX timer, receive start, uplinks and AXI slave), the SRAM contents, the netlists, which the reset-start test runs, and the function after reset, which the comparison proofs and the bench cover. The clock's fixed period of two steps loses nothing for a unit on one clock, because every register and latch takes its input from the step before a rising edge. A pin whose edges meet clock edges can be sampled low at one edge fewer (23 or 7), which the runs in make do not cover. Runs outside make with the pin low at 23 and 7 edges, and at 2, also passed.
 
-Mutants are drawn from release 2.0's RTL. Two benches of their own run beside release 1.1's as sign-off's extra benches: the reset-start test, and a bench of counts (tests/counts_tb.sv) that holds 66,536 lost accepts, so that ACCEPTS_LOST carries into its upper half, and sweeps accepts at the smallest latency across receive restarts, where an event at the boundary of the rows written must be flagged.
+Mutants are drawn from release 2.0's RTL. Two benches of their own run beside the design's bench as sign-off's extra benches: the reset-start test, and a bench of counts (tests/counts_tb.sv) that holds 66,536 lost accepts, so that ACCEPTS_LOST carries into its upper half, and sweeps accepts at the smallest latency across receive restarts, where an event at the boundary of the rows written must be flagged. A release counts mutants by the design's own bench alone, so release 2.0.1 gives the design a bench of its own that holds these cases too.
+
+Release 2.0.1's bench is release 1.1's with a patch of its own (release/2.0.1/bench.patch). It keeps the twelve runs with their plusargs, checks and time limit, and three runs gain a phase after their own checks, or before them in the registers run. Nine runs are unchanged and print the same figures as before.
+
+.. list-table:: Runs of release 2.0.1's bench that differ from release 1.1's
+   :header-rows: 1
+
+   * - Run
+     - Added phase
+     - RTL time (s), release 1.1's bench and release 2.0.1's
+   * - ``+test=registers``
+     - every reset held low from time 0, with accepts and a BX reset sent in reset that must be ignored, and clk_tx released six cycles before the core. Every counter must read 0, THROTTLE_CYCLES must grow with the throttle high, QUEUE_LEVEL 0, RX_STATUS 0x0040 in bits 6:0 and the settings their reset values. The first event must be flagged with trigger number 0 and leave as lane 0's frame on link 0, 27 to 29 cycles after its accept, with lanes 1, 2 and 3 after it. The run then resets and continues as before
+     - 0.44 and 0.53
+   * - ``+test=rx_reset``
+     - three pauses of clk_rx and three resets of clk_rx, one in each accept slot, with one accept in every BX at W = 1 and a latency of 32 across each restart. Each event is flagged until the first clean one, which must hold a crossing sent after the restart (the second one after a reset of clk_rx), and every clean event must show the receive delay of the new START_FILL and RX_PHASE. The counters are then checked exactly
+     - 0.35 and 0.69
+   * - ``+test=core_reset``
+     - a core reset and then fcmd_accept held high for 65,600 cycles before the timer is aligned, with clk_rx and clk_tx stopped to save time. ACCEPTS and ACCEPTS_LOST must equal the model's counts, past 65,536, and traffic with an exact check of the counters follows
+     - 0.55 and 1.95
+
+The twelve runs take 15.3 s together on the RTL (sign-off's rtl_simulation_s, against 40 s). On the final netlist the core_reset run takes about 63 s and the rx_reset run about 22 s, against 21 s and 15 s before. With the design's own bench alone, sign-off catches 28 of the 30 mutants of the "all" draw and 18 of the 20 of the "control" draw, where release 1.1's bench caught 25 and 18. Mutants 6, 12 and 18 now fall to the core_reset and rx_reset runs. Of the survivors, mutant 19 (release 1.0's mutant 18) and mutants 90 and 110 are proved to change no output (``make proofs`` and ``make proofs-2.0``), and mutant 33, bit 14 of a counter's upper half stuck at 0, needs 2^30 increments. The bench still starts every register at zero on the RTL, so a counter gate without its awake term passes it there, and the test-mode starts and other release orders of the reset-start test stay in that test alone.
 
 Releases
 --------
@@ -528,3 +548,5 @@ Release 1.2 adds the spare cells of section Spare cells to the final layout of r
 Release 2.0 recovers power by clock gating (section Test and clock gating) and keeps release 1.1's function cycle for cycle at every port. Its RTL is a patch in release/2.0 that the build applies to a copy of release 1.1's sources, and its bench is release 1.1's, with the same twelve runs. Unlike the earlier releases it is a new implementation, synthesized, placed, clocked and routed anew by the flow of release 1.0 with the settings of release/2.0, inside release 1.2's boundary: the outline, the nine macros at their places and orientations, and every pin where release 1.2 has it, so that the chip places release 2.0 where release 1.2 stood. The spare clusters of section Spare cells are placed on its final layout by release 1.2's stage with its rules. Each gated unit is compared with release 1.1's unit by a formal run (section Verification of release 2.0), and the final netlist with release 2.0's RTL.
 
 The placer left most clock gates far from their groups (half of them over 100 um from their group's centre, up to 479 um), so the flow moves each gate to the centre of its flip-flops before legalization, and the tree below it is built for that group. Gates whose group spans two macro channels land in one of them. The trees are built in clusters of at most 8 sinks, because Liberty's fanout limit of 8 holds on clock nets too, with a skew bound of 0.2 ns, and each buffer is sized by its load: buf_4 at leaves whose eight clock pins stand close together, buf_8 where a leaf's wire is longer, buf_16 on the long trunks near the roots, and buf_1 and buf_2 as delay in the ungated branches of clk_core, which would otherwise arrive early against the gated ones. A gated group's subtree has one to four levels below its gate. The gates cost about 0.3 ns of insertion delay against release 1.2 (2.37 ns against 2.05 ns at the latest sink), within the limit of 2.7 ns. The east mouths of the derandomizer and frame-buffer channels are blocked for cells, because the mouth of the third derandomizer channel overflowed by 11 tracks in the first global route of a release 2.0 placement, as it had in releases 1.0 and 1.1.
+
+Release 2.0.1 is release 2.0's layout, netlists and views with a bench of its own, so that a release, which counts mutants by the design's own bench alone, reaches its bar (section Verification of release 2.0). Its RTL, constraints and flow are release 2.0's, the build makes the same final DEF and GDS, and it is signed off under its own configuration name, kiruna_drs-2.0.1, with release 2.0's limits, goals, power run and frozen table. The same release adds the reset proofs of the gated units from any start, release 1.1's order proof run by make on the gated scheduler, and a comparison of the hand-off SPEF with sign-off's parasitics on this layout.
