@@ -334,6 +334,7 @@ signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
 	$(MAKE) --no-print-directory verification-2.0 || status=1; \
 	$(MAKE) --no-print-directory reset-proofs reset-proofs-fault || status=1; \
 	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
+	$(MAKE) --no-print-directory check-layout-2.0.1 check-layout-2.0.1-case || status=1; \
 	$(MAKE) --no-print-directory power-report-2.0 power-report-case || status=1; \
 	exit $$status
 
