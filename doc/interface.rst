@@ -172,7 +172,7 @@ rx_data and rx_valid are sampled at each rising edge of clk_rx. After the releas
 
 After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 0 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
 
-The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but not written, so the first row written after the next start holds the second crossing sent after the reset. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
+The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but never written, and writing starts at the first word 0 after the core's request has crossed into clk_rx. The first row written after the next start therefore holds the second crossing sent after the reset or a later one, according to the time of the request against the words. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
 
 The count of rows written, which the flag rule of the specification (section Accept queue and readout) compares with each event's age, is cleared when the receive path stops and counts only the rows written since the next start. From a stop to the next start it is 0, so every event popped then is flagged, and so is every later event whose first row lies before the start (bench run ``+test=rx_reset``, three pauses of clk_rx and three resets of clk_rx, one in each accept slot).
 

@@ -526,7 +526,7 @@ Release 2.0.1's bench is release 1.1's with a patch of its own (release/2.0.1/be
      - every reset held low from time 0, with accepts and a BX reset sent in reset that must be ignored, and clk_tx released six cycles before the core. Every counter must read 0, THROTTLE_CYCLES must grow with the throttle high, QUEUE_LEVEL 0, RX_STATUS 0x0040 in bits 6:0 and the settings their reset values. The first event must be flagged with trigger number 0 and leave as lane 0's frame on link 0, 27 to 29 cycles after its accept, with lanes 1, 2 and 3 after it. The run then resets and continues as before
      - 0.44 and 0.53
    * - ``+test=rx_reset``
-     - three pauses of clk_rx and three resets of clk_rx, one in each accept slot, with one accept in every BX at W = 1 and a latency of 32 across each restart. Each event is flagged until the first clean one, which must hold a crossing sent after the restart (the second one after a reset of clk_rx), and every clean event must show the receive delay of the new START_FILL and RX_PHASE. The counters are then checked exactly
+     - three pauses of clk_rx and three resets of clk_rx, one in each accept slot, with one accept in every BX at W = 1 and a latency of 32 across each restart. Each event is flagged until the first clean one, which must hold a crossing sent after the restart (after a reset of clk_rx, not the first one), and every clean event must show the receive delay of the new START_FILL and RX_PHASE. The counters are then checked exactly
      - 0.35 and 0.69
    * - ``+test=core_reset``
      - a core reset and then fcmd_accept held high for 65,600 cycles before the timer is aligned, with clk_rx and clk_tx stopped to save time. ACCEPTS and ACCEPTS_LOST must equal the model's counts, past 65,536, and traffic with an exact check of the counters follows
