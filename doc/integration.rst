@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0, which implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off run 26c of release 2.0's final layout with its spare cells, in the clean clone of commit 35b2cb2 that ran ``make signoff`` (run record 26 and section Hand-off). A figure of an earlier release names that release.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0.1, which is release 2.0's layout, netlists and views with a bench of its own, so the chip needs no change from release 2.0 beyond the margin at the ports (section Parasitics). Release 2.0 implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off run 26c of release 2.0's final layout with its spare cells, in the clean clone of commit 35b2cb2 that ran ``make signoff`` (run record 26 and section Hand-off). A figure of an earlier release names that release.
 
 Clocks
 ------

@@ -69,3 +69,18 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 26g,"make signoff, clean clone of commit 3da0ae3, release 2.0 (SIGNOFF PASS, 31 checks, make ended with 0)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
 26h,"signoff run --release, same clone (SIGNOFF FAIL: mutants, 25 of 30)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,26_release_2_0.rst
 26i,".ci/run, fresh clone of commit 9ce8d88, empty HOME (12 steps passed, 27 min on eight CPUs)",,,,,,,,,,26_release_2_0.rst
+27a,"release 2.0.1 bench, sign-off's design, bench, coverage, mutants and gatesim in runs of their own (PASS; mutants 28 of 30 and 18 of 20 by the design's own bench)",,,,,,,,,,27_release_2_0_1.rst
+27b,"make reset-proofs and make reset-proofs-fault (9 proved in 18 s, 9 spoiled copies failed in 6 s)",,,,,,,,,,27_release_2_0_1.rst
+27c,"make order-proof-2.0 and make order-proof-2.0-fault (rule, links and order proved in 7 min, both copies without the wait failed)",,,,,,,,,,27_release_2_0_1.rst
+27d,"make handoff-spef-check on release 2.0's layout at a margin of 0.1 ns (FAIL: 24 figures, up to 0.113 ns at scan_in[6])",,,,,,,,,,27_release_2_0_1.rst
+27e,"make handoff-spef-check at the margin of 0.15 ns of the integration notes (PASS, widest 0.113 ns), and its spoiled SPEF (fails as it must)",,,,,,,,,,27_release_2_0_1.rst
+27f,"make test steps one by one, clean clone of commit 4e2fdc4 beside the locked files, empty HOME (12 steps passed, 23.4 min on eight CPUs)",,,,,,,,,,27_release_2_0_1.rst
+27g,".ci/run with the steps side by side, trial clone, empty HOME (18 steps passed, 21.5 min on four CPUs)",,,,,,,,,,27_release_2_0_1.rst
+27h,".ci/run, fresh clone of commit 11f1229, empty HOME (18 steps passed, 10.6 min on eight CPUs)",,,,,,,,,,27_release_2_0_1.rst
+27i,"signoff run --record on the working tree, release 2.0.1 (SIGNOFF PASS, 30 checks, record written)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
+27l,"make signoff-1.2, make signoff-1.1 and make signoff-1.0, clean clone of commit 4e2fdc4 (SIGNOFF PASS, 31, 31 and 30 checks)",,,,,,,,,,27_release_2_0_1.rst
+27j,"make signoff, clean clone of commit 7b2ab03 (SIGNOFF PASS, 31 checks; make ended with 2 on the predictor model's rx_reset run)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
+27k,"make handoff and make handoff-spef-check handoff-spef-check-cases, same clone (PASS, 14 of 15 files equal to release 2.0's, the GDS but for its dates)",,,,,,,,,,27_release_2_0_1.rst
+27m,"make signoff, clean clone of commit f94049b (SIGNOFF PASS, 31 checks, every script, proof and test passed, make ended with 0, release 2.0's final DEF)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
+27n,"signoff run --release, same clone (SIGNOFF PASS, 31 checks, mutants 28 of 30 and 18 of 20 by the design's own bench)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
+27o,".ci/run, fresh clone of commit f94049b, empty HOME (18 steps passed, 13.8 min on eight CPUs beside the release run)",,,,,,,,,,27_release_2_0_1.rst
