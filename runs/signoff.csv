@@ -55,23 +55,23 @@ kiruna_drs-1.2,setup_slack_ns,0.633282
 kiruna_drs-1.2,synth_cells,25077
 kiruna_drs-1.2,timed_endpoints,32809
 kiruna_drs-1.2,wire_length_um,2.40856e+06
-kiruna_drs-2.0.1,bench_backlog_accept_rate_mhz,1.002
-kiruna_drs-2.0.1,bench_backlog_idle_waiting_pct_link0,0.03
-kiruna_drs-2.0.1,bench_backlog_idle_waiting_pct_link1,0.02
-kiruna_drs-2.0.1,bench_backlog_link_share_pct,50
-kiruna_drs-2.0.1,bench_event_cycles,12
-kiruna_drs-2.0.1,bench_row_cycles,3
-kiruna_drs-2.0.1,bench_throttle_cycles,4
-kiruna_drs-2.0.1,cell_area_um2,679516
-kiruna_drs-2.0.1,core_area_um2,2.94471e+06
-kiruna_drs-2.0.1,die_area_um2,2.97555e+06
-kiruna_drs-2.0.1,excepted_endpoints,426
-kiruna_drs-2.0.1,exceptions,9
-kiruna_drs-2.0.1,hold_slack_ns,0.06732
-kiruna_drs-2.0.1,max_delays_ns,8.316
-kiruna_drs-2.0.1,period_ns,8.316
-kiruna_drs-2.0.1,power_mw,15.8301
-kiruna_drs-2.0.1,setup_slack_ns,0.655949
-kiruna_drs-2.0.1,synth_cells,23258
-kiruna_drs-2.0.1,timed_endpoints,32955
-kiruna_drs-2.0.1,wire_length_um,2.27633e+06
+kiruna_drs-2.0.2,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs-2.0.2,bench_backlog_idle_waiting_pct_link0,0.03
+kiruna_drs-2.0.2,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs-2.0.2,bench_backlog_link_share_pct,50
+kiruna_drs-2.0.2,bench_event_cycles,12
+kiruna_drs-2.0.2,bench_row_cycles,3
+kiruna_drs-2.0.2,bench_throttle_cycles,4
+kiruna_drs-2.0.2,cell_area_um2,679516
+kiruna_drs-2.0.2,core_area_um2,2.94471e+06
+kiruna_drs-2.0.2,die_area_um2,2.97555e+06
+kiruna_drs-2.0.2,excepted_endpoints,426
+kiruna_drs-2.0.2,exceptions,9
+kiruna_drs-2.0.2,hold_slack_ns,0.06732
+kiruna_drs-2.0.2,max_delays_ns,8.316
+kiruna_drs-2.0.2,period_ns,8.316
+kiruna_drs-2.0.2,power_mw,15.8301
+kiruna_drs-2.0.2,setup_slack_ns,0.655949
+kiruna_drs-2.0.2,synth_cells,23258
+kiruna_drs-2.0.2,timed_endpoints,32955
+kiruna_drs-2.0.2,wire_length_um,2.27633e+06

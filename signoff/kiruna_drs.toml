@@ -1,6 +1,6 @@
 include = "signoff/kiruna_drs.limits.toml"
-name = "kiruna_drs-2.0.1"
-design = "designs/kiruna_drs-2.0.1.json"
+name = "kiruna_drs-2.0.2"
+design = "designs/kiruna_drs-2.0.2.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]

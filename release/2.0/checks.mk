@@ -15,7 +15,7 @@ equivalence-2.0: $(STAMPS)/r20_release.done
 R20_CHECKS_FLOW = $(R20_RELEASE_FLOW) -f $(CURDIR)/scripts/checks.mk NUM_CORES=4 \
   CHECKS_DIR=$(CURDIR)/$(R20_CHECKS) CHECKED_DEF=$(CURDIR)/$(R20_RELEASE_RESULTS)/6_final.def \
   CHECKED_GDS=$(CURDIR)/$(R20_RELEASE_RESULTS)/6_final.gds CHECKED_RTL=$(CURDIR)/$(R20_SRC)/rtl \
-  CHECKED_PARASITICS=$(CURDIR)/build/signoff/kiruna_drs-2.0.1/parasitics \
+  CHECKED_PARASITICS=$(CURDIR)/build/signoff/kiruna_drs-2.0.2/parasitics \
   CHECKED_FLOORPLAN_LOG=$(CURDIR)/$(R20)/flow/logs/2_1_floorplan.log
 
 signoff-scripts-2.0: $(STAMPS)/r20_release.done
@@ -31,7 +31,7 @@ signoff-scripts-2.0: $(STAMPS)/r20_release.done
 # release 1.1's, and the test of a reset held from the first edge on the RTL and both netlists
 verification-2.0: release-2.0-sources release-2.0.1-sources $(STAMPS)/r20_release.done
 	@status=0; \
-	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-2.0.1.json \
+	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-2.0.2.json \
 	  PREDICTOR_BENCH=$(R201_SRC)/tb VERIFICATION_DIR=$(R20)/verification || status=1; \
 	$(MAKE) --no-print-directory proofs proofs-2.0 proofs-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-fault || status=1; \
