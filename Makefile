@@ -200,9 +200,11 @@ include release/2.0/spares.mk
 include release/2.0/checks.mk
 include release/2.0.1/release.mk
 include release/2.0.1/order_proof.mk
-include release/2.0.1/spef_check.mk
+include release/2.0.2/release.mk
+include release/2.0.2/spef_check.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include release/2.0.2/handoff.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
 
@@ -213,7 +215,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff-1.0 HANDOFF_WORK=build/handoff_work-1.0 \
-	  HANDOFF_SOURCE=$(RESULTS)
+	  HANDOFF_SOURCE=$(RESULTS) HANDOFF_EXTRACTION=flow HANDOFF_GDS=copied HANDOFF_DIGESTS=
 
 # releases
 # release 1.1 is built by the ECO of eco/1.1 on the final layout of release 1.0, which this flow
@@ -323,8 +325,10 @@ test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_p
 	signoff run $(SIGNOFF_CONFIG) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
-# of release 2.0, 1.2, 1.1 and 1.0. releases 1.2 and 1.1 share their RTL, so they share its
-# verification.
+# of release 2.0, 1.2, 1.1 and 1.0, and the hand-off of the current release with its checks.
+# releases 1.2 and 1.1 share their RTL, so they share its verification. the hand-off sessions of
+# make signoff may take every CPU, since nothing else runs beside them.
+SIGNOFF_CPUS := 0-$(shell echo $$(( $$(nproc) - 1 )))
 signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -336,6 +340,9 @@ signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
 	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory check-layout-2.0.1 check-layout-2.0.1-case || status=1; \
 	$(MAKE) --no-print-directory power-report-2.0 power-report-case || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	exit $$status
 
 signoff-1.2: $(STAMPS)/r12_final.done
@@ -369,7 +376,7 @@ power-report-1.2:
 	  POWER_NETLIST=$(R12_RESULTS)/6_final.v POWER_OUT=build/power/1.2
 
 power-report-2.0:
-	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.1 \
+	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.2 \
 	  POWER_NETLIST=$(R20)/release/results/6_final.v POWER_OUT=build/power/2.0
 
 # release 2.0's netlist with a clock leaf net left without its driver must stop the report
@@ -378,7 +385,7 @@ power-report-case:
 	expected=$$(sed -n '1s/^# fails with: //p' $$case); copy=build/power/cases/undriven_clock_net.v; \
 	sed -E -f $$case $(R20_RELEASE_RESULTS)/6_final.v > $$copy; \
 	if cmp -s $$copy $(R20_RELEASE_RESULTS)/6_final.v; then echo "undriven_clock_net: changes nothing"; exit 1; fi; \
-	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.1 \
+	if $(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=build/signoff/kiruna_drs-2.0.2 \
 	    POWER_NETLIST=$$copy POWER_OUT=build/power/cases/out > build/power/cases/undriven_clock_net.log 2>&1; then \
 	  echo "undriven_clock_net: the report passed a spoiled netlist"; exit 1; fi; \
 	grep -q "$$expected" build/power/cases/undriven_clock_net.log || { echo "undriven_clock_net: fails, but not with '$$expected'"; exit 1; }; \

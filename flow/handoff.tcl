@@ -12,10 +12,12 @@ switch $::env(HANDOFF_STEP) {
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
     write_verilog -remove_cells $::env(FILL_CELLS) $::env(HANDOFF_NETLIST)
 
-    # nominal extraction
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(HANDOFF_SPEF)
+    # nominal extraction of the router's database, when the hand-off is not the kit's extraction
+    if {$::env(HANDOFF_SPEF) ne ""} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $::env(HANDOFF_SPEF)
+    }
   }
   timing -
   constraints {
@@ -105,11 +107,26 @@ switch $::env(HANDOFF_STEP) {
     set report [open $::env(HANDOFF_HOLD_REPORT) w]
     puts $report "$::env(DESIGN_NAME) hold report"
     puts $report ""
-    puts $report [join [list \
+    set lines [list \
       "Worst hold slack in ns of each pair of launch and capture domains, in each mode at each corner," \
-      "timed on the netlist and parasitics of this hand-off with the constraints of the mode. The" \
-      "parasitics are one nominal extraction by the router, with resistance nominal and capacitance" \
-      "scaled by [join $scales {, }], so every slack below is an estimate."] \n]
+      "timed on the netlist and parasitics of this hand-off with the constraints of the mode. The"]
+    switch $::env(HANDOFF_EXTRACTION) {
+      kit {
+        lappend lines \
+          "parasitics are the kit's extraction of the final layout, by its OpenRCX rules with its via" \
+          "resistances, with resistance nominal and capacitance scaled by [join $scales {, }], as" \
+          "sign-off spreads its corners, and the rows are timed by OpenSTA, as sign-off times them."
+      }
+      flow {
+        lappend lines \
+          "parasitics are one nominal extraction by the router, with resistance nominal and capacitance" \
+          "scaled by [join $scales {, }], so every slack below is an estimate."
+      }
+      default {
+        fail "unknown extraction $::env(HANDOFF_EXTRACTION)"
+      }
+    }
+    puts $report [join $lines \n]
     puts $report ""
     puts $report $verdict
     set titles {

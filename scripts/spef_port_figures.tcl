@@ -46,14 +46,15 @@ foreach line $lines {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
+  # an input port drives the net of its own name, which get_nets -of_objects does not give for a port
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
   }
-  set net [get_nets -quiet -of_objects $pin]
   set loads 0
   # an open output, such as a spare cell's, has the net NULL
   if {[llength $net] && $net ne "NULL"} {

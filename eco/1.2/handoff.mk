@@ -9,7 +9,7 @@ HANDOFF_WORK_1_1 ?= build/handoff_work-1.1
 .PHONY: handoff-1.1 handoff-compare handoff-compare-1.1 spare-places picture-spares
 handoff-1.1:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_1) HANDOFF_WORK=$(HANDOFF_WORK_1_1) \
-	  HANDOFF_SOURCE=$(R11_RESULTS)
+	  HANDOFF_SOURCE=$(R11_RESULTS) HANDOFF_EXTRACTION=flow HANDOFF_GDS=copied HANDOFF_DIGESTS=
 
 # the views of release 1.2 against those of release 1.1, port by port, with the bars and spoiled
 # views of release 1.1 against 1.0. the spares touch no port, but their tie nets make the router
@@ -45,7 +45,8 @@ handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF)/$(HANDOFF_NAME).v
 
 handoff-compare-1.1:
 	$(MAKE) --no-print-directory handoff-compare HANDOFF=$(HANDOFF_1_1) HANDOFF_WORK=$(HANDOFF_WORK_1_1) \
-	  HANDOFF_SOURCE=$(R11_RESULTS) HANDOFF_RELEASE=1.1 HANDOFF_EARLIER=$(HANDOFF_1_0) HANDOFF_EARLIER_RELEASE=1.0
+	  HANDOFF_SOURCE=$(R11_RESULTS) \
+	  HANDOFF_EXTRACTION=flow HANDOFF_GDS=copied HANDOFF_DIGESTS= HANDOFF_RELEASE=1.1 HANDOFF_EARLIER=$(HANDOFF_1_0) HANDOFF_EARLIER_RELEASE=1.0
 
 # places of the spare and tie cells, and a picture of their clusters
 SPARES_DEF ?= $(R12_RESULTS)/6_final.def

@@ -5,12 +5,13 @@ HANDOFF_WORK_1_2 ?= build/handoff_work-1.2
 .PHONY: handoff-1.2 handoff-compare-1.2
 handoff-1.2:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_2) HANDOFF_WORK=$(HANDOFF_WORK_1_2) \
-	  HANDOFF_SOURCE=$(R12_RESULTS)
+	  HANDOFF_SOURCE=$(R12_RESULTS) HANDOFF_EXTRACTION=flow HANDOFF_GDS=copied HANDOFF_DIGESTS=
 
 # release 1.2 against release 1.1, with the bars and spoiled views of release 1.1 against 1.0
 handoff-compare-1.2:
 	$(MAKE) --no-print-directory handoff-compare HANDOFF=$(HANDOFF_1_2) HANDOFF_WORK=$(HANDOFF_WORK_1_2) \
-	  HANDOFF_SOURCE=$(R12_RESULTS) HANDOFF_RELEASE=1.2 HANDOFF_EARLIER=$(HANDOFF_1_1) HANDOFF_EARLIER_RELEASE=1.1
+	  HANDOFF_SOURCE=$(R12_RESULTS) \
+	  HANDOFF_EXTRACTION=flow HANDOFF_GDS=copied HANDOFF_DIGESTS= HANDOFF_RELEASE=1.2 HANDOFF_EARLIER=$(HANDOFF_1_1) HANDOFF_EARLIER_RELEASE=1.1
 
 # the views of release 2.0 against those of release 1.2
 # handoff-compare reads these three names, so they are set before the comparison of release 1.2

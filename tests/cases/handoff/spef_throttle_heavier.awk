@@ -1,4 +1,4 @@
-# fails with: at or over the margin of 0.150 ns, the widest [0-9.]* ns at throttle
+# fails with: at or over the margin of [0-9.]* ns, the widest [0-9.]* ns at throttle
 # the net of the throttle port gets 0.050 units more capacitance to ground at the port (56 fF in
 # the slow corner's unit of 1.12 pF), in its total and in its own line, and every other net stays
 # as written. no change exits with 1.

@@ -3,15 +3,15 @@
 ifndef OPENROAD_CMD
 
 # hand-off SPEF against sign-off's own extraction of the same layout
-SPEF_CHECK := $(R201)/spef_check
+SPEF_CHECK := $(R202)/spef_check
 SPEF_CHECK_HANDOFF ?= build/handoff
-SIGNOFF_PARASITICS ?= build/signoff/kiruna_drs-2.0.1/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/kiruna_drs-2.0.2/parasitics
 SPEF_CHECK_MODES ?= func shift
 SPEF_CHECK_CORNERS ?= slow typ fast
-# the margin that the integration notes ask the chip to keep at the ports. it was 0.1 ns up to release
-# 1.2, and release 2.0's layout needs 0.113 ns at the hold of scan_in[6].
-SPEF_CHECK_MARGIN_NS := 0.15
-SPEF_CHECK_LIST_NS := 0.020
+# the hand-off figures must lie within 0.02 ns of sign-off's, a fifth of the 0.1 ns margin that the
+# integration notes ask the chip to keep at the ports
+SPEF_CHECK_MARGIN_NS := 0.020
+SPEF_CHECK_LIST_NS := 0.005
 
 SPEF_CHECK_HANDOFF_SPEF_slow ?= $(SPEF_CHECK_HANDOFF)/kiruna_drs_slow.spef
 SPEF_CHECK_HANDOFF_SPEF_typ ?= $(SPEF_CHECK_HANDOFF)/kiruna_drs_typ.spef
@@ -45,35 +45,48 @@ $(SPEF_CHECK)/%.sum: FORCE
 .SECONDARY: $(SPEF_CHECK_SESSIONS:%=$(SPEF_CHECK)/%.sum)
 
 $(SPEF_CHECK)/%.txt: $(SPEF_CHECK)/%.sum scripts/spef_port_figures.tcl
-	@$(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/release/2.0.1/spef_check.mk do-spef-figures \
+	@$(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/release/2.0.2/spef_check.mk do-spef-figures \
 	  SPEF_MODE=$(call spef_check_part,$*,2) SPEF_CORNER=$(call spef_check_part,$*,3) \
 	  SPEF_NETLIST=$(abspath $(SPEF_CHECK_HANDOFF))/kiruna_drs.v \
 	  SPEF_SDC=$(abspath $(SPEF_CHECK_HANDOFF))/kiruna_drs_$(call spef_check_part,$*,2).sdc \
 	  SPEF_FILE=$(abspath $(call spef_check_spef,$*)) SPEF_FIGURES=$(CURDIR)/$@
 
-.PHONY: handoff-spef-check handoff-spef-check-fault handoff-spef-check-cases
+.PHONY: handoff-spef-check handoff-spef-check-fault handoff-spef-check-figure-fault handoff-spef-check-cases
 handoff-spef-check: $(SPEF_CHECK_SESSIONS:%=$(SPEF_CHECK)/%.txt) scripts/compare_spef_figures.py
 	@$(HANDOFF_PIN) $(PYTHON_EXE) scripts/compare_spef_figures.py \
 	  $(foreach scene,$(SPEF_CHECK_SCENES),--scene $(subst _, ,$(scene)) \
 	    $(SPEF_CHECK)/handoff_$(scene).txt $(SPEF_CHECK)/signoff_$(scene).txt) \
 	  --margin-ns $(SPEF_CHECK_MARGIN_NS) --list-ns $(SPEF_CHECK_LIST_NS) --table $(SPEF_CHECK)/differences.csv
 
-# spoiled hand-off SPEF
-# the case raises the capacitance of one port's net at the slow corner, and the check of func at
-# that corner must fail with the failure that the case names
-SPEF_CHECK_CASE := spef_throttle_heavier.awk
-SPEF_CHECK_SPOILED := $(R201)/spef_check_cases
+# spoiled hand-off SPEF files and figures
+# a SPEF case spoils the slow corner's hand-off SPEF, and the check of func at that corner must fail
+# with the failure that the case names. the figure case drops a row of the hand-off figures of func
+# at the slow corner before the comparison.
+SPEF_CHECK_SPEF_CASES := spef_throttle_heavier.awk spef_port_net_dropped.awk
+SPEF_CHECK_FIGURE_CASE := spef_figure_dropped.sed
+SPEF_CHECK_SPOILED := $(R202)/spef_check_cases
 
 handoff-spef-check-fault:
-	@mkdir -p $(SPEF_CHECK_SPOILED)
-	@$(call handoff_spoil,$(SPEF_CHECK_CASE),$(SPEF_CHECK_HANDOFF_SPEF_slow),$(SPEF_CHECK_SPOILED)/kiruna_drs_slow.spef) || \
+	@mkdir -p $(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)
+	@$(call handoff_spoil,$(SPEF_CHECK_CASE),$(SPEF_CHECK_HANDOFF_SPEF_slow),$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/kiruna_drs_slow.spef) || \
 	  { echo "FAIL $(SPEF_CHECK_CASE): changes nothing, or found no port net to change"; exit 1; }
-	@$(MAKE) --no-print-directory handoff-spef-check SPEF_CHECK=$(SPEF_CHECK_SPOILED) SPEF_CHECK_MODES=func \
-	  SPEF_CHECK_CORNERS=slow SPEF_CHECK_HANDOFF_SPEF_slow=$(SPEF_CHECK_SPOILED)/kiruna_drs_slow.spef
+	@$(MAKE) --no-print-directory handoff-spef-check SPEF_CHECK=$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE) SPEF_CHECK_MODES=func \
+	  SPEF_CHECK_CORNERS=slow SPEF_CHECK_HANDOFF_SPEF_slow=$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/kiruna_drs_slow.spef
+
+handoff-spef-check-figure-fault: $(SPEF_CHECK)/handoff_func_slow.txt $(SPEF_CHECK)/signoff_func_slow.txt
+	@mkdir -p $(SPEF_CHECK_SPOILED)
+	@$(call handoff_spoil,$(SPEF_CHECK_FIGURE_CASE),$(SPEF_CHECK)/handoff_func_slow.txt,$(SPEF_CHECK_SPOILED)/handoff_func_slow.txt) || \
+	  { echo "FAIL $(SPEF_CHECK_FIGURE_CASE): changes nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/compare_spef_figures.py --scene func slow $(SPEF_CHECK_SPOILED)/handoff_func_slow.txt \
+	  $(SPEF_CHECK)/signoff_func_slow.txt --margin-ns $(SPEF_CHECK_MARGIN_NS) --list-ns $(SPEF_CHECK_LIST_NS) \
+	  --table $(SPEF_CHECK_SPOILED)/differences.csv
 
 handoff-spef-check-cases:
-	@mkdir -p $(R201); failed=0; \
-	$(call handoff_must_fail,$(SPEF_CHECK_CASE),$(R201)/spef_check_cases.log,$(MAKE) --no-print-directory handoff-spef-check-fault); \
+	@mkdir -p $(SPEF_CHECK_SPOILED); failed=0; \
+	for case in $(SPEF_CHECK_SPEF_CASES); do \
+	  $(call handoff_must_fail,$$case,$(SPEF_CHECK_SPOILED)/$${case%.*}.log,$(MAKE) --no-print-directory handoff-spef-check-fault SPEF_CHECK_CASE=$$case); \
+	done; \
+	$(call handoff_must_fail,$(SPEF_CHECK_FIGURE_CASE),$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_FIGURE_CASE:.sed=.log),$(MAKE) --no-print-directory handoff-spef-check-figure-fault); \
 	[ $$failed -eq 0 ]
 
 else
