@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0.1, which is release 2.0's layout, netlists and views with a bench of its own, so the chip needs no change from release 2.0 beyond the margin at the ports (section Parasitics). Release 2.0 implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off run 26c of release 2.0's final layout with its spare cells, in the clean clone of commit 35b2cb2 that ran ``make signoff`` (run record 26 and section Hand-off). A figure of an earlier release names that release.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0.2, which is release 2.0's layout and netlists, with release 2.0.1's bench and timing views rebuilt on the kit's own parasitics (section Parasitics). The chip must take the new views and SPEF files, whose port figures moved by up to 0.135 ns from release 2.0's (section Release 2.0.2), and it keeps 0.1 ns of margin at the ports. Release 2.0 implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off that ``make signoff`` built in the clean clone of run 28e (run record 28 and section Hand-off), and those of release 2.0's views from its hand-off run 26c in the clean clone of commit 35b2cb2 (run record 26). A figure of an earlier release names that release.
 
 Clocks
 ------
@@ -125,7 +125,9 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of release 2.0's final layout, the one with its spare cells, into ``build/handoff`` and checks them. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, each view and the hold share. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases into ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``, and ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-1.2``, ``build/handoff_work-1.1`` and ``build/handoff_work-1.0`` for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is 26c, this command in the clean clone of commit 35b2cb2 that ran ``make signoff`` for release 2.0, with ``make handoff-1.2`` in the same clone (run record 26). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of release 2.0's final layout, the one with its spare cells, into ``build/handoff``, checks them and compares the checksum of every file with the release's committed list, ``release/2.0.2/handoff.sha256``. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, the GDS, each view, the hold share and the checksums. ``make signoff`` builds the hand-off with its checks, its spoiled files and the SPEF check (section Parasitics), so one clean-clone run gives every figure below. ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases as they were released, on the router's own extraction and with the dates of the run in the GDS, into ``build/handoff-2.0``, ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 2.0.1 delivered release 2.0's views. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-2.0`` and so on for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is the one in ``make signoff`` in the clean clone of run 28e (run record 28). Release 2.0's hand-off run was 26c, in the clean clone of commit 35b2cb2 (run record 26), and ``make handoff-2.0`` rebuilds its fifteen files byte for byte (run 28c). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+
+Two builds of the same commit give every hand-off file byte for byte. The SPEF files carry an empty date, and the GDS is the flow's final GDS written again by KLayout without the dates of the run, with the same library name, cells, layers and shapes. The GDS check compares the two cell by cell and shape by shape. The flow's own final GDS keeps the dates of its run.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +135,13 @@ Hand-off
    * - File
      - Contents
    * - ``kiruna_drs.gds``
-     - the layout, merged with the cell and SRAM layouts
+     - the layout, merged with the cell and SRAM layouts, without the dates of the run
    * - ``kiruna_drs.lef``
      - the abstract, with the die as its outline, the pins as placed and every layer from Metal1 to TopMetal1 blocked over the whole outline
    * - ``kiruna_drs.v``
      - the gate-level netlist, with the antenna diodes and without the fill cells
    * - ``kiruna_drs_slow.spef``, ``kiruna_drs_typ.spef``, ``kiruna_drs_fast.spef``
-     - the parasitics of each corner, estimates (below)
+     - the parasitics of each corner, the kit's extraction (below)
    * - ``kiruna_drs_func.sdc``, ``kiruna_drs_shift.sdc``
      - the constraints of each mode, as read on the layout
    * - ``kiruna_drs_MODE_CORNER.lib``
@@ -172,11 +174,31 @@ Hand-off
 Parasitics
 ~~~~~~~~~~
 
-The kit has one nominal extraction. The router extracts the final layout once with the platform's rules, and the slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, while resistance is nominal at every corner. The views and the hold report rest on these files, so every figure that they give is an estimate. Sign-off extracts with the kit's own rules and its own via resistances, and its wires come out slower.
+The kit has one nominal extraction. The hand-off extracts the final DEF in OpenROAD with the kit's OpenRCX rules, and with the resistance of every layer and via that the kit's technology LEF gives, both read from the kit where it is installed. The slow and fast SPEF files are that extraction with the capacitance unit scaled by 1.12 and 0.88, and resistance is nominal at every corner. Sign-off extracts and spreads its corners the same way, and on release 2.0's layout the three files equal sign-off's byte for byte but for the date line (run 28c).
 
-``make handoff-spef-check`` times the hand-off netlist flat on both sets of parasitics, in func and shift at every corner, each in a session of its own, and compares every port figure: the setup and hold requirement of each input and the earliest and latest arrival of each output, counted from the clock's edge at its port, so that the reference pins of the constraints do not move them. On release 2.0's layout, which release 2.0.1 keeps, the widest difference is 0.113 ns, at the hold of scan_in[6] in func at typical, where the hand-off figure is the more optimistic. Twenty-four figures of scan_in[6], scan_in[1] and rst_core_n differ by 0.100 ns or more, because the clock reaches their registers 0.10 to 0.12 ns later on sign-off's parasitics while their data paths move by 0.003 ns. The outputs arrive up to 0.088 ns later (throttle in func at typical). On release 1.2's layout the widest difference was 0.091 ns (the hold of rx_data[15] in func at slow), and the notes then asked for 0.1 ns of margin.
+The views of releases 1.0 to 2.0 rest on the router's extraction of its own database, in which the flow's RC settings leave every via between Metal1 and TopMetal2 at a tenth of the kit's resistance (2 ohm against 20 ohm on Via1 to Via4). Their wires had 0.24 times the kit's resistance in total and their clock nets 0.23 times, so the clock reached the registers up to 0.12 ns earlier than on the kit's parasitics (run record 28).
 
-The chip must therefore keep 0.15 ns of margin on the hold of the block's inputs and on the arrival of its outputs. The check fails when any figure differs by that margin or more, or when a figure is missing on either side, and a copy of the slow SPEF with more capacitance on the net of throttle must make it fail (``make handoff-spef-check-cases``).
+``make handoff-spef-check`` times the hand-off netlist flat on both sets of parasitics, in func and shift at every corner, each in a session of its own, and compares every port figure: the setup and hold requirement of each input and the earliest and latest arrival of each output, counted from the clock's edge at its port, so that the reference pins of the constraints do not move them. On release 2.0.2's files each of the 5,928 figures equals sign-off's, and the widest difference is 0.000 ns. On release 2.0's files it was 0.113 ns (the hold of scan_in[6] in func at typical), with 3,270 figures more than 0.020 ns apart. The check fails when a figure differs by 0.020 ns or more, when a figure is missing on either side, or when a net with loads has no parasitics.
+
+The chip keeps 0.1 ns of margin on the hold of the block's inputs and on the arrival of its outputs, as it did up to release 1.2.
+
+``make handoff-spef-check-cases`` spoils a copy with each case below and passes when the check fails with the failure that the case names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Spoiled file
+     - Failure
+   * - ``spef_throttle_heavier.awk``
+     - the slow SPEF, with 56 fF more on the net of throttle
+     - figures at or over the margin, the widest at throttle
+   * - ``spef_port_net_dropped.awk``
+     - the slow SPEF, without the net of rx_data[0]
+     - a net with loads without parasitics
+   * - ``spef_figure_dropped.sed``
+     - the hand-off figures of func at slow, without the setup of rx_data[0] at the rising edge
+     - a figure missing on one side
 
 Timing views
 ~~~~~~~~~~~~
@@ -196,7 +218,7 @@ A spare flip-flop that no fix has used hangs on no tree (section Spare cells), s
 
 A pair without a hold check has either no path in that mode or an asynchronous crossing. The only asynchronous crossings are those of clk_rx, which the constraints bound to one core period for setup and leave without a hold check. Their endpoints are the first stages of synchronizers, scan inputs behind lockup latches, and the latency-buffer row registers, which take receive FIFO words only at entries that the synchronized Gray write pointer shows as written.
 
-In the hand-off run of the release layout the worst hold slack was 0.119 ns in func (fast, clk_cfg to clk_cfg, at the AXI4-Lite slave's register request_address[10]) and 0.076 ns in shift (fast, clk_cfg to the port s_axi_rdata[26]), and the hold cells took 2.98% of the standard-cell area. These slacks are estimates on the hand-off's SPEF. Sign-off's worst hold slack on its own parasitics is 0.067 ns (shift, fast).
+The rows are timed by OpenSTA on the hand-off's SPEF files, as sign-off times them. In the hand-off run of the release layout the worst hold slack was 0.114 ns in func (fast, clk_cfg to clk_cfg, at the AXI4-Lite slave's register request_address[10]) and 0.067 ns in shift (fast, clk_rx to clk_core, at the latency buffer's register row[179]), which are sign-off's own worst hold slacks, and the hold cells took 2.98% of the standard-cell area. Release 2.0's report gave 0.119 ns and 0.076 ns on the router's extraction.
 
 Checks
 ~~~~~~
@@ -214,6 +236,10 @@ Checks
      - each router session that writes a view or an SDC holds exactly the Liberty files of its corner
    * - hold report
      - every mode and corner has its rows, timed on its own SPEF, and the hold share is under the specification's limit
+   * - GDS
+     - the hand-off GDS has the database unit, top cell and number of cells of the flow's final GDS, and each cell the same shapes, texts and instances on the same layers
+   * - checksums
+     - the SHA-256 of every delivered file equals the release's committed list
 
 The views check states its tolerance and the reason for it, and prints both the tolerance (0.020 ns) and the widest gap that it found. In the hand-off run of the release layout the widest gap was 0.0074 ns (hold of s_axi_wdata[2] in shift at slow). The flat timing and the view are both read with the port delays counted from the clock ports, so that they compare like with like.
 
@@ -243,6 +269,12 @@ The views check states its tolerance and the reason for it, and prints both the 
    * - ``hold_rows_estimated.sed``
      - the hold rows, with func fast marked as timed on estimated parasitics
      - rows not timed on the corner's SPEF
+   * - ``gds_box_moved.py``
+     - the hand-off GDS, with the first shape of the top cell moved by 10 nm
+     - geometry that differs from the final GDS
+   * - ``digests_gds_changed.sed``
+     - the committed list of checksums, with the last digit of the GDS's changed
+     - checksums that differ from the list
 
 Release 1.1
 -----------
@@ -401,7 +433,7 @@ Release 2.0 has the function of release 1.1, cycle for cycle at every port, and 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-compare`` compares the views of release 2.0 with those of release 1.2, rebuilt by ``make handoff-1.2``, at every table entry of every port, in both modes at every corner. A figure that moved by more than 0.1 ns, the margin that the chip keeps at the ports, and a pin capacitance that moved by more than 1% or 0.5 fF, are not failures here but changes that the chip must time again, and each is written into a table. The comparison fails on a port or an arc that only one release has, and on any text of a view that it cannot read. ``make views-table-2.0`` runs the comparison and, when it passes, gathers its tables into ``doc/views_2_0.csv``, a generated file that says so in its first line.
+``make handoff-compare-2.0`` compares the views of release 2.0, rebuilt by ``make handoff-2.0``, with those of release 1.2, rebuilt by ``make handoff-1.2``, at every table entry of every port, in both modes at every corner. A figure that moved by more than 0.1 ns, the margin that the chip keeps at the ports, and a pin capacitance that moved by more than 1% or 0.5 fF, are not failures here but changes that the chip must time again, and each is written into a table. The comparison fails on a port or an arc that only one release has, and on any text of a view that it cannot read. When it passes, it gathers its tables into ``doc/views_2_0.csv``, a generated file that says so in its first line.
 
 Each row of ``doc/views_2_0.csv`` is one figure of one port in one mode at one corner. ``arc`` is the timing type with the clock pin that it is related to, marked ``early`` for the early-time groups that the views carry beside the late ones, and ``table`` is the Liberty table. ``old`` is release 1.2's value and ``new`` release 2.0's, both at the table point where they differ most, which ``index_1`` and ``index_2`` give in the units of the view's template (transitions in ns, loads in pF). ``moved`` is the new value less the old, so a positive move is a longer setup or hold requirement at an input, or a later output or clock arrival. Pin capacitances have rows of their own in pF.
 
@@ -579,7 +611,7 @@ The views give the latency of each tree as the earliest and the latest arrival o
 Leakage
 ~~~~~~~
 
-The views carry no leakage, so ``make handoff-compare`` sums it for each corner from each release's hand-off netlist with the ``cell_leakage_power`` of every cell in that corner's Liberty files. It is reported and held to no bar. Both releases hold spare and tie cells, 1,755 in release 2.0 and 1,777 in release 1.2.
+The views carry no leakage, so ``make handoff-compare-2.0`` sums it for each corner from each release's hand-off netlist with the ``cell_leakage_power`` of every cell in that corner's Liberty files. It is reported and held to no bar. Both releases hold spare and tie cells, 1,755 in release 2.0 and 1,777 in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -615,12 +647,12 @@ The chip must time again, with the views of release 2.0:
 - the drive of each of its nets into the block's inputs, against the new pin capacitances,
 - its antenna check on the wires that reach the block's pins, with the new antenna figures of the LEF.
 
-The margin of 0.15 ns on the hold of the inputs and the arrival of the outputs applies to release 2.0's layout, where 0.1 ns, which served the earlier releases, does not cover three inputs (section Parasitics).
+With release 2.0's views, which rest on the router's extraction, the chip kept 0.15 ns of margin on the hold of the inputs and the arrival of the outputs, because 0.1 ns did not cover three inputs. Release 2.0.2's views rest on the kit's extraction and need only the 0.1 ns of the earlier releases (section Parasitics).
 
 Spoiled views
 ~~~~~~~~~~~~~
 
-``make handoff-compare`` first spoils a copy of release 2.0's func slow view with each case below and compares it with release 1.2's view, and passes only when the comparison fails with the failure that the case names. The two spoiled views of the earlier comparisons (section Release 1.2) are held to release 2.0's own func slow view instead, since only the bars catch them.
+``make handoff-compare-2.0`` first spoils a copy of release 2.0's func slow view with each case below and compares it with release 1.2's view, and passes only when the comparison fails with the failure that the case names. The two spoiled views of the earlier comparisons (section Release 1.2) are held to release 2.0's own func slow view instead, since only the bars catch them.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +666,63 @@ Spoiled views
    * - ``views_colon_lost.sed``
      - the func slow view, with the colon of the capacitance line of throttle removed
      - text that the comparison cannot read
+
+Release 2.0.2
+-------------
+
+Release 2.0.2 keeps release 2.0's layout, netlists, LEF and GDS geometry, and rebuilds the SPEF files, the timing views, the SDC files and the hold report on the kit's own extraction of that layout (section Parasitics). The chip needs no change at the boundary, but it must time the block again with the new views, because the kit's via resistances slow the clock trees and so move every figure that counts from a clock.
+
+``make views-table-2.0.2`` compares release 2.0.2's views with release 2.0's, rebuilt by ``make handoff-2.0``, at every table entry of every port, in both modes at every corner. It lists each figure that moved by 0.020 ns or more, the tolerance of the views against flat timing, and each pin capacitance that moved by more than 1% or 0.5 fF, in ``doc/views_2_0_2.csv``, a generated file with the columns of ``doc/views_2_0.csv``. In the hand-off run of the release layout 3,544 figures of 165 of the 260 ports are listed. The table below sums them up by interface over both modes and every corner, with the largest moves. A positive move is a longer requirement at an input, or a later output or clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and figures
+     - Listed
+     - Largest moves (ns)
+     - Where
+   * - clock ports, insertion delay (``max_clock_tree_path``)
+     - 48
+     - +0.122
+     - clk_core, func at typical
+   * - clock ports, minimum period and pulse width
+     - 31
+     - +0.135, -0.045
+     - scan_clk, shift at fast, and clk_rx, func at slow
+   * - rx_data and rx_valid, hold and setup
+     - 2,592
+     - +0.088, -0.080
+     - rx_data[91], func at typical
+   * - fcmd_accept, fcmd_bx_reset and the resets, hold and setup
+     - 84
+     - +0.103, -0.094
+     - rst_core_n, func at typical
+   * - scan_in, hold and setup
+     - 185
+     - +0.113, -0.101
+     - scan_in[6], func at typical
+   * - AXI4-Lite inputs, hold and setup
+     - 18
+     - +0.022, -0.030
+     - s_axi_wdata[17] and s_axi_awvalid, func at slow
+   * - up_data and throttle, clock to output
+     - 408
+     - +0.088
+     - throttle, func at typical
+   * - AXI4-Lite outputs and scan_out, clock to output
+     - 66
+     - +0.034
+     - scan_out[1], shift at fast
+   * - pin capacitances
+     - 112
+     - +6.1 fF, -5.8 fF
+     - test_mode and clk_rx
+
+Most moves follow the later clock. The trees are up to 0.12 ns longer on the kit's parasitics, so an input's hold requirement grows and its setup requirement shrinks by nearly as much, and the outputs arrive later. A few scan inputs in shift move the other way, by up to 0.049 ns (scan_in[7] at slow), where the clock of their register gained less than their data path. The chip must therefore time again:
+
+- the hold of every input and the arrival of every output, in both modes at every corner, with 0.1 ns of margin,
+- the balance of its clock tree against the new insertion delay of each domain,
+- the drive of its nets into the block's inputs, against the new pin capacitances.
 
 Layout by unit
 --------------

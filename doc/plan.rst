@@ -550,3 +550,60 @@ Release 2.0 recovers power by clock gating (section Test and clock gating) and k
 The placer left most clock gates far from their groups (half of them over 100 um from their group's centre, up to 479 um), so the flow moves each gate to the centre of its flip-flops before legalization, and the tree below it is built for that group. Gates whose group spans two macro channels land in one of them. The trees are built in clusters of at most 8 sinks, because Liberty's fanout limit of 8 holds on clock nets too, with a skew bound of 0.2 ns, and each buffer is sized by its load: buf_4 at leaves whose eight clock pins stand close together, buf_8 where a leaf's wire is longer, buf_16 on the long trunks near the roots, and buf_1 and buf_2 as delay in the ungated branches of clk_core, which would otherwise arrive early against the gated ones. A gated group's subtree has one to four levels below its gate. The gates cost about 0.3 ns of insertion delay against release 1.2 (2.37 ns against 2.05 ns at the latest sink), within the limit of 2.7 ns. The east mouths of the derandomizer and frame-buffer channels are blocked for cells, because the mouth of the third derandomizer channel overflowed by 11 tracks in the first global route of a release 2.0 placement, as it had in releases 1.0 and 1.1.
 
 Release 2.0.1 is release 2.0's layout, netlists and views with a bench of its own, so that a release, which counts mutants by the design's own bench alone, reaches its bar (section Verification of release 2.0). Its RTL, constraints and flow are release 2.0's, the build makes the same final DEF and GDS, and it is signed off under its own configuration name, kiruna_drs-2.0.1, with release 2.0's limits, goals, power run and frozen table. The same release adds the reset proofs of the gated units from any start, release 1.1's order proof run by make on the gated scheduler, and a comparison of the hand-off SPEF with sign-off's parasitics on this layout.
+
+Release 2.0.2 is release 2.0.1 with its hand-off rebuilt on the kit's own parasitics. The final DEF is extracted with the kit's rules and via resistances, as sign-off extracts it, in place of the router's extraction of its own database, whose vias had a tenth of the kit's resistance. The views, the SDC files and the hold report are written again on those files, and every hand-off file is equal byte for byte between two builds. The layout, netlists, constraints, RTL and bench are release 2.0.1's, and it is signed off as kiruna_drs-2.0.2 with release 2.0.1's limits, goals, power run and frozen table.
+
+Make targets
+------------
+
+build/ holds every result and is made afresh from the committed files. The targets below build and check each release from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make test``
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.0.2 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2 and 2.0.2, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, and the spoiled units of the formal comparison
+   * - ``make release-2.0.1-sources``
+     - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
+   * - ``make release-2.0-flow``, ``make release-2.0``
+     - the flow of release 2.0 to GDS, and its spare stage to the final layout and GDS
+   * - ``make``, ``make release-1.1``, ``make release-1.2``
+     - the flow of release 1.0 to GDS, the ECO of release 1.1 on it to GDS, and the spare stage of release 1.2 on that to GDS
+   * - ``make signoff``
+     - release 2.0.2, built and checked by the flows of releases 1.0 to 1.2, whose final layout gives the pins, the flow and the spare stage of release 2.0, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with its spoiled layouts, the floorplan check of the final layout, the predictor model, the mutant proofs, the formal comparison of the gated units with its spoiled units, the reset proofs with their spoiled awake terms, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler with its copies without the wait, the final layout against release 2.0's digests, the power report, and the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases
+   * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
+     - the same for releases 1.2, 1.1 and 1.0, from their own sources and configurations
+   * - ``make handoff``
+     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.0.2 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.0.2/handoff.sha256`` (integration notes, section Hand-off)
+   * - ``make handoff-cases``
+     - the spoiled LEF, views, constraints, hold rows, GDS and checksum list that the hand-off checks must fail
+   * - ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1``, ``make handoff-1.0``
+     - the hand-off of the earlier releases as released, on the router's extraction, in build/handoff-2.0, -1.2, -1.1 and -1.0
+   * - ``make handoff-digests-2.0.2``
+     - the committed checksums of release 2.0.2's hand-off, written again from a hand-off whose other checks passed
+   * - ``make views-table-2.0.2``, ``make handoff-compare-2.0``, ``make handoff-compare-1.2``, ``make handoff-compare-1.1``
+     - release 2.0.2's views against release 2.0's, port by port, with every figure that moved by 0.020 ns or more in ``doc/views_2_0_2.csv``, release 2.0's views against release 1.2's with the leakage of both and the table ``doc/views_2_0.csv``, and likewise release 1.2's views against 1.1's and 1.1's against 1.0's
+   * - ``make power-report-2.0``, ``make power-report-1.2``, ``make power-report-case``
+     - the power of a release's sign-off run by unit, register group and clock tree, and a spoiled netlist that must stop the report
+   * - ``make reset-proofs``, ``make reset-proofs-fault``, ``make order-proof-2.0``, ``make order-proof-2.0-fault``
+     - the reset of each gated unit from any start state and the copies with an awake term removed, and release 1.1's order proof on release 2.0's scheduler with its two copies without the wait
+   * - ``make check-layout-2.0.1``, ``make check-layout-2.0.1-case``
+     - the final DEF and GDS against the digests of release 2.0's (``release/2.0.1/layout.sha256``, the GDS without its header dates), and a DEF with one instance moved that must fail
+   * - ``make handoff-spef-check``, ``make handoff-spef-check-cases``, ``make handoff-spef-trial``
+     - every port figure of the hand-off netlist on the hand-off SPEF against sign-off's parasitics, in both modes at every corner, held to 0.020 ns, the spoiled SPEF files and figures that must fail it, and the same check on the router's own extraction with the kit's resistances, which fails (run record 28)
+   * - ``make gating-proofs``, ``make gating-proofs-fault``, ``make reset-start``, ``make reset-start-fault``, ``make counts-rtl``
+     - the formal comparison of each gated unit with release 1.1's and its spoiled units, the reset-start test on the RTL and the netlist and its spoiled gates, and the counts bench on the RTL
+   * - ``make check-spares-2.0``, ``make check-spares-2.0-cases``, ``make check-floorplan-2.0``, ``make check-floorplan-2.0-final``
+     - the spare script on release 2.0's final layout, with the gated clock leaves apart, and on its spoiled copies, and the floorplan and scan check with the macros held to release 1.2's places
+   * - ``make check-spares-1.2``, ``make check-spares-1.2-cases``, ``make global-route-1.2``
+     - the spare script on release 1.2's final layout and on its spoiled copies, and a fresh global route of the final placements of releases 1.1 and 1.2
+   * - ``make spare-places``, ``make picture-spares``, ``make picture-spares-2.0``
+     - the places of release 1.2's spare and tie cells (``doc/spares.csv``) and their map (``doc/layout_spares.png``), and the map of release 2.0's clusters in build/
+   * - ``make backlog-1.0``, ``make backlog-1.1``
+     - the backlog of design review case 21 with the release 1.1 bench on either release's RTL
+   * - ``make order-proof``, ``make order-proof-fault``, ``make model``, ``make model-fault``
+     - the proofs of the link rule and of the start order on release 1.1's scheduler, the copy without the wait that must fail them, and the Murphi model of the link choice with and without the wait (outside CI)
+   * - ``make picture-2.0``, ``make picture-1.2``, ``make picture-1.1``, ``make picture-units``, ``make congestion-map``
+     - the picture of release 2.0's final layout (``doc/layout.png``, where ``make picture-1.2`` writes release 1.2's), the region of release 1.1's change (``doc/layout_eco.png``), the standard cells by unit of release 1.0 (``doc/layout_units.png``), and the global route's demand against its capacity

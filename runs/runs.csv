@@ -84,3 +84,13 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 27m,"make signoff, clean clone of commit f94049b (SIGNOFF PASS, 31 checks, every script, proof and test passed, make ended with 0, release 2.0's final DEF)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
 27n,"signoff run --release, same clone (SIGNOFF PASS, 31 checks, mutants 28 of 30 and 18 of 20 by the design's own bench)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,27_release_2_0_1.rst
 27o,".ci/run, fresh clone of commit f94049b, empty HOME (18 steps passed, 13.8 min on eight CPUs beside the release run)",,,,,,,,,,27_release_2_0_1.rst
+28a,"make handoff-spef-trial, working build: the router's extraction of its database with the kit's via and layer resistances (FAIL at 0.020 ns, 29 figures, widest 0.025 ns at scan_in[5] setup in shift slow)",,,,,,,,,,28_release_2_0_2.rst
+28b,"make handoff, working build: the kit's extraction of the final DEF in OpenROAD, hold rows timed by the router (PASS; hold row of s_axi_rdata[26] 0.002 ns in shift fast, sign-off 0.090 ns)",,,,,,,,,,28_release_2_0_2.rst
+28c,"make handoff, handoff-cases, handoff-spef-check and its cases, handoff-2.0 and the views tables, working build, hold rows timed by OpenROAD (PASS; SPEF check widest 0.000 ns; release 2.0's 15 files rebuilt byte for byte)",,,,,,,,,,28_release_2_0_2.rst
+28d,"signoff run --record, working build (SIGNOFF PASS kiruna_drs-2.0.2, figures equal to release 2.0.1's)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,28_release_2_0_2.rst
+28e,"make signoff, clean clone of commit a56f109 (SIGNOFF PASS, 31 checks, every script, proof and hand-off check passed, 15 hand-off files equal to the committed checksums, release 2.0's final DEF, make ended with 0)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,28_release_2_0_2.rst
+28f,"signoff run --release, same clone (SIGNOFF PASS, 31 checks)",6311,23258,0.656,0.000,0.067,0,1629931,55,0,28_release_2_0_2.rst
+28g,"make handoff-2.0, views-table-2.0.2, handoff-spef-trial, handoff-1.2 and handoff-compare-2.0, same clone (both committed views tables written again unchanged; trial FAIL as in 28a)",,,,,,,,,,28_release_2_0_2.rst
+28h,"make signoff-1.2, signoff-1.1, signoff-1.0 and handoff-1.2, -1.1, -1.0, second clean clone of commit a56f109 (SIGNOFF PASS for each; hand-offs equal to the earlier builds in 14 of 15 files, the GDS but for its dates)",,,,,,,,,,28_release_2_0_2.rst
+28i,".ci/run, fresh clone of commit a56f109, empty HOME (18 steps passed, 10.6 min with 15 CPUs beside run 28h)",,,,,,,,,,28_release_2_0_2.rst
+28j,".ci/run, fresh clone of commit a56f109, empty HOME, eight CPUs alone (18 steps passed, 12.2 min)",,,,,,,,,,28_release_2_0_2.rst

@@ -1,0 +1,349 @@
+Kiruna-DRS releases
+===================
+
+Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator, is kept as a series of releases of one flat block, ``kiruna_drs``. Each release is built from its own files and signed off under its own configuration, and a later release adds a patch, a stage or a bench of its own while the earlier releases' sources stay unchanged. One clean clone therefore rebuilds every release and signs each off to its own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Configuration
+     - Signed off by
+     - Figures from
+   * - 1.0
+     - the design as first signed off
+     - ``signoff/1.0/kiruna_drs.toml``, named kiruna_drs, with rtl/, tb/ and ``design.json``
+     - ``make signoff-1.0``
+     - clean clone of commit 778162a (run record 16)
+   * - 1.1
+     - functional ECO of the link scheduler on release 1.0's routed database, for design review case 21
+     - ``signoff/1.1/kiruna_drs.toml``, named kiruna_drs-1.1, with ``designs/kiruna_drs-1.1.json``
+     - ``make signoff-1.1``
+     - clean clone of commit 024bd98 (run record 20)
+   * - 1.2
+     - spare cells on release 1.1's final layout
+     - ``signoff/1.2/kiruna_drs.toml``, named kiruna_drs-1.2
+     - ``make signoff-1.2``
+     - clean clone of commit 132093b, layout of commit 7156bee (run record 22)
+   * - 2.0
+     - power recovery by clock gating, a new layout inside release 1.2's boundary
+     - none of its own, since its layout is release 2.0.1's (it was signed off as kiruna_drs-2.0)
+     - ``make signoff`` builds its layout
+     - clean clone of commit 35b2cb2 (run record 26), release commit 4e2fdc4
+   * - 2.0.1
+     - release 2.0's layout with a bench of its own
+     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.1, with ``designs/kiruna_drs-2.0.1.json`` (both renamed for release 2.0.2)
+     - ``make signoff``
+     - clean clone of commit f94049b (run record 27), release commit f06115a
+   * - 2.0.2
+     - release 2.0.1 handed off on the kit's own parasitics, with a hand-off equal between builds
+     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.2, with ``designs/kiruna_drs-2.0.2.json``
+     - ``make signoff``
+     - clean clone of commit a56f109 (run record 28)
+
+Release 1.0
+-----------
+
+Release 1.0 is the design as first signed off. Its sources are rtl/, tb/ and ``design.json``, ``make`` builds its flow to GDS, and ``make signoff-1.0`` signs it off under ``signoff/1.0/kiruna_drs.toml``. Its release figures come from ``make signoff`` and ``signoff run --release`` in the clean clone of commit 778162a (run record 16).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the link rule of the scheduler for design review case 21 and no other unit. It is a functional ECO on release 1.0's routed database, and its RTL and bench changes are patches in eco/1.1 that the build applies to a copy of release 1.0's sources. ``make release-1.1`` builds it to GDS and ``make signoff-1.1`` signs it off under ``signoff/1.1/kiruna_drs.toml`` with ``designs/kiruna_drs-1.1.json``. Its figures come from the clean clone of commit 024bd98 (run record 20). The start order of each lane's frames is proved on its RTL (run record 19).
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of release 1.1's final layout and changes nothing else. The stage is in eco/1.2, ``make release-1.2`` builds it to GDS and ``make signoff-1.2`` signs it off under ``signoff/1.2/kiruna_drs.toml``. Its own figures stand in run record 22, from the clean clone of commit 132093b on the layout of commit 7156bee.
+
+Release 2.0
+-----------
+
+Release 2.0 recovers power by clock gating. The register groups that hold their value in most cycles at the workload are clocked only when they load, so the block draws 15.83 mW at the bench's sustained 1 MHz workload against release 1.2's 29.08 mW, under the goal of 20.0 mW. The block stands on about 30,000 modules of the detector, so each milliwatt saved is about 30 W of supply and cooling.
+
+The function is release 1.1's, cycle for cycle at every port. The boundary is release 1.2's, with the outline, the nine macros at their places and orientations, and every pin where release 1.2 has it, so the chip places release 2.0 where release 1.2 stood. Synthesis, placement, clock trees and routing are new, so the chip takes release 2.0's views (integration notes, section Release 2.0, and ``doc/views_2_0.csv``). The RTL is release 1.1's with the patch ``release/2.0/rtl.patch``, and the flow is release 1.0's with the settings of release/2.0. The spare clusters of release 1.2's stage are placed on its final layout. ``make release-2.0-flow`` builds the flow to GDS and ``make release-2.0`` the spare stage to the final layout and GDS.
+
+Release 2.0 was signed off as kiruna_drs-2.0 in the clean clone of commit 35b2cb2 (run record 26), and the release is commit 4e2fdc4. Its release run failed one bar, because ``signoff run --release`` counts mutants by the design's own bench alone, which was release 1.1's bench, and that bench caught 25 of the 30 mutants of the "all" draw (83.3%). Release 2.0 has no configuration of its own any more, since its layout is release 2.0.1's, and the record rows of kiruna_drs-2.0 were removed.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the same layout, netlists and views and a bench of its own, so that the release bar on mutants, which counts the design's own bench alone, is met. The bench is release 1.1's with the patch ``release/2.0.1/bench.patch``, built by ``make release-2.0.1-sources``. The release also adds formal proofs that each gated unit reaches its reset state from any start, release 1.1's order proof on the gated scheduler by make, a check of the hand-off SPEF against sign-off's parasitics, and checks of a landing that run side by side.
+
+It was signed off by ``make signoff`` under ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.1, with ``designs/kiruna_drs-2.0.1.json``. Its figures come from ``make signoff`` and ``signoff run --release`` in a clean clone of commit f94049b with build/ empty, which built release 2.0's final DEF byte for byte and its GDS record for record (run record 27). The GDS bytes differ only in the dates that the GDS writer stamps into each library and structure header, and ``make check-layout-2.0.1`` leaves them out of its digest. The release is commit f06115a.
+
+Release 2.0.2
+-------------
+
+Release 2.0.2 is release 2.0.1 with its hand-off rebuilt on the kit's own parasitics. The hand-off of releases 1.0 to 2.0 rested on the router's extraction of its own database, in which the flow's RC settings give every via a tenth of the kit's resistance, so the clock trees were up to 0.12 ns faster than on sign-off's parasitics and the views promised the chip up to 0.113 ns more than sign-off gives. Release 2.0.1 answered with 0.15 ns of margin at the ports. Release 2.0.2 extracts the final DEF with the kit's OpenRCX rules and via resistances, as sign-off does, and writes the views, the SDC files and the hold report on those files, so every port figure equals sign-off's and the chip keeps 0.1 ns of margin. Every hand-off file is equal byte for byte between two builds, the GDS is written without the dates of the run, and ``release/2.0.2/handoff.sha256`` holds the checksums that ``make handoff`` compares. ``make signoff`` builds the hand-off and runs its checks. The layout, netlists, RTL, constraints and bench are release 2.0.1's, and the final DEF is release 2.0's byte for byte.
+
+It is signed off by ``make signoff`` under ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.2, with ``designs/kiruna_drs-2.0.2.json`` and release 2.0.1's limits, goals, power run and frozen table. Its figures come from ``make signoff`` and ``signoff run --release`` in a clean clone of commit a56f109 with build/ empty (run record 28). The views that moved from release 2.0's are listed in ``doc/views_2_0_2.csv`` and summed up in the integration notes, section Release 2.0.2.
+
+Figures of the current layout
+-----------------------------
+
+Timing is flat, since the block has one level. Setup and hold are sign-off's own figures, with extracted parasitics and 5% OCV. The figures are release 2.0.1's, from the clean-clone run of commit f94049b, and equal release 2.0's, since the layout is the same. Release 1.2's figures stand beside them where they moved. Release 2.0.2 gives the same figures on the same layout (run record 28), and the hold share and hold slacks of its hand-off report are now sign-off's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Status
+   * - Power at the workload run
+     - at most 20.0 mW (goal power_mw)
+     - 15.83 mW (release 1.2: 29.08 mW)
+     - closed
+   * - Setup, slow corner (1.08 V, 125 C), both modes
+     - slack >= 0
+     - +0.656 ns (func), +15.512 ns (shift), and +2.610 and +2.915 ns in func at typical and fast
+     - closed
+   * - Hold, slow, typical and fast corners, both modes
+     - slack >= 0
+     - func +0.359, +0.196 and +0.114 ns, shift +0.294, +0.146 and +0.067 ns (slow, typical, fast)
+     - closed
+   * - Hold buffers and delay cells
+     - under 8% of standard-cell area
+     - 2.98% (1,588 hold buffers and 519 delay cells, release 1.2: 1.83%)
+     - closed
+   * - Insertion delay per domain
+     - at most 2.7 ns
+     - 2.371 ns at the latest sink and 2.245 ns as sign-off's clock latency (release 1.2: 2.050 and 1.971 ns)
+     - closed
+   * - Skew within each domain
+     - at most 0.5 ns
+     - 0.362 ns as the widest spread of a tree and 0.290 ns as sign-off's clock skew
+     - closed
+   * - Accept to throttle
+     - at most 6 core cycles
+     - 4 cycles (``FIGURE throttle_cycles``)
+     - closed
+   * - Occupancy update
+     - one cycle
+     - 1 cycle (``FIGURE occupancy_update_cycles`` of the predictor model, in every bench run on release 2.0's RTL)
+     - closed
+   * - Mutants by the design's own bench, as a release counts them
+     - at least 85% of the "all" draw and 70% of the "control" draw (sign-off's bars)
+     - 93.3% (28 of 30) and 90% (18 of 20), against 83.3% and 90% with release 1.1's bench
+     - closed
+   * - Row and event throughput
+     - 3 and 12 core cycles
+     - 3 and 12 cycles
+     - closed
+   * - Backlog of design review case 21
+     - at least 99% of the two links' bound (0.992 MHz at 80 bytes per accept), a share of at least 48% for the smaller link, and idle fill under 1% while the other link holds a waiting frame
+     - 1.002 MHz, 50.0%, 0.03% and 0.02%
+     - closed
+   * - Start order of each lane's frames at up_data
+     - strictly later clk_tx edges, on either link
+     - checked in every bench run on the RTL and both netlists, proved on release 1.1's RTL (run record 19), and release 2.0's scheduler proved equal to it (run record 24)
+     - closed
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.051% (0.611 mV at 15.8 mW)
+     - closed
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers of the kit's main rules, 0 of its extra rules in a run of their own on the same layout, LVS clean
+     - closed
+   * - Global route
+     - no overflow
+     - 0 tracks over the adjusted capacity (run record 25)
+     - closed
+   * - Boundary of release 1.2
+     - ports, pins, pin order and outline kept (sign-off's frozen check), and every macro at release 1.2's place and orientation (floorplan check)
+     - kept
+     - closed
+   * - Spare cells (specification, section Spare cells)
+     - every logic cell and register within 150 um of a cluster, cells within 20 um of their cluster's centre (30 um along the rows where free sites are too few), none in a keep-out, corridor or channel mouth or within 5 um of a port's net, and the mix by type
+     - 85 clusters, logic within 147.5 um and registers within 143.0 um, spread at most 17.8 um, 0 in a barred region, 25,420 um2 (3.74% of the standard-cell area)
+     - closed
+   * - Size
+     - about 31,000 cells planned, corrected to the synthesized size at ACCEPT_DEPTH 28, and at most 52,000 cells
+     - 23,258 synthesized cells and 6,311 flip-flops, 5,846 of them behind 131 clock gates (release 1.2: 25,077 cells, 3,275 flip-flops behind 33 gates)
+     - closed
+   * - Outline
+     - 1.5:1, 52% utilization at the floorplan, die area at most 2,976,000 um2 (fixed at RTL freeze)
+     - release 1.2's die, 1,410.72 x 2,109.24 um (2,975,547 um2), 51.3% at the floorplan and 55.4% final with the spares
+     - closed
+
+The insertion delay, the spread of each tree and the hold share come from the project's own sign-off scripts on the sign-off run's parasitics. The occupancy update comes from the predictor model, and every other figure from the sign-off command.
+
+Older releases
+--------------
+
+Releases 1.2, 1.1 and 1.0 were signed off again in the clean clone of commit 35b2cb2 that signed off release 2.0, each under its own configuration and from its own sources (run record 26), and again from main's files in a clean clone of commit a56f109 for release 2.0.2 (run 28h). Each gave its own SIGNOFF PASS and figures, held by the record check to within 2% of its rows in runs/signoff.csv. The table gives the figures of run record 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - Synthesized cells
+   * - 1.2
+     - +0.633
+     - +0.096
+     - 29.08
+     - 25,077
+   * - 1.1
+     - +0.633
+     - +0.096
+     - 29.07
+     - 25,077
+   * - 1.0
+     - +0.633
+     - +0.096
+     - 29.26
+     - 25,815
+
+``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` gave each older release its own SIGNOFF PASS and figures once more in a clean clone of commit 4e2fdc4 (run record 27). The later commits leave those releases' sources, configurations, scripts and record rows as they are.
+
+Power
+-----
+
+Power is sign-off's, from the whole workload run (340 us) on the final netlist with extracted parasitics. ``make power-report-2.0``, and ``make power-report-1.2`` for release 1.2, sum its instance figures by unit, by register group and by clock tree (scripts/power_report.py, run records 23 and 25).
+
+.. list-table:: Power by sign-off's groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2
+     - Release 2.0
+   * - sequential
+     - 14.663
+     - 5.369
+   * - clock
+     - 8.040
+     - 4.331
+   * - macros
+     - 4.488
+     - 4.481
+   * - combinational
+     - 1.888
+     - 1.649
+   * - leakage
+     - 0.010
+     - 0.010
+   * - total
+     - 29.079
+     - 15.830
+
+.. list-table:: Power by unit (mW, flip-flops, gates and the unit's logic)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 2.0
+   * - receive FIFOs
+     - 3.590
+     - 1.653
+   * - latency buffer
+     - 2.252
+     - 0.772
+   * - readout
+     - 2.205
+     - 0.148
+   * - four lanes, gated in both
+     - 1.569
+     - 1.570
+   * - counters
+     - 1.500
+     - 0.033
+   * - link scheduler
+     - 1.153
+     - 0.730
+   * - accept queue
+     - 1.001
+     - 0.439
+   * - predictor
+     - 0.624
+     - 0.045
+   * - four derandomizers
+     - 0.585
+     - 0.084
+   * - configuration registers
+     - 0.193
+     - 0.046
+   * - AXI slave, uplinks, BX timer, receive control and start, muxes and synchronizers
+     - 0.810
+     - 0.819
+   * - clock trees of clk_core and clk_rx above the gates
+     - 6.969
+     - 2.444
+   * - clock trees below the gates
+     - 0.695
+     - 1.191
+   * - clock trees of clk_tx, clk_cfg and scan_clk
+     - 0.305
+     - 0.361
+   * - repair, hold and port buffers, scan lockups and scan enable
+     - 1.144
+     - 1.011
+   * - latency-buffer, frame-buffer and derandomizer macros
+     - 4.488
+     - 4.481
+
+Sign-off status
+---------------
+
+Release 2.0.1's status, which release 2.0.2 keeps on the same layout and adds to below: the installed sign-off command gave SIGNOFF PASS for release 2.0.1 (kiruna_drs-2.0.1) in the clean clone of commit f94049b, with 31 checks passed, the lock compared, the record within its bars and the frozen check against release 1.2's final layout. ``signoff run --release`` gives SIGNOFF PASS on the same layout. Nothing stands in signoff/pending.
+
+The same ``make signoff`` passed every check of the project's own:
+
+- the seven sign-off scripts,
+- the spare script with its four spoiled layouts, and the floorplan check of the final layout,
+- the predictor model on release 2.0.1's bench,
+- the formal comparison of the nine gated units with release 1.1's, with its spoiled units,
+- the reset proofs of the nine units from any start, with their spoiled awake terms,
+- the reset-start test on the RTL and both netlists, with its spoiled gates,
+- release 1.1's order proof on the gated scheduler, with its two copies without the wait,
+- the proofs of mutants 18 and 90 of release 1.0 and of mutants 90 and 110 of release 2.0,
+- the power report.
+
+``make handoff`` and ``make handoff-spef-check`` passed in a clean clone of commit 7b2ab03, which built the same layout with the bench before its last correction. Fourteen of the fifteen hand-off files are release 2.0's byte for byte, and the GDS is equal but for its dates. ``make check-layout-2.0.1`` holds the final DEF and GDS to release 2.0's digests. The kit's extra DRC rules ran to the end on this layout in release 2.0's run of their own (six tiles, 39 min) with no marker.
+
+Release 2.0.2 (kiruna_drs-2.0.2) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit a56f109, with the same figures, and the same ``make signoff`` passed every check above and the hand-off's: the abstract, the GDS against the final GDS, the six views against flat timing, the hold share, the checksums of the fifteen files against ``release/2.0.2/handoff.sha256``, the eight spoiled hand-off files, the SPEF check at 0.020 ns (widest difference 0.000 ns) and its three cases (run record 28). ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` gave the older releases' own SIGNOFF PASS in a clean clone of the same commit. Nothing stands in signoff/pending.
+
+Open items
+----------
+
+Release 2.0.2 closes the first item of release 2.0.1 below, since its views rest on the kit's extraction and equal sign-off's at every port, and the chip keeps 0.1 ns of margin. It closes the second for the hand-off, whose GDS is written without dates and equals between builds, while the flow's own final GDS still carries them. Release 2.0.2 leaves open:
+
+- The flow's own final GDS carries the run dates in its 429 library and structure headers, so it differs between builds in those bytes. The flow does not change in release 2.0.2, and the hand-off GDS is written without them.
+- The layout stages and the ECO stage keep the router's extraction of its own database, whose vias have a tenth of the kit's resistance, so the flow's final report reads setup 0.07 ns better than sign-off at the worst func path and 0.28 ns better at the worst shift path (run record 28). A release that changes the layout must give the stages the kit's via resistances or keep that margin.
+
+Items of release 2.0.1, both closed by release 2.0.2 as above:
+
+- The hand-off SPEF is up to 0.113 ns more optimistic than sign-off's parasitics at the hold of scan_in[6], scan_in[1] and rst_core_n, because their registers' clock arrives 0.10 to 0.12 ns later on sign-off's wires. The views are release 2.0's and do not change in release 2.0.1, so the integration notes ask the chip for 0.15 ns of margin at the ports in place of 0.1 ns, and ``make handoff-spef-check`` holds the views to that margin.
+- The final GDS of a build is not equal to release 2.0's byte for byte, because the GDS writer of the flow stamps the time of the run into the 429 library and structure headers. Every other byte is equal, and the final DEF is equal byte for byte. The flow is release 2.0's and does not change in release 2.0.1.
+
+Known weaknesses and what was not checked
+-----------------------------------------
+
+These stand for release 2.0.1 on release 2.0's layout, and for release 2.0.2, which adds the last four.
+
+- The gates cost about 0.3 ns of insertion delay (2.371 ns against 2.050 ns), which leaves 0.33 ns to the limit of 2.7 ns. Hold repair on the routed design put in 843 buffers for 47 endpoints, so the hold cells take 2.98% against 1.83%.
+- Every port figure moved with the new layout, 5,761 figures by more than the chip's 0.1 ns margin or the capacitance bars (up to 0.91 ns at up_data[3] in shift), so the chip must time the block again with the new views.
+- The formal comparison of the gated units applies the reset by its level, and the reset proofs apply it as a simulator does, by a model of the asynchronous reset that the project wrote for the proofs. That model rests on its spoiled copies and on a small gated counter, on which the level model passes the spoiled copy and this one fails it. The reset proofs check the RTL of the nine gated units alone, from the second clock edge after the pin falls until the unit leaves reset, with the pin low for exactly the minimum length, and not a pin sampled one edge short. Two awake terms, of the receive FIFOs' word-pair gate and of the scheduler's frame gate, are not needed, because those enables are high through reset without them, so no check would notice their removal. The proofs hold scan_en at 0, cut the SRAMs at their pins, and prove the scheduler under the assumption that a derandomizer's output changes only after a read of it, as the kit's model does. The top level's wiring is covered by the bench only.
+- Release 2.0.1's bench starts every register at zero on the RTL, so a counter gate without its awake term passes it there and is caught only by the reset-start test and the reset proofs. The test-mode starts and other release orders of the reset-start test are not in the bench, whose plusargs are fixed. Gate-level runs from random starts repeat the RTL's stimulus, since they do not change the bench's own random choices.
+- The order proof on release 2.0's scheduler carries release 1.1's assumptions, with scan_en at 0 and the gate cell as a latch and an AND. A landing proves the link rule alone, and ``make signoff`` the rule, the links and the order.
+- Mutants 90 and 110 of release 2.0 survive the control draw, and ``make proofs-2.0`` proves by k-induction that neither changes an output. Mutant 110 holds a readout buffer entry's load condition at 1, which differs only before the readout is awake.
+- Synthesis removes the readout's current-event registers, whose value no output reads, with their gate, so the netlist has 131 of the RTL's 132 gates.
+- The spare stage needs room that release 2.0's placement did not leave in the macro channels, so the flow keeps 32 blocks of rows free there until the stage. It also removes the port registers' placement regions before the stage, because the stage's legalizer treated them as barred. A spare flip-flop needs an ungated clock leaf with room, yet 65 clusters have a gated clk_core leaf nearer than any ungated one, and the farthest ungated clk_core leaf with room is 727.8 um from its cluster, so a metal-only fix with a spare flip-flop will often need a long clock wire or a new leaf from a spare buffer.
+- The placer treats a partial blockage as a full one, so the 40% landing strip east of the latency buffers and the blocked channel mouths hold no cells.
+- The spares are tested only as they stand, tied, with open outputs and no clock. No fix has been made with them.
+- The hand-off SPEF is the kit's one nominal extraction with its capacitance scaled to the corners, as sign-off's is, so the corner spread rests on the kit's nominal rules alone. The SPEF check compares it with sign-off's parasitics of the same layout, and it allows the 1,490 drivers without parasitics that drive nothing.
+- The density rules were not run, because no fill is drawn.
+- The throttle and the four occupancies are compared with the model in every cycle only in the RTL runs of the predictor model, since the sign-off bench may not reach inside the design.
+- The equivalence step and sign-off compare with scan_en = 0, so scan shift rests on the scan simulation. Sign-off's own RTL comparison leaves 5 of 21,435 compare points (bits of the scheduler's map count) to 20,000 random cycles.
+- The four-state simulation cannot see an unknown that an ``if`` turns into its else branch.
+- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, and 12.2 minutes for release 2.0.2 with the same steps (run 28j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it.
+- The weaknesses of the earlier releases that concern their own layouts and proofs stand in run record 22 and in the run record of each release.
+- The hand-off extraction and the hold rows run in OpenROAD, not in the router, because the router's extractor stayed 0.025 ns from sign-off's port figures and its timer read one output hold 0.088 ns below sign-off's (tools/README.rst). The SPEF check now compares two runs of the same extraction, so it proves that the hand-off equals sign-off's parasitics, and it cannot find a fault that both share, such as one in the kit's rules.
+- The committed checksums were written from the hand-off of the working build folder (run 28c), whose layout came from an earlier build of release 2.0, and the clean clone's ``make signoff`` matched every one of them. That is two builds of the release 2.0.2 hand-off, one of them from a clean clone.
+- The GDS check compares the two files as KLayout reads them, cell by cell with their shapes, texts and instances on each layer, and not their bytes, which differ because KLayout writes the records in an order of its own.
+- The hand-offs of releases 1.0 to 2.0 (``make handoff-1.0`` to ``make handoff-2.0``) keep their GDS with the dates of the run, as they were released.
