@@ -202,9 +202,13 @@ include release/2.0.1/release.mk
 include release/2.0.1/order_proof.mk
 include release/2.0.2/release.mk
 include release/2.0.2/spef_check.mk
+include release/2.1/release.mk
+include release/2.1/checks.mk
+include release/2.1/timing.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include release/2.0.2/handoff.mk
+include release/2.1/handoff.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
 
@@ -241,7 +245,7 @@ TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equ
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
   test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 $(TEST_LAYOUT_STEPS)
 
-.PHONY: test signoff signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@rm -rf $(TEST); mkdir -p $(TEST)
 	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources
@@ -329,9 +333,30 @@ test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_p
 # releases 1.2 and 1.1 share their RTL, so they share its verification. the hand-off sessions of
 # make signoff may take every CPU, since nothing else runs beside them.
 SIGNOFF_CPUS := 0-$(shell echo $$(( $$(nproc) - 1 )))
-signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
+signoff: $(STAMPS)/r21_release.done release-2.0.1-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-2.1 || status=1; \
+	$(MAKE) --no-print-directory check-spares-2.1 check-spares-2.1-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-2.1-final || status=1; \
+	$(MAKE) --no-print-directory check-layout-2.1 check-layout-2.1-case || status=1; \
+	$(MAKE) --no-print-directory verification-2.1 || status=1; \
+	$(MAKE) --no-print-directory reset-proofs reset-proofs-fault || status=1; \
+	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
+	$(MAKE) --no-print-directory power-report-2.1 || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-2.1 correlation-2.1-cases || status=1; \
+	exit $$status
+
+# release 2.0.2, release 2.0's layout handed off on the kit's parasitics
+SIGNOFF_CONFIG_2_0_2 := signoff/2.0.2/kiruna_drs.toml
+R202_SPEF_CHECK = SPEF_CHECK=$(R202)/spef_check SPEF_CHECK_SPOILED=$(R202)/spef_check_cases \
+  SPEF_CHECK_HANDOFF=$(HANDOFF_2_0_2) SIGNOFF_PARASITICS=build/signoff/kiruna_drs-2.0.2/parasitics
+signoff-2.0.2: $(STAMPS)/r20_release.done release-2.0.1-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_2_0_2) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.0 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.0 check-spares-2.0-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-2.0-final || status=1; \
@@ -340,9 +365,10 @@ signoff: $(STAMPS)/r20_release.done release-2.0.1-sources
 	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory check-layout-2.0.1 check-layout-2.0.1-case || status=1; \
 	$(MAKE) --no-print-directory power-report-2.0 power-report-case || status=1; \
-	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases $(R202_HANDOFF) HANDOFF_DIGESTS=$(R202_HANDOFF_DIGESTS) \
+	  HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check $(R202_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases $(R202_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	exit $$status
 
 signoff-1.2: $(STAMPS)/r12_final.done

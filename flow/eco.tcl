@@ -16,6 +16,11 @@ proc extract {} {
   read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
+# a release can extract the routed design by a script of its own
+if {[info exists ::env(ECO_EXTRACT_TCL)] && $::env(ECO_EXTRACT_TCL) ne ""} {
+  source $::env(ECO_EXTRACT_TCL)
+}
+
 proc misses {} {
   return [list \
     [sta::worst_slack -max] [sta::worst_slack -min] \
@@ -186,7 +191,11 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
   global_route -end_incremental
 } else {
   repair_design_helper
-  repair_timing_helper
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+  } else {
+    repair_timing_helper
+  }
 
   # a hold buffer with a long wire to a macro input can break the slew limit there, so the
   # slews are repaired once more behind the hold repair

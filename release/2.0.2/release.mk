@@ -2,4 +2,4 @@
 R202 := build/release-2.0.2
 
 # the hand-off of this release is held to the digests of its committed list
-HANDOFF_DIGESTS ?= release/2.0.2/handoff.sha256
+R202_HANDOFF_DIGESTS := release/2.0.2/handoff.sha256

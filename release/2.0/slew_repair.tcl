@@ -12,6 +12,11 @@ proc extract {} {
   read_spef $::env(RESULTS_DIR)/5_5_slew.spef
 }
 
+# a release can extract the routed design by a script of its own
+if {[info exists ::env(ECO_EXTRACT_TCL)] && $::env(ECO_EXTRACT_TCL) ne ""} {
+  source $::env(ECO_EXTRACT_TCL)
+}
+
 # slews on extracted wires
 # the repairs on the routed design size their hold buffers on estimated wires. one buffer that
 # fed two frame-buffer inputs 200 um apart came out at 0.56 ns against the limit of 0.60 ns once
