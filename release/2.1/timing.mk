@@ -1,0 +1,119 @@
+# the flow's last report of release 2.1 and its correlation with sign-off. this file is read twice:
+# by the root Makefile, which orders the sessions, and by the flow's make, which gives each session
+# the libraries of its corner.
+ifndef OPENROAD_CMD
+
+# the kit's extraction of the final layout and its timing in openroad, one mode and corner a session
+R21_TIMING := $(R21)/timing
+R21_TIMING_MODES := func shift
+R21_TIMING_CORNERS := slow typ fast
+R21_TIMING_SCENES := $(foreach mode,$(R21_TIMING_MODES),$(R21_TIMING_CORNERS:%=$(mode)_%))
+R21_TIMING_CAP_SCALE_slow := 1.12
+R21_TIMING_CAP_SCALE_typ := 1
+R21_TIMING_CAP_SCALE_fast := 0.88
+R21_TIMING_FLOW = $(R21_RELEASE_FLOW) -f $(CURDIR)/release/2.1/timing.mk NUM_CORES=4 TIMING_DIR=$(CURDIR)/$(R21_TIMING)
+
+.PHONY: release-2.1-timing correlation-2.1 correlation-2.1-cases
+release-2.1-timing: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
+
+$(R21_TIMING)/parasitics/nominal.spef: $(STAMPS)/r21_release.done flow/handoff_parasitics.tcl
+	$(R21_TIMING_FLOW) do-final-extraction
+
+$(R21_TIMING)/parasitics/%.spef: $(R21_TIMING)/parasitics/nominal.spef
+	@grep -q '^\*C_UNIT 1 PF$$' $< || { echo "FAIL final timing: no unit line '*C_UNIT 1 PF' in $<"; exit 1; }
+	sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(R21_TIMING_CAP_SCALE_$*) PF/' $< > $@
+
+define r21_timing_scene
+$(R21_TIMING)/$(1)_$(2).tsv: $(R21_TIMING)/parasitics/$(2).spef flow/final_timing.tcl constraints/kiruna_drs.sdc \
+    constraints/kiruna_drs_shift.sdc
+	$$(R21_TIMING_FLOW) do-final-timing TIMING_MODE=$(1) TIMING_CORNER=$(2)
+endef
+$(foreach mode,$(R21_TIMING_MODES),$(foreach corner,$(R21_TIMING_CORNERS),$(eval $(call r21_timing_scene,$(mode),$(corner)))))
+
+# the flow's last report against sign-off's, endpoint by endpoint, and the estimates of the global
+# route against the final extraction
+R21_GRT_ESTIMATES := $(R21)/flow/estimates
+correlation-2.1: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
+	@status=0; \
+	$(PYTHON_EXE) scripts/compare_endpoints.py --signoff build/signoff/kiruna_drs-2.1/timing --flow $(R21_TIMING) \
+	  --csv $(R21_TIMING)/endpoints.csv || status=1; \
+	$(PYTHON_EXE) scripts/correlate_estimates.py --grt-def $(R21_GRT_ESTIMATES)/5_1_grt.def \
+	  --final-def $(R21_RELEASE_RESULTS)/6_final.def \
+	  $(foreach corner,slow fast,--corner $(corner) $(R21_GRT_ESTIMATES)/grt_$(corner).tsv $(R21_GRT_ESTIMATES)/grt_$(corner).spef \
+	    $(R21_TIMING)/func_$(corner).tsv $(R21_TIMING)/parasitics/$(corner).spef) \
+	  --corner typ $(R21_GRT_ESTIMATES)/grt_slow.tsv $(R21_GRT_ESTIMATES)/grt_slow.spef \
+	    $(R21_TIMING)/func_typ.tsv $(R21_TIMING)/parasitics/typ.spef \
+	  --csv $(R21_TIMING)/estimates.csv || status=1; \
+	exit $$status
+
+# spoiled copies of the flow's tables and of the estimates, each of which must fail with the line
+# that its first comment names
+CORRELATION_CASES := tests/cases/correlation
+R21_CORRELATION_CASES := $(R21)/cases/correlation
+correlation-2.1-cases: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
+	@rm -rf $(R21_CORRELATION_CASES); mkdir -p $(R21_CORRELATION_CASES); failed=0; \
+	for entry in endpoints_capture_later.awk:func_slow endpoints_row_dropped.sed:shift_fast \
+	    endpoints_slack_unread.sed:func_typ endpoints_row_unknown.sed:shift_slow missing:shift_typ; do \
+	  case=$${entry%%:*}; file=$${entry#*:}.tsv; copy=$(R21_CORRELATION_CASES)/$${case%.*}; \
+	  mkdir -p $$copy; cp $(R21_TIMING)/*.tsv $$copy/; \
+	  if [ $$case = missing ]; then rm $$copy/$$file; expected="no file"; \
+	  else \
+	    expected=$$(sed -n '1s/^# fails with: //p' $(CORRELATION_CASES)/$$case); \
+	    case $$case in *.awk) awk -f $(CORRELATION_CASES)/$$case $(R21_TIMING)/$$file > $$copy/$$file;; \
+	      *) sed -E -f $(CORRELATION_CASES)/$$case $(R21_TIMING)/$$file > $$copy/$$file;; esac; \
+	    if cmp -s $(R21_TIMING)/$$file $$copy/$$file; then echo "$$case: changes nothing"; failed=1; continue; fi; \
+	  fi; \
+	  if $(PYTHON_EXE) scripts/compare_endpoints.py --signoff build/signoff/kiruna_drs-2.1/timing --flow $$copy \
+	      --csv $$copy.csv > $$copy.log 2>&1; then echo "$$case: the check passed a spoiled input"; failed=1; \
+	  elif grep -q "^FAIL.*$$expected" $$copy.log; then echo "$$case: fails as it must"; grep -h "^FAIL.*$$expected" $$copy.log; \
+	  else echo "$$case: fails, but not with '$$expected'"; grep -h '^FAIL' $$copy.log; failed=1; fi; \
+	done; \
+	def=$(R21_RELEASE_RESULTS)/6_final.def; tsv=$(R21_TIMING)/func_slow.tsv; spef=$(R21_TIMING)/parasitics/slow.spef; \
+	for entry in sink_clk_rx_later.awk:tsv spef_resistance_halved.awk:spef spef_net_dropped.awk:spef \
+	    def_connection_cut.sed:def missing:spef; do \
+	  case=$${entry%%:*}; kind=$${entry#*:}; grt_def=$$def; grt_tsv=$$tsv; grt_spef=$$spef; \
+	  eval original=\$$$$kind; copy=$(R21_CORRELATION_CASES)/$${case%.*}.$$kind; \
+	  if [ $$case = missing ]; then expected="no SPEF"; \
+	  else \
+	    expected=$$(sed -n '1s/^# fails with: //p' $(CORRELATION_CASES)/$$case); \
+	    case $$case in *.awk) awk -f $(CORRELATION_CASES)/$$case $$original > $$copy;; \
+	      *) sed -E -f $(CORRELATION_CASES)/$$case $$original > $$copy;; esac; \
+	    if cmp -s $$original $$copy; then echo "$$case: changes nothing"; failed=1; continue; fi; \
+	  fi; \
+	  case $$kind in def) grt_def=$$copy;; tsv) grt_tsv=$$copy;; spef) grt_spef=$$copy;; esac; \
+	  if $(PYTHON_EXE) scripts/correlate_estimates.py --grt-def $$grt_def --final-def $$def \
+	      --corner slow $$grt_tsv $$grt_spef $$tsv $$spef --csv $$copy.csv > $$copy.log 2>&1; then \
+	    echo "$$case: the check passed a spoiled input"; failed=1; \
+	  elif grep -q "^FAIL.*$$expected" $$copy.log; then echo "$$case: fails as it must"; grep -h "^FAIL.*$$expected" $$copy.log; \
+	  else echo "$$case: fails, but not with '$$expected'"; grep -h '^FAIL' $$copy.log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+else
+
+TIMING_LIBS_slow = $(SLOW_LIB_FILES)
+TIMING_LIBS_typ = $(TYP_LIB_FILES)
+TIMING_LIBS_fast = $(FAST_LIB_FILES)
+TIMING_SDC_func = $(PROJECT_DIR)/constraints/kiruna_drs.sdc
+TIMING_SDC_shift = $(PROJECT_DIR)/constraints/kiruna_drs_shift.sdc
+
+.PHONY: do-final-extraction do-final-timing
+do-final-extraction:
+	@mkdir -p $(TIMING_DIR)/parasitics
+	HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SPEF=$(TIMING_DIR)/parasitics/nominal.spef.new HANDOFF_ODB= \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/handoff_parasitics.tcl \
+	  > $(TIMING_DIR)/parasitics/extraction.log 2>&1 || \
+	  { tail -n 20 $(TIMING_DIR)/parasitics/extraction.log; echo "FAIL final timing: no extraction"; exit 1; }
+	mv $(TIMING_DIR)/parasitics/nominal.spef.new $(TIMING_DIR)/parasitics/nominal.spef
+
+do-final-timing:
+	FINAL_DEF=$(RESULTS_DIR)/6_final.def FINAL_SPEF=$(TIMING_DIR)/parasitics/$(TIMING_CORNER).spef \
+	  FINAL_LIBS="$(TIMING_LIBS_$(TIMING_CORNER))" FINAL_SDC=$(TIMING_SDC_$(TIMING_MODE)) \
+	  FINAL_TSV=$(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).tsv.new \
+	  FINAL_REPORT=$(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).rpt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_DIR)/final_timing.tcl \
+	  > $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).log 2>&1 || \
+	  { grep '^FAIL\|^Error\|ERROR' $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).log; exit 1; }
+	mv $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).tsv.new $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).tsv
+
+endif
