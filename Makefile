@@ -200,9 +200,9 @@ include release/2.0/spares.mk
 include release/2.0/checks.mk
 include release/2.0.1/release.mk
 include release/2.0.1/order_proof.mk
+include release/2.1/release.mk
 include release/2.0.2/release.mk
 include release/2.0.2/spef_check.mk
-include release/2.1/release.mk
 include release/2.1/checks.mk
 include release/2.1/timing.mk
 include flow/handoff.mk
@@ -239,9 +239,9 @@ SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 # TEST_JOBS follows the machine's CPUs.
 TEST := build/test
 TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $$jobs -gt 6 ] && jobs=6; echo $$jobs)
-TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done
+TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done $(STAMPS)/r21_global_place.done
 TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
-  equivalence-2.0-placed test-equivalence-fault test-early
+  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
   test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 $(TEST_LAYOUT_STEPS)
 
@@ -323,10 +323,12 @@ test-equivalence-fault:
 	@if $(MAKE) --no-print-directory equivalence-fault; then echo "a spoiled netlist passed"; exit 1; fi
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
-test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_place.done
+test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_place.done \
+    $(STAMPS)/r21_global_place.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
-	signoff run $(SIGNOFF_CONFIG) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
+	signoff run $(SIGNOFF_CONFIG_2_0_2) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
+	signoff run $(SIGNOFF_CONFIG) --early $(R21_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.1
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
 # of release 2.0, 1.2, 1.1 and 1.0, and the hand-off of the current release with its checks.

@@ -14,6 +14,7 @@ DELAY_CELL = "sg13g2_dlygate4sd3_1"
 TIE_CELL = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+SPARE_BUFFER = "sg13g2_buf_4"
 SHARE_LIMITS = (3.0, 4.5)
 DELAY_REACH = 150.0
 
@@ -294,6 +295,75 @@ def clock_leaves(design, cells, drivers, pin_net, prefix, gates=None):
     return leaves, lost
 
 
+def read_usable(paths, scenes):
+    """Gives each clock net of the tables its domain, whether it is gated, its sinks and, in each mode
+    and corner, the window of its domain and the arrivals of a spare flip-flop on it, directly or
+    through one buffer, at no extra wire with the delay per um of wire. Each clock tap gets its
+    domain, its net and whether it lands within its domain's window in every mode and corner."""
+    wanted = {"mode", "corner", "net", "domain", "kind", "gated", "sinks", "window_earliest", "window_latest",
+              "direct_earliest", "buffered_earliest", "direct_latest_zero", "buffered_latest_zero",
+              "latest_per_um", "direct", "tap"}
+    found = collections.defaultdict(dict)
+    for path in paths:
+        header = None
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.rstrip("\n").split("\t")
+                if words[0] == "mode":
+                    header = {name: index for index, name in enumerate(words)}
+                    if not wanted <= set(header):
+                        raise Unreadable(f"{path} line {number} lacks {', '.join(sorted(wanted - set(header)))}")
+                    continue
+                if header is None or len(words) != len(header):
+                    raise Unreadable(f"{path} line {number} does not match its header")
+                row = {name: words[index] for name, index in header.items()}
+                scene = f"{row['mode']}:{row['corner']}"
+                tap = row["kind"] == "tap"
+                if row["direct"] not in ("yes", "no") or row["gated"] not in ("yes", "no") \
+                        or not row["sinks"].isdigit() or tap == (row["tap"] == "-"):
+                    raise Unreadable(f"{path} line {number} has no yes or no, no sink count, or a tap "
+                                     "name that does not match its kind")
+                try:
+                    figures = tuple(float(row[name]) for name in (
+                        "window_earliest", "window_latest", "direct_earliest", "direct_latest_zero",
+                        "buffered_earliest", "buffered_latest_zero", "latest_per_um"))
+                except ValueError:
+                    raise Unreadable(f"{path} line {number} has a figure that is not a number")
+                key = ("tap", row["tap"]) if tap else ("net", row["net"])
+                if key in found[scene]:
+                    raise Unreadable(f"{path} line {number} repeats {row['tap'] if tap else row['net']} in {scene}")
+                found[scene][key] = ((row["domain"], row["gated"] == "yes", int(row["sinks"]),
+                                      row["net"] if tap else None), figures, row["direct"] == "yes")
+    missing = [scene for scene in scenes if not found.get(scene)]
+    if missing:
+        raise Unreadable(f"no rows for {', '.join(missing)} in {', '.join(paths)}")
+    keys = set().union(*(set(found[scene]) for scene in scenes))
+    uneven = sorted(key for key in keys if any(key not in found[scene] for scene in scenes))
+    if uneven:
+        raise Unreadable(f"{plural(len(uneven), uneven[0][0])} not in every mode and corner, such as {uneven[0][1]}")
+    nets, taps = {}, {}
+    for key in keys:
+        entries = [found[scene][key] for scene in scenes]
+        fixed = entries[0][0]
+        if any(entry[0] != fixed for entry in entries):
+            raise Unreadable(f"{key[1]} changes its domain, gating, sinks or net between modes and corners")
+        if key[0] == "tap":
+            taps[key[1]] = (fixed[0], fixed[3], not fixed[1] and all(entry[2] for entry in entries))
+        else:
+            nets[key[1]] = (fixed[0], fixed[1], fixed[2], [entry[1] for entry in entries])
+    return nets, taps
+
+
+def lands(figures, wire):
+    """Whether a spare flip-flop at the end of wire um lands within the window in every mode and
+    corner, directly or through its buffer."""
+    for earliest, latest, direct_earliest, direct_zero, buffered_earliest, buffered_zero, per_um in figures:
+        if not ((direct_earliest >= earliest and direct_zero + per_um * wire <= latest)
+                or (buffered_earliest >= earliest and buffered_zero + per_um * wire <= latest)):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
@@ -309,6 +379,13 @@ def main():
     parser.add_argument("--csv", help="cluster table for the integration notes")
     parser.add_argument("--gated-apart", action="store_true",
                         help="count clock access to ungated leaves only and list gated leaves apart")
+    parser.add_argument("--usable", nargs="+", metavar="TSV",
+                        help="usable-clock tables of the layout, together holding every mode and corner; clock "
+                             "access then counts only ungated nets with room that are usable in all of them, for "
+                             "every domain with a register within the radius")
+    parser.add_argument("--scenes", nargs="+", default=["func:slow", "func:typ", "func:fast", "shift:slow",
+                                                       "shift:typ", "shift:fast"],
+                        help="modes and corners that the usable-clock tables must hold")
     args = parser.parse_args()
 
     failed = []
@@ -327,6 +404,13 @@ def main():
     except (OSError, ValueError, IndexError, Unreadable) as error:
         fail("input", str(error))
         return verdict()
+    usable = None
+    if args.usable:
+        try:
+            usable, taps = read_usable(args.usable, args.scenes)
+        except (OSError, Unreadable) as error:
+            fail("usable clocks", str(error))
+            return verdict()
     unit = design["unit"]
     components, nets = design["components"], design["nets"]
 
@@ -538,6 +622,7 @@ def main():
         fail("scan", f"{plural(len(chained), 'spare flip-flop')} in a scan chain, {chained[0]}")
 
     # clock leaves with room
+    limit_access = args.radius * unit
     gates = {} if args.gated_apart else None
     leaves, lost = clock_leaves(design, cells, drivers, pin_net, args.prefix, gates)
     if lost:
@@ -555,6 +640,95 @@ def main():
         summary[key]["access"] = {
             domain: min((abs(px - x) + abs(py - y) for px, py in open_points[domain]), default=None)
             for domain in DOMAINS}
+
+    # usable clock nets and clock taps
+    # a spare flip-flop can take a net only where it lands within its domain's window in every mode
+    # and corner, and where the net has room. the extra wire runs from the net's nearest pin to the
+    # farthest spare flip-flop or buffer of the cluster, and the distance shown is the cluster
+    # centre's. a clock tap within the radius serves a cluster without a usable net, since a fix
+    # takes the tap itself. only the domains with a register within the radius of a cluster count
+    # for it, and the table shows these figures in place of the leaves' above.
+    if usable is not None:
+        strangers = sorted(net for net in usable if net not in nets)
+        leaf_nets = {net for net, _, _ in leaves}
+        unlisted = sorted(leaf_nets - set(usable))
+        if strangers:
+            fail("usable clocks", f"{plural(len(strangers), 'net')} of the tables not in {args.layout}, "
+                 f"such as {bare(strangers[0])}")
+        if unlisted:
+            fail("usable clocks", f"{plural(len(unlisted), 'clock leaf net')} of the layout not in the tables, "
+                 f"such as {bare(unlisted[0])}")
+        lost_taps = sorted(tap for tap, (_, net, _) in taps.items()
+                           if tap not in boxes or (tap, "CLK") not in pin_net or bare(pin_net[(tap, "CLK")]) != net)
+        if lost_taps:
+            fail("usable clocks", f"{plural(len(lost_taps), 'clock tap')} of the tables not in {args.layout} "
+                 f"on the net they name, such as {bare(lost_taps[0])}")
+        if failed:
+            return verdict()
+        candidates = collections.defaultdict(list)
+        usable_count = collections.Counter()
+        for net, (domain, gated, sinks, figures) in usable.items():
+            if not gated and sinks < args.fanout and lands(figures, 0.0):
+                usable_count[domain] += 1
+                candidates[domain].append(([centre(boxes[c]) for c, _ in nets[net] if c in boxes], figures))
+        tap_points = collections.defaultdict(list)
+        for tap, (domain, _, fits) in taps.items():
+            if fits:
+                tap_points[domain].append(centre(boxes[tap]))
+        domain_registers = collections.defaultdict(list)
+        for net, domain, _ in leaves:
+            domain_registers[domain] += [centre(boxes[c]) for c, p in nets[net] if c in boxes
+                                         and not c.startswith(args.prefix)
+                                         and prefixed(components[c][0], REGISTER_CLOCK_PINS) == p]
+
+        def nearest(points, x, y):
+            return min(abs(px - x) + abs(py - y) for px, py in points)
+
+        far = []
+        served = collections.defaultdict(collections.Counter)
+        farthest_served = collections.defaultdict(dict)
+        for key in order:
+            x, y = summary[key]["x"], summary[key]["y"]
+            ends = [centre(boxes[c]) for c in clusters[key] if components[c][0] in (SPARE_FLOP, SPARE_BUFFER)]
+            needed = [d for d in DOMAINS if any(abs(px - x) + abs(py - y) <= limit_access
+                                                for px, py in domain_registers[d])]
+            summary[key]["needed"] = needed
+            summary[key]["usable"] = dict.fromkeys(DOMAINS)
+            summary[key]["by tap"] = set()
+            for domain in needed:
+                by_net = None
+                for pins, figures in candidates[domain]:
+                    distance = nearest(pins, x, y)
+                    if distance > limit_access or (by_net is not None and distance >= by_net):
+                        continue
+                    wire = max((nearest(pins, ex, ey) for ex, ey in ends), default=distance)
+                    if wire <= limit_access and lands(figures, wire / unit):
+                        by_net = distance
+                by_tap = nearest(tap_points[domain], x, y) if tap_points[domain] else None
+                if by_net is not None:
+                    summary[key]["usable"][domain] = by_net
+                    served[domain]["net"] += 1
+                    kind = "net"
+                elif by_tap is not None and by_tap <= limit_access:
+                    summary[key]["usable"][domain] = by_tap
+                    summary[key]["by tap"].add(domain)
+                    served[domain]["tap"] += 1
+                    kind = "tap"
+                else:
+                    summary[key]["usable"][domain] = by_tap
+                    far.append((math.inf if by_tap is None else by_tap, key, domain))
+                    continue
+                distance = summary[key]["usable"][domain]
+                if distance > farthest_served[domain].get(kind, (-1, None))[0]:
+                    farthest_served[domain][kind] = (distance, key)
+        if far:
+            distance, key, domain = max(far)
+            fail("clock access", f"{plural(len({k for _, k, _ in far}), 'cluster')} farther than "
+                 f"{args.radius:g} um from a usable net or clock tap of a domain with a register within "
+                 f"{args.radius:g} um ({len(far)} of {sum(len(summary[k]['needed']) for k in order)} cluster "
+                 f"domains), farthest c{key} "
+                 + (f"{domain} {distance / unit:.1f} um from a tap" if distance < math.inf
+                    else f"{domain} without any usable net or tap"))
 
     # gated leaves with room
     # a spare flip-flop on a gated leaf loads only while that gate is open, so these leaves are
@@ -593,13 +767,18 @@ def main():
     rows = []
     for key in order:
         entry = summary[key]
-        access = ["" if entry["access"][d] is None else f"{entry['access'][d] / unit:.1f}" for d in DOMAINS]
+        shown = entry["access"] if usable is None else entry["usable"]
+        access = ["" if shown[d] is None else f"{shown[d] / unit:.1f}" for d in DOMAINS]
+        if usable is not None:
+            access = [a if a or d not in entry["needed"] else "none" for a, d in zip(access, DOMAINS)]
         rows.append([f"c{key}", f"{entry['x'] / unit:.1f}", f"{entry['y'] / unit:.1f}",
                      f"{max(entry['spread']) / unit:.1f}", len(clusters[key]),
                      "yes" if entry["types"][DELAY_CELL] else "no"] + access)
+        marked = access if usable is None else [
+            a + " t" if a and d in entry["by tap"] else a for a, d in zip(access, DOMAINS)]
         line = (f"{rows[-1][0]:8} {rows[-1][1]:>7} {rows[-1][2]:>7} {entry['spread'][0] / unit:8.1f} "
                 f"{entry['spread'][1] / unit:8.1f} {rows[-1][4]:5} {rows[-1][5]:>5}  "
-                + " ".join(f"{a or 'none':>8}" for a in access))
+                + " ".join(f"{a or ('-' if usable is not None else 'none'):>8}" for a in marked))
         if gates is not None:
             gated = entry["gated"]
             apart = ["", "", "", ""] if gated is None else [
@@ -612,7 +791,7 @@ def main():
             with open(args.csv, "w", newline="") as stream:
                 writer = csv.writer(stream)
                 writer.writerow(["cluster", "centre_x_um", "centre_y_um", "spread_um", "cells", "delay_cell"]
-                                + [f"{d}_leaf_um" for d in DOMAINS]
+                                + [f"{d}_{'usable' if usable is not None else 'leaf'}_um" for d in DOMAINS]
                                 + (["gated_leaf_um", "gated_domain", "gate", "enable"] if gates is not None else []))
                 writer.writerows(rows)
         except OSError as error:
@@ -643,6 +822,19 @@ def main():
               f"{args.fanout} sinks, farthest from a cluster by an ungated leaf "
               + (f"{max(distances) / unit:.1f} um" if distances else "none")
               + f", {plural(lost, 'cluster')} whose nearest leaf with room is gated")
+    if usable is not None:
+        for domain in DOMAINS:
+            nets_of = [entry for entry in usable.values() if entry[0] == domain]
+            needing = sum(1 for k in order if domain in summary[k]["needed"])
+            reached = {kind: f"{distance / unit:.1f} um (c{key})"
+                       for kind, (distance, key) in farthest_served[domain].items()}
+            print(f"{domain}: {plural(len(nets_of), 'tree net')}, {sum(1 for e in nets_of if not e[1])} ungated, "
+                  f"{usable_count[domain]} ungated with room usable in {len(args.scenes)} modes and corners, "
+                  f"{plural(sum(1 for e in taps.values() if e[0] == domain), 'clock tap')}; "
+                  f"{needing} clusters with a register within {args.radius:g} um, {served[domain]['net']} served "
+                  f"by a net (farthest {reached.get('net', 'none')}), {served[domain]['tap']} by a tap "
+                  f"(farthest {reached.get('tap', 'none')}), "
+                  f"{needing - served[domain]['net'] - served[domain]['tap']} unserved")
     if gates is not None and nested:
         print(f"{plural(len(nested), 'clock gate')} below another gate, such as {bare(nested[0])}")
     for kind, name in farthest.items():

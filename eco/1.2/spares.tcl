@@ -1,19 +1,27 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 1_1_final.odb 1_1_final.sdc
+# with SPARE_PLAN_POINTS set, the cover only plans the cluster points on the design already loaded
+# and writes them to that file, so that clock taps can be placed for them ahead of the tree. the
+# blocks of rows kept free for the stage count as free there.
+set plan_file [expr {[info exists ::env(SPARE_PLAN_POINTS)] ? $::env(SPARE_PLAN_POINTS) : ""}]
+set seed_file [expr {$plan_file eq "" && [info exists ::env(SPARE_SEED_POINTS)] ? $::env(SPARE_SEED_POINTS) : ""}]
 
-# the router follows every change from here on, with the flow's layers and adjustments
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$plan_file eq ""} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 1_1_final.odb 1_1_final.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_spares.sdc
+  # the router follows every change from here on, with the flow's layers and adjustments
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_spares.sdc
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/5_5_spares.txt w]
+set report [open [expr {$plan_file eq "" ? "$::env(REPORTS_DIR)/5_5_spares.txt" : "/dev/null"}] w]
 
 proc um {value} {
   expr {$value / double($::dbu)}
@@ -28,7 +36,9 @@ proc clean_name {object} {
 }
 
 # the timer takes extracted wires only from a SPEF file
-define_process_corner -ext_model_index 0 X
+if {$plan_file eq ""} {
+  define_process_corner -ext_model_index 0 X
+}
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_5_spares.spef
@@ -43,10 +53,11 @@ proc report_timing_figures {when} {
   puts $::report $line
 }
 
-extract
-report_timing_figures "before, release 1.1"
-
-remove_fillers
+if {$plan_file eq ""} {
+  extract
+  report_timing_figures "before, release 1.1"
+  remove_fillers
+}
 
 # every cell of release 1.1 is held
 set start_status {}
@@ -92,7 +103,12 @@ lappend forbidden [list [expr {$east_left - $::env(MACRO_EAST_CORRIDOR)}] $core_
 # the floorplan's own blockages, the corridors and the partly filled strip where the latency
 # buffers' buses turn south, stay free of spares too
 foreach blockage [$block getBlockages] {
-  lappend forbidden [box_um [$blockage getBBox]]
+  set box [$blockage getBBox]
+  if {$plan_file ne "" && [$blockage getMaxDensity] == 0 && [info exists ::env(SPARE_ROOM)] &&
+      abs([um [$box dx]] - [lindex $::env(SPARE_ROOM) 0]) < 0.01} {
+    continue
+  }
+  lappend forbidden [box_um $box]
 }
 
 # wires of the ports' own nets
@@ -716,12 +732,91 @@ proc uncovered {} {
   return $left
 }
 
+# seeded points
+# the clock taps were placed ahead of the tree for the points that the cover planned on the placed
+# design, so those points are taken first wherever their clusters still find room, each covering
+# the cells of the bins within the planning radius. the greedy cover then goes on with the rest.
+proc seed_cover {cells file} {
+  global reach dbu spread_dbu report
+  set counts {}
+  foreach cell $cells {
+    dict incr counts [bin_of_cell $cell]
+  }
+  set widths [concat $spread_dbu [lmap half $::env(SPARE_LONG_SPREADS) {
+    expr {round(($half - $::env(SPARE_SPREAD_MARGIN)) * $dbu)}
+  }]]
+  set stream [open $file]
+  set seeds {}
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 943 "spares: $file holds a line that is not a point: $line"
+    }
+    lappend seeds $line
+  }
+  close $stream
+  if {![llength $seeds]} {
+    utl::error FLW 944 "spares: no seeded points in $file"
+  }
+  set chosen {}
+  set dropped 0
+  foreach seed $seeds {
+    set key [bin_of_cell $seed]
+    set column [expr {$key / 10000}]
+    set line [expr {$key % 10000}]
+    set targets {}
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+      set span [expr {$reach - abs($dx)}]
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        set target [bin_key [expr {$column + $dx}] [expr {$line + $dy}]]
+        if {[dict exists $counts $target]} {
+          lappend targets $target
+        }
+      }
+    }
+    lassign [bin_centre $key] x y
+    set placed {}
+    if {[llength $targets]} {
+      foreach width $widths {
+        set placed [pack [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [cluster_masters $x $y] $width $spread_dbu]
+        if {[llength $placed]} {
+          break
+        }
+      }
+    }
+    if {![llength $placed]} {
+      incr dropped
+      continue
+    }
+    foreach site $placed {
+      lassign $site master sx sy
+      take $sy $sx [expr {$sx + [$master getWidth]}]
+    }
+    lappend chosen [list $x $y $placed]
+    foreach target $targets {
+      dict unset counts $target
+    }
+  }
+  set left [lmap cell $cells { expr {[dict exists $counts [bin_of_cell $cell]] ? $cell : [continue]} }]
+  set line "spares: [llength $chosen] of [llength $seeds] seeded points taken, $dropped without room or logic"
+  puts $line
+  puts $report $line
+  list $chosen $left
+}
+
 set pool [candidates $cluster_area]
 puts [format "spares: %d candidate points with room for a cluster of %.0f um2" [llength $pool] $cluster_area]
 set targets $logic_cells
 for {set round 1} {$round <= 3 && [llength $targets]} {incr round} {
   build_taken
-  lassign [cover $targets $pool $spread_dbu $spread_dbu] points left
+  set points {}
+  if {$round == 1 && $seed_file ne ""} {
+    lassign [seed_cover $targets $seed_file] points targets
+  }
+  lassign [cover $targets $pool $spread_dbu $spread_dbu] more left
+  lappend points {*}$more
   foreach half_x $::env(SPARE_LONG_SPREADS) {
     if {[llength $left]} {
       lassign [cover $left $pool [expr {round(($half_x - $::env(SPARE_SPREAD_MARGIN)) * $dbu)}] $spread_dbu] more left
@@ -742,6 +837,16 @@ for {set round 1} {$round <= 3 && [llength $targets]} {incr round} {
   }
   if {[llength $left]} {
     utl::error FLW 940 "spares: [llength $left] logic cells have no point with room for a cluster within $plan_radius um, such as [clean_name [lindex $left 0 2]] at [format "(%.0f, %.0f)" {*}[lrange [lindex $left 0] 0 1]]"
+  }
+  if {$plan_file ne ""} {
+    set plan [open $plan_file w]
+    foreach point $points {
+      puts $plan [format "%.3f %.3f" {*}[lrange $point 0 1]]
+    }
+    close $plan
+    close $report
+    puts "spares: [llength $points] cluster points planned in $plan_file"
+    return
   }
   foreach point $points {
     add_cluster {*}$point

@@ -82,6 +82,6 @@ do-r20-check-spares:
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --keepout $(MACRO_KEEPOUT) --channel $(MACRO_CHANNEL) \
 	  --east-corridor $(MACRO_EAST_CORRIDOR) --radius $(SPARE_RADIUS) --spread $(SPARE_SPREAD) \
 	  --long-spread $(SPARE_LONG_SPREADS) --prefix $(SPARE_PREFIX) --fanout $(SPARE_FANOUT) --gated-apart \
-	  --csv $(SPARES_DIR)/spares.csv | tee $(SPARES_DIR)/spares.txt
+	  $(if $(SPARES_USABLE),--usable $(SPARES_USABLE)) --csv $(SPARES_DIR)/spares.csv | tee $(SPARES_DIR)/spares.txt
 
 endif

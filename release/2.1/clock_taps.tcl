@@ -1,8 +1,8 @@
 # clock taps for the spare clusters
-# the spare stage's cover runs on the final layout and follows the cells that the tree and the
-# repairs add, so its points are not known before the tree (a trial of its cover on release 2.0's
-# placed design put 15 of the 85 final points over 100 um from any planned one). every grid point
-# where it could put a cluster is served instead.
+# the spare stage's own cover runs here on the placed design and writes its points, and taps are
+# planned for those points alone. the stage takes the same points first (SPARE_SEED_POINTS), since
+# its cover on the final layout alone follows the cells that the tree and the repairs add and
+# matched only 28 of 85 points on release 2.0.
 
 # the flow's hooks are sourced inside a proc, and this script keeps its tables in globals
 if {[info level] > 0} {
@@ -12,6 +12,28 @@ if {[info level] > 0} {
 
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+# planned cluster points
+set spare_points [setting CLOCK_TAP_SPARE_POINTS $::env(RESULTS_DIR)/3_spare_points.txt]
+file delete $spare_points
+set ::env(SPARE_PLAN_POINTS) $spare_points
+# the cover holds every cell while it plans, so each cell's placement status is put back after it
+set placed_status [lmap inst [[ord::get_db_block] getInsts] { list $inst [$inst getPlacementStatus] }]
+source [setting CLOCK_TAP_SPARE_SCRIPT $::env(PROJECT_DIR)/eco/1.2/spares.tcl]
+unset ::env(SPARE_PLAN_POINTS)
+foreach entry $placed_status {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+if {![file exists $spare_points]} {
+  utl::error FLW 965 "clock taps: the spare stage's cover wrote no points to $spare_points"
+}
+set stream [open $spare_points]
+set planned [lmap line [split [read $stream] \n] { expr {[string trim $line] eq "" ? [continue] : $line} }]
+close $stream
+if {![llength $planned]} {
+  utl::error FLW 966 "clock taps: no cluster points in $spare_points"
 }
 
 set block [ord::get_db_block]
@@ -362,26 +384,11 @@ proc site_centre {row left} {
   list [expr {($left + [$::flop getWidth] / 2.0) / $::dbu}] [expr {([[$row getBBox] yMin] + $::row_step / 2.0) / $::dbu}]
 }
 
-# points where a cluster can stand
-# the spare stage takes bin centres on a grid of two bins, on the rows and outside the barred
-# regions, with logic within its radius. a cluster's centre lies within the margin of its point
-# (9.6 um at most on release 2.0), so a point counts with everything within the radius plus the
-# margin, and is served only by a net within the radius less the margin.
-set row_boxes [lmap row [$block getRows] { box_um [$row getBBox] }]
-
-set points {}
-for {set column 0} {$column < $columns} {incr column 2} {
-  for {set line 0} {$line < $lines} {incr line 2} {
-    set x [expr {$core_left + ($column + 0.5) * $bin}]
-    set y [expr {$core_bottom + ($line + 0.5) * $bin}]
-    if {![inside $x $y $row_boxes] || [inside $x $y $barred]} {
-      continue
-    }
-    if {[within $logic_sources $x $y [expr {$radius + $margin}]]} {
-      lappend points [list $x $y]
-    }
-  }
-}
+# points where a cluster will stand
+# a cluster's centre lies within the margin of its point (9.6 um at most on release 2.0), so a point
+# counts with everything within the radius plus the margin, and is served only by a net within the
+# radius less the margin
+set points $planned
 
 # tap sites
 # every gap of the rows that holds the flip-flop gives sites, one in each grid step along it,
@@ -415,15 +422,15 @@ dict for {level row_list} $row_of_level {
     }
   }
 }
-puts [format "clock taps: %d grid points where a cluster can stand, %d free sites for a tap" \
-  [llength $points] [llength $tap_sites]]
+puts [format "clock taps: %d cluster points planned in %s, %d free sites for a tap" \
+  [llength $points] $spare_points [llength $tap_sites]]
 
 # points that each domain leaves without a usable net
 # an ungated register within the radius of a cluster serves it through its own leaf, so only a
-# gated register with no ungated one nearby leaves a cluster without a usable net. in a domain
-# whose window of sink arrivals is narrower than a spare flip-flop's own load delays it (clk_cfg
-# spreads 3 to 6 ps), no leaf is usable, so its ungated registers count as gated ones.
-set tapped_domains [setting CLOCK_TAP_EVERY_REGISTER clk_cfg]
+# gated register with no ungated one nearby leaves a cluster without a usable net. in clk_cfg and
+# clk_tx, whose windows of sink arrivals are narrow (3 to 6 ps and 62 to 133 ps on a trial), no
+# net or only a few leaves are usable, so their ungated registers count as gated ones.
+set tapped_domains [setting CLOCK_TAP_EVERY_REGISTER {clk_cfg clk_tx}]
 set needs [dict create]
 foreach domain $domains {
   set every [expr {$domain in $tapped_domains}]
@@ -465,6 +472,30 @@ proc nearby {open x y} {
   return $found
 }
 
+# power budget
+# a tap costs its flip-flop and its share of the tree in every cycle of its domain, so the taps are
+# planned against a budget, the cheaper domains first. the costs are those that sign-off's power of
+# a trial gave per tap and MHz.
+set budget [setting CLOCK_TAP_BUDGET_UW 0]
+set cost_per_mhz [setting CLOCK_TAP_UW_PER_MHZ 0.21]
+set tap_cost [dict create]
+foreach domain $domains {
+  set period [get_property [get_clocks $domain] period]
+  dict set tap_cost $domain [expr {$cost_per_mhz * 1000.0 / $period}]
+}
+set domains [lsort -command {apply {{a b} {
+  expr {[dict get $::tap_cost $a] < [dict get $::tap_cost $b] ? -1 : 1}
+}}} $domains]
+set over_budget 0
+
+proc spent {} {
+  set total 0.0
+  foreach tap $::taps {
+    set total [expr {$total + [dict get $::tap_cost [lindex $tap 2]]}]
+  }
+  return $total
+}
+
 proc plan_taps {domain points} {
   set open {}
   foreach point $points {
@@ -495,6 +526,10 @@ proc plan_taps {domain points} {
     }
     if {![site_free $row $place [$::flop getWidth]]} {
       continue
+    }
+    if {$::budget > 0 && [spent] + [dict get $::tap_cost $domain] > $::budget} {
+      set ::over_budget 1
+      return
     }
     foreach key $served {
       dict unset open $key
@@ -642,8 +677,12 @@ foreach domain $domains {
       $domain [llength $open] $reach {*}[lindex $open 0]]
   }
 }
-if {$unreached} {
+if {$unreached && !$over_budget} {
   utl::error FLW 963 "clock taps: $unreached points are left without a usable net within $reach um"
+}
+if {$unreached} {
+  puts [format "clock taps: %d points are left without a tap, since the taps take %.0f of the budget of %.0f uW" \
+    $unreached [spent] $budget]
 }
 puts "clock taps: [llength $taps] taps, [join [lmap domain $domains {
   format "%s %d" $domain [expr {[dict exists $numbers $domain] ? [dict get $numbers $domain] : 0}]

@@ -26,6 +26,27 @@ export ROUTED_HOLD_SLACK_MARGIN = 0.02
 # its corners
 export ROUTED_CAP_SCALES = slow 1.12 fast 0.88
 
-# spare clusters, as the spare stage plans them, for the clock taps ahead of the tree
+# macros
+# release 2.0's places, with blocks of rows kept free for the spare clusters along the west side of
+# the east corridor as well
+export MACRO_PLACEMENT_TCL = $(RELEASE_21_DIR)/macros.tcl
+
+# spare clusters
+# the spare stage's cover runs ahead of the tree on the placed design with release 1.2's settings,
+# and the taps serve its points. the spare stage after routing takes those points first.
+export SPARE_PREFIX = spare_
 export SPARE_RADIUS = 150
+export SPARE_PLAN_RADIUS = 140
 export SPARE_BIN = 10
+export SPARE_SPREAD = 20
+export SPARE_SPREAD_MARGIN = 2
+export SPARE_LONG_SPREADS = 30
+export SPARE_FANOUT = 8
+export SPARE_PORT_CLEARANCE = 5
+export SPARE_LEGAL_MOVE = 25
+export SPARE_SEED_POINTS ?= $(PROJECT_DIR)/build/release-2.1/flow/results/3_spare_points.txt
+
+# clock taps
+# the taps are held to 450 uW of sign-off's power. the goal leaves 0.52 mW over a trial's layout
+# without taps, and the rest is kept for the spread between layouts.
+export CLOCK_TAP_BUDGET_UW = 450

@@ -18,7 +18,8 @@ INPUTS_r21_netlist := $(R20_RESULTS)/1_2_yosys.v $(R20_RESULTS)/1_2_yosys.sdc re
   $(R21_CONFIG)
 INPUTS_r21_floorplan := $(R21_RESULTS)/1_synth.odb $(R21_RESULTS)/1_synth.sdc $(R21_CONFIG) \
   release/2.0/floorplan.tcl release/2.0/pins.tcl $(R12_RESULTS)/6_final.def flow/scan_swap.tcl \
-  flow/tracks.tcl flow/route_layers.tcl flow/macros.tcl release/2.0/macros.tcl flow/rows.tcl flow/pdn.tcl
+  flow/tracks.tcl flow/route_layers.tcl flow/macros.tcl release/2.0/macros.tcl release/2.1/macros.tcl flow/rows.tcl \
+  flow/pdn.tcl
 INPUTS_r21_global_place := $(R21_RESULTS)/2_floorplan.odb $(R21_RESULTS)/2_floorplan.sdc $(R21_CONFIG) \
   flow/stages.mk release/2.0/stages.mk release/2.0/scan_stitch.tcl flow/scan_stitch.tcl flow/port_registers.tcl \
   flow/check_global_place.tcl constraints/kiruna_drs_shift.sdc
@@ -26,7 +27,7 @@ INPUTS_r21_place := $(R21_RESULTS)/3_3_place_gp.odb $(R21_CONFIG) flow/stages.mk
   flow/repair_place.tcl release/2.0/clock_gates.tcl release/2.0/gate_groups.tcl flow/report_place.tcl \
   release/2.0/gate_report.tcl
 INPUTS_r21_cts := $(R21_RESULTS)/3_place.odb $(R21_RESULTS)/3_place.sdc $(R21_CONFIG) tools/cts_parts.tcl \
-  flow/stages.mk release/2.0/stages.mk release/2.1/stages.mk release/2.1/pre_cts.tcl release/2.1/clock_taps.tcl \
+  flow/stages.mk release/2.0/stages.mk release/2.1/stages.mk release/2.1/pre_cts.tcl release/2.1/clock_taps.tcl eco/1.2/spares.tcl \
   release/2.1/post_cts.tcl flow/balance_clocks.tcl flow/clock_roots.tcl flow/report_stage.tcl \
   release/2.0/clock_trees.tcl constraints/kiruna_drs.sdc
 INPUTS_r21_grt := $(R21_RESULTS)/4_cts.odb $(R21_RESULTS)/4_cts.sdc $(R21_CONFIG) flow/stages.mk \
@@ -136,7 +137,7 @@ R21_RELEASE_FLOW = $(R21_FLOW) -f $(CURDIR)/eco/1.2/stages.mk -f $(CURDIR)/relea
   REPORTS_DIR=$(CURDIR)/$(R21_RELEASE)/reports LOG_DIR=$(CURDIR)/$(R21_RELEASE)/logs \
   OBJECTS_DIR=$(CURDIR)/$(R21_RELEASE)/objects
 
-INPUTS_r21_spares := $(R21_RESULTS)/6_final.odb $(R21_RESULTS)/6_final.sdc eco/1.2/spares.tcl \
+INPUTS_r21_spares := $(R21_RESULTS)/6_final.odb $(R21_RESULTS)/6_final.sdc $(R21_RESULTS)/3_spare_points.txt eco/1.2/spares.tcl \
   eco/1.2/stages.mk release/2.0/spares.mk release/2.0/spare_room.tcl constraints/kiruna_drs.sdc $(R21_CONFIG)
 .PHONY: release-2.1-spares release-2.1
 release-2.1-spares: $(STAMPS)/r21_spares.done

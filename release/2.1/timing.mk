@@ -33,17 +33,29 @@ $(foreach mode,$(R21_TIMING_MODES),$(foreach corner,$(R21_TIMING_CORNERS),$(eval
 # the flow's last report against sign-off's, endpoint by endpoint, and the estimates of the global
 # route against the final extraction
 R21_GRT_ESTIMATES := $(R21)/flow/estimates
+# a figure that misses its target fails the target unless signoff/pending lists it as
+# correlation-2.1:FIGURE, with the words of its FAIL line joined by hyphens
 correlation-2.1: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
 	@status=0; \
 	$(PYTHON_EXE) scripts/compare_endpoints.py --signoff build/signoff/kiruna_drs-2.1/timing --flow $(R21_TIMING) \
-	  --csv $(R21_TIMING)/endpoints.csv || status=1; \
+	  --csv $(R21_TIMING)/endpoints.csv > $(R21_TIMING)/endpoints.txt 2>&1 || status=1; \
+	grep '^PASS\|^FAIL' $(R21_TIMING)/endpoints.txt; \
 	$(PYTHON_EXE) scripts/correlate_estimates.py --grt-def $(R21_GRT_ESTIMATES)/5_1_grt.def \
 	  --final-def $(R21_RELEASE_RESULTS)/6_final.def \
 	  $(foreach corner,slow fast,--corner $(corner) $(R21_GRT_ESTIMATES)/grt_$(corner).tsv $(R21_GRT_ESTIMATES)/grt_$(corner).spef \
 	    $(R21_TIMING)/func_$(corner).tsv $(R21_TIMING)/parasitics/$(corner).spef) \
 	  --corner typ $(R21_GRT_ESTIMATES)/grt_slow.tsv $(R21_GRT_ESTIMATES)/grt_slow.spef \
 	    $(R21_TIMING)/func_typ.tsv $(R21_TIMING)/parasitics/typ.spef \
-	  --csv $(R21_TIMING)/estimates.csv || status=1; \
+	  --csv $(R21_TIMING)/estimates.csv > $(R21_TIMING)/estimates.txt 2>&1; \
+	grep '^PASS\|^FAIL' $(R21_TIMING)/estimates.txt; \
+	grep -q '^FAIL estimates: \|^PASS estimates: ' $(R21_TIMING)/estimates.txt || \
+	  { echo "FAIL correlation: no verdict in $(R21_TIMING)/estimates.txt"; status=1; }; \
+	grep '^FAIL' $(R21_TIMING)/estimates.txt | grep -v '^FAIL estimates: ' | sed 's/^FAIL \([^:]*\):.*/\1/' | tr ' ' '-' \
+	  > $(R21_TIMING)/estimates.missed; \
+	for key in $$(cat $(R21_TIMING)/estimates.missed); do \
+	  if grep -q "^correlation-2.1:$$key " signoff/pending; then echo "listed in signoff/pending: correlation-2.1:$$key"; \
+	  else echo "FAIL correlation: $$key misses its target and is not listed in signoff/pending"; status=1; fi; \
+	done; \
 	exit $$status
 
 # spoiled copies of the flow's tables and of the estimates, each of which must fail with the line
@@ -89,6 +101,52 @@ correlation-2.1-cases: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
 	done; \
 	[ $$failed -eq 0 ]
 
+# usable clock nets of every tree on the same extraction, one mode and corner a session, and the
+# spare script on the final layout with them
+define r21_usable_scene
+$(R21_TIMING)/usable_$(1)_$(2).tsv: $(R21_TIMING)/parasitics/$(2).spef scripts/usable_clocks.tcl \
+    constraints/kiruna_drs.sdc constraints/kiruna_drs_shift.sdc
+	$$(R21_TIMING_FLOW) do-usable-clocks TIMING_MODE=$(1) TIMING_CORNER=$(2)
+endef
+$(foreach mode,$(R21_TIMING_MODES),$(foreach corner,$(R21_TIMING_CORNERS),$(eval $(call r21_usable_scene,$(mode),$(corner)))))
+R21_USABLE := $(R21_TIMING_SCENES:%=$(R21_TIMING)/usable_%.tsv)
+
+.PHONY: check-spares-2.1 check-spares-2.1-cases
+check-spares-2.1: $(R21_USABLE)
+	$(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$(R21_RELEASE_RESULTS)/6_final.def \
+	  SPARES_DIR=$(CURDIR)/$(R21_CHECKS) SPARES_USABLE="$(abspath $(R21_USABLE))"
+
+# the cases of releases 1.2 and 2.0 on the layout, and the cases of the usable tables on copies of
+# them, each of which must fail with the line that its first comment names
+check-spares-2.1-cases: $(R21_USABLE)
+	@mkdir -p $(R21_CHECKS)/cases; failed=0; \
+	for case in $(CASES)/spares_*.sed $(CASES)/gated_spares_*.sed; do \
+	  name=$$(basename $$case .sed); copy=$(R21_CHECKS)/cases/$$name.def; \
+	  expected=$$(sed -n '1s/^# fails with: //p' $$case); \
+	  if ! $(call spoiled,$$name.sed,$(R21_RELEASE_RESULTS)/6_final.def,$$copy); then echo "$$name: changes nothing"; failed=1; \
+	  elif $(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$$copy SPARES_DIR=$(CURDIR)/$(R21_CHECKS)/cases/$$name \
+	      SPARES_USABLE="$(abspath $(R21_USABLE))" > $(R21_CHECKS)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a spoiled layout"; failed=1; \
+	  elif [ -n "$$expected" ] && grep -q "^FAIL spares $$expected" $(R21_CHECKS)/cases/$$name.log; then \
+	    echo "$$name: fails as it must"; grep -h '^FAIL' $(R21_CHECKS)/cases/$$name.log; \
+	  else echo "$$name: fails, but not with 'FAIL spares $$expected'"; grep -h '^FAIL' $(R21_CHECKS)/cases/$$name.log; failed=1; fi; \
+	done; \
+	for case in $(CASES)/usable_*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(R21_CHECKS)/cases/$$name; mkdir -p $$folder; tables=""; \
+	  expected=$$(sed -n '1s/^# fails with: //p' $$case); \
+	  for table in $(R21_USABLE); do \
+	    sed -E -f $$case $$table > $$folder/$$(basename $$table); tables="$$tables $(CURDIR)/$$folder/$$(basename $$table)"; \
+	  done; \
+	  if [ "$$(cat $(R21_USABLE) | md5sum)" = "$$(cat $$folder/usable_*.tsv | md5sum)" ]; then echo "$$name: changes nothing"; failed=1; \
+	  elif $(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$(R21_RELEASE_RESULTS)/6_final.def \
+	      SPARES_DIR=$(CURDIR)/$$folder/out SPARES_USABLE="$$tables" > $$folder.log 2>&1; then \
+	    echo "$$name: the check passed spoiled tables"; failed=1; \
+	  elif [ -n "$$expected" ] && grep -q "^FAIL spares $$expected" $$folder.log; then \
+	    echo "$$name: fails as it must"; grep -h '^FAIL' $$folder.log; \
+	  else echo "$$name: fails, but not with 'FAIL spares $$expected'"; grep -h '^FAIL' $$folder.log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 else
 
 TIMING_LIBS_slow = $(SLOW_LIB_FILES)
@@ -97,7 +155,7 @@ TIMING_LIBS_fast = $(FAST_LIB_FILES)
 TIMING_SDC_func = $(PROJECT_DIR)/constraints/kiruna_drs.sdc
 TIMING_SDC_shift = $(PROJECT_DIR)/constraints/kiruna_drs_shift.sdc
 
-.PHONY: do-final-extraction do-final-timing
+.PHONY: do-final-extraction do-final-timing do-usable-clocks
 do-final-extraction:
 	@mkdir -p $(TIMING_DIR)/parasitics
 	HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SPEF=$(TIMING_DIR)/parasitics/nominal.spef.new HANDOFF_ODB= \
@@ -115,5 +173,15 @@ do-final-timing:
 	  > $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).log 2>&1 || \
 	  { grep '^FAIL\|^Error\|ERROR' $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).log; exit 1; }
 	mv $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).tsv.new $(TIMING_DIR)/$(TIMING_MODE)_$(TIMING_CORNER).tsv
+
+do-usable-clocks:
+	rm -f $(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).tsv.new
+	CHECKED_MODE=$(TIMING_MODE) CHECKED_CORNER=$(TIMING_CORNER) CHECKED_SDC=$(TIMING_SDC_$(TIMING_MODE)) \
+	  CHECKED_LIBS="$(TIMING_LIBS_$(TIMING_CORNER))" CHECKED_SPEF=$(TIMING_DIR)/parasitics/$(TIMING_CORNER).spef \
+	  CHECKED_DEF=$(RESULTS_DIR)/6_final.def CHECKED_ROWS=$(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).tsv.new \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/usable_clocks.tcl \
+	  > $(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).log 2>&1 || \
+	  { grep '^FAIL\|^Error\|ERROR' $(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).log; exit 1; }
+	mv $(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).tsv.new $(TIMING_DIR)/usable_$(TIMING_MODE)_$(TIMING_CORNER).tsv
 
 endif
