@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. That review found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The floorplan check holds every macro to release 1.2's place and orientation. Release 2.0's RTL is its own patch on a copy of release 1.1's, built as release 1.1's is.
      - the floorplan check on release 2.0 with its spoiled case, and one clean clone that signs off releases 2.0, 1.2, 1.1 and 1.0 each to its own figures
+   * - 41
+     - A spare flip-flop clocked through a spare buf_4 from a clk_core trunk net two levels above the leaves arrives about 0.3 ns early, which would take the domain's spread from 0.362 ns to about 0.66 ns at the first metal-only fix. A tap without sinks is neither balanced by the tree builder nor seen by the clock script, and a 700 um tap clocks about 0.1 pF in every cycle against 0.67 mW of power headroom.
+     - serious
+     - A net counts as usable only if a spare flip-flop on it, directly or through one buf_4, lands within the domain's window of sink arrivals at every corner in both modes, and gated nets do not count. A tap is a leaf of its domain that the tree builder builds to a like-load flip-flop beside the cluster. The power target is sign-off's figure with the taps included.
+     - the usable-clock tables and the spare script's clock access on release 2.1 (``make check-spares-2.1``), the clock script's insertion and skew, and sign-off's power on release 2.1
+   * - 42
+     - The router's timer read the hold of s_axi_rdata[26] in shift at fast 0.002 ns where OpenROAD and sign-off read 0.090 ns on the same files, and its extractor stayed 0.025 ns from sign-off at scan_in[5]. Comparing worst slacks alone hides such an endpoint.
+     - serious
+     - The routed design's extraction and the flow's last report run in OpenROAD with the kit's rules and via resistances. The target compares the 100 worst endpoints of each check, mode and corner, matched by name.
+     - the flow-against-sign-off table of release 2.1, endpoint by endpoint (``make correlation-2.1``)
+   * - 43
+     - The port budgets count from the mean clock arrival, so an AXI input's hold need is its register's offset from the mean with the uncertainty, hold time and derates, not its 2.4 ns of insertion. An earlier branch for the port registers would fail sign-off's clock check, which holds registers on port paths within 2% of the period or 300 ps of the mean.
+     - moderate
+     - The cause of release 2.0's routed-design hold cells is found by endpoint group before the fix. No port register takes an earlier branch, and the constraints do not change.
+     - the run record's cause by endpoint group, the hold cell count at each stage and sign-off's clock check on release 2.1
+   * - 44
+     - Synthesis reads the platform's RC settings, so running it again with a new RC file may change the netlist, and a new file in the shared stage scripts would rebuild releases 1.0 to 2.0.2 differently.
+     - moderate
+     - Release 2.1 starts from release 2.0's synthesized netlist, held to a committed digest, and only its own configuration names the new RC file, from the floorplan on.
+     - the netlist digest check of release 2.1 with its spoiled case (``make check-netlist-2.1-case``), and ``make signoff-2.0.2`` with its final DEF and hand-off digests in a clean clone
+   * - 45
+     - A global-route estimate exists only at the global-route stage, on a netlist and placement that the routed repairs, the spare stage and fill change, so an estimate of the final layout cannot be compared with its extraction as written, and a fit made on release 2.0's layout would never be tested on release 2.1's.
+     - minor
+     - The global-route stage's latest insertion delay per domain is compared with the final extraction's, and estimated R and C with extracted on the nets whose pins did not change, on release 2.1's own layout.
+     - the correlation table of release 2.1 (``make correlation-2.1``)
