@@ -75,3 +75,23 @@ kiruna_drs-2.0.2,setup_slack_ns,0.655949
 kiruna_drs-2.0.2,synth_cells,23258
 kiruna_drs-2.0.2,timed_endpoints,32955
 kiruna_drs-2.0.2,wire_length_um,2.27633e+06
+kiruna_drs-2.1,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs-2.1,bench_backlog_idle_waiting_pct_link0,0.03
+kiruna_drs-2.1,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs-2.1,bench_backlog_link_share_pct,50
+kiruna_drs-2.1,bench_event_cycles,12
+kiruna_drs-2.1,bench_row_cycles,3
+kiruna_drs-2.1,bench_throttle_cycles,4
+kiruna_drs-2.1,cell_area_um2,672743
+kiruna_drs-2.1,core_area_um2,2.94471e+06
+kiruna_drs-2.1,die_area_um2,2.97555e+06
+kiruna_drs-2.1,excepted_endpoints,426
+kiruna_drs-2.1,exceptions,9
+kiruna_drs-2.1,hold_slack_ns,0.059969
+kiruna_drs-2.1,max_delays_ns,8.316
+kiruna_drs-2.1,period_ns,8.316
+kiruna_drs-2.1,power_mw,16.0408
+kiruna_drs-2.1,setup_slack_ns,0.71045
+kiruna_drs-2.1,synth_cells,23258
+kiruna_drs-2.1,timed_endpoints,32955
+kiruna_drs-2.1,wire_length_um,2.28006e+06

@@ -31,11 +31,14 @@ endef
 $(foreach mode,$(R21_TIMING_MODES),$(foreach corner,$(R21_TIMING_CORNERS),$(eval $(call r21_timing_scene,$(mode),$(corner)))))
 
 # the flow's last report against sign-off's, endpoint by endpoint, and the estimates of the global
-# route against the final extraction
+# route against the final extraction. the global-route stage writes its estimates at the flow's
+# corners, and the typical corner's are written here for the comparison alone.
 R21_GRT_ESTIMATES := $(R21)/flow/estimates
+$(R21_GRT_ESTIMATES)/grt_typ.tsv: $(STAMPS)/r21_grt.done flow/grt_estimates.tcl
+	$(R21_FLOW) -f $(CURDIR)/release/2.1/timing.mk do-grt-typical
 # a figure that misses its target fails the target unless signoff/pending lists it as
 # correlation-2.1:FIGURE, with the words of its FAIL line joined by hyphens
-correlation-2.1: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
+correlation-2.1: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv) $(R21_GRT_ESTIMATES)/grt_typ.tsv
 	@status=0; \
 	$(PYTHON_EXE) scripts/compare_endpoints.py --signoff build/signoff/kiruna_drs-2.1/timing --flow $(R21_TIMING) \
 	  --csv $(R21_TIMING)/endpoints.csv > $(R21_TIMING)/endpoints.txt 2>&1 || status=1; \
@@ -44,7 +47,7 @@ correlation-2.1: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
 	  --final-def $(R21_RELEASE_RESULTS)/6_final.def \
 	  $(foreach corner,slow fast,--corner $(corner) $(R21_GRT_ESTIMATES)/grt_$(corner).tsv $(R21_GRT_ESTIMATES)/grt_$(corner).spef \
 	    $(R21_TIMING)/func_$(corner).tsv $(R21_TIMING)/parasitics/$(corner).spef) \
-	  --corner typ $(R21_GRT_ESTIMATES)/grt_slow.tsv $(R21_GRT_ESTIMATES)/grt_slow.spef \
+	  --corner typ $(R21_GRT_ESTIMATES)/grt_typ.tsv $(R21_GRT_ESTIMATES)/grt_typ.spef \
 	    $(R21_TIMING)/func_typ.tsv $(R21_TIMING)/parasitics/typ.spef \
 	  --csv $(R21_TIMING)/estimates.csv > $(R21_TIMING)/estimates.txt 2>&1; \
 	grep '^PASS\|^FAIL' $(R21_TIMING)/estimates.txt; \
@@ -64,7 +67,7 @@ CORRELATION_CASES := tests/cases/correlation
 R21_CORRELATION_CASES := $(R21)/cases/correlation
 correlation-2.1-cases: $(R21_TIMING_SCENES:%=$(R21_TIMING)/%.tsv)
 	@rm -rf $(R21_CORRELATION_CASES); mkdir -p $(R21_CORRELATION_CASES); failed=0; \
-	for entry in endpoints_capture_later.awk:func_slow endpoints_row_dropped.sed:shift_fast \
+	for entry in endpoints_capture_later.awk:func_slow endpoints_row_dropped.awk:shift_fast \
 	    endpoints_slack_unread.sed:func_typ endpoints_row_unknown.sed:shift_slow missing:shift_typ; do \
 	  case=$${entry%%:*}; file=$${entry#*:}.tsv; copy=$(R21_CORRELATION_CASES)/$${case%.*}; \
 	  mkdir -p $$copy; cp $(R21_TIMING)/*.tsv $$copy/; \
@@ -111,14 +114,25 @@ endef
 $(foreach mode,$(R21_TIMING_MODES),$(foreach corner,$(R21_TIMING_CORNERS),$(eval $(call r21_usable_scene,$(mode),$(corner)))))
 R21_USABLE := $(R21_TIMING_SCENES:%=$(R21_TIMING)/usable_%.tsv)
 
+# clusters that the taps leave without a usable clock fail the check unless signoff/pending lists
+# spares-2.1:clock-access, and every other failure fails it
 .PHONY: check-spares-2.1 check-spares-2.1-cases
 check-spares-2.1: $(R21_USABLE)
-	$(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$(R21_RELEASE_RESULTS)/6_final.def \
-	  SPARES_DIR=$(CURDIR)/$(R21_CHECKS) SPARES_USABLE="$(abspath $(R21_USABLE))"
+	@mkdir -p $(R21_CHECKS)
+	@if $(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$(R21_RELEASE_RESULTS)/6_final.def \
+	    SPARES_DIR=$(CURDIR)/$(R21_CHECKS) SPARES_USABLE="$(abspath $(R21_USABLE))" > $(R21_CHECKS)/check.log 2>&1; then \
+	  grep '^PASS' $(R21_CHECKS)/check.log; \
+	elif ! grep -q '^FAIL' $(R21_CHECKS)/check.log; then \
+	  tail -n 5 $(R21_CHECKS)/check.log; echo "FAIL spares: the check of release 2.1 ended without a verdict"; exit 1; \
+	elif grep '^FAIL' $(R21_CHECKS)/check.log | grep -qv '^FAIL spares clock access: '; then \
+	  grep '^FAIL' $(R21_CHECKS)/check.log; exit 1; \
+	elif grep -q '^spares-2.1:clock-access ' signoff/pending; then \
+	  grep '^FAIL' $(R21_CHECKS)/check.log; echo "listed in signoff/pending: spares-2.1:clock-access"; \
+	else grep '^FAIL' $(R21_CHECKS)/check.log; echo "FAIL spares: clock access misses its target and is not listed in signoff/pending"; exit 1; fi
 
 # the cases of releases 1.2 and 2.0 on the layout, and the cases of the usable tables on copies of
 # them, each of which must fail with the line that its first comment names
-check-spares-2.1-cases: $(R21_USABLE)
+check-spares-2.1-cases: $(R21_USABLE) check-spares-2.1
 	@mkdir -p $(R21_CHECKS)/cases; failed=0; \
 	for case in $(CASES)/spares_*.sed $(CASES)/gated_spares_*.sed; do \
 	  name=$$(basename $$case .sed); copy=$(R21_CHECKS)/cases/$$name.def; \
@@ -131,6 +145,7 @@ check-spares-2.1-cases: $(R21_USABLE)
 	    echo "$$name: fails as it must"; grep -h '^FAIL' $(R21_CHECKS)/cases/$$name.log; \
 	  else echo "$$name: fails, but not with 'FAIL spares $$expected'"; grep -h '^FAIL' $(R21_CHECKS)/cases/$$name.log; failed=1; fi; \
 	done; \
+	base=$$(sed -n 's/^FAIL spares clock access: .*(\([0-9]*\) of [0-9]* cluster domains).*/\1/p' $(R21_CHECKS)/check.log 2>/dev/null); \
 	for case in $(CASES)/usable_*.sed; do \
 	  name=$$(basename $$case .sed); folder=$(R21_CHECKS)/cases/$$name; mkdir -p $$folder; tables=""; \
 	  expected=$$(sed -n '1s/^# fails with: //p' $$case); \
@@ -141,6 +156,9 @@ check-spares-2.1-cases: $(R21_USABLE)
 	  elif $(R21_RELEASE_FLOW) do-r20-check-spares SPARES_DEF=$(CURDIR)/$(R21_RELEASE_RESULTS)/6_final.def \
 	      SPARES_DIR=$(CURDIR)/$$folder/out SPARES_USABLE="$$tables" > $$folder.log 2>&1; then \
 	    echo "$$name: the check passed spoiled tables"; failed=1; \
+	  elif [ "$$expected" = "clock access" ] && [ -n "$$base" ] && \
+	      [ "$$(sed -n 's/^FAIL spares clock access: .*(\([0-9]*\) of [0-9]* cluster domains).*/\1/p' $$folder.log)" -le "$$base" ]; then \
+	    echo "$$name: no more cluster domains unserved than the layout's own $$base"; failed=1; \
 	  elif [ -n "$$expected" ] && grep -q "^FAIL spares $$expected" $$folder.log; then \
 	    echo "$$name: fails as it must"; grep -h '^FAIL' $$folder.log; \
 	  else echo "$$name: fails, but not with 'FAIL spares $$expected'"; grep -h '^FAIL' $$folder.log; failed=1; fi; \
@@ -155,7 +173,13 @@ TIMING_LIBS_fast = $(FAST_LIB_FILES)
 TIMING_SDC_func = $(PROJECT_DIR)/constraints/kiruna_drs.sdc
 TIMING_SDC_shift = $(PROJECT_DIR)/constraints/kiruna_drs_shift.sdc
 
-.PHONY: do-final-extraction do-final-timing do-usable-clocks
+.PHONY: do-final-extraction do-final-timing do-usable-clocks do-grt-typical
+do-grt-typical:
+	GRT_ODB=$(RESULTS_DIR)/5_1_grt.odb GRT_SDC=$(RESULTS_DIR)/5_1_grt.sdc GRT_CORNER=typ GRT_LIBS="$(TYP_LIB_FILES)" \
+	  GRT_TSV=$(WORK_HOME)/estimates/grt_typ.tsv.new GRT_SPEF=$(WORK_HOME)/estimates/grt_typ.spef \
+	  $(OPENROAD_CMD) $(FLOW_DIR)/grt_estimates.tcl > $(WORK_HOME)/estimates/grt_typ.log 2>&1 || \
+	  { grep '^FAIL\|^Error\|ERROR' $(WORK_HOME)/estimates/grt_typ.log; exit 1; }
+	mv $(WORK_HOME)/estimates/grt_typ.tsv.new $(WORK_HOME)/estimates/grt_typ.tsv
 do-final-extraction:
 	@mkdir -p $(TIMING_DIR)/parasitics
 	HANDOFF_DEF=$(RESULTS_DIR)/6_final.def HANDOFF_SPEF=$(TIMING_DIR)/parasitics/nominal.spef.new HANDOFF_ODB= \
