@@ -69,6 +69,28 @@ runs it on three spoiled copies of the layout under ``tests/cases/signoff_script
 a macro, an open spare input and a wrong cell), each of which must fail with the line that its
 first comment names. Both follow the seven scripts in ``make signoff``.
 
+Release 2.1 adds three checks of its own. ``make correlation-2.1-cases`` and ``make check-spares-2.1-cases`` run the first two on spoiled inputs, each of which must fail with the line that its first comment names. The fit script was seen to fail on a spoiled DEF, SPEF and geometry while it was written, and has no case target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Passes when
+   * - ``correlation-2.1``
+     - ``scripts/compare_endpoints.py``, ``scripts/correlate_estimates.py``
+     - the flow's last report (``flow/final_timing.tcl`` on the kit's extraction), sign-off's endpoint slacks, the global route's estimates (``flow/grt_estimates.tcl``)
+     - the 100 worst endpoints of each of eight sets lie within 0.020 ns of sign-off's, matched by name, each domain's latest insertion at the global route within 0.10 ns of the extraction, and the median ratio of estimated to extracted R within 10% and C within 5% on the nets whose pins did not change, at slow, typical and fast, or signoff/pending lists the miss
+   * - ``check-spares-2.1``
+     - ``scripts/usable_clocks.tcl``, ``scripts/check_spares.py --usable``
+     - final DEF, the kit's extraction of each corner, both constraint sets
+     - every rule of release 1.2 holds, and each cluster lies within 150 um of a usable ungated clock net or a tap of every domain with a register within 150 um, or signoff/pending lists the miss
+   * - ``check-rc-2.1``
+     - ``flow/estimate_geometry.tcl``, ``scripts/fit_wire_rc.py``
+     - release 2.0's stage databases and final DEF, release 2.0.2's hand-off SPEF
+     - the wire values written again equal ``release/2.1/wire_rc.tcl`` but for its command line
+
 The targets live in ``scripts/checks.mk``, which the root Makefile hands to the flow's make, so
 that the scripts see the flow's own variables (libraries of each corner, LEF files, results and
 logs). The simulator's command line is kept in ``tools/checks.mk``. Every run uses four threads,

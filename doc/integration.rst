@@ -125,7 +125,7 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of release 2.0's final layout, the one with its spare cells, into ``build/handoff``, checks them and compares the checksum of every file with the release's committed list, ``release/2.0.2/handoff.sha256``. It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, the GDS, each view, the hold share and the checksums. ``make signoff`` builds the hand-off with its checks, its spoiled files and the SPEF check (section Parasitics), so one clean-clone run gives every figure below. ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases as they were released, on the router's own extraction and with the dates of the run in the GDS, into ``build/handoff-2.0``, ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 2.0.1 delivered release 2.0's views. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-2.0`` and so on for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is the one in ``make signoff`` in the clean clone of run 28e (run record 28). Release 2.0's hand-off run was 26c, in the clean clone of commit 35b2cb2 (run record 26), and ``make handoff-2.0`` rebuilds its fifteen files byte for byte (run 28c). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of release 2.1's final layout, the one with its spare cells, into ``build/handoff``, checks them and compares the checksum of every file with the release's committed list, ``release/2.1/handoff.sha256``. ``make handoff-2.0.2`` writes release 2.0.2's views into ``build/handoff-2.0.2`` and holds them to ``release/2.0.2/handoff.sha256``. The figures quoted in this section are those of release 2.0.2's hand-off, and release 2.1's views moved from them as section Release 2.1 lists. On release 2.1's files the SPEF check found each of the 5,928 port figures equal to sign-off's (widest difference 0.000 ns, run record 29). It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, the GDS, each view, the hold share and the checksums. ``make signoff`` builds the hand-off with its checks, its spoiled files and the SPEF check (section Parasitics), so one clean-clone run gives every figure below. ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases as they were released, on the router's own extraction and with the dates of the run in the GDS, into ``build/handoff-2.0``, ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 2.0.1 delivered release 2.0's views. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-2.0`` and so on for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is the one in ``make signoff`` in the clean clone of run 28e (run record 28). Release 2.0's hand-off run was 26c, in the clean clone of commit 35b2cb2 (run record 26), and ``make handoff-2.0`` rebuilds its fifteen files byte for byte (run 28c). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 Two builds of the same commit give every hand-off file byte for byte. The SPEF files carry an empty date, and the GDS is the flow's final GDS written again by KLayout without the dates of the run, with the same library name, cells, layers and shapes. The GDS check compares the two cell by cell and shape by shape. The flow's own final GDS keeps the dates of its run.
 
@@ -723,6 +723,71 @@ Most moves follow the later clock. The trees are up to 0.12 ns longer on the kit
 - the hold of every input and the arrival of every output, in both modes at every corner, with 0.1 ns of margin,
 - the balance of its clock tree against the new insertion delay of each domain,
 - the drive of its nets into the block's inputs, against the new pin capacitances.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 1.2's outline, pins, pin order, supply straps and macro places, and release 2.0's function and netlist, so the chip places it where release 2.0 stood. Placement, clock trees and routing are new, and the clock trees are about 0.4 ns shorter than release 2.0's, so every figure that counts from a clock moved. The chip must time the block again with release 2.1's views, with 0.1 ns of margin at the ports. The hand-off is built on the kit's parasitics as release 2.0.2's is, with the SPEF check at 0.020 ns and the checksums of ``release/2.1/handoff.sha256``.
+
+``make views-table-2.1`` compares release 2.1's views with release 2.0.2's, rebuilt by ``make handoff-2.0.2``, at every table entry of every port, in both modes at every corner, and lists each figure that moved by 0.020 ns or more and each pin capacitance that moved by more than 1% or 0.5 fF in ``doc/views_2_1.csv``, a generated file. In the hand-off run of the release layout 7,271 figures of all 260 ports are listed. A positive move is a longer requirement at an input, or a later output or clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and figures
+     - Listed
+     - Largest moves (ns)
+     - Where
+   * - clock ports, insertion delay (``max_clock_tree_path``, ``min_clock_tree_path``)
+     - 60
+     - -0.454 to -0.135
+     - clk_core, func at slow, and clk_tx, func at fast
+   * - clock ports, minimum period and pulse width
+     - 49
+     - +0.191, -0.233
+     - clk_tx, func at slow, and scan_clk, shift at fast
+   * - rx_data and rx_valid, hold and setup
+     - 2,586
+     - +0.515, -0.543
+     - rx_data[8], func at slow
+   * - fcmd_accept, fcmd_bx_reset and the resets, hold and setup
+     - 96
+     - +0.351, -0.395
+     - rst_rx_n, func at slow
+   * - scan_in, scan_en and test_mode, hold and setup
+     - 192
+     - +0.363, -0.438
+     - scan_in[1], func at slow
+   * - AXI4-Lite inputs, hold and setup
+     - 1,488
+     - +0.552, -0.575
+     - s_axi_wdata[30], func at slow
+   * - up_data and throttle, clock to output
+     - 422
+     - +0.094, -0.904
+     - throttle in shift, and up_data[12], func at slow
+   * - AXI4-Lite outputs and scan_out, clock to output
+     - 1,170
+     - +0.356, -0.484
+     - s_axi_rready, func at slow, and scan_out[2], shift at slow
+   * - pin capacitances
+     - 1,208
+     - +119 fF, -59 fF
+     - scan_in[5] and clk_tx
+
+Most moves follow the shorter trees: an input's setup requirement grows and its hold requirement shrinks by nearly as much, and the outputs arrive earlier. The chip must therefore time again the hold of every input and the arrival of every output, in both modes at every corner, the balance of its clock tree against the new insertion delay of each domain, and the drive of its nets into the block's inputs against the new pin capacitances.
+
+Clock taps
+~~~~~~~~~~
+
+A clock tap is a flip-flop named clock_tap_DOMAIN_N (sg13g2_dfrbpq_1, D and RESET_B on a tie-high cell clock_tap_DOMAIN_N_tie of its own, Q open) on an ungated leaf of its domain, which the tree builder built and balanced with the registers. The taps toggle in every cycle of their domain and are counted in sign-off's power. Release 2.1 holds 25 of them (11 of clk_core, 5 of clk_rx, 7 of clk_tx, 2 of clk_cfg). They are not in any scan chain and drive nothing.
+
+Metal-only fixes on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The procedure of section Metal-only fixes under Release 1.2 stands, with these changes. A fix runs as a stage on a copy of the final database of the release that it fixes, now release 2.1's (``build/release-2.1/release/results/6_final.odb``), and its ``[frozen]`` table starts from that release's final DEF. Its configuration names the release's own synthesized netlist for ``equiv``, which for release 2.1 is release 2.0's.
+
+A spare flip-flop takes its clock from a usable net of its domain, and the spare script lists the nearest one for each cluster and domain (``make check-spares-2.1``, build/release-2.1/checks/spares.csv). A net is usable when a flip-flop on it, with the wire from the net's nearest pin to the cluster, or through one spare buf_4 of the cluster, lands within the domain's window of sink arrivals at every corner in both modes, so that the skew of the domain cannot grow. Gated nets never count, and trunk nets count where they meet that rule. Where a tap of the domain is the nearest, the fix uses the tap flip-flop itself as the spare flip-flop: it takes the tap's D, RESET_B and Q off the tie net and the open output, and renames the tap out of the clock_tap prefix, so that the floorplan and scan check counts it as a flip-flop of the design. Its clock stays on its leaf. A fix that adds a flip-flop to a leaf, or starts a new leaf with a buf_4, must time the domain's insertion and skew again at sign-off. 14 of the 117 cluster domains have neither a usable net nor a tap within 150 um (signoff/pending), and a fix there needs a longer clock wire, whose timing it must show.
 
 Layout by unit
 --------------

@@ -553,6 +553,28 @@ Release 2.0.1 is release 2.0's layout, netlists and views with a bench of its ow
 
 Release 2.0.2 is release 2.0.1 with its hand-off rebuilt on the kit's own parasitics. The final DEF is extracted with the kit's rules and via resistances, as sign-off extracts it, in place of the router's extraction of its own database, whose vias had a tenth of the kit's resistance. The views, the SDC files and the hold report are written again on those files, and every hand-off file is equal byte for byte between two builds. The layout, netlists, constraints, RTL and bench are release 2.0.1's, and it is signed off as kiruna_drs-2.0.2 with release 2.0.1's limits, goals, power run and frozen table.
 
+Release 2.1 lays release 2.0's synthesized netlist out again inside release 1.2's boundary, with the outline, the pins and their order, the supply straps and the macros' places and orientations unchanged. The netlist is held to the digest of release 2.0's, and synthesis is not run again. Every stage from the floorplan on reads the wire values of ``release/2.1/rc.tcl``: per-layer resistance and capacitance fitted by ``scripts/fit_wire_rc.py`` to the kit's nominal extraction of release 2.0's final layout on the estimator's own geometry of release 2.0's stages, with the via resistances of the kit's technology LEF read at run time. Releases 1.0 to 2.0.2 keep the platform's values. The routed design is extracted with the kit's rules and via resistances, as sign-off does, for its repairs and for the flow's last report, which is timed in OpenROAD one mode and corner a session. Hold is repaired at the clock tree with delay cells and only where an end misses the margin of 0.1 ns, at the global route where it misses 0.1 ns, and on the routed design where it misses 0.02 ns. The spare stage's cover is planned on the placed design, a clock tap (a flip-flop on an ungated leaf, built by the tree builder) is added for each planned point and domain with a gated register within 165 um and no ungated one within 135 um, within a budget of 450 uW, and the spare stage after routing takes the planned points first. A clock net is usable for a spare flip-flop when the flip-flop, directly or through one buf_4, lands within the domain's window of sink arrivals at every corner in both modes. The targets of release 2.1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - flow's last report against sign-off's, the 100 worst endpoints of setup (func and shift at slow) and hold (both modes at slow, typical and fast), matched by name
+     - each within 0.02 ns
+   * - latest insertion delay of each domain at the global route's estimate against the final extraction
+     - within 0.10 ns
+   * - estimated against extracted R and C on the nets whose pins did not change after the global route
+     - median ratio within 10% (R) and 5% (C)
+   * - hold buffers and delay cells
+     - at most 2.2% of the standard-cell area, at most 50 added on the routed design
+   * - each spare cluster to a usable ungated clock net or tap, for every domain with a register within 150 um
+     - at most 150 um
+   * - power at the workload run, sign-off's figure with the taps
+     - at most 16.5 mW
+   * - flow's final GDS between two builds
+     - equal byte for byte
+
 Make targets
 ------------
 
@@ -564,7 +586,7 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - Command
      - Result
    * - ``make test``
-     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.0.2 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2 and 2.0.2, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, and the spoiled units of the formal comparison
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 (release 2.1's flow through global placement, with its netlist digest on a spoiled copy), the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, and the spoiled units of the formal comparison
    * - ``make release-2.0.1-sources``
      - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
    * - ``make release-2.0-flow``, ``make release-2.0``
@@ -572,17 +594,31 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make``, ``make release-1.1``, ``make release-1.2``
      - the flow of release 1.0 to GDS, the ECO of release 1.1 on it to GDS, and the spare stage of release 1.2 on that to GDS
    * - ``make signoff``
-     - release 2.0.2, built and checked by the flows of releases 1.0 to 1.2, whose final layout gives the pins, the flow and the spare stage of release 2.0, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with its spoiled layouts, the floorplan check of the final layout, the predictor model, the mutant proofs, the formal comparison of the gated units with its spoiled units, the reset proofs with their spoiled awake terms, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler with its copies without the wait, the final layout against release 2.0's digests, the power report, and the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases
+     - release 2.1, built from release 2.0's synthesized netlist by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against their digests with a spoiled GDS, the predictor model, the mutant proofs, the formal comparison of the gated units, the reset proofs, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler, the power report, the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases, and the flow-against-sign-off table and the estimates with their spoiled inputs
+   * - ``make signoff-2.0.2``
+     - release 2.0.2 as ``make signoff`` signed it off before: release 2.0's flow and spare stage, its final layout against release 2.0's digests, and its hand-off against ``release/2.0.2/handoff.sha256`` in build/handoff-2.0.2
    * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
      - the same for releases 1.2, 1.1 and 1.0, from their own sources and configurations
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.0.2 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.0.2/handoff.sha256`` (integration notes, section Hand-off)
+     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.1 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.1/handoff.sha256`` (integration notes, section Hand-off)
    * - ``make handoff-cases``
      - the spoiled LEF, views, constraints, hold rows, GDS and checksum list that the hand-off checks must fail
    * - ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1``, ``make handoff-1.0``
      - the hand-off of the earlier releases as released, on the router's extraction, in build/handoff-2.0, -1.2, -1.1 and -1.0
-   * - ``make handoff-digests-2.0.2``
-     - the committed checksums of release 2.0.2's hand-off, written again from a hand-off whose other checks passed
+   * - ``make handoff-2.0.2``, ``make handoff-digests-2.1``, ``make handoff-digests-2.0.2``
+     - release 2.0.2's hand-off with its checks and checksums in build/handoff-2.0.2, and the committed checksums of release 2.1's and release 2.0.2's hand-offs, written again from a hand-off whose other checks passed
+   * - ``make release-2.1-flow``, ``make release-2.1``, ``make release-2.1-timing``
+     - the flow of release 2.1 to the final layout, its spare stage to the final layout and GDS, and the flow's last report on the kit's extraction of it in build/release-2.1/timing
+   * - ``make correlation-2.1``, ``make correlation-2.1-cases``
+     - the flow's last report against sign-off's endpoint slacks and the global route's estimates against the final extraction, with misses that signoff/pending does not list failing, and their spoiled inputs
+   * - ``make check-spares-2.1``, ``make check-spares-2.1-cases``, ``make check-floorplan-2.1-final``
+     - the spare script on release 2.1's final layout with the usable-clock tables of the six modes and corners, its spoiled layouts and tables, and the floorplan and scan check of the final layout
+   * - ``make rc-fit-2.1``, ``make check-rc-2.1``
+     - the wire values of ``release/2.1/wire_rc.tcl``, written from release 2.0's stages and release 2.0.2's hand-off, and written again and compared
+   * - ``make check-netlist-2.1``, ``make check-netlist-2.1-case``, ``make check-layout-2.1``, ``make check-layout-2.1-case``, ``make layout-digests-2.1``
+     - release 2.1's netlist against release 2.0's digest and a spoiled copy, its final DEF and GDS against ``release/2.1/layout.sha256`` and a spoiled GDS, and those digests written again
+   * - ``make views-table-2.1``, ``make picture-2.1``, ``make power-report-2.1``
+     - release 2.1's views against release 2.0.2's in ``doc/views_2_1.csv``, the picture of its final layout (``doc/layout.png``), and its power by unit
    * - ``make views-table-2.0.2``, ``make handoff-compare-2.0``, ``make handoff-compare-1.2``, ``make handoff-compare-1.1``
      - release 2.0.2's views against release 2.0's, port by port, with every figure that moved by 0.020 ns or more in ``doc/views_2_0_2.csv``, release 2.0's views against release 1.2's with the leakage of both and the table ``doc/views_2_0.csv``, and likewise release 1.2's views against 1.1's and 1.1's against 1.0's
    * - ``make power-report-2.0``, ``make power-report-1.2``, ``make power-report-case``
@@ -606,4 +642,4 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make order-proof``, ``make order-proof-fault``, ``make model``, ``make model-fault``
      - the proofs of the link rule and of the start order on release 1.1's scheduler, the copy without the wait that must fail them, and the Murphi model of the link choice with and without the wait (outside CI)
    * - ``make picture-2.0``, ``make picture-1.2``, ``make picture-1.1``, ``make picture-units``, ``make congestion-map``
-     - the picture of release 2.0's final layout (``doc/layout.png``, where ``make picture-1.2`` writes release 1.2's), the region of release 1.1's change (``doc/layout_eco.png``), the standard cells by unit of release 1.0 (``doc/layout_units.png``), and the global route's demand against its capacity
+     - the picture of release 2.0's final layout, written to ``doc/layout.png`` over release 2.1's (``make picture-2.1``), as ``make picture-1.2`` writes release 1.2's, the region of release 1.1's change (``doc/layout_eco.png``), the standard cells by unit of release 1.0 (``doc/layout_units.png``), and the global route's demand against its capacity

@@ -80,10 +80,17 @@ Release 2.0.2 is release 2.0.1 with its hand-off rebuilt on the kit's own parasi
 
 It is signed off by ``make signoff`` under ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.2, with ``designs/kiruna_drs-2.0.2.json`` and release 2.0.1's limits, goals, power run and frozen table. Its figures come from ``make signoff`` and ``signoff run --release`` in a clean clone of commit a56f109 with build/ empty (run record 28). The views that moved from release 2.0's are listed in ``doc/views_2_0_2.csv`` and summed up in the integration notes, section Release 2.0.2.
 
+Release 2.1
+-----------
+
+Release 2.1 lays release 2.0's synthesized netlist out again on a flow that times as sign-off does. The netlist is held to the digest of release 2.0's, so the function, the gates and the cell count of synthesis do not change, and the outline, the pins and their order, the supply straps and the macros' places and orientations stay release 1.2's. Every stage from the floorplan on reads wire values fitted to the kit's extraction of release 2.0's final layout, with the via resistances of the kit's technology LEF, in place of the platform's values, which give each via a tenth of the kit's resistance. After detailed routing the design is extracted with the kit's rules and timed in OpenROAD, as the hand-off and sign-off do, and the flow's last report is compared with sign-off's endpoint by endpoint. Hold is repaired at the clock tree with delay cells, and the routed design needs no hold cell. Clock taps in the base layers give most spare clusters a usable clock, and the spare stage takes the cluster points that were planned ahead of the tree. The flow's final GDS is written without the dates of the run and is held to a committed digest with the final DEF.
+
+Placement, clock trees, routing, the taps and the spare clusters are new, so the chip takes release 2.1's views, and every port figure moved (integration notes, section Release 2.1, and ``doc/views_2_1.csv``). ``make release-2.1-flow`` builds the flow to the final layout, ``make release-2.1`` the spare stage to the final layout and GDS, and ``make signoff`` signs it off as kiruna_drs-2.1 under ``signoff/kiruna_drs.toml`` with ``designs/kiruna_drs-2.1.json``, the locked limits, release 2.0's goals and power run, a power goal of 16.5 mW, and a frozen table against release 1.2's final DEF. ``equiv`` compares with release 2.0's synthesized netlist and ``rtl`` with release 2.0's RTL. Run record 29 gives the wire values, the correlation, the cause of release 2.0's hold cells, the taps and the figures. Release 2.0.2 stays buildable as released with ``make signoff-2.0.2`` under ``signoff/2.0.2/kiruna_drs.toml``.
+
 Figures of the current layout
 -----------------------------
 
-Timing is flat, since the block has one level. Setup and hold are sign-off's own figures, with extracted parasitics and 5% OCV. The figures are release 2.0.1's, from the clean-clone run of commit f94049b, and equal release 2.0's, since the layout is the same. Release 1.2's figures stand beside them where they moved. Release 2.0.2 gives the same figures on the same layout (run record 28), and the hold share and hold slacks of its hand-off report are now sign-off's own.
+Timing is flat, since the block has one level. Setup and hold are sign-off's own figures, with extracted parasitics and 5% OCV. The figures are release 2.1's, from ``make signoff`` in the working build that wrote its record rows and in the clean clone of commit 71defca (run record 29). Release 2.0.2's figures, which are release 2.0's, stand beside them where they moved.
 
 .. list-table::
    :header-rows: 1
@@ -93,28 +100,28 @@ Timing is flat, since the block has one level. Setup and hold are sign-off's own
      - Measured
      - Status
    * - Power at the workload run
-     - at most 20.0 mW (goal power_mw)
-     - 15.83 mW (release 1.2: 29.08 mW)
+     - at most 16.5 mW (goal power_mw), the clock taps included, and 20.0 mW in the specification
+     - 16.04 mW (release 2.0.2: 15.83 mW, release 1.2: 29.08 mW)
      - closed
    * - Setup, slow corner (1.08 V, 125 C), both modes
      - slack >= 0
-     - +0.656 ns (func), +15.512 ns (shift), and +2.610 and +2.915 ns in func at typical and fast
+     - +0.710 ns (func), +16.585 ns (shift), and +2.472 and +2.823 ns in func at typical and fast (release 2.0.2: +0.656, +15.512 ns)
      - closed
    * - Hold, slow, typical and fast corners, both modes
      - slack >= 0
-     - func +0.359, +0.196 and +0.114 ns, shift +0.294, +0.146 and +0.067 ns (slow, typical, fast)
+     - func +0.220, +0.163 and +0.060 ns, shift +0.220, +0.142 and +0.060 ns (slow, typical, fast; release 2.0.2: func +0.114, shift +0.067 ns at fast)
      - closed
    * - Hold buffers and delay cells
-     - under 8% of standard-cell area
-     - 2.98% (1,588 hold buffers and 519 delay cells, release 1.2: 1.83%)
+     - at most 2.2% of standard-cell area and 50 cells added on the routed design (release 2.1), under 8% (specification)
+     - 1.72% (122 hold buffers and 675 delay cells), none added on the routed design (release 2.0.2: 2.98%, 1,174 added on the routed design)
      - closed
    * - Insertion delay per domain
      - at most 2.7 ns
-     - 2.371 ns at the latest sink and 2.245 ns as sign-off's clock latency (release 1.2: 2.050 and 1.971 ns)
+     - 1.983 ns at the latest sink and 1.872 ns as sign-off's clock latency (release 2.0.2: 2.371 and 2.245 ns)
      - closed
    * - Skew within each domain
      - at most 0.5 ns
-     - 0.362 ns as the widest spread of a tree and 0.290 ns as sign-off's clock skew
+     - 0.374 ns as the widest spread of a tree and 0.291 ns as sign-off's clock skew (release 2.0.2: 0.362 and 0.290 ns)
      - closed
    * - Accept to throttle
      - at most 6 core cycles
@@ -142,15 +149,15 @@ Timing is flat, since the block has one level. Setup and hold are sign-off's own
      - closed
    * - Static IR drop per rail
      - at most 3%
-     - 0.051% (0.611 mV at 15.8 mW)
+     - 0.057% (0.689 mV at 16.0 mW)
      - closed
    * - DRC and LVS
      - clean, no waiver
-     - 0 markers of the kit's main rules, 0 of its extra rules in a run of their own on the same layout, LVS clean
+     - 0 markers of the kit's main rules, 0 of its extra rules in a run of their own on the same layout (run 29i), LVS clean
      - closed
    * - Global route
      - no overflow
-     - 0 tracks over the adjusted capacity (run record 25)
+     - 0 tracks over the adjusted capacity (run record 29)
      - closed
    * - Boundary of release 1.2
      - ports, pins, pin order and outline kept (sign-off's frozen check), and every macro at release 1.2's place and orientation (floorplan check)
@@ -158,7 +165,23 @@ Timing is flat, since the block has one level. Setup and hold are sign-off's own
      - closed
    * - Spare cells (specification, section Spare cells)
      - every logic cell and register within 150 um of a cluster, cells within 20 um of their cluster's centre (30 um along the rows where free sites are too few), none in a keep-out, corridor or channel mouth or within 5 um of a port's net, and the mix by type
-     - 85 clusters, logic within 147.5 um and registers within 143.0 um, spread at most 17.8 um, 0 in a barred region, 25,420 um2 (3.74% of the standard-cell area)
+     - 84 clusters, logic within 144.6 um and registers within 144.1 um, 4 clusters spread over 20 um along the rows, 0 in a barred region, 25,099 um2 (3.73% of the standard-cell area)
+     - closed
+   * - Flow's last report against sign-off's (release 2.1)
+     - the 100 worst endpoints of setup (func and shift at slow) and hold (both modes at slow, typical and fast), matched by name, each within 0.02 ns
+     - 0.000 ns in all eight sets (release 2.0.2's own flow report: up to 0.279 ns)
+     - closed
+   * - Global route's estimate against the final extraction (release 2.1)
+     - latest insertion per domain within 0.10 ns, and on the nets whose pins did not change a median ratio of R within 10% and of C within 5%
+     - insertion within 0.087 ns at slow, typical and fast, R 1.019, C 0.998 at the nominal extraction, 0.891 at slow and 1.134 at fast
+     - open at slow and fast (signoff/pending)
+   * - Spare clusters to a usable clock (release 2.1)
+     - a usable ungated net or tap within 150 um of each cluster, for every domain with a register within 150 um
+     - 103 of 117 cluster domains, 14 farther, up to 885.4 um (release 2.0.2: 42 of 109 farther, up to 1,327.8 um), with 25 taps
+     - open (signoff/pending)
+   * - Flow's final GDS between two builds (release 2.1)
+     - equal byte for byte
+     - equal, with the final DEF, to ``release/2.1/layout.sha256``
      - closed
    * - Size
      - about 31,000 cells planned, corrected to the synthesized size at ACCEPT_DEPTH 28, and at most 52,000 cells
@@ -166,10 +189,10 @@ Timing is flat, since the block has one level. Setup and hold are sign-off's own
      - closed
    * - Outline
      - 1.5:1, 52% utilization at the floorplan, die area at most 2,976,000 um2 (fixed at RTL freeze)
-     - release 1.2's die, 1,410.72 x 2,109.24 um (2,975,547 um2), 51.3% at the floorplan and 55.4% final with the spares
+     - release 1.2's die, 1,410.72 x 2,109.24 um (2,975,547 um2), 51.3% at the floorplan and 55.1% final with the spares
      - closed
 
-The insertion delay, the spread of each tree and the hold share come from the project's own sign-off scripts on the sign-off run's parasitics. The occupancy update comes from the predictor model, and every other figure from the sign-off command.
+The insertion delay, the spread of each tree and the hold share come from the project's own sign-off scripts on the sign-off run's parasitics, the correlation from ``make correlation-2.1`` and the spare clocks from ``make check-spares-2.1``. The occupancy update comes from the predictor model, and every other figure from the sign-off command.
 
 Older releases
 --------------
@@ -290,6 +313,8 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
+Release 2.1 (kiruna_drs-2.1) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 71defca, with 30 checks passed and the record within its bars, and the same ``make signoff`` passed every check of the project's own listed below for release 2.0.1, on release 2.1's layout, with these of its own: the netlist digest, the final DEF and GDS digests with a spoiled GDS, the flow-against-sign-off table and the estimates with their nine spoiled inputs, the spare script with the usable-clock tables and their four spoiled copies, and the hand-off at its fifteen checksums with the SPEF check at 0.020 ns (run record 29). The two corners of the estimated capacitance and the spare clusters without a usable clock are listed in signoff/pending and fail nothing else. ``make signoff-2.0.2``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` gave the older releases' own SIGNOFF PASS in a second clean clone of the same commit, with release 2.0.2's final DEF equal to release 2.0's and its hand-off equal to its checksums.
+
 Release 2.0.1's status, which release 2.0.2 keeps on the same layout and adds to below: the installed sign-off command gave SIGNOFF PASS for release 2.0.1 (kiruna_drs-2.0.1) in the clean clone of commit f94049b, with 31 checks passed, the lock compared, the record within its bars and the frozen check against release 1.2's final layout. ``signoff run --release`` gives SIGNOFF PASS on the same layout. Nothing stands in signoff/pending.
 
 The same ``make signoff`` passed every check of the project's own:
@@ -311,6 +336,11 @@ Release 2.0.2 (kiruna_drs-2.0.2) gave SIGNOFF PASS in ``make signoff`` and in ``
 Open items
 ----------
 
+Release 2.1 closes both items of release 2.0.2 below: its flow writes the final GDS without dates, equal byte for byte between two builds, and its stages time the design on wire values fitted to the kit's extraction, with the routed design extracted and timed as sign-off does. Release 2.1 leaves open, each listed in signoff/pending:
+
+- The global route's estimated capacitance is 0.891 of the slow corner's extraction and 1.134 of the fast corner's (median over the 32,192 nets whose pins did not change), against 5%. The router takes one set of wire values for every corner, since values given per corner change its estimate's geometry, so the values are fitted to the kit's nominal extraction (0.998), which sign-off scales by 1.12 and 0.88. The latest insertion of every domain stays within 0.087 ns of the extraction at each corner.
+- 14 of 117 cluster domains have no usable clock net or tap within 150 um, 11 of them in clk_core, the farthest 885.4 um. The taps are held to 450 uW, because a plan with a tap for every point where a cluster could stand took sign-off's power to 17.22 mW against the goal of 16.5 mW, and some clusters stand where the planner counted on a leaf that the tree filled or put outside the window.
+
 Release 2.0.2 closes the first item of release 2.0.1 below, since its views rest on the kit's extraction and equal sign-off's at every port, and the chip keeps 0.1 ns of margin. It closes the second for the hand-off, whose GDS is written without dates and equals between builds, while the flow's own final GDS still carries them. Release 2.0.2 leaves open:
 
 - The flow's own final GDS carries the run dates in its 429 library and structure headers, so it differs between builds in those bytes. The flow does not change in release 2.0.2, and the hand-off GDS is written without them.
@@ -324,9 +354,22 @@ Items of release 2.0.1, both closed by release 2.0.2 as above:
 Known weaknesses and what was not checked
 -----------------------------------------
 
-These stand for release 2.0.1 on release 2.0's layout, and for release 2.0.2, which adds the last four.
+Release 2.1 adds these:
 
-- The gates cost about 0.3 ns of insertion delay (2.371 ns against 2.050 ns), which leaves 0.33 ns to the limit of 2.7 ns. Hold repair on the routed design put in 843 buffers for 47 endpoints, so the hold cells take 2.98% against 1.83%.
+- The global route's overflow check passed on release 2.1, but four of five trials of the tap plan ended with one to four tracks over the adjusted capacity in one to four gcells, where the router reported free tracks, so a small change of the layout may need another look at the global route.
+- The wire values were fitted on release 2.0's layout and are checked on release 2.1's by the correlation table alone. Metal3's fitted resistance (0.155 ohm/um) lies well under the others', so the split of resistance between layers is poorly determined, and clock nets are estimated 16% heavier than signal nets in capacitance per length.
+- The router's placement estimate prices clock nets by the layer values once every layer has one, so the fitted ``set_wire_rc -clock`` value takes no effect.
+- The taps' power is known from the tap flip-flops (135 uW) and from whole runs, and the budget's cost per tap comes from one trial, so the budget is a rough one.
+- The floorplan and scan check does not count the taps, which are plain flip-flops outside the chains. Sign-off's structure, equiv and clock checks see them and passed.
+- The usable-clock estimate for a spare flip-flop on a net takes the delay per um of a chord to 150 um of extra wire and the sinks' slew, and a through-buf_4 estimate from the corner's Liberty, so it is conservative and not a timing of the fixed layout.
+- The spare stage takes the cluster points planned ahead of the tree first, 69 of 77, and covers the rest after routing, so the taps serve the planned points only.
+- The routed repair of release 2.1 ran on the kit's extraction but in the router's timer, whose hold of one output was seen 0.088 ns from sign-off's on release 2.0. Its worst hold of 0.060 ns met the margin, so nothing was repaired, and the flow's last report, in OpenROAD, equals sign-off's.
+- The extra rules of the kit's DRC ran in a run of their own on the final layout, not in ``make signoff``.
+- The wire-value fit (``make check-rc-2.1``) has no committed spoiled case. Its failures on a spoiled DEF, SPEF, LEF and geometry were seen while it was written.
+
+The weaknesses below stand for release 2.0.1 on release 2.0's layout and for release 2.0.2, which added the last four. Those on release 2.0's hold cells and spare clocks are answered by release 2.1 as above.
+
+- The gates cost about 0.3 ns of insertion delay (2.371 ns against 2.050 ns), which leaves 0.33 ns to the limit of 2.7 ns. Hold repair on the routed design put in 1,174 cells for 45 endpoints under its margin (843 for 47 in an earlier run of the layout, run record 29), so the hold cells take 2.98% against 1.83%.
 - Every port figure moved with the new layout, 5,761 figures by more than the chip's 0.1 ns margin or the capacitance bars (up to 0.91 ns at up_data[3] in shift), so the chip must time the block again with the new views.
 - The formal comparison of the gated units applies the reset by its level, and the reset proofs apply it as a simulator does, by a model of the asynchronous reset that the project wrote for the proofs. That model rests on its spoiled copies and on a small gated counter, on which the level model passes the spoiled copy and this one fails it. The reset proofs check the RTL of the nine gated units alone, from the second clock edge after the pin falls until the unit leaves reset, with the pin low for exactly the minimum length, and not a pin sampled one edge short. Two awake terms, of the receive FIFOs' word-pair gate and of the scheduler's frame gate, are not needed, because those enables are high through reset without them, so no check would notice their removal. The proofs hold scan_en at 0, cut the SRAMs at their pins, and prove the scheduler under the assumption that a derandomizer's output changes only after a read of it, as the kit's model does. The top level's wiring is covered by the bench only.
 - Release 2.0.1's bench starts every register at zero on the RTL, so a counter gate without its awake term passes it there and is caught only by the reset-start test and the reset proofs. The test-mode starts and other release orders of the reset-start test are not in the bench, whose plusargs are fixed. Gate-level runs from random starts repeat the RTL's stimulus, since they do not change the bench's own random choices.

@@ -94,3 +94,9 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 28h,"make signoff-1.2, signoff-1.1, signoff-1.0 and handoff-1.2, -1.1, -1.0, second clean clone of commit a56f109 (SIGNOFF PASS for each; hand-offs equal to the earlier builds in 14 of 15 files, the GDS but for its dates)",,,,,,,,,,28_release_2_0_2.rst
 28i,".ci/run, fresh clone of commit a56f109, empty HOME (18 steps passed, 10.6 min with 15 CPUs beside run 28h)",,,,,,,,,,28_release_2_0_2.rst
 28j,".ci/run, fresh clone of commit a56f109, empty HOME, eight CPUs alone (18 steps passed, 12.2 min)",,,,,,,,,,28_release_2_0_2.rst
+29a,"release 2.1 flow and spare stage, working build (make release-2.1 release-2.1-timing; 25 taps, hold cells 1.72%, none added on the routed design)",6311,23258,0.710,0.000,0.060,0,1623158,55,0,29_release_2_1.rst
+29b,"signoff run --record, working build (SIGNOFF PASS, 30 checks, 16.04 mW)",6311,23258,0.710,0.000,0.060,0,1623158,55,0,29_release_2_1.rst
+29c,"hand-off with its checks, SPEF check, correlation, spare and sign-off scripts, working build (15 checksums written, SPEF check 0.000 ns, 8 endpoint sets at 0.000 ns, two capacitance corners and 14 cluster domains listed in signoff/pending)",,,,,,,,,,29_release_2_1.rst
+29d,"trials of the tap plan on the fitted values (73 taps 17.22 mW; none 15.98 mW; 34, 31 and 29 taps failed the global route's overflow check by 1 to 3 tracks)",,,,,,,,,,29_release_2_1.rst
+29e,"make signoff, clean clone of commit 71defca, build/ empty (rc 0, 87.5 min beside run 29g; SIGNOFF PASS kiruna_drs-2.1, 31 checks; final DEF and GDS equal to the committed digests; 15 hand-off checksums equal; SPEF check 0.000 ns; misses listed in signoff/pending)",6311,23258,0.710,0.000,0.060,0,1623158,55,0,29_release_2_1.rst
+29i,"signoff run --only drc with the kit's extra rules, on the working build's final layout (PASS, six tiles, 0 markers, 63 min on three CPUs)",,,,,,,,,0,29_release_2_1.rst
