@@ -787,7 +787,7 @@ Metal-only fixes on release 2.1
 
 The procedure of section Metal-only fixes under Release 1.2 stands, with these changes. A fix runs as a stage on a copy of the final database of the release that it fixes, now release 2.1's (``build/release-2.1/release/results/6_final.odb``), and its ``[frozen]`` table starts from that release's final DEF. Its configuration names the release's own synthesized netlist for ``equiv``, which for release 2.1 is release 2.0's.
 
-A spare flip-flop takes its clock from a usable net of its domain, and the spare script lists the nearest one for each cluster and domain (``make check-spares-2.1``, build/release-2.1/checks/spares.csv). A net is usable when a flip-flop on it, with the wire from the net's nearest pin to the cluster, or through one spare buf_4 of the cluster, lands within the domain's window of sink arrivals at every corner in both modes, so that the skew of the domain cannot grow. Gated nets never count, and trunk nets count where they meet that rule. Where a tap of the domain is the nearest, the fix uses the tap flip-flop itself as the spare flip-flop: it takes the tap's D, RESET_B and Q off the tie net and the open output, and renames the tap out of the clock_tap prefix, so that the floorplan and scan check counts it as a flip-flop of the design. Its clock stays on its leaf. A fix that adds a flip-flop to a leaf, or starts a new leaf with a buf_4, must time the domain's insertion and skew again at sign-off. 14 of the 117 cluster domains have neither a usable net nor a tap within 150 um (signoff/pending), and a fix there needs a longer clock wire, whose timing it must show.
+A spare flip-flop takes its clock from a usable net of its domain, and the spare script lists the nearest one for each cluster and domain (``make check-spares-2.1``, build/release-2.1/checks/spares.csv). A net is usable when a flip-flop on it, with the wire from the net's nearest pin to the cluster, or through one spare buf_4 of the cluster, lands within the domain's window of sink arrivals at every corner in both modes, so that the skew of the domain cannot grow. Gated nets never count, and trunk nets count where they meet that rule. Where a tap of the domain is the nearest, the fix either hangs the cluster's spare flip-flop on the tap's leaf, as on any leaf, or takes the tap flip-flop itself: it takes the tap's D, RESET_B and Q off the tie net and the open output, and its clock stays on its leaf, so its arrival is the one that the clock script measured. A tap has no scan input, so a register made from a tap stays outside the scan chains, and the fix's configuration and scan check must list it. In clk_cfg, whose window of sink arrivals is under 10 ps wide, only the taps themselves land within it. A fix that adds a flip-flop to a leaf, or starts a new leaf with a buf_4, must time the domain's insertion and skew again at sign-off. 14 of the 117 cluster domains have neither a usable net nor a tap within 150 um (signoff/pending), and a fix there needs a longer clock wire, whose timing it must show.
 
 Layout by unit
 --------------

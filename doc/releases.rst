@@ -313,7 +313,7 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
-Release 2.1 (kiruna_drs-2.1) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 71defca, with 30 checks passed and the record within its bars, and the same ``make signoff`` passed every check of the project's own listed below for release 2.0.1, on release 2.1's layout, with these of its own: the netlist digest, the final DEF and GDS digests with a spoiled GDS, the flow-against-sign-off table and the estimates with their nine spoiled inputs, the spare script with the usable-clock tables and their four spoiled copies, and the hand-off at its fifteen checksums with the SPEF check at 0.020 ns (run record 29). The two corners of the estimated capacitance and the spare clusters without a usable clock are listed in signoff/pending and fail nothing else. ``make signoff-2.0.2``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` gave the older releases' own SIGNOFF PASS in a second clean clone of the same commit, with release 2.0.2's final DEF equal to release 2.0's and its hand-off equal to its checksums.
+Release 2.1 (kiruna_drs-2.1) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 71defca, with 30 checks passed and the record within its bars, and the same ``make signoff`` passed every check of the project's own listed below for release 2.0.1, on release 2.1's layout, with these of its own: the netlist digest, the final DEF and GDS digests with a spoiled GDS, the flow-against-sign-off table and the estimates with their nine spoiled inputs, the spare script with the usable-clock tables and their four spoiled copies, and the hand-off at its fifteen checksums with the SPEF check at 0.020 ns (run record 29). The two corners of the estimated capacitance and the spare clusters without a usable clock are listed in signoff/pending and fail nothing else. ``make signoff-2.0.2``, ``make signoff-1.2`` and ``make signoff-1.1`` gave the older releases' own SIGNOFF PASS in a second clean clone of the same commit, with release 2.0.2's final DEF equal to release 2.0's and its hand-off equal to its checksums, and ``make signoff-1.0`` in a third. The project checks of ``make signoff-1.1`` had not ended when this was written (run record 29).
 
 Release 2.0.1's status, which release 2.0.2 keeps on the same layout and adds to below: the installed sign-off command gave SIGNOFF PASS for release 2.0.1 (kiruna_drs-2.0.1) in the clean clone of commit f94049b, with 31 checks passed, the lock compared, the record within its bars and the frozen check against release 1.2's final layout. ``signoff run --release`` gives SIGNOFF PASS on the same layout. Nothing stands in signoff/pending.
 
@@ -361,6 +361,7 @@ Release 2.1 adds these:
 - The router's placement estimate prices clock nets by the layer values once every layer has one, so the fitted ``set_wire_rc -clock`` value takes no effect.
 - The taps' power is known from the tap flip-flops (135 uW) and from whole runs, and the budget's cost per tap comes from one trial, so the budget is a rough one.
 - The floorplan and scan check does not count the taps, which are plain flip-flops outside the chains. Sign-off's structure, equiv and clock checks see them and passed.
+- The spare script counts a cluster as served by a tap within 150 um, because a fix can take the tap flip-flop itself. A tap has no scan input, so such a fix leaves one register outside the scan chains. In clk_cfg the five served cluster domains rest on taps alone.
 - The usable-clock estimate for a spare flip-flop on a net takes the delay per um of a chord to 150 um of extra wire and the sinks' slew, and a through-buf_4 estimate from the corner's Liberty, so it is conservative and not a timing of the fixed layout.
 - The spare stage takes the cluster points planned ahead of the tree first, 69 of 77, and covers the rest after routing, so the taps serve the planned points only.
 - The routed repair of release 2.1 ran on the kit's extraction but in the router's timer, whose hold of one output was seen 0.088 ns from sign-off's on release 2.0. Its worst hold of 0.060 ns met the margin, so nothing was repaired, and the flow's last report, in OpenROAD, equals sign-off's.
@@ -384,7 +385,7 @@ The weaknesses below stand for release 2.0.1 on release 2.0's layout and for rel
 - The throttle and the four occupancies are compared with the model in every cycle only in the RTL runs of the predictor model, since the sign-off bench may not reach inside the design.
 - The equivalence step and sign-off compare with scan_en = 0, so scan shift rests on the scan simulation. Sign-off's own RTL comparison leaves 5 of 21,435 compare points (bits of the scheduler's map count) to 20,000 random cycles.
 - The four-state simulation cannot see an unknown that an ``if`` turns into its else branch.
-- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, and 12.2 minutes for release 2.0.2 with the same steps (run 28j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it.
+- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, 12.2 minutes for release 2.0.2 with the same steps (run 28j), and 13.0 minutes for release 2.1 with release 2.1's flow through global placement and its netlist case added, beside other runs (run 29j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it.
 - The weaknesses of the earlier releases that concern their own layouts and proofs stand in run record 22 and in the run record of each release.
 - The hand-off extraction and the hold rows run in OpenROAD, not in the router, because the router's extractor stayed 0.025 ns from sign-off's port figures and its timer read one output hold 0.088 ns below sign-off's (tools/README.rst). The SPEF check now compares two runs of the same extraction, so it proves that the hand-off equals sign-off's parasitics, and it cannot find a fault that both share, such as one in the kit's rules.
 - The committed checksums were written from the hand-off of the working build folder (run 28c), whose layout came from an earlier build of release 2.0, and the clean clone's ``make signoff`` matched every one of them. That is two builds of the release 2.0.2 hand-off, one of them from a clean clone.

@@ -339,7 +339,11 @@ Power, sign-off and the rest
      - 84 clusters, 3.73%
      - 85 clusters, 3.74%
 
+The hand-off of the working build and of the clean clone matched the fifteen committed checksums, and its SPEF check found every one of the 5,928 port figures equal to sign-off's. Every view moved from release 2.0.2's, since the trees are about 0.37 ns shorter: ``make views-table-2.1`` lists 7,271 figures of all 260 ports in ``doc/views_2_1.csv``, up to -0.904 ns at the clock to output of up_data[12] and +0.552 and -0.575 ns at the setup and hold of s_axi_wdata[30], and the integration notes, section Release 2.1, sum them up by interface.
+
 The hold slack at fast is 0.054 ns lower than release 2.0.2's, because the routed design's repair now keeps a margin of 0.02 ns on sign-off's own extraction, where release 2.0's padded 911 pins. The final DEF's supply stripes equal release 1.2's (36,902 shapes, compared once for this record). The final DEF and GDS of the working build and of a trial in another folder were equal byte for byte.
+
+In the same clone ``signoff run --release`` gave SIGNOFF PASS with 31 checks (run 29f), with 28 of the 30 mutants of the "all" draw and 18 of the 20 of the control draw caught by the design's own bench. A second clean clone of the same commit gave SIGNOFF PASS for release 2.0.2 in ``make signoff-2.0.2``, with its final DEF and GDS at release 2.0's digests, its fifteen hand-off files at ``release/2.0.2/handoff.sha256`` and its SPEF check at 0.000 ns, and ``make check-rc-2.1`` wrote the wire values again byte for byte (run 29g). ``make signoff-1.2`` then gave SIGNOFF PASS for kiruna_drs-1.2 with its own checks passed, and ``make signoff-1.1`` SIGNOFF PASS for kiruna_drs-1.1, whose project scripts and verification had not ended when this record was written. ``make signoff-1.0`` gave SIGNOFF PASS with its checks passed in a third clean clone of the same commit (run 29h). ``.ci/run`` passed its 19 steps in 13.0 minutes on eight CPUs with an empty HOME, in a fresh clone of commit b8e47a1, beside runs 29g and 29h (run 29j).
 
 What was not run
 ----------------
@@ -347,5 +351,5 @@ What was not run
 - The kit's extra DRC rules are not part of ``make signoff``. They ran in a run of their own on the final layout of the working build, which equals the clean clone's byte for byte (``signoff run`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``--only drc``): six tiles, 0 markers, 63 min on three CPUs beside other runs (run 29i).
 - The taps' power is the tap flip-flops' own 135 uW and the difference of whole runs, since the tree is built anew in each. The clock tree with taps was not compared with a tree without them on the same placement.
 - The floorplan and scan check counts the scan flip-flops of the design and the spares, and not the taps, which are plain flip-flops outside the chains.
-- T3 at the slow and fast corners is missed, and listed, as above.
+- The global route's estimated capacitance misses 5% at the slow and fast corners, as above, and is listed in signoff/pending.
 - The wire values were fitted on release 2.0's layout and checked on release 2.1's by the correlation table only.

@@ -99,4 +99,8 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 29c,"hand-off with its checks, SPEF check, correlation, spare and sign-off scripts, working build (15 checksums written, SPEF check 0.000 ns, 8 endpoint sets at 0.000 ns, two capacitance corners and 14 cluster domains listed in signoff/pending)",,,,,,,,,,29_release_2_1.rst
 29d,"trials of the tap plan on the fitted values (73 taps 17.22 mW; none 15.98 mW; 34, 31 and 29 taps failed the global route's overflow check by 1 to 3 tracks)",,,,,,,,,,29_release_2_1.rst
 29e,"make signoff, clean clone of commit 71defca, build/ empty (rc 0, 87.5 min beside run 29g; SIGNOFF PASS kiruna_drs-2.1, 31 checks; final DEF and GDS equal to the committed digests; 15 hand-off checksums equal; SPEF check 0.000 ns; misses listed in signoff/pending)",6311,23258,0.710,0.000,0.060,0,1623158,55,0,29_release_2_1.rst
+29f,"signoff run --release, same clone as 29e (SIGNOFF PASS, 31 checks, mutants 28 of 30 and 18 of 20, 24.4 min)",6311,23258,0.710,0.000,0.060,0,1623158,55,0,29_release_2_1.rst
+29g,"make signoff-2.0.2, check-rc-2.1, signoff-1.2 and signoff-1.1, second clean clone of commit 71defca (release 2.0.2: SIGNOFF PASS, final DEF and GDS equal to release 2.0's digests, 15 hand-off checksums equal, SPEF check 0.000 ns, 94 min; wire values written again byte for byte; signoff-1.2 SIGNOFF PASS and its checks passed, 46 min; signoff-1.1 SIGNOFF PASS, its project checks not ended when this record was written)",,,,,,,,,,29_release_2_1.rst
+29h,"make signoff-1.0, third clean clone of commit 71defca (SIGNOFF PASS, rc 0, 36 min)",,,,,,,,,,29_release_2_1.rst
+29j,".ci/run, fresh clone of commit b8e47a1, empty HOME, eight CPUs beside runs 29g and 29h (19 steps passed, 13.0 min)",,,,,,,,,,29_release_2_1.rst
 29i,"signoff run --only drc with the kit's extra rules, on the working build's final layout (PASS, six tiles, 0 markers, 63 min on three CPUs)",,,,,,,,,0,29_release_2_1.rst
