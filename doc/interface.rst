@@ -1,7 +1,7 @@
 Kiruna-DRS interface
 ====================
 
-This is the behaviour of Kiruna-DRS as seen at its ports and registers. The design and its sizes are given in the specification (doc/plan.rst). Every figure here is exact unless it is marked as a bound.
+This is the behaviour of Kiruna-DRS as seen at its ports and registers. The design and its sizes are given in the specification (doc/plan.rst). It holds for kiruna_drs and for the long-latency derivative kiruna_drs_long, which has the same ports and differs only in the row count of its latency buffer (ROWS, 512 and 1,024 rows) and in the LATENCY field that follows from it. Every figure here is exact unless it is marked as a bound.
 
 Ports
 -----
@@ -195,7 +195,7 @@ Each link sends one byte per clk_tx cycle. Between frames, and during and after 
    * - 4n + 2, 4n + 3
      - CRC-16, polynomial 0x1021, initial value 0xFFFF, over bytes 1 to 4n + 1, most significant byte first
 
-A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes 512 - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack.
+A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes ROWS - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack.
 
 The scheduler serves the lanes round robin, one lane event at a time. Each event goes to the link whose frame buffer has more free entries, as seen through the read pointer that crosses from clk_tx, and to link 0 when both have the same. An event of the lane that it served last, with no event of another lane served between them, is not written until the start byte of that lane's previous frame has left. After the core reset lane 3 counts as the lane served last, with no frame waiting. The frames of each lane start in the order of their accepts: the start byte 0xFB of a lane's frame leaves at a later clk_tx edge than the start byte of that lane's previous frame, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. A short frame can still end before a longer frame of the same lane that started earlier on the other link, so a receiver orders each lane's events by the trigger number in H0. Frames of different lanes are in no fixed order relative to each other, except that the scheduler serves the lanes round robin. Under a standing backlog every lane has an event waiting, so no lane is served twice in a row and the free space alone shares the two links.
 
@@ -227,9 +227,9 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
    * - 0x004
      - LATENCY
      - RW
-     - 8:0
+     - 8:0 (kiruna_drs), 9:0 (kiruna_drs_long)
      - 100
-     - trigger latency L in BX, 5 to 394
+     - trigger latency L in BX, 5 to 394 (kiruna_drs) or 5 to 906 (kiruna_drs_long)
    * - 0x008
      - WINDOW
      - RW

@@ -54,7 +54,7 @@ A BX lasts three core cycles, numbered slot 0, 1 and 2. Slot 0 writes one 192-bi
 BX timer
 ~~~~~~~~
 
-After the core reset the timer is not aligned. The first fcmd_bx_reset after the core reset aligns it: the cycle after the one in which the registered fcmd_bx_reset is high is slot 0 of BX 0, and from then on the slot counter (0 to 2), the BX counter (0 to 3563) and the 9-bit row counter run freely. The row counter advances at every slot 0 and is never loaded again. Later fcmd_bx_reset pulses load only the BX counter, with 0 for the next BX, because an orbit of 3564 BX is not a multiple of 512 rows. A later pulse that does not fall on slot 2 is counted in BX_RESET_SLIPS and still loads the counter.
+After the core reset the timer is not aligned. The first fcmd_bx_reset after the core reset aligns it: the cycle after the one in which the registered fcmd_bx_reset is high is slot 0 of BX 0, and from then on the slot counter (0 to 2), the BX counter (0 to 3563) and the row counter (0 to ROWS - 1, with ROWS the row count of the latency buffer) run freely. The row counter advances at every slot 0 and is never loaded again. Later fcmd_bx_reset pulses load only the BX counter, with 0 for the next BX, because an orbit of 3564 BX is not a multiple of the row count. A later pulse that does not fall on slot 2 is counted in BX_RESET_SLIPS and still loads the counter.
 
 Receive path
 ~~~~~~~~~~~~
@@ -70,14 +70,14 @@ A fill of zero or of four at a slot 2, a fall of the acknowledgement, or a core 
 Latency buffer
 ~~~~~~~~~~~~~~
 
-Three 512 x 64 single-port SRAMs (drs_lb_sram) form one 192-bit row per BX. Channel c occupies row bits 16c+15:16c. In slot 0 the row of the current BX is written at the row counter's address. Rows are written only while the receive path runs. A saturating count of rows written since the last start tells which rows hold data. The read data arrive late in the cycle (6.45 ns after the clock at the slow corner), so they are captured in registers at the macro pins with no logic in front.
+Three single-port SRAMs of ROWS x 64 bits (drs_lb_sram) form one 192-bit row per BX. The row count ROWS is a parameter of the top: 512 in kiruna_drs (RM_IHPSG13_1P_512x64_c2_bm_bist) and 1,024 in the long-latency derivative kiruna_drs_long (RM_IHPSG13_1P_1024x64_c2_bm_bist), which is otherwise the same block. The row counter, the read address and the row field of a queue entry are log2(ROWS) bits wide, 9 and 10 bits. Channel c occupies row bits 16c+15:16c. In slot 0 the row of the current BX is written at the row counter's address. Rows are written only while the receive path runs. A saturating count of rows written since the last start tells which rows hold data. The read data arrive late in the cycle (6.45 ns after the clock at the slow corner), so they are captured in registers at the macro pins with no logic in front.
 
 Accept queue and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-fcmd_accept is registered at the pin. An accept in BX k, with the latency L and window W in force, becomes a queue entry with start row (k - L) mod 512, BX number (BX counter - L) mod 3564, the 24-bit trigger number and W. The trigger number counts every accept since the core reset, so an accept lost because the queue is full leaves a gap, and it is counted in ACCEPTS_LOST. Accepts before the timer is aligned are lost in the same way. The queue is a flip-flop FIFO of ACCEPT_DEPTH = 28 entries with one clock gate per entry.
+fcmd_accept is registered at the pin. An accept in BX k, with the latency L and window W in force, becomes a queue entry with start row (k - L) mod ROWS, BX number (BX counter - L) mod 3564, the 24-bit trigger number and W. The trigger number counts every accept since the core reset, so an accept lost because the queue is full leaves a gap, and it is counted in ACCEPTS_LOST. Accepts before the timer is aligned are lost in the same way. The queue is a flip-flop FIFO of ACCEPT_DEPTH = 28 entries with one clock gate per entry.
 
-The readout pops an entry when it has issued every read of the previous event and every derandomizer has room for three full events (24 words), because a lane can hold two events that its derandomizer has not yet counted. The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod 512 is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than 512 - W - 2. Because d wraps after 512 BX, every queue entry also carries an expiry bit that is set once its age passes 512 - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only while the derandomizers are full and the uplinks are stalled. The flag is counted in EVENTS_FLAGGED.
+The readout pops an entry when it has issued every read of the previous event and every derandomizer has room for three full events (24 words), because a lane can hold two events that its derandomizer has not yet counted. The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod ROWS is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than ROWS - W - 2. Because d wraps after ROWS BX, every queue entry also carries an expiry bit that is set once its age passes ROWS - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only while the derandomizers are full and the uplinks are stalled. The flag is counted in EVENTS_FLAGGED.
 
 Suppress and pack
 ~~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ Sizes and margins
 
 Accept-queue depth. A derandomizer holds 256 words. A burst of ACCEPT_DEPTH full events at W = 4 with a reserve of R accepts needs 8 (ACCEPT_DEPTH + R) words, so burst tolerance equals the depth while ACCEPT_DEPTH + R <= 32. With R = 4 the depth is 28, inside the accepted range of 16 to 48.
 
-Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= 512, which gives L <= 394 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394.
+Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= ROWS, which gives L <= ROWS - 118 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394 in kiruna_drs (ROWS = 512, a 9-bit field) and outside 5 to 906 in kiruna_drs_long (ROWS = 1,024, a 10-bit field).
 
 Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4), as long as the lanes share the two links evenly. Under a standing backlog the credit shares them by bytes, so the links together, and not one of them, set the rate: 80.16 bytes per microsecond over the frame bytes per accept, 1.002 MHz for 80 bytes. Release 1.0 kept a lane on the link of its previous event while that one waited, so a backlog could hold two heavy lanes on one link and the rate was then set by that link alone (40.08 bytes per microsecond over the bytes of its lanes per accept, 0.716 MHz for 56 bytes, design review case 21). The throttle holds any higher rate without loss.
 
