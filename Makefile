@@ -209,8 +209,14 @@ include flow/handoff.mk
 include flow/pictures.mk
 include release/2.0.2/handoff.mk
 include release/2.1/handoff.mk
+include long/1.0/sources.mk
+include long/1.0/bench.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
+include long/1.0/release.mk
+include long/1.0/checks.mk
+include long/1.0/timing.mk
+include long/1.0/handoff.mk
 
 .PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
@@ -231,6 +237,7 @@ SIGNOFF_CONFIG := signoff/kiruna_drs.toml
 SIGNOFF_CONFIG_1_2 := signoff/1.2/kiruna_drs.toml
 SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
+SIGNOFF_CONFIG_LONG_1_0 := signoff/kiruna_drs_long.toml
 
 # checks of every landing. the sources are made first, and the steps then run side by side,
 # TEST_JOBS at a time, the longest first, each in a make of its own with its log, result and time in
@@ -239,16 +246,19 @@ SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 # TEST_JOBS follows the machine's CPUs.
 TEST := build/test
 TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $$jobs -gt 6 ] && jobs=6; echo $$jobs)
-TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done $(STAMPS)/r21_global_place.done
+TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done $(STAMPS)/r21_global_place.done \
+  $(STAMPS)/long10_global_place.done
 TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
-  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case
+  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.0
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
-  test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 $(TEST_LAYOUT_STEPS)
+  test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 test-function-long-1.0 \
+  test-rtl-long-1.0 $(TEST_LAYOUT_STEPS)
 
-.PHONY: test signoff signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@rm -rf $(TEST); mkdir -p $(TEST)
-	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources
+	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources \
+	  long-1.0-sources long-1.0-bench
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS:%=$(TEST)/%.result)
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -314,6 +324,20 @@ test-reset-start: release-2.0-sources
 test-function: release-2.0-sources release-2.0.1-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# the derivative's bench on its own RTL, its RTL at 512 rows against release 2.0's, and its flow
+# through global placement with the early sign-off run
+test-function-long-1.0: long-1.0-sources long-1.0-bench
+	signoff run $(SIGNOFF_CONFIG_LONG_1_0) --only lock,design,bench --out build/signoff/ci_function_long
+
+test-rtl-long-1.0:
+	@status=0; \
+	$(MAKE) --no-print-directory long-1.0-rtl-equivalence || status=1; \
+	$(MAKE) --no-print-directory long-1.0-rtl-equivalence-fault || status=1; \
+	exit $$status
+
+test-early-long-1.0: $(STAMPS)/long10_global_place.done
+	signoff run $(SIGNOFF_CONFIG_LONG_1_0) --early $(LONG10_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
+
 # release 1.0's bench on its own RTL
 test-function-1.0:
 	signoff run $(SIGNOFF_CONFIG_1_0) --only lock,design,bench --out build/signoff/ci_function_1.0
@@ -338,6 +362,7 @@ SIGNOFF_CPUS := 0-$(shell echo $$(( $$(nproc) - 1 )))
 signoff: $(STAMPS)/r21_release.done release-2.0.1-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory macro-power-2.1 macro-power-case || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.1 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.1 check-spares-2.1-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-2.1-final || status=1; \
@@ -350,6 +375,22 @@ signoff: $(STAMPS)/r21_release.done release-2.0.1-sources
 	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	$(MAKE) --no-print-directory correlation-2.1 correlation-2.1-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-long-1.0 || status=1; \
+	exit $$status
+
+# kiruna_drs_long 1.0, the derivative with a latency buffer of 1,024 rows
+signoff-long-1.0: $(STAMPS)/long10_release.done long-1.0-sources long-1.0-bench
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_LONG_1_0) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-long-1.0 signoff-scripts-long-1.0-case || status=1; \
+	$(MAKE) --no-print-directory check-spares-long-1.0 check-spares-long-1.0-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-long-1.0-final check-floorplan-long-1.0-cases || status=1; \
+	$(MAKE) --no-print-directory check-layout-long-1.0 check-layout-long-1.0-case || status=1; \
+	$(MAKE) --no-print-directory verification-long-1.0 || status=1; \
+	$(MAKE) --no-print-directory power-report-long-1.0 || status=1; \
+	$(MAKE) --no-print-directory handoff-long-1.0 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-long-1.0 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-long-1.0 correlation-long-1.0-cases || status=1; \
 	exit $$status
 
 # release 2.0.2, release 2.0's layout handed off on the kit's parasitics
@@ -397,6 +438,7 @@ signoff-1.0: $(STAMPS)/final.done
 
 # power of a release's sign-off run by unit, register group and clock tree
 include scripts/power_report.mk
+include scripts/macro_power.mk
 
 .PHONY: power-report-1.2 power-report-2.0 power-report-case
 power-report-1.2:

@@ -11,6 +11,7 @@ SIDES = [
     (r"fcmd_|s_axi_|clk_core$|clk_cfg$|rst_core_n$|rst_cfg_n$|scan_|test_mode$", "south"),
 ]
 LATENCY_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+LONG_LATENCY_BUFFER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 FRAME_BUFFER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PASS_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_dlygate": ("A", "X"),
@@ -158,7 +159,17 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare and tie cells")
     parser.add_argument("--macros-from", metavar="DEF",
                         help="a layout whose macros every macro must match in place and orientation")
+    parser.add_argument("--long-latency", action="store_true",
+                        help="the floorplan of kiruna_drs_long: derandomizers flush with the south and east "
+                             "edges and the frame buffers in a column of their own above them")
+    parser.add_argument("--pins-from", metavar="DEF",
+                        help="a layout whose pins every pin must follow in side and order along its edge")
+    parser.add_argument("--capture-reach", type=float, default=30.0,
+                        help="most um from a latency-buffer read data pin to its capture register")
     args = parser.parse_args()
+    if args.long_latency:
+        global LATENCY_BUFFER
+        LATENCY_BUFFER = LONG_LATENCY_BUFFER
 
     sizes = read_lef_sizes(args.lef)
     row_height = sizes["CoreSite"][1]
@@ -210,14 +221,29 @@ def main():
           and max(b[3] for b in lb) > top - row_height,
           f"latency buffers flush with the north edge, {west:.1f} um off the west edge")
     east_gap = right - max(b[2] for b in east)
-    check(all(args.east_gap <= right - b[2] < args.east_gap + args.grid for b in east)
-          and min(b[1] for b in east) - bottom < 0.01,
-          f"derandomizers and frame buffers flush with the south edge, {east_gap:.1f} um off the east edge")
     corridors = {
         "west of the latency buffers": (left, min(b[1] for b in lb) - args.channel, min(b[0] for b in lb), top),
-        "west of the east column": (min(b[0] for b in east) - args.east_corridor, bottom,
-                                    min(b[0] for b in east), max(b[3] for b in east) + args.channel),
     }
+    if args.long_latency:
+        dr = [boxes[n] for n in macros if design["components"][n][0] not in (LATENCY_BUFFER, FRAME_BUFFER)]
+        fb = [boxes[n] for n in macros if design["components"][n][0] == FRAME_BUFFER]
+        check(all(args.east_gap <= right - b[2] < args.east_gap + args.grid for b in east)
+              and min(b[1] for b in dr) - bottom < 0.01,
+              f"derandomizers flush with the south edge and, with the frame buffers, {east_gap:.1f} um off the east edge")
+        dr_top = max(b[3] for b in dr) + args.channel
+        check(min(b[1] for b in fb) >= dr_top and min(b[0] for b in fb) > max(b[2] for b in lb),
+              f"frame buffers above the derandomizers' channels from y {min(b[1] for b in fb):.1f}, "
+              f"clear of the latency buffers in x from {min(b[0] for b in fb):.1f}")
+        corridors["west of the derandomizers"] = (min(b[0] for b in dr) - args.east_corridor, bottom,
+                                                  min(b[0] for b in dr), dr_top)
+        corridors["west of the frame buffers"] = (min(b[0] for b in fb) - args.east_corridor, min(b[1] for b in fb),
+                                                  min(b[0] for b in fb), max(b[3] for b in fb) + args.channel)
+    else:
+        check(all(args.east_gap <= right - b[2] < args.east_gap + args.grid for b in east)
+              and min(b[1] for b in east) - bottom < 0.01,
+              f"derandomizers and frame buffers flush with the south edge, {east_gap:.1f} um off the east edge")
+        corridors["west of the east column"] = (min(b[0] for b in east) - args.east_corridor, bottom,
+                                                min(b[0] for b in east), max(b[3] for b in east) + args.channel)
     for where, corridor in corridors.items():
         # a cell that abuts the corridor must not count through rounding
         shrunk = (corridor[0] + 0.001, corridor[1] + 0.001, corridor[2] - 0.001, corridor[3] - 0.001)
@@ -269,6 +295,57 @@ def main():
         if not ok:
             check(False, f"pin {pin} on {side} at ({x:.1f}, {y:.1f}) on {layer}, wanted {wanted}")
     check(True, f"{len(design['pins'])} pins checked by side and layer")
+
+    # pins in the order of an earlier layout along each edge
+    if args.pins_from:
+        earlier = read_def(args.pins_from)
+
+        def order(layout):
+            width, height = layout["die"][2], layout["die"][3]
+            edges = {}
+            for pin, (x, y, layer) in layout["pins"].items():
+                x, y = x / layout["unit"], y / layout["unit"]
+                side = ("west" if x < 1 else "east" if x > width - 1 else
+                        "south" if y < 1 else "north" if y > height - 1 else "inside")
+                edges.setdefault(side, []).append((y if side in ("west", "east") else x, pin))
+            return {side: [pin for _, pin in sorted(pins)] for side, pins in edges.items()}
+
+        now, then = order(design), order(earlier)
+        for side in sorted(set(now) | set(then)):
+            check(now.get(side) == then.get(side),
+                  f"{len(now.get(side, []))} pins on the {side} edge, {len(then.get(side, []))} in "
+                  f"{args.pins_from}, in the same order" if now.get(side) == then.get(side) else
+                  f"pins on the {side} edge differ from {args.pins_from} in set or order, first at "
+                  + next((f"{a} against {b}" for a, b in zip(now.get(side, []), then.get(side, [])) if a != b),
+                         "the end of the shorter list"))
+
+    # capture registers at the latency buffers' read data pins
+    if args.long_latency:
+        far, loose = [], []
+        for name in macros:
+            if design["components"][name][0] != LATENCY_BUFFER:
+                continue
+            box = boxes[name]
+            for net, connections in design["nets"].items():
+                pins = [pin for component, pin in connections if component == name]
+                if not any(pin.startswith("A_DOUT") for pin in pins):
+                    continue
+                # routed wires add coordinate pairs, and antenna diodes stand beside macro pins
+                loads = [(c, pin) for c, pin in connections if c != name and c in design["components"]
+                         and not design["components"][c][0].startswith("sg13g2_antenna")]
+                if len(loads) != 1 or loads[0][1] != "D" or \
+                        not design["components"].get(loads[0][0], ("",))[0].startswith("sg13g2_sdfrbp"):
+                    loose.append(f"{bare(net)} ({len(loads)} loads)")
+                    continue
+                register = box_of(design, sizes, loads[0][0])
+                middle = ((register[0] + register[2]) / 2, (register[1] + register[3]) / 2)
+                distance = max(box[1] - middle[1], 0) + max(box[0] - middle[0], middle[0] - box[2], 0)
+                if distance > args.capture_reach:
+                    far.append(f"{bare(loads[0][0])} {distance:.1f} um")
+        check(not loose, f"every latency-buffer read data pin drives one capture register's D pin alone"
+              + (f", not {len(loose)} such as {loose[0]}" if loose else ""))
+        check(not far, f"capture registers within {args.capture_reach:.0f} um below their macros"
+              + (f", {len(far)} farther such as {far[0]}" if far else ""))
 
     # layers
     check(args.layers[0] in SIGNAL_LAYERS and args.layers[1] == "Metal5",

@@ -8,6 +8,11 @@ CHECKED_GDS ?= $(RESULTS_DIR)/6_final.gds
 CHECKED_RTL ?= $(PROJECT_DIR)/rtl
 CHECKED_EXTRA_SDC ?=
 CHECKED_PARASITICS ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/parasitics
+# macros on an earlier clock branch: master, least and most lead in ns
+CHECKED_MACRO_LEAD ?=
+# benches of the top, which another level takes as copies that name its own top
+SCAN_SHIFT_BENCH ?= $(PROJECT_DIR)/tests/scan_shift_tb.sv
+FOUR_STATE_BENCH ?= $(PROJECT_DIR)/tests/four_state_tb.sv
 
 # a spoiled copy of a layout takes the flow's reports and extraction of the layout it stands for
 CHECKED_STAGE_DEF ?= $(CHECKED_DEF)
@@ -34,7 +39,7 @@ spef_of = $(firstword $(call fresh_spef,$(call signoff_spef,$(1))) \
 # status=1 behind if any run failed.
 scene_mode = $(word 1,$(subst :, ,$(1)))
 scene_corner = $(word 2,$(subst :, ,$(1)))
-scene_run = ; CHECKED_MODE=$(call scene_mode,$(3)) CHECKED_CORNER=$(call scene_corner,$(3)) CHECKED_SDC="$(CHECK_SDC_$(call scene_mode,$(3)))" CHECKED_LIBS="$(CHECK_LIBS_$(call scene_corner,$(3)))" CHECKED_SPEF="$(call spef_of,$(call scene_corner,$(3)))" CHECKED_DEF=$(CHECKED_DEF) CHECKED_ROWS=$(2) $(OPENROAD_CMD) $(1) > $(4)_$(subst :,_,$(3)).log 2>&1 || status=1
+scene_run = ; CHECKED_MODE=$(call scene_mode,$(3)) CHECKED_CORNER=$(call scene_corner,$(3)) CHECKED_SDC="$(CHECK_SDC_$(call scene_mode,$(3)))" CHECKED_LIBS="$(CHECK_LIBS_$(call scene_corner,$(3)))" CHECKED_SPEF="$(call spef_of,$(call scene_corner,$(3)))" CHECKED_DEF=$(CHECKED_DEF) CHECKED_ROWS=$(2) CHECKED_MACRO_LEAD="$(CHECKED_MACRO_LEAD)" $(OPENROAD_CMD) $(1) > $(4)_$(subst :,_,$(3)).log 2>&1 || status=1
 each_scene = rm -f $(2); touch $(2); status=0$(foreach scene,$(CHECK_SCENES),$(call scene_run,$(1),$(2),$(scene),$(3)))
 
 # $(call needs,FILE,NAME) fails the script NAME when its input is missing
@@ -46,7 +51,7 @@ needs = [ -f $(1) ] || { echo "FAIL $(2): no $(1)"; exit 1; }
 # scan shift through every chain
 cell_models := $(CHECKS_DIR)/cell_models.v
 stdcell_typ_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_models := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+sram_models ?= $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
@@ -69,7 +74,7 @@ check-scan-shift: $(cell_models)
 	       exit 1; }
 	@{ echo +define+FUNCTIONAL; for model in $(sram_models) $(cell_models); do echo "-v $$model"; done; \
 	   echo $(PROJECT_DIR)/tests/clock_gate_model.v; echo $(CHECKS_DIR)/scan_shift/netlist.v; \
-	   echo $(PROJECT_DIR)/tests/scan_shift_tb.sv; } > $(CHECKS_DIR)/scan_shift/files.f
+	   echo $(SCAN_SHIFT_BENCH); } > $(CHECKS_DIR)/scan_shift/files.f
 	@$(call simulate,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/run.log,+chains=$(CHECKS_DIR)/scan_shift/chains.txt); \
 	status=$$?; \
 	sed -n -e 's/^ERROR: [^ ]*: //' -e '/^chain\|^PASS\|^FAIL/p' $(CHECKS_DIR)/scan_shift/run.log; \
@@ -86,7 +91,7 @@ check-four-state: $(cell_models)
 	@mkdir -p $(CHECKS_DIR)/four_state
 	@{ echo +define+FUNCTIONAL; for model in $(sram_models) $(cell_models); do echo "-v $$model"; done; \
 	   echo $(PROJECT_DIR)/tests/clock_gate_model.v; for file in $(rtl_files); do echo $$file; done; \
-	   echo $(PROJECT_DIR)/tests/four_state_tb.sv; } > $(CHECKS_DIR)/four_state/files.f
+	   echo $(FOUR_STATE_BENCH); } > $(CHECKS_DIR)/four_state/files.f
 	@$(call simulate,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECKS_DIR)/four_state/run.log,); \
 	status=$$?; \
 	sed -n -e 's/^ERROR: [^ ]*: //' -e '/^unknown\|^accepts\|^PASS\|^FAIL/p' $(CHECKS_DIR)/four_state/run.log; \
@@ -104,6 +109,7 @@ check-clock-tree:
 	grep -h ': parasitics' $(CHECKS_DIR)/clock_tree/run_*.log | sort -u; \
 	printf '%-6s %-5s %-9s %-5s %6s %8s %8s %8s  %s\n' mode corner clock tree pins latest earliest spread verdict; \
 	cat $(CHECKS_DIR)/clock_tree.rpt; \
+	grep -h '^macro lead' $(CHECKS_DIR)/clock_tree/run_*.log; \
 	awk -v status=$$status '$$NF == "pass" || $$NF == "fail" { trees++; if ($$NF == "fail") failed++; \
 	    if ($$6 > latest) latest = $$6; if ($$8 > spread) spread = $$8 } \
 	  END { verdict = (failed || status || trees == 0) ? "FAIL" : "PASS"; \

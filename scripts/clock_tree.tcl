@@ -121,6 +121,69 @@ if {[dict size $arrivals] == 0} {
   puts "$mode $corner: no clock reaches a register"
   incr failures
 }
+
+# macros on an earlier branch
+# each macro of CHECKED_MACRO_LEAD's master must arrive ahead of the registers that capture its
+# read data, by the lead that the setting gives at the slow corner of the functional mode and by
+# some of it elsewhere, where every delay is shorter.
+if {[info exists ::env(CHECKED_MACRO_LEAD)] && $::env(CHECKED_MACRO_LEAD) ne ""} {
+  lassign $::env(CHECKED_MACRO_LEAD) lead_master lead_least lead_most
+  set leads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lead_master} {
+      continue
+    }
+    set macro [string map {\\ {}} [$inst getName]]
+    set captures {}
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+            lappend captures [string map {\\ {}} [[$load getInst] getName]]/CLK
+          }
+        }
+      }
+    }
+    set times {}
+    foreach name [concat [list $macro/A_CLK] $captures] {
+      set pin [get_pins $name]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        puts "macro lead $mode $corner: no arrival at $name"
+        incr failures
+        set times {}
+        break
+      }
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+    if {[llength $times] < 2} {
+      puts "macro lead $mode $corner: $macro has no capture register"
+      incr failures
+      continue
+    }
+    set captured [expr {[tcl::mathop::+ {*}[lrange $times 1 end]] / ([llength $times] - 1)}]
+    set lead [expr {$captured - [lindex $times 0]}]
+    if {$mode eq "func" && $corner eq "slow"} {
+      set ok [expr {$lead >= $lead_least && $lead <= $lead_most}]
+      set bound [format "%.3f to %.3f" $lead_least $lead_most]
+    } else {
+      set ok [expr {$lead > 0 && $lead <= $lead_most}]
+      set bound [format "0 to %.3f" $lead_most]
+    }
+    puts [format "macro lead %s %s: %s at %.3f ns, %d capture registers at %.3f ns on average, lead %.3f ns against %s, %s" \
+      $mode $corner $macro [lindex $times 0] [expr {[llength $times] - 1}] $captured $lead $bound \
+      [expr {$ok ? "pass" : "fail"}]]
+    if {!$ok} {
+      incr failures
+    }
+    incr leads
+  }
+  if {$leads == 0} {
+    puts "macro lead $mode $corner: no macro $lead_master"
+    incr failures
+  }
+}
 if {$failures > 0} {
   exit 1
 }

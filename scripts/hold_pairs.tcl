@@ -129,7 +129,7 @@ proc kind_of {endpoint} {
   if {[regexp {/stage_1(\[[0-9]+\])?[^/]*/D$} $endpoint]} {
     return "synchronizer first stage"
   }
-  if {[regexp {/u_macro/[^/]+$} $endpoint]} {
+  if {[regexp {[/.]u_macro/[^/]+$} $endpoint]} {
     return "SRAM pin"
   }
   if {![string match */* $endpoint]} {

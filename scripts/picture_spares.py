@@ -60,7 +60,7 @@ def main():
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
-        if not name.endswith("/u_macro"):
+        if not re.search(r"[/.]u_macro$", name):
             top.shapes(cell_layer).insert(box)
             cells += 1
             continue

@@ -151,7 +151,7 @@ def main():
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
-        if name.endswith("/u_macro"):
+        if re.search(r"[/.]u_macro$", name):
             top.shapes(macro_layer).insert(box)
             match = re.search(r"u_(lb|dr|fb)_sram(\d*)", name)
             number = match.group(2) or re.search(r"\[(\d+)\]", name).group(1)

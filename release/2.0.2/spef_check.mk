@@ -5,6 +5,7 @@ ifndef OPENROAD_CMD
 # hand-off SPEF against sign-off's own extraction of the same layout
 SPEF_CHECK ?= $(R21)/spef_check
 SPEF_CHECK_HANDOFF ?= build/handoff
+SPEF_CHECK_NAME ?= kiruna_drs
 SIGNOFF_PARASITICS ?= build/signoff/kiruna_drs-2.1/parasitics
 SPEF_CHECK_MODES ?= func shift
 SPEF_CHECK_CORNERS ?= slow typ fast
@@ -13,9 +14,9 @@ SPEF_CHECK_CORNERS ?= slow typ fast
 SPEF_CHECK_MARGIN_NS := 0.020
 SPEF_CHECK_LIST_NS := 0.005
 
-SPEF_CHECK_HANDOFF_SPEF_slow ?= $(SPEF_CHECK_HANDOFF)/kiruna_drs_slow.spef
-SPEF_CHECK_HANDOFF_SPEF_typ ?= $(SPEF_CHECK_HANDOFF)/kiruna_drs_typ.spef
-SPEF_CHECK_HANDOFF_SPEF_fast ?= $(SPEF_CHECK_HANDOFF)/kiruna_drs_fast.spef
+SPEF_CHECK_HANDOFF_SPEF_slow ?= $(SPEF_CHECK_HANDOFF)/$(SPEF_CHECK_NAME)_slow.spef
+SPEF_CHECK_HANDOFF_SPEF_typ ?= $(SPEF_CHECK_HANDOFF)/$(SPEF_CHECK_NAME)_typ.spef
+SPEF_CHECK_HANDOFF_SPEF_fast ?= $(SPEF_CHECK_HANDOFF)/$(SPEF_CHECK_NAME)_fast.spef
 
 # a session is named SIDE_MODE_CORNER, with the side handoff or signoff
 SPEF_CHECK_SCENES := $(foreach mode,$(SPEF_CHECK_MODES),$(SPEF_CHECK_CORNERS:%=$(mode)_%))
@@ -24,8 +25,8 @@ spef_check_part = $(word $(2),$(subst _, ,$(1)))
 spef_check_spef = $(if $(filter handoff,$(call spef_check_part,$(1),1)),\
   $(SPEF_CHECK_HANDOFF_SPEF_$(call spef_check_part,$(1),3)),\
   $(wildcard $(SIGNOFF_PARASITICS)/$(call spef_check_part,$(1),3)_*.spef))
-spef_check_inputs = $(SPEF_CHECK_HANDOFF)/kiruna_drs.v \
-  $(SPEF_CHECK_HANDOFF)/kiruna_drs_$(call spef_check_part,$(1),2).sdc $(call spef_check_spef,$(1))
+spef_check_inputs = $(SPEF_CHECK_HANDOFF)/$(SPEF_CHECK_NAME).v \
+  $(SPEF_CHECK_HANDOFF)/$(SPEF_CHECK_NAME)_$(call spef_check_part,$(1),2).sdc $(call spef_check_spef,$(1))
 
 # the hand-off files are read, never made here, because their rules would start the router. a
 # session runs again when the sum of its inputs changes.
@@ -47,8 +48,8 @@ $(SPEF_CHECK)/%.sum: FORCE
 $(SPEF_CHECK)/%.txt: $(SPEF_CHECK)/%.sum scripts/spef_port_figures.tcl
 	@$(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/release/2.0.2/spef_check.mk do-spef-figures \
 	  SPEF_MODE=$(call spef_check_part,$*,2) SPEF_CORNER=$(call spef_check_part,$*,3) \
-	  SPEF_NETLIST=$(abspath $(SPEF_CHECK_HANDOFF))/kiruna_drs.v \
-	  SPEF_SDC=$(abspath $(SPEF_CHECK_HANDOFF))/kiruna_drs_$(call spef_check_part,$*,2).sdc \
+	  SPEF_NETLIST=$(abspath $(SPEF_CHECK_HANDOFF))/$(SPEF_CHECK_NAME).v \
+	  SPEF_SDC=$(abspath $(SPEF_CHECK_HANDOFF))/$(SPEF_CHECK_NAME)_$(call spef_check_part,$*,2).sdc \
 	  SPEF_FILE=$(abspath $(call spef_check_spef,$*)) SPEF_FIGURES=$(CURDIR)/$@
 
 .PHONY: handoff-spef-check handoff-spef-check-fault handoff-spef-check-figure-fault handoff-spef-check-cases
@@ -68,10 +69,10 @@ SPEF_CHECK_SPOILED ?= $(R21)/spef_check_cases
 
 handoff-spef-check-fault:
 	@mkdir -p $(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)
-	@$(call handoff_spoil,$(SPEF_CHECK_CASE),$(SPEF_CHECK_HANDOFF_SPEF_slow),$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/kiruna_drs_slow.spef) || \
+	@$(call handoff_spoil,$(SPEF_CHECK_CASE),$(SPEF_CHECK_HANDOFF_SPEF_slow),$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/$(SPEF_CHECK_NAME)_slow.spef) || \
 	  { echo "FAIL $(SPEF_CHECK_CASE): changes nothing, or found no port net to change"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-spef-check SPEF_CHECK=$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE) SPEF_CHECK_MODES=func \
-	  SPEF_CHECK_CORNERS=slow SPEF_CHECK_HANDOFF_SPEF_slow=$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/kiruna_drs_slow.spef
+	  SPEF_CHECK_CORNERS=slow SPEF_CHECK_HANDOFF_SPEF_slow=$(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)/$(SPEF_CHECK_NAME)_slow.spef
 
 handoff-spef-check-figure-fault: $(SPEF_CHECK)/handoff_func_slow.txt $(SPEF_CHECK)/signoff_func_slow.txt
 	@mkdir -p $(SPEF_CHECK_SPOILED)
