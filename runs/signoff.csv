@@ -95,3 +95,23 @@ kiruna_drs-2.1,setup_slack_ns,0.71045
 kiruna_drs-2.1,synth_cells,23258
 kiruna_drs-2.1,timed_endpoints,32955
 kiruna_drs-2.1,wire_length_um,2.28006e+06
+kiruna_drs_long-1.0,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link0,0.01
+kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs_long-1.0,bench_backlog_link_share_pct,50
+kiruna_drs_long-1.0,bench_event_cycles,12
+kiruna_drs_long-1.0,bench_row_cycles,3
+kiruna_drs_long-1.0,bench_throttle_cycles,4
+kiruna_drs_long-1.0,cell_area_um2,675795
+kiruna_drs_long-1.0,core_area_um2,3.56998e+06
+kiruna_drs_long-1.0,die_area_um2,3.60392e+06
+kiruna_drs_long-1.0,excepted_endpoints,426
+kiruna_drs_long-1.0,exceptions,9
+kiruna_drs_long-1.0,hold_slack_ns,0.021396
+kiruna_drs_long-1.0,max_delays_ns,8.316
+kiruna_drs_long-1.0,period_ns,8.316
+kiruna_drs_long-1.0,power_mw,17.3337
+kiruna_drs_long-1.0,setup_slack_ns,0.250495
+kiruna_drs_long-1.0,synth_cells,23472
+kiruna_drs_long-1.0,timed_endpoints,33138
+kiruna_drs_long-1.0,wire_length_um,2.34885e+06
