@@ -191,6 +191,10 @@ not judged, because the lockup latches absorb the difference between the trees.
    * - latest minus earliest arrival in a tree
      - 0.5
 
+For kiruna_drs_long the script also reads each latency-buffer macro's clock pin against the mean arrival of the 64 capture registers on its read data pins (``CHECKED_MACRO_LEAD``, master and bounds). The macro must arrive 0.15 to 0.40 ns ahead of them in the functional mode at slow, and ahead by at most 0.40 ns at every other mode and corner, where every delay is shorter. A macro pin counts in the spread of its tree like any other clock pin. ``make signoff-scripts-long-1.0-case`` runs the script with a bound of 0.60 to 0.80 ns, which the layout must fail.
+
+The derivative's scan shift and four-state runs take copies of the benches in ``build/long-1.0/src/tests`` that name its top, and the 1,024-row macro's model.
+
 Hold
 ----
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. Cases 46 to 48 (findings L1 to L3) come from a review of the plan of the long-latency derivative kiruna_drs_long by one reviewer who had no part in it and was given the requirements, the plan, the specification, RTL and run records, and the kit's SRAM and standard-cell Liberty and LEF files. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The global-route stage's latest insertion delay per domain is compared with the final extraction's, and estimated R and C with extracted on the nets whose pins did not change, on release 2.1's own layout.
      - the correlation table of release 2.1 (``make correlation-2.1``)
+   * - 46
+     - The latency buffer writes each of its three macros every third core cycle, 9.62 mW at typical in kiruna_drs and 13.34 mW with the 1,024-row macro, yet sign-off read 4.03 mW for release 1.2's latency-buffer macros, because its power check prices each conditional entry of a macro's clock pin by the product of its pins' probabilities (a write in 0.118 of the cycles against 0.333). The derivative's planned +1.2 to 1.5 mW was priced the same way.
+     - serious
+     - The undercount is listed in signoff/pending with a reason that starts with 'tool:', for release 2.1 and the derivative. The project's own macro power, the accesses by type counted in a simulation of the workload run times the Liberty's energies, stands in, and the corrected block power is reported beside sign-off's. The goals stay on sign-off's figure.
+     - ``make macro-power-2.1`` and ``make macro-power-long-1.0`` with the spoiled count files of ``make macro-power-case``, the confirmation of sign-off's figure entry by entry in run record 30, and the corrected figures in the README
+   * - 47
+     - At release 2.0's slew and load the 1,024-row macro gives its read data 7.36 ns after the clock at slow, 7.73 ns with OCV, so release 2.1's path would miss by 0.20 ns, and a capture register on the pin leaves about +0.05 ns before the derate on the clock branches that the macro and its capture registers do not share. Placement alone cannot close it.
+     - serious
+     - The capture registers stand at the A_DOUT pins, fixed with the macros. The macros' clock pins take an earlier branch of clk_core, 0.25 ns ahead of their capture registers at slow, built after the tree and held by the clock script, with the capture registers at the late side of the tree. The enables' setup is read at placement.
+     - the read path and the enable paths at placement, tree, global route, the flow's final report and sign-off in run record 30, the clock script's macro lead and spread with its spoiled bound (``make signoff-scripts-long-1.0-case``), and the floorplan check's capture registers with their spoiled case
+   * - 48
+     - Two targets kept from release 2.1 are missed by the flow that the derivative keeps. One set of wire values serves every corner while sign-off scales capacitance by 1.12 and 0.88, so even a perfect fit reads 0.893 and 1.136 against 0.95 to 1.05, and the tap budget left 14 of 117 cluster domains beyond 150 um in release 2.1.
+     - serious
+     - The global route's estimates for the correlation are written from the kit's extraction rules, one corner a session, with each corner's capacitance scale in a run-time copy of the rules. Clusters left without a usable clock are listed with their distances.
+     - the correlation table and the usable-clock table of the derivative (``make correlation-long-1.0``, ``make check-spares-long-1.0``), and the rules against the fitted values on release 2.1's own global route in run record 30

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east. The chip places it as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. This is release 2.0.2, which is release 2.0's layout and netlists, with release 2.0.1's bench and timing views rebuilt on the kit's own parasitics (section Parasitics). The chip must take the new views and SPEF files, whose port figures moved by up to 0.135 ns from release 2.0's (section Release 2.0.2), and it keeps 0.1 ns of margin at the ports. Release 2.0 implements release 1.1's function again with clock gates to lower its power. Its boundary is that of release 1.2, so the chip places it where release 1.2 stood, but its cells, clock trees and wires are new, and so are its timing views (section Release 2.0). Figures marked as those of the release layout come from the hand-off that ``make signoff`` built in the clean clone of run 28e (run record 28 and section Hand-off), and those of release 2.0's views from its hand-off run 26c in the clean clone of commit 35b2cb2 (run record 26). A figure of an earlier release names that release.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east, and as its long-latency derivative ``kiruna_drs_long``, a rectangle of 1,552.80 um by 2,320.92 um with the same ports (section kiruna_drs_long 1.0). The chip places either as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. kiruna_drs is release 2.1, a new layout of release 2.0's netlist inside release 1.2's boundary, with views rebuilt on the kit's own parasitics (sections Parasitics and Release 2.1). The chip must take the new views and SPEF files, and it keeps 0.1 ns of margin at the ports. Figures marked as those of the release layout come from the hand-off that ``make signoff`` built in a clean clone (run records 29 and 30 and section Hand-off). A figure of an earlier release names that release.
 
 Clocks
 ------
@@ -788,6 +788,58 @@ Metal-only fixes on release 2.1
 The procedure of section Metal-only fixes under Release 1.2 stands, with these changes. A fix runs as a stage on a copy of the final database of the release that it fixes, now release 2.1's (``build/release-2.1/release/results/6_final.odb``), and its ``[frozen]`` table starts from that release's final DEF. Its configuration names the release's own synthesized netlist for ``equiv``, which for release 2.1 is release 2.0's.
 
 A spare flip-flop takes its clock from a usable net of its domain, and the spare script lists the nearest one for each cluster and domain (``make check-spares-2.1``, build/release-2.1/checks/spares.csv). A net is usable when a flip-flop on it, with the wire from the net's nearest pin to the cluster, or through one spare buf_4 of the cluster, lands within the domain's window of sink arrivals at every corner in both modes, so that the skew of the domain cannot grow. Gated nets never count, and trunk nets count where they meet that rule. Where a tap of the domain is the nearest, the fix either hangs the cluster's spare flip-flop on the tap's leaf, as on any leaf, or takes the tap flip-flop itself: it takes the tap's D, RESET_B and Q off the tie net and the open output, and its clock stays on its leaf, so its arrival is the one that the clock script measured. A tap has no scan input, so a register made from a tap stays outside the scan chains, and the fix's configuration and scan check must list it. In clk_cfg, whose window of sink arrivals is under 10 ps wide, only the taps themselves land within it. A fix that adds a flip-flop to a leaf, or starts a new leaf with a buf_4, must time the domain's insertion and skew again at sign-off. 14 of the 117 cluster domains have neither a usable net nor a tap within 150 um (signoff/pending), and a fix there needs a longer clock wire, whose timing it must show.
+
+kiruna_drs_long 1.0
+-------------------
+
+kiruna_drs_long is a second block, the long-latency derivative, with a latency buffer of 1,024 rows. It has kiruna_drs's ports, port order and sides, clocks, resets, registers, frames, modes, constraints and port budgets, so every section above holds for it except where this one says otherwise. It is delivered as its own hardened block, ``kiruna_drs_long``, with a hand-off of its own (``make handoff-long-1.0`` into build/handoff-long-1.0, held to ``long/1.0/handoff.sha256``), built as release 2.1's is on the kit's parasitics, with the SPEF check at 0.020 ns (``make handoff-spef-check-long-1.0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - kiruna_drs_long 1.0
+     - kiruna_drs 2.1
+   * - die
+     - 1,552.80 x 2,320.92 um (3.604 mm2)
+     - 1,410.72 x 2,109.24 um (2.976 mm2)
+   * - LATENCY (0x004)
+     - bits 9:0, 5 to 906 BX
+     - bits 8:0, 5 to 394 BX
+   * - latency-buffer macros
+     - three RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - three RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - power at the workload run, sign-off's figure
+     - 17.33 mW
+     - 16.04 mW
+
+A write of LATENCY above 906 or with a bit above bit 9 set is refused with SLVERR, and the register keeps its value, as in kiruna_drs for its own range. A trigger latency of 500 BX (12.5 us), which kiruna_drs cannot take, is served.
+
+The macros stand as follows (lower-left corner in um, orientation as in the DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Master
+     - Places
+     - Orientation
+   * - u_latency_buffer/u_lb_sram0 to 2 (g_macro.u_macro)
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - x 100.80, y 1,976.94, 1,580.04 and 1,183.14
+     - N
+   * - g_lane[0] to [3] u_derandomizer/u_dr_sram/u_macro
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - x 784.80, y 3.78, 204.12, 404.46 and 604.80
+     - FS
+   * - g_uplink[0] and [1] u_uplink_tx/u_fb_sram/u_macro
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - x 1,065.60, y 805.14 and 1,005.48
+     - FS
+
+The pins keep kiruna_drs's edges, layers and order along each edge. The 131 south pins (Metal2) and the 19 east pins (Metal3) stand at release 2.1's places, x 249.1 to 639.8 um and y 930.3 to 1,201.6 um, and the east pins at the new east edge. The 110 west pins (Metal3), the receive channels with clk_rx and rst_rx_n, stand 223.02 um lower than in release 2.1, at y 1,030.7 to 1,122.2 um, just below the latency-buffer column. The supply pins are the TopMetal1 straps of the power grid at release 2.1's pitch, and TopMetal2 stays free. Static IR drop and the rest of section Power hold as for kiruna_drs.
+
+Power. Sign-off's figure for the derivative at the workload run is 17.33 mW, against a goal of 18.0 mW. Sign-off prices the macros' conditional internal power as if their enables were independent, which undercounts the writes of the latency buffer and the accesses of every other macro (signoff/pending), so the chip should plan its supply for the corrected figure that the project's count of macro accesses gives: 24.41 mW for kiruna_drs 2.1 and the figure in the releases document, section kiruna_drs_long 1.0, for the derivative.
 
 Layout by unit
 --------------

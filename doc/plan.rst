@@ -169,7 +169,7 @@ Power
 
 Metal1 and Metal5 both run horizontally in this kit, so the Metal1 rails join vertical TopMetal1 straps, which are the block's supply pins, through via stacks. Metal5 straps form a sparse macro grid over each SRAM, crossing its vertical Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and joining the TopMetal1 straps. Nothing is drawn on TopMetal2. Static IR drop stays within 3% of the supply on each rail.
 
-The block stands on about 30,000 modules of the detector, so each milliwatt is about 30 W of supply and cooling there. At the workload run (the bench's sustained 1 MHz accept rate, 340 us) release 1.2 draws 29.08 mW, most of it in flip-flops that are clocked in every cycle and their trees, although the readout side works about a tenth of the time. Release 2.0 must draw at most 20.0 mW at the same workload, a goal of its sign-off configuration. Gating the groups of section Test and clock gating brings the flip-flops from 14.66 to 5.37 mW and the clock trees, with the gates, from 8.04 to 4.33 mW, so release 2.0 draws 15.83 mW (run record 25). The latency-buffer macros, which write a row in every BX, draw 4.03 mW of it, unchanged.
+The block stands on about 30,000 modules of the detector, so each milliwatt is about 30 W of supply and cooling there. At the workload run (the bench's sustained 1 MHz accept rate, 340 us) release 1.2 draws 29.08 mW, most of it in flip-flops that are clocked in every cycle and their trees, although the readout side works about a tenth of the time. Release 2.0 must draw at most 20.0 mW at the same workload, a goal of its sign-off configuration. Gating the groups of section Test and clock gating brings the flip-flops from 14.66 to 5.37 mW and the clock trees, with the gates, from 8.04 to 4.33 mW, so release 2.0 draws 15.83 mW (run record 25). The latency-buffer macros, which write a row in every BX, draw 4.03 mW of it as sign-off prices them, unchanged. Sign-off counts their writes at about a third of their rate (section Long-latency derivative), and the project's count of their accesses gives 10.67 mW for release 2.1's three macros at the same workload.
 
 Test and clock gating
 ---------------------
@@ -575,6 +575,37 @@ Release 2.1 lays release 2.0's synthesized netlist out again inside release 1.2'
    * - flow's final GDS between two builds
      - equal byte for byte
 
+Long-latency derivative
+-----------------------
+
+kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows, so a trigger latency up to 906 BX (22.7 us) can be served (section Sizes and margins). Its RTL is release 2.0's with ``long/1.0/rtl.patch``, in which the row count is the top's parameter ROWS, and at 512 rows a formal comparison proves it equal to release 2.0's RTL. The three latency-buffer macros are RM_IHPSG13_1P_1024x64_c2_bm_bist (784.48 x 336.46 um). Clocks, modes, ports and their order and sides, port budgets, the units, clock gating, scan, the spare stage and the clock taps, and release 2.1's flow with its fitted wire values are release 2.1's. Its first release is kiruna_drs_long 1.0, signed off under its own limits.
+
+Outline. The derivative's synthesis gives 23,481 cells, 34 registers more than release 2.0's (one bit in each of the 28 row fields of the queue, the row counter, the read address, the macro address, LATENCY, the rows-written count and the queue head). At the floorplan the standard cells cover 0.566 mm2, with flip-flops counted at their scan twins' area, and the macros 1.292 mm2, so 52% utilization needs a core of 3.572 mm2. At 1.5:1 with whole rows of 3.78 um and sites of 0.48 um this gives a core of 1,543.20 x 2,313.36 um and, with release 1.0's margins, a die of 1,552.80 x 2,320.92 um (3.604 mm2, against release 2.1's 2.976 mm2).
+
+Floorplan. The latency-buffer column is 3 x (336.46 + 60) um high and the derandomizer column 4 x (136.97 + 60) um, and they overlap in x, so they no longer stand one above the other. The latency buffers stand in the north-west, 96 um off the west edge with the corridor of release 1.0, flush with the north edge and pins south. The four derandomizers stand flush with the south edge, and the two frame buffers above them in a column of their own beside the uplink pins, both 60 um off the east edge and clear of the latency-buffer column in x. With both columns flush with the east edge, as first planned, the global route ended 72 tracks over its capacity in 48 gcells: vertically on the sliver beside the macros at the east edge, where the scheduler's wires pass between the channels' east ends, and horizontally in the mouth of the third derandomizer channel. With release 1.0's east gap of 60 um nothing is over. Readout, lanes and predictor are placed in the band east of the latency buffers and above the frame buffers, and the accept queue and AXI slave below the receive side in the south-west. The pins keep release 2.1's sides and order: the receive pins move down the west edge by the 223.02 um that the lowest latency-buffer macro moved, so they stay just below the column, and the uplink and AXI pins keep their places. The 192 capture registers stand in the first three rows below each macro's keep-out, under their A_DOUT pins, each on one net with no buffer, placed and fixed with the macros.
+
+Read path. At the slow corner the 1,024-row macro's read data leave 7.27 to 7.43 ns after its clock, 7.36 ns at the slew and load of a capture register at the pin, and 7.73 ns with the 5% derate. The period of 8.316 ns less the uncertainty of 0.250 ns and the setup of sg13g2_sdfrbpq_1 (0.30 to 0.33 ns) leaves about +0.05 ns before the derate on the clock branches that the macro and its capture registers do not share, so the path cannot close on a balanced tree, and it cannot take two cycles, since the two read slots are consecutive. The three macros' clock pins are therefore taken off the tree builder's sinks before the tree is built, and after it each hangs from a net of clk_core's tree within 200 um of the pin through a chain of sg13g2_buf_4 beside it, chosen so that it arrives 0.25 ns (MACRO_CLOCK_LEAD) ahead of the mean arrival of its capture registers at the slow corner. The capture registers stay where the tree builder put them, at the late side of the tree (within 0.05 ns of its latest register), so the spread of clk_core with the macro pins stays within 0.5 ns. The macro's inputs lose the same 0.25 ns of setup. Their drivers are the macro pin registers, and A_MEN, A_WEN and A_REN, which need 0.45 to 0.97 ns of setup, keep more than 4 ns at every stage. No port register takes an earlier branch. The clock script holds each macro's lead at the slow corner of the functional mode to 0.15 to 0.40 ns and to more than zero elsewhere.
+
+Power. The latency buffer writes each of its macros in every third core cycle while the receive path runs, 40.08 MHz, and the workload run reads one four-row window a microsecond. A write costs 80.0 pJ in the 512-row macro and 110.9 pJ in the 1,024-row one at the typical corner, so the writes alone draw 9.62 mW in kiruna_drs and 13.34 mW in the derivative. Sign-off's power check prices each conditional internal-power entry of a macro's clock pin by the product of the probabilities of its pins, as if they were independent, so a write (A_MEN and A_WEN high and A_REN low) counts in 0.118 of the cycles where the workload writes in 0.333 of them, and the derandomizer and frame-buffer macros are undercounted in the same way. The project's own figure counts each macro port's accesses by type in a simulation of the workload run and prices them by the Liberty's energy of each type at sign-off's power corner (``make macro-power-2.1``, ``make macro-power-long-1.0``). The block's corrected power is sign-off's figure with its macro internal power replaced by that count. The goals are set on sign-off's figure: 16.5 mW for release 2.1 and 18.0 mW for the derivative, whose larger macros add about 1.4 mW as sign-off prices them and about 4 mW as the block draws them.
+
+The targets of kiruna_drs_long 1.0 are release 2.1's on its own layout, with the clock spread and insertion counted with the macro pins and taps, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - LATENCY range
+     - 5 to 906 BX, a 10-bit field
+   * - latency-buffer read path at the slow corner, with the macros' clock 0.25 ns ahead of their capture registers
+     - met at every stage from the tree on
+   * - clk_core spread with the macro pins, and latest insertion
+     - at most 0.5 ns, at most 2.7 ns
+   * - power at the workload run, sign-off's figure with the taps
+     - at most 18.0 mW, with the corrected figure beside it
+   * - core and die
+     - 1,543.20 x 2,313.36 um core, 52% utilization at the floorplan, die 1,552.80 x 2,320.92 um
+
 Make targets
 ------------
 
@@ -586,7 +617,7 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - Command
      - Result
    * - ``make test``
-     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 (release 2.1's flow through global placement, with its netlist digest on a spoiled copy), the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, and the spoiled units of the formal comparison
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 (release 2.1's flow through global placement, with its netlist digest on a spoiled copy), the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, the spoiled units of the formal comparison, and for kiruna_drs_long its bench, the formal comparison of its RTL at 512 rows with release 2.0's and its spoiled copies, and its flow through global placement with its early sign-off run
    * - ``make release-2.0.1-sources``
      - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
    * - ``make release-2.0-flow``, ``make release-2.0``
@@ -594,7 +625,17 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make``, ``make release-1.1``, ``make release-1.2``
      - the flow of release 1.0 to GDS, the ECO of release 1.1 on it to GDS, and the spare stage of release 1.2 on that to GDS
    * - ``make signoff``
-     - release 2.1, built from release 2.0's synthesized netlist by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against their digests with a spoiled GDS, the predictor model, the mutant proofs, the formal comparison of the gated units, the reset proofs, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler, the power report, the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases, and the flow-against-sign-off table and the estimates with their spoiled inputs
+     - release 2.1, built from release 2.0's synthesized netlist by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against their digests with a spoiled GDS, the predictor model, the mutant proofs, the formal comparison of the gated units, the reset proofs, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler, the power report, the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases, the flow-against-sign-off table and the estimates with their spoiled inputs, and the macro power of release 2.1 with its spoiled counts, then ``make signoff-long-1.0``
+   * - ``make signoff-long-1.0``
+     - kiruna_drs_long 1.0, synthesized and laid out by ``long/1.0`` to its final layout and GDS, the sign-off command on it, the seven sign-off scripts with the macro lead and its spoiled bound, the spare script with its spoiled layouts and tables, the floorplan check of the final layout and its spoiled placed designs, the final DEF and GDS against ``long/1.0/layout.sha256`` with a spoiled GDS, the formal comparison at 512 rows with its spoiled copies, the macro power, the power report, the hand-off with its checks and the checksums of ``long/1.0/handoff.sha256``, the SPEF check with its cases, and the correlation with its spoiled inputs
+   * - ``make long-1.0-sources``, ``make long-1.0-bench``, ``make long-1.0``, ``make long-1.0-timing``
+     - the derivative's RTL and bench in build/long-1.0/src, its flow and spare stage to the final layout and GDS, and the flow's last report on the kit's extraction
+   * - ``make long-1.0-rtl-equivalence``, ``make long-1.0-rtl-equivalence-fault``, ``make long-1.0-lint``
+     - the patched RTL at 512 rows against release 2.0's, the same on two spoiled copies, which must be found unequal, and Verilator's lint at 1,024 and 512 rows
+   * - ``make macro-power-2.1``, ``make macro-power-long-1.0``, ``make macro-power-case``
+     - the macros' internal power from their accesses counted in the workload run, the corrected block power beside sign-off's, and four spoiled count files that must fail
+   * - ``make check-floorplan-long-1.0-placed``, ``make check-floorplan-long-1.0-cases``, ``make correlation-long-1.0``, ``make check-spares-long-1.0``, ``make handoff-long-1.0``, ``make handoff-spef-check-long-1.0``, ``make picture-long-1.0``, ``make power-report-long-1.0``
+     - the derivative's floorplan check and its cases, correlation, spare check, hand-off and SPEF check, the picture of its final layout (``doc/layout_long.png``) and its power by unit
    * - ``make signoff-2.0.2``
      - release 2.0.2 as ``make signoff`` signed it off before: release 2.0's flow and spare stage, its final layout against release 2.0's digests, and its hand-off against ``release/2.0.2/handoff.sha256`` in build/handoff-2.0.2
    * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
