@@ -1,7 +1,7 @@
 Kiruna-DRS releases
 ===================
 
-Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator, is kept as a series of releases of one flat block, ``kiruna_drs``. Each release is built from its own files and signed off under its own configuration, and a later release adds a patch, a stage or a bench of its own while the earlier releases' sources stay unchanged. One clean clone therefore rebuilds every release and signs each off to its own figures.
+Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-tracker concentrator, is kept as a series of releases of one flat block, ``kiruna_drs``, and of its long-latency derivative ``kiruna_drs_long``, a second block whose first release is kiruna_drs_long 1.0. Each release is built from its own files and signed off under its own configuration, and a later release adds a patch, a stage or a bench of its own while the earlier releases' sources stay unchanged. One clean clone therefore rebuilds every release and signs each off to its own figures.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +41,16 @@ Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-t
      - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.0.2, with ``designs/kiruna_drs-2.0.2.json``
      - ``make signoff``
      - clean clone of commit a56f109 (run record 28)
+   * - 2.1
+     - release 2.0's netlist laid out again on a flow that times as sign-off does, with clock taps
+     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.1, with ``designs/kiruna_drs-2.1.json``
+     - ``make signoff``
+     - clean clone of commit 71defca (run record 29), release commit c77aacc
+   * - long 1.0
+     - kiruna_drs_long, release 2.1 with a latency buffer of 1,024 rows on an outline of its own
+     - ``signoff/kiruna_drs_long.toml``, named kiruna_drs_long-1.0, with ``designs/kiruna_drs_long.json`` and ``signoff/kiruna_drs_long.limits.toml``
+     - ``make signoff`` (``make signoff-long-1.0`` alone)
+     - clean clone of commit 7d219a8, with the case fix of bb8f758 (run record 30)
 
 Release 1.0
 -----------
@@ -86,6 +96,66 @@ Release 2.1
 Release 2.1 lays release 2.0's synthesized netlist out again on a flow that times as sign-off does. The netlist is held to the digest of release 2.0's, so the function, the gates and the cell count of synthesis do not change, and the outline, the pins and their order, the supply straps and the macros' places and orientations stay release 1.2's. Every stage from the floorplan on reads wire values fitted to the kit's extraction of release 2.0's final layout, with the via resistances of the kit's technology LEF, in place of the platform's values, which give each via a tenth of the kit's resistance. After detailed routing the design is extracted with the kit's rules and timed in OpenROAD, as the hand-off and sign-off do, and the flow's last report is compared with sign-off's endpoint by endpoint. Hold is repaired at the clock tree with delay cells, and the routed design needs no hold cell. Clock taps in the base layers give most spare clusters a usable clock, and the spare stage takes the cluster points that were planned ahead of the tree. The flow's final GDS is written without the dates of the run and is held to a committed digest with the final DEF.
 
 Placement, clock trees, routing, the taps and the spare clusters are new, so the chip takes release 2.1's views, and every port figure moved (integration notes, section Release 2.1, and ``doc/views_2_1.csv``). ``make release-2.1-flow`` builds the flow to the final layout, ``make release-2.1`` the spare stage to the final layout and GDS, and ``make signoff`` signs it off as kiruna_drs-2.1 under ``signoff/kiruna_drs.toml`` with ``designs/kiruna_drs-2.1.json``, the locked limits, release 2.0's goals and power run, a power goal of 16.5 mW, and a frozen table against release 1.2's final DEF. ``equiv`` compares with release 2.0's synthesized netlist and ``rtl`` with release 2.0's RTL. Run record 29 gives the wire values, the correlation, the cause of release 2.0's hold cells, the taps and the figures. Release 2.0.2 stays buildable as released with ``make signoff-2.0.2`` under ``signoff/2.0.2/kiruna_drs.toml``.
+
+kiruna_drs_long 1.0
+-------------------
+
+kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so LATENCY reaches 906 BX (specification, section Long-latency derivative). Its RTL is release 2.0's with ``long/1.0/rtl.patch``, in which the row count is a parameter of the top, proved equal to release 2.0's at 512 rows. Its bench is release 2.0.1's with ``long/1.0/bench.patch``. It is synthesized from its own sources and laid out by release 2.1's flow, with the fitted wire values, hold repaired at the tree, the routed design extracted as sign-off does, clock taps and the spare stage, on an outline of 1,552.80 x 2,320.92 um at 52% utilization. The 192 capture registers stand at the macros' read data pins, fixed with the macros, and the macros' clock pins take an earlier branch of clk_core, 0.26 to 0.28 ns ahead of their capture registers at slow, so that the read path of 7.7 ns with its derate closes. The global route's estimates for the correlation come from the kit's extraction rules with each corner's capacitance scale. ``make long-1.0`` builds the layout and ``make signoff-long-1.0`` signs it off as kiruna_drs_long-1.0 under ``signoff/kiruna_drs_long.toml``, with its own locked limits, the nine macros, release 2.1's modes, constraints, crossings and port budgets, and a power goal of 18.0 mW. Run record 30 gives the floorplan, the read path at each stage, hold, the correlation, the taps and spares, and the power with the macros' correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kiruna_drs_long 1.0
+     - Release 2.1
+   * - power at the workload run, sign-off's figure (goal)
+     - 17.33 mW (18.0 mW)
+     - 16.04 mW (16.5 mW)
+   * - power with the macros' internal power counted from their accesses
+     - 28.23 mW
+     - 24.41 mW
+   * - setup, func and shift at slow
+     - +0.250 ns (the read path of the third latency-buffer macro), +16.709 ns
+     - +0.710 ns, +16.585 ns
+   * - hold, func at slow, typical, fast
+     - +0.262, +0.171, +0.021 ns
+     - +0.220, +0.163, +0.060 ns
+   * - hold, shift at slow, typical, fast
+     - +0.262, +0.177, +0.083 ns
+     - +0.220, +0.142, +0.060 ns
+   * - clock latency and skew (sign-off)
+     - 2.225 ns, 0.337 ns
+     - 1.872 ns, 0.291 ns
+   * - latest sink and widest spread with macro pins and taps (clock script)
+     - 2.354 ns, 0.449 ns
+     - 1.983 ns, 0.374 ns
+   * - latency-buffer macros ahead of their capture registers, func at slow
+     - 0.257 to 0.283 ns
+     - not used
+   * - hold cells (hold-share script), added on the routed design
+     - 1.49% (166 hold buffers, 557 delay cells), 5
+     - 1.72%, 0
+   * - flow's last report against sign-off's, 100 worst endpoints of 8 sets
+     - 0.000 ns
+     - 0.000 ns
+   * - global route's estimate against the final extraction
+     - R 1.078, C 1.008 at every corner, insertion within 0.055 ns but clk_tx at slow -0.105 ns
+     - R 1.019, C 0.891, 0.998 and 1.134, insertion within 0.087 ns
+   * - static IR drop
+     - 0.061%
+     - 0.057%
+   * - DRC, LVS, global route
+     - 0 markers of the main rules, clean, no overflow
+     - the same
+   * - spare cells, clusters with a usable clock
+     - 91 clusters, 4.02%, 97 of 116 cluster domains
+     - 84 clusters, 3.73%, 103 of 117
+   * - mutants of the design's own bench, coverage
+     - 27 of 30 and 18 of 20, 99.4% and 98.8%
+     - 28 of 30 and 18 of 20, 99.5% and 98.8%
+   * - cells, die
+     - 23,472, 3.604 mm2
+     - 23,258, 2.976 mm2
 
 Figures of the current layout
 -----------------------------
@@ -228,7 +298,7 @@ Releases 1.2, 1.1 and 1.0 were signed off again in the clean clone of commit 35b
 Power
 -----
 
-Power is sign-off's, from the whole workload run (340 us) on the final netlist with extracted parasitics. ``make power-report-2.0``, and ``make power-report-1.2`` for release 1.2, sum its instance figures by unit, by register group and by clock tree (scripts/power_report.py, run records 23 and 25).
+Power is sign-off's, from the whole workload run (340 us) on the final netlist with extracted parasitics. Sign-off prices each macro's conditional internal power as if its enables were independent, so it counts the latency buffer's writes at about a third of their rate and the other macros' accesses further short. The project's count of the macros' accesses in the same workload (``make macro-power-2.1``, ``make macro-power-long-1.0``, run record 30) gives 12.85 mW of macro internal power for release 2.1 against sign-off's 4.47 mW, so release 2.1 draws 24.41 mW against sign-off's 16.04 mW, and 16.74 mW against 5.84 mW for kiruna_drs_long 1.0, which draws 28.23 mW against 17.33 mW. The goals are set on sign-off's figure, and signoff/pending lists the undercount with a reason that starts with 'tool:'. The figures below are sign-off's. ``make power-report-2.0``, and ``make power-report-1.2`` for release 1.2, sum its instance figures by unit, by register group and by clock tree (scripts/power_report.py, run records 23 and 25).
 
 .. list-table:: Power by sign-off's groups (mW)
    :header-rows: 1
@@ -313,6 +383,8 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
+kiruna_drs_long 1.0 (kiruna_drs_long-1.0) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 30b), and with 30 checks in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 7d219a8 (runs 30e and 30g), whose ``make signoff`` also signed off release 2.1 again with its run record 29 figures. That clone built both final layouts byte for byte equal to their committed digests and both hand-offs equal to their checksums, and passed every project check of both blocks but the spoiled digest list of the derivative's hand-off, which changed nothing because it named kiruna_drs.gds alone, so ``make signoff`` ended with 2. After the fix of commit bb8f758, ``make signoff`` ran again in the same clone, reusing its build (run 30f): SIGNOFF PASS for both blocks again, every check passed, exit 0. The kit's extra DRC rules ran on the derivative's final layout in a run of their own with no marker (run 30i).
+
 Release 2.1 (kiruna_drs-2.1) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 71defca, with 30 checks passed and the record within its bars, and the same ``make signoff`` passed every check of the project's own listed below for release 2.0.1, on release 2.1's layout, with these of its own: the netlist digest, the final DEF and GDS digests with a spoiled GDS, the flow-against-sign-off table and the estimates with their nine spoiled inputs, the spare script with the usable-clock tables and their four spoiled copies, and the hand-off at its fifteen checksums with the SPEF check at 0.020 ns (run record 29). The two corners of the estimated capacitance and the spare clusters without a usable clock are listed in signoff/pending and fail nothing else. ``make signoff-2.0.2``, ``make signoff-1.2`` and ``make signoff-1.1`` gave the older releases' own SIGNOFF PASS in a second clean clone of the same commit, with release 2.0.2's final DEF equal to release 2.0's and its hand-off equal to its checksums, and ``make signoff-1.0`` in a third. The project checks of ``make signoff-1.1`` had not ended when this was written (run record 29).
 
 Release 2.0.1's status, which release 2.0.2 keeps on the same layout and adds to below: the installed sign-off command gave SIGNOFF PASS for release 2.0.1 (kiruna_drs-2.0.1) in the clean clone of commit f94049b, with 31 checks passed, the lock compared, the record within its bars and the frozen check against release 1.2's final layout. ``signoff run --release`` gives SIGNOFF PASS on the same layout. Nothing stands in signoff/pending.
@@ -336,6 +408,12 @@ Release 2.0.2 (kiruna_drs-2.0.2) gave SIGNOFF PASS in ``make signoff`` and in ``
 Open items
 ----------
 
+kiruna_drs_long 1.0 adds these, each in signoff/pending:
+
+- Sign-off's macro internal power is 5.84 mW where the macros' counted accesses come to 16.74 mW, so the block draws 28.23 mW against sign-off's 17.33 mW (a 'tool:' row, as for release 2.1, whose figures are 4.47 and 12.85 mW and 24.41 against 16.04 mW).
+- The global route's estimate of clk_tx's latest insertion at slow is 0.105 ns under the final extraction, against 0.10 ns, because the routed design's clock balance adds a stage behind clk_tx's root mux after the global route.
+- 19 of 116 cluster domains have no usable clock net or tap within 150 um (10 of clk_rx, farthest 701.2 um, 7 of clk_core, 597.8 um, 2 of clk_cfg, 351.8 um), because the taps are held to 450 uW and only 8 of clk_rx's ungated nets with room are usable beside the gated receive FIFOs.
+
 Release 2.1 closes both items of release 2.0.2 below: its flow writes the final GDS without dates, equal byte for byte between two builds, and its stages time the design on wire values fitted to the kit's extraction, with the routed design extracted and timed as sign-off does. Release 2.1 leaves open, each listed in signoff/pending:
 
 - The global route's estimated capacitance is 0.891 of the slow corner's extraction and 1.134 of the fast corner's (median over the 32,192 nets whose pins did not change), against 5%. The router takes one set of wire values for every corner, since values given per corner change its estimate's geometry, so the values are fitted to the kit's nominal extraction (0.998), which sign-off scales by 1.12 and 0.88. The latest insertion of every domain stays within 0.087 ns of the extraction at each corner.
@@ -353,6 +431,16 @@ Items of release 2.0.1, both closed by release 2.0.2 as above:
 
 Known weaknesses and what was not checked
 -----------------------------------------
+
+kiruna_drs_long 1.0 adds these:
+
+- The read path of the latency buffer keeps +0.250 ns at slow, and clk_core's spread with the macro pins is 0.449 ns against 0.5 ns, the earliest sink being a macro pin. Both rest on the macro branch of three buffers, chosen at the tree stage on the placement estimate and checked by the clock script on sign-off's parasitics, but not rebuilt by any later stage, so a later change of the tree must be timed again.
+- Mutant 11 (A_MEN of the third latency-buffer macro stuck at 1) survives. By reasoning it only writes rows while receive is stopped that no clean event reads before they are written again, and no proof of that was run.
+- The formal comparison proves the patched RTL equal to release 2.0's at 512 rows. The 1,024-row widths rest on the bench, the lint and a smoke run, and the reset proofs, gating proofs, order proof and reset-start test of release 2.0 were not run on the derivative's RTL.
+- The macros' instances sit in a generate block of the wrapper, so their names read u_latency_buffer/u_lb_sram0/g_macro.u_macro and not u_lb_sram0/u_macro as in kiruna_drs.
+- The stage's repairs at the global route see nominal capacitance at both corners, as in release 2.1, while the correlation's estimates are scaled per corner from a run-time copy of the kit's rules.
+- The project's macro power counts accesses from the RTL run, where sign-off's activity comes from the netlist run, and prices them by the typical Liberty alone. Its second count of the writes uses the latency buffer's own inputs, so it checks the count, not the slot logic.
+- The north-east corner of the die holds no cells, because the two macro columns and not the cell area set the outline.
 
 Release 2.1 adds these:
 
@@ -385,7 +473,7 @@ The weaknesses below stand for release 2.0.1 on release 2.0's layout and for rel
 - The throttle and the four occupancies are compared with the model in every cycle only in the RTL runs of the predictor model, since the sign-off bench may not reach inside the design.
 - The equivalence step and sign-off compare with scan_en = 0, so scan shift rests on the scan simulation. Sign-off's own RTL comparison leaves 5 of 21,435 compare points (bits of the scheduler's map count) to 20,000 random cycles.
 - The four-state simulation cannot see an unknown that an ``if`` turns into its else branch.
-- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, 12.2 minutes for release 2.0.2 with the same steps (run 28j), and 13.0 minutes for release 2.1 with release 2.1's flow through global placement and its netlist case added, beside other runs (run 29j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it.
+- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, 12.2 minutes for release 2.0.2 with the same steps (run 28j), and 13.0 minutes for release 2.1 with release 2.1's flow through global placement and its netlist case added, beside other runs (run 29j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it. kiruna_drs_long 1.0 adds three steps (its bench, its RTL at 512 rows against release 2.0's, and its flow through global placement with the early run), and ``.ci/run`` passed its 22 steps in 13.1 minutes on eight CPUs beside another run (run 30k). Beside two clean clones at a load of 23, three proof steps found no answer within their limits (run 30j).
 - The weaknesses of the earlier releases that concern their own layouts and proofs stand in run record 22 and in the run record of each release.
 - The hand-off extraction and the hold rows run in OpenROAD, not in the router, because the router's extractor stayed 0.025 ns from sign-off's port figures and its timer read one output hold 0.088 ns below sign-off's (tools/README.rst). The SPEF check now compares two runs of the same extraction, so it proves that the hand-off equals sign-off's parasitics, and it cannot find a fault that both share, such as one in the kit's rules.
 - The committed checksums were written from the hand-off of the working build folder (run 28c), whose layout came from an earlier build of release 2.0, and the clean clone's ``make signoff`` matched every one of them. That is two builds of the release 2.0.2 hand-off, one of them from a clean clone.

@@ -104,3 +104,14 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 29h,"make signoff-1.0, third clean clone of commit 71defca (SIGNOFF PASS, rc 0, 36 min)",,,,,,,,,,29_release_2_1.rst
 29j,".ci/run, fresh clone of commit b8e47a1, empty HOME, eight CPUs beside runs 29g and 29h (19 steps passed, 13.0 min)",,,,,,,,,,29_release_2_1.rst
 29i,"signoff run --only drc with the kit's extra rules, on the working build's final layout (PASS, six tiles, 0 markers, 63 min on three CPUs)",,,,,,,,,0,29_release_2_1.rst
+30a,"kiruna_drs_long first layout, derandomizer and frame-buffer columns flush with the east edge, working build (global route 72 tracks over the adjusted capacity in 48 gcells)",6346,23481,,,,72,,,,30_long_1_0.rst
+30b,"kiruna_drs_long 1.0 with release 1.0's east gap, signoff run --record on the working build (SIGNOFF PASS, 29 checks, 17.33 mW, record written)",6346,23472,0.250,0.000,0.021,0,1967741,55,0,30_long_1_0.rst
+30c,"sign-off scripts, spares, correlation, floorplan check and their cases, macro power, hand-off with its checksums written, working build (all 7 scripts PASS, macro lead 0.257 to 0.283 ns, correlation 17 of 18 with clk_tx at slow listed, 19 cluster domains listed, 15 hand-off files)",,,,,,,,,,30_long_1_0.rst
+30d,"global-route estimates of release 2.1 from the kit's extraction rules, fitted values against unscaled and scaled rules on release 2.1's own global route (16, 16 and 18 of 18 figures met)",,,,,,,,,,30_long_1_0.rst
+30e,"make signoff, clean clone of commit 7d219a8, build/ empty (rc 2, 133 min beside run 30h; SIGNOFF PASS kiruna_drs-2.1, 31 checks, and kiruna_drs_long-1.0, 30 checks; both final layouts and hand-offs equal to their committed digests; every project check passed but the derivative's spoiled digest list, which changed nothing)",6346,23472,0.250,0.000,0.021,0,1967741,55,0,30_long_1_0.rst
+30g,"signoff run --release, same clone as 30e (SIGNOFF PASS kiruna_drs-2.1, 31 checks, 27.5 min; SIGNOFF PASS kiruna_drs_long-1.0, 30 checks, mutants 27 of 30 and 18 of 20, 26 min)",6346,23472,0.250,0.000,0.021,0,1967741,55,0,30_long_1_0.rst
+30h,"make signoff-2.0.2, signoff-1.0, signoff-1.2 and signoff-1.1, second clean clone of commit 7d219a8 (SIGNOFF PASS and exit 0 for each; 91.5, 31, 44 and 43 min)",,,,,,,,,,30_long_1_0.rst
+30i,"signoff run --only drc with the kit's extra rules, on the working build's final layout of kiruna_drs_long 1.0 (PASS, 0 markers, 167 min on two CPUs)",,,,,,,,,0,30_long_1_0.rst
+30j,".ci/run, fresh clone of commit 477ac8a, empty HOME, seven CPUs beside runs 30e and 30h (19 steps passed, 3 failed: two order proofs and a mutant proof found no answer within their limits of 600 and 1,200 s at a load of 23; 38 min); the three steps alone on two CPUs afterwards passed in 240, 189 and 533 s",,,,,,,,,,30_long_1_0.rst
+30k,".ci/run, fresh clone of commit bb8f758, empty HOME, eight CPUs beside run 30f (22 steps passed, 13.1 min)",,,,,,,,,,30_long_1_0.rst
+30f,"make signoff again in the clone of 30e at commit bb8f758, built stages reused (rc 0, 106 min; SIGNOFF PASS kiruna_drs-2.1 and kiruna_drs_long-1.0; every project script, proof and hand-off check passed, the derivative's spoiled digest list failing as it must)",6346,23472,0.250,0.000,0.021,0,1967741,55,0,30_long_1_0.rst
