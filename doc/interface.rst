@@ -170,7 +170,25 @@ Receive channels
 
 rx_data and rx_valid are sampled at each rising edge of clk_rx. After the release of rst_rx_n every rx_valid must stay low until the cycle of the first word of a BX. The first cycle with any rx_valid high is word 0, the next is word 1, and words alternate from then on. A byte whose rx_valid is low is taken as 0x00. The row written in BX k holds, for each channel, the two words of one crossing, and every channel holds the same crossing.
 
-After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 0 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
+After each start of the receive path, the delay D in BX from the clk_rx edge that samples a crossing's word 0 to the BX whose row holds it is constant until the next restart. D is a function of the pair START_FILL and RX_PHASE in RX_STATUS, so software sets LATENCY = (trigger latency in BX) - D. D = START_FILL + 2 BX, plus one when RX_PHASE is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - START_FILL
+     - D at RX_PHASE 0
+     - D at RX_PHASE 1
+     - D at RX_PHASE 2
+   * - 2
+     - 4
+     - 5
+     - 4
+   * - 3
+     - 5
+     - 6
+     - 5
+
+A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
 
 The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but never written, and writing starts at the first word 0 after the core's request has crossed into clk_rx. The first row written after the next start therefore holds the second crossing sent after the reset or a later one, according to the time of the request against the words. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
 
@@ -207,7 +225,7 @@ The time from an accept to its frames depends on the rows that are read, the byt
 Registers
 ---------
 
-The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 bits wide. A write needs s_axi_wstrb = 0xF. A write with another strobe, a write to a read-only or unmapped address, or a value outside a register's range is answered with SLVERR and changes nothing. A read of an unmapped address is answered with SLVERR and data 0. Fields not listed read 0.
+The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 bits wide. An address that is not a multiple of 4 is unmapped. A write needs s_axi_wstrb = 0xF. A write with another strobe, a write to a read-only or unmapped address, or a value outside a register's range or a bit set outside the listed fields is answered with SLVERR and changes nothing. A read of an unmapped address is answered with SLVERR and data 0. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +259,19 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
      - RW
      - 7:0
      - 255
-     - throttle round trip T_RTT in BX
+     - throttle round trip T_RTT in BX, 0 to 255 (R = 0 for 0)
    * - 0x010 + 4i
      - RULEi (i = 0 to 3)
      - RW
      - 31, 23:16, 11:0
      - see below
-     - enable, N_i (1 to 255 accepts), T_i (1 to 4095 BX)
+     - enable, N_i (1 to 255 accepts), T_i (1 to 4095 BX), both ranges also while the rule is disabled
    * - 0x020
      - RX_STATUS
      - RO
      - 0, 1, 3:2, 5:4, 6, 7, 15:8
      - 0x0040
-     - ALIGNED, RUNNING, START_FILL (fill at the last start, held until the next start), RX_PHASE, THROTTLE, RESERVE_READY, RESERVE (R)
+     - ALIGNED, RUNNING, START_FILL (fill at the last start, held until the next start), RX_PHASE (slot of the latest step of the synchronized write pointer), THROTTLE, RESERVE_READY, RESERVE (R)
    * - 0x024
      - QUEUE_LEVEL
      - RO
@@ -317,7 +335,7 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
 
 The rules reset to RULE0 = 1 accept in 3 BX, RULE1 = 2 in 25, RULE2 = 3 in 100 and RULE3 = 4 in 240, all enabled (0x80010003, 0x80020019, 0x80030064 and 0x800400F0). With T_RTT = 255 this gives R = 8. Counters wrap at 2^32 and are cleared only by the core reset. RX_STATUS reads 0x0040 in and right after the core reset, with THROTTLE set, because the throttle stays high until the receive path first starts. RESERVE_READY and RESERVE (8 for the reset rules) follow once the reserve is computed (bench run ``+test=registers``).
 
-TX_RESETS counts a reset of clk_tx when the core, out of its own reset, sees link 0's uplink stop running. A reset of clk_tx that is asserted while rst_core_n holds the core in reset is not counted, whether it ends before or after the core leaves its reset (bench run ``+test=registers``, clk_tx released six cycles before the core and less than one cycle before it).
+TX_RESETS counts a reset of clk_tx when the core, out of its own reset, sees link 0's uplink stop running. A reset of clk_tx whose pin falls before the second clk_tx edge after the previous reset's pin rose is counted with that reset. A reset of clk_tx that is asserted while rst_core_n holds the core in reset is not counted, whether it ends before or after the core leaves its reset (bench run ``+test=registers``, clk_tx released six cycles before the core and less than one cycle before it).
 
 Requests that meet
 ------------------
@@ -327,8 +345,8 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - AXI write (AW and W both valid) and read (AR valid) in the same clk_cfg cycle
-     - the write is taken first; one access is in progress at a time
+   * - AR, and AW with W, first seen at the same clk_cfg edge while no access is in progress
+     - the write is taken first. A request seen alone at an earlier edge is taken first. One access is in progress at a time
    * - register write and an accept in the same core cycle
      - the accept uses the old value
    * - counter read and an increment of that counter in the same core cycle
@@ -352,7 +370,7 @@ Each domain has its own active-low reset. In functional mode a reset is both ass
      - Effect
      - Minimum length
    * - rst_core_n
-     - configuration to reset values, counters to 0, queue, lanes, derandomizers and frame buffers empty, timer not aligned, throttle high. The receive path stops and restarts after the next fcmd_bx_reset. Both uplinks drop the frame being sent and send 0xBC. The AXI slave takes no request, and one already taken is answered with SLVERR
+     - configuration to reset values, counters to 0, queue, lanes, derandomizers and frame buffers empty, timer not aligned, throttle high. The receive path stops and restarts after the next fcmd_bx_reset. Both uplinks drop the frame being sent and send 0xBC. The AXI slave takes no request, and one already taken is answered with SLVERR, unless the AXI slave had the core's answer before the reset acted
      - 8 clk_tx cycles (199.6 ns)
    * - rst_rx_n
      - framing and receive pointers cleared. The core stops the receive path, counts a restart and starts again once words are framed. Events whose rows were written before the restart carry the error flag

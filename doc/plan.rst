@@ -124,7 +124,7 @@ Occupancy predictor and throttle
 
 The predictor keeps one occupancy in words for each lane and the level of the accept queue. Every accept that enters the queue charges every lane C(W) for its own W. When a lane reports the packed size of an event, C(W) minus that size is returned. When the scheduler has read a lane event out of its derandomizer, the packed size is released. Charge, return and release of all four lanes and the queue's push and pop are applied in one cycle, so the update completes in one cycle.
 
-The reserve R is the largest number of accepts that the trigger rules allow within the throttle round trip of T_RTT BX (register THROTTLE_RTT). For rule i, "at most N_i accepts in any T_i consecutive BX", at most N_i x ceil(T_RTT / T_i) accepts fit into T_RTT consecutive BX, so R is the least of these over the enabled rules, and 255 when none is enabled. R is recomputed after every write to a rule or to THROTTLE_RTT, and the throttle is held high until it is ready. Each reserved accept counts as a full event of C(4) = 8 words, whatever the window, because a change of W can come within the round trip.
+The reserve R is the largest number of accepts that the trigger rules allow within the throttle round trip of T_RTT BX (register THROTTLE_RTT). For rule i, "at most N_i accepts in any T_i consecutive BX", at most N_i x ceil(T_RTT / T_i) accepts fit into T_RTT consecutive BX, so R is the least of these over the enabled rules, and 255 when none is enabled. R is held at 255 when the least product exceeds it. R is recomputed after every write to a rule or to THROTTLE_RTT, and the throttle is held high until it is ready. Each reserved accept counts as a full event of C(4) = 8 words, whatever the window, because a change of W can come within the round trip.
 
 The throttle is raised when, for any lane, the occupancy plus 8R exceeds 256 words, or when the queue level plus R exceeds 28. The path from fcmd_accept to throttle is four registers: the input register, the occupancy register, the comparison register and the throttle output register. The throttle changes four core cycles after the clk_core edge that launches fcmd_accept. Neither the loop nor this latency can be pipelined further, because the trigger system's rules fix both. The throttle is high while the core reset is asserted and until the receive path first starts.
 
