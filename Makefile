@@ -210,6 +210,7 @@ include flow/pictures.mk
 include release/2.0.2/handoff.mk
 include release/2.1/handoff.mk
 include long/1.0/sources.mk
+include release/2.2/sources.mk
 include long/1.0/bench.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk

@@ -213,7 +213,7 @@ Each link sends one byte per clk_tx cycle. Between frames, and during and after 
    * - 4n + 2, 4n + 3
      - CRC-16, polynomial 0x1021, initial value 0xFFFF, over bytes 1 to 4n + 1, most significant byte first
 
-A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill, the readout waits for room, and every queued event whose age passes ROWS - W - 2 BX while it waits is sent with the error flag once the uplinks run again. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack.
+A frame's bytes follow each other in consecutive clk_tx cycles. If clk_tx stops, the frame buffers and then the derandomizers fill and the throttle rises. An accept that comes while the throttle is high can then find no room for its event, so it waits in the queue, and every queued event whose age passes ROWS - W - 2 BX while it waits is sent with the error flag once the uplinks run again. While the trigger obeys the throttle no event waits for room. The lane event format (H0, H1 and the byte map) is given in the specification, section Suppress and pack.
 
 The scheduler serves the lanes round robin, one lane event at a time. Each event goes to the link whose frame buffer has more free entries, as seen through the read pointer that crosses from clk_tx, and to link 0 when both have the same. An event of the lane that it served last, with no event of another lane served between them, is not written until the start byte of that lane's previous frame has left. After the core reset lane 3 counts as the lane served last, with no frame waiting. The frames of each lane start in the order of their accepts: the start byte 0xFB of a lane's frame leaves at a later clk_tx edge than the start byte of that lane's previous frame, on either link, so two start bytes of one lane never leave in the same clk_tx cycle. A short frame can still end before a longer frame of the same lane that started earlier on the other link, so a receiver orders each lane's events by the trigger number in H0. Frames of different lanes are in no fixed order relative to each other, except that the scheduler serves the lanes round robin. Under a standing backlog every lane has an event waiting, so no lane is served twice in a row and the free space alone shares the two links.
 
@@ -370,7 +370,7 @@ Each domain has its own active-low reset. In functional mode a reset is both ass
      - Effect
      - Minimum length
    * - rst_core_n
-     - configuration to reset values, counters to 0, queue, lanes, derandomizers and frame buffers empty, timer not aligned, throttle high. The receive path stops and restarts after the next fcmd_bx_reset. Both uplinks drop the frame being sent and send 0xBC. The AXI slave takes no request, and one already taken is answered with SLVERR, unless the AXI slave had the core's answer before the reset acted
+     - configuration to reset values, counters to 0, queue, lanes, derandomizers and frame buffers empty, timer not aligned, throttle high. The receive path stops, and starts once the receive side has dropped its acknowledgement, which needs clk_rx to run, and the next fcmd_bx_reset has aligned the timer. Both uplinks drop the frame being sent and send 0xBC, from the first clk_tx edge after the reset if clk_tx is stopped during it. The AXI slave takes no request, and one already taken is answered with SLVERR, unless the AXI slave had the core's answer before the reset acted
      - 8 clk_tx cycles (199.6 ns)
    * - rst_rx_n
      - framing and receive pointers cleared. The core stops the receive path, counts a restart and starts again once words are framed. Events whose rows were written before the restart carry the error flag

@@ -63,9 +63,9 @@ Each channel delivers two 8-bit words per BX on clk_rx with rx_valid. The receiv
 
 The receive FIFO (drs_rx_fifo, one per channel) holds four entries of 16 bits, each the two words of one BX with the first word in bits 7:0. All twelve are written in the same clk_rx cycle from one write pointer and read in the same core cycle from one read pointer. The write pointer crosses into clk_core in Gray code through a two-stage synchronizer. The data are read from the clk_rx registers only at entries that the synchronized pointer shows as written.
 
-The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once the timer is aligned. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
+The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once it sees the acknowledgement low and the timer is aligned. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
 
-A fill of zero or of four at a slot 2, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. Rows written before a restart are not used.
+A fill of zero or of four at a slot 2, a synchronized write pointer that has not stepped for more than four core cycles, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. While clk_rx runs the synchronized pointer steps once per BX, two to four core cycles apart, so a longer wait means that clk_rx has paused. A pause shorter than the fill would otherwise drop a crossing without emptying the FIFO and shift the receive delay by one BX. After a core reset the core waits in the same way, with the acknowledgement's synchronizer reset high, because the receive side may still hold its acknowledgement and pointers from before the reset while clk_rx is stopped. Rows written before a restart are not used.
 
 Latency buffer
 ~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ Accept queue and readout
 
 fcmd_accept is registered at the pin. An accept in BX k, with the latency L and window W in force, becomes a queue entry with start row (k - L) mod ROWS, BX number (BX counter - L) mod 3564, the 24-bit trigger number and W. The trigger number counts every accept since the core reset, so an accept lost because the queue is full leaves a gap, and it is counted in ACCEPTS_LOST. Accepts before the timer is aligned are lost in the same way. The queue is a flip-flop FIFO of ACCEPT_DEPTH = 28 entries with one clock gate per entry.
 
-The readout pops an entry when it has issued every read of the previous event and every derandomizer has room for three full events (24 words), because a lane can hold two events that its derandomizer has not yet counted. The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod ROWS is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than ROWS - W - 2. Because d wraps after ROWS BX, every queue entry also carries an expiry bit that is set once its age passes ROWS - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only while the derandomizers are full and the uplinks are stalled. The flag is counted in EVENTS_FLAGGED.
+The readout pops an entry when it has issued every read of the previous event and every lane can take the entry's charge C(W) on top of the events already popped and not yet released, which the predictor counts (section Occupancy predictor and throttle). The two-row buffer is kept by credits, counting rows buffered and reads in flight, so that back-to-back events of four rows keep the lanes busy. It reads the W rows, two per BX, into a two-row buffer, and hands one row every three cycles to all four lanes together. An event is flagged as an error, and its rows are not read, when at the pop the row age d = (row counter - start row) mod ROWS is greater than the count of rows written since the start (or equal to it in slot 1 or 2, when the count already includes the current BX), or greater than ROWS - W - 2. Because d wraps after ROWS BX, every queue entry also carries an expiry bit that is set once its age passes ROWS - W - 2 while it waits, and an expired entry is flagged as well. An entry can wait that long only when accepts came while the throttle was high, so that a lane cannot take the head's charge, and the uplinks do not free the words in time. The flag is counted in EVENTS_FLAGGED.
 
 Suppress and pack
 ~~~~~~~~~~~~~~~~~
@@ -122,7 +122,7 @@ Each lane writes its own two-port 256 x 32 SRAM (drs_dr_sram) on port A. The lin
 Occupancy predictor and throttle
 --------------------------------
 
-The predictor keeps one occupancy in words for each lane and the level of the accept queue. Every accept that enters the queue charges every lane C(W) for its own W. When a lane reports the packed size of an event, C(W) minus that size is returned. When the scheduler has read a lane event out of its derandomizer, the packed size is released. Charge, return and release of all four lanes and the queue's push and pop are applied in one cycle, so the update completes in one cycle.
+The predictor keeps one occupancy in words for each lane and the level of the accept queue. Every accept that enters the queue charges every lane C(W) for its own W. When a lane reports the packed size of an event, C(W) minus that size is returned. When the scheduler has read a lane event out of its derandomizer, the packed size is released. Beside the occupancy, the predictor counts for each lane the words of the events that the readout has popped, charged with C(W) at the pop and then returned and released like the occupancy. The readout pops the head when C(W) of the head fits on top of that count within 256 words for every lane. Charge, return and release of all four lanes and the queue's push and pop are applied in one cycle, so the update completes in one cycle.
 
 The reserve R is the largest number of accepts that the trigger rules allow within the throttle round trip of T_RTT BX (register THROTTLE_RTT). For rule i, "at most N_i accepts in any T_i consecutive BX", at most N_i x ceil(T_RTT / T_i) accepts fit into T_RTT consecutive BX, so R is the least of these over the enabled rules, and 255 when none is enabled. R is held at 255 when the least product exceeds it. R is recomputed after every write to a rule or to THROTTLE_RTT, and the throttle is held high until it is ready. Each reserved accept counts as a full event of C(4) = 8 words, whatever the window, because a change of W can come within the round trip.
 
@@ -137,7 +137,7 @@ The rule keeps the frames of a lane starting in trigger order. The start byte of
 
 A frame is the start byte 0xFB, a descriptor byte (lane in bits 7:6, event length in words in bits 3:0, the rest 0), the event words with their least significant byte first, and the CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, sent most significant byte first) over the descriptor and the event bytes. A frame is 4 + 4n bytes for an event of n words, at most 36. The scheduler writes two bytes per cycle into the link's two-port 256 x 16 frame buffer (drs_fb_sram), the first byte in bits 7:0, and publishes the write pointer only after the whole frame is written.
 
-Each uplink (drs_uplink_tx) reads its frame buffer on clk_tx and sends one byte per clk_tx cycle on up_data, bits 7:0 of an entry first. When no whole frame is waiting it sends the idle byte 0xBC. The write pointer reaches clk_tx, and the read pointer clk_core, over the synchronous 1:3 crossing.
+Each uplink (drs_uplink_tx) reads its frame buffer on clk_tx and sends one byte per clk_tx cycle on up_data, bits 7:0 of an entry first. When no whole frame is waiting it sends the idle byte 0xBC. The write pointer reaches clk_tx, and the read pointer clk_core, over the synchronous 1:3 crossing. The scheduler holds an uplink enable low from the core reset until both uplinks show that they have sampled it low, which they do at the clk_tx edge that clears their read pointer and output. It writes frames only once both show it high again. clk_tx can be stopped through a whole core reset, and the uplinks then clear at the first clk_tx edge after it runs again, since they also read the enable itself at that edge.
 
 Configuration
 -------------
@@ -149,7 +149,7 @@ Sizes and margins
 
 Accept-queue depth. A derandomizer holds 256 words. A burst of ACCEPT_DEPTH full events at W = 4 with a reserve of R accepts needs 8 (ACCEPT_DEPTH + R) words, so burst tolerance equals the depth while ACCEPT_DEPTH + R <= 32. With R = 4 the depth is 28, inside the accepted range of 16 to 48.
 
-Latency cap. A queued event must be read before its rows are overwritten. The oldest entry waits for at most ACCEPT_DEPTH events of 4 BX each, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= ROWS, which gives L <= ROWS - 118 at W = 4. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394 in kiruna_drs (ROWS = 512, a 9-bit field) and outside 5 to 906 in kiruna_drs_long (ROWS = 1,024, a 10-bit field).
+Latency cap. A queued event must be read before its rows are overwritten. The occupancy holds the charges of every queued entry as well as those of the events already popped, and while the trigger obeys its rules and the throttle it stays within 256 words, so every lane can take the head's charge as soon as the head is reached. The oldest entry therefore waits for at most ACCEPT_DEPTH events of 4 BX each in the readout, and its own read takes W + 2 BX, so L + 4 x 28 + W + 2 <= ROWS, which gives L <= ROWS - 118 at W = 4. A rule that waited for more room than the head's charge would add the uplinks' time for the words in the way: with full W = 4 events the links carry one event in about 72 BX, and a wait for room for 24 words held entries for 150 to 200 BX at the largest latency. The smallest latency is 5, so that the last row of a window is written before it is read. LATENCY refuses values outside 5 to 394 in kiruna_drs (ROWS = 512, a 9-bit field) and outside 5 to 906 in kiruna_drs_long (ROWS = 1,024, a 10-bit field).
 
 Rates. A row is written every three cycles. An event of four rows takes 12 cycles in the lanes, so a sustained 1 MHz accept rate (one in 120 cycles) uses a tenth of the readout. The uplinks carry 80.16 bytes per microsecond together. An event sends four frames of 4 + 4n bytes. At full byte occupancy, W = 4, this is 144 bytes, so the sustained accept rate is 0.557 MHz. At 1 MHz the four frames may carry at most 80 bytes, which holds up to 8 kept bytes per lane and row window (33% byte occupancy at W = 4), as long as the lanes share the two links evenly. Under a standing backlog the credit shares them by bytes, so the links together, and not one of them, set the rate: 80.16 bytes per microsecond over the frame bytes per accept, 1.002 MHz for 80 bytes. Release 1.0 kept a lane on the link of its previous event while that one waited, so a backlog could hold two heavy lanes on one link and the rate was then set by that link alone (40.08 bytes per microsecond over the bytes of its lanes per accept, 0.716 MHz for 56 bytes, design review case 21). The throttle holds any higher rate without loss.
 
