@@ -201,6 +201,9 @@ include release/2.0/checks.mk
 include release/2.0.1/release.mk
 include release/2.0.1/order_proof.mk
 include release/2.1/release.mk
+include long/1.0/sources.mk
+include release/2.2/sources.mk
+include release/2.2/release.mk
 include release/2.0.2/release.mk
 include release/2.0.2/spef_check.mk
 include release/2.1/checks.mk
@@ -209,15 +212,20 @@ include flow/handoff.mk
 include flow/pictures.mk
 include release/2.0.2/handoff.mk
 include release/2.1/handoff.mk
-include long/1.0/sources.mk
-include release/2.2/sources.mk
+include release/2.2/checks.mk
+include release/2.2/timing.mk
+include release/2.2/handoff.mk
 include long/1.0/bench.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
 include long/1.0/release.mk
+include long/1.1/release.mk
 include long/1.0/checks.mk
 include long/1.0/timing.mk
 include long/1.0/handoff.mk
+include long/1.1/checks.mk
+include long/1.1/timing.mk
+include long/1.1/handoff.mk
 
 .PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
@@ -235,10 +243,12 @@ handoff-1.0:
 # patch of release/2.0, inside release 1.2's boundary. the targets that end in -1.0, -1.1 and -1.2
 # sign off those releases alone.
 SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+SIGNOFF_CONFIG_2_1 := signoff/2.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_2 := signoff/1.2/kiruna_drs.toml
 SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
-SIGNOFF_CONFIG_LONG_1_0 := signoff/kiruna_drs_long.toml
+SIGNOFF_CONFIG_LONG_1_1 := signoff/kiruna_drs_long.toml
+SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 
 # checks of every landing. the sources are made first, and the steps then run side by side,
 # TEST_JOBS at a time, the longest first, each in a make of its own with its log, result and time in
@@ -255,7 +265,7 @@ TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-ord
   test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 test-function-long-1.0 \
   test-rtl-long-1.0 $(TEST_LAYOUT_STEPS)
 
-.PHONY: test signoff signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-long-1.1 signoff-2.1 signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@rm -rf $(TEST); mkdir -p $(TEST)
 	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources \
@@ -322,7 +332,7 @@ test-reset-start: release-2.0-sources
 	$(MAKE) --no-print-directory reset-start-fault || status=1; \
 	exit $$status
 
-test-function: release-2.0-sources release-2.0.1-sources
+test-function: release-2.2-sources release-2.2-bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # the derivative's bench on its own RTL, its RTL at 512 rows against release 2.0's, and its flow
@@ -353,17 +363,52 @@ test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_p
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
 	signoff run $(SIGNOFF_CONFIG_2_0_2) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
-	signoff run $(SIGNOFF_CONFIG) --early $(R21_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.1
+	signoff run $(SIGNOFF_CONFIG_2_1) --early $(R21_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.1
 
-# the whole flow, the sign-off command, the project's own sign-off scripts and the verification,
-# of release 2.0, 1.2, 1.1 and 1.0, and the hand-off of the current release with its checks.
-# releases 1.2 and 1.1 share their RTL, so they share its verification. the hand-off sessions of
+# the whole flow, the sign-off command, the project's own sign-off scripts and the verification of
+# the delivered blocks, release 2.2 and kiruna_drs_long 1.1, with the hand-off of each and its
+# checks. the targets that end in a release sign off that release alone. the hand-off sessions of
 # make signoff may take every CPU, since nothing else runs beside them.
 SIGNOFF_CPUS := 0-$(shell echo $$(( $$(nproc) - 1 )))
-signoff: $(STAMPS)/r21_release.done release-2.0.1-sources
+signoff: $(STAMPS)/r22_release.done release-2.2-sources release-2.2-bench
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory macro-power-2.1 macro-power-case || status=1; \
+	$(MAKE) --no-print-directory macro-power-2.2 macro-power-case || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-2.2 || status=1; \
+	$(MAKE) --no-print-directory check-spares-2.2 check-spares-2.2-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-2.2-final || status=1; \
+	$(MAKE) --no-print-directory check-layout-2.2 check-layout-2.2-case || status=1; \
+	$(MAKE) --no-print-directory verification-2.2 || status=1; \
+	$(MAKE) --no-print-directory power-report-2.2 || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-2.2 correlation-2.2-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-long-1.1 || status=1; \
+	exit $$status
+
+# kiruna_drs_long 1.1, the derivative on release 2.2's RTL
+signoff-long-1.1: $(STAMPS)/long11_release.done long-1.1-sources long-1.1-bench
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_LONG_1_1) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-long-1.1 signoff-scripts-long-1.1-case || status=1; \
+	$(MAKE) --no-print-directory check-spares-long-1.1 check-spares-long-1.1-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-long-1.1-final check-floorplan-long-1.1-cases || status=1; \
+	$(MAKE) --no-print-directory check-layout-long-1.1 check-layout-long-1.1-case || status=1; \
+	$(MAKE) --no-print-directory verification-long-1.1 || status=1; \
+	$(MAKE) --no-print-directory power-report-long-1.1 || status=1; \
+	$(MAKE) --no-print-directory handoff-long-1.1 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-long-1.1 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-long-1.1 correlation-long-1.1-cases || status=1; \
+	exit $$status
+
+# release 2.1, release 2.0's netlist laid out on the flow that times as sign-off does
+R21_SPEF_CHECK = SPEF_CHECK=$(R21)/spef_check SPEF_CHECK_SPOILED=$(R21)/spef_check_cases \
+  SPEF_CHECK_HANDOFF=$(HANDOFF_2_1) SIGNOFF_PARASITICS=build/signoff/kiruna_drs-2.1/parasitics
+signoff-2.1: $(STAMPS)/r21_release.done release-2.0.1-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_2_1) || status=1; \
+	$(MAKE) --no-print-directory macro-power-2.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.1 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.1 check-spares-2.1-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-2.1-final || status=1; \
@@ -372,11 +417,11 @@ signoff: $(STAMPS)/r21_release.done release-2.0.1-sources
 	$(MAKE) --no-print-directory reset-proofs reset-proofs-fault || status=1; \
 	$(MAKE) --no-print-directory order-proof-2.0 order-proof-2.0-fault || status=1; \
 	$(MAKE) --no-print-directory power-report-2.1 || status=1; \
-	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases $(R21_HANDOFF) HANDOFF_DIGESTS=$(R21_HANDOFF_DIGESTS) \
+	  HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check $(R21_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases $(R21_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	$(MAKE) --no-print-directory correlation-2.1 correlation-2.1-cases || status=1; \
-	$(MAKE) --no-print-directory signoff-long-1.0 || status=1; \
 	exit $$status
 
 # kiruna_drs_long 1.0, the derivative with a latency buffer of 1,024 rows

@@ -1,22 +1,21 @@
 include = "signoff/kiruna_drs.limits.toml"
-name = "kiruna_drs-2.1"
-design = "designs/kiruna_drs-2.1.json"
+name = "kiruna_drs-2.2"
+design = "designs/kiruna_drs-2.2.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
-# release 2.1 lays out release 2.0's synthesized netlist again, which is not synthesized anew
 [files]
-synth = "build/release-2.0/flow/results/1_2_yosys.v"
-def = "build/release-2.1/release/results/6_final.def"
-gds = "build/release-2.1/release/results/6_final.gds"
+synth = "build/release-2.2/flow/results/1_2_yosys.v"
+def = "build/release-2.2/release/results/6_final.def"
+gds = "build/release-2.2/release/results/6_final.gds"
 
-# the chip places release 2.1 where releases 1.2 and 2.0 stood, so its boundary is release 1.2's.
-# placement, clock trees, routing and the spare cells are new.
+# the chip places release 2.2 where releases 1.2, 2.0 and 2.1 stood, so its boundary is release 1.2's.
+# synthesis, placement, clock trees, routing and the spare cells are new.
 [frozen]
 start = "build/release-1.2/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a new layout of release 2.0's netlist, with clock taps beside the spare clusters, inside release 1.2's outline and pins"
+reason = "release 2.2 is a new layout of its own RTL, with clock taps beside the spare clusters, inside release 1.2's outline and pins"
 
 # the whole workload run, as for release 1.2
 [power]

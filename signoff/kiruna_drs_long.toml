@@ -1,14 +1,14 @@
 include = "signoff/kiruna_drs_long.limits.toml"
-name = "kiruna_drs_long-1.0"
-design = "designs/kiruna_drs_long.json"
+name = "kiruna_drs_long-1.1"
+design = "designs/kiruna_drs_long-1.1.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
 [files]
-synth = "build/long-1.0/flow/results/1_2_yosys.v"
-def = "build/long-1.0/release/results/6_final.def"
-gds = "build/long-1.0/release/results/6_final.gds"
+synth = "build/long-1.1/flow/results/1_2_yosys.v"
+def = "build/long-1.1/release/results/6_final.def"
+gds = "build/long-1.1/release/results/6_final.gds"
 
 # the whole workload run, as for release 2.1
 [power]

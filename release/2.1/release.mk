@@ -164,7 +164,10 @@ $(STAMPS)/r21_release.done: $(STAMPS)/r21_release.sum
 	@touch $@
 
 # the hand-off of this release is held to the digests of its committed list
-HANDOFF_DIGESTS ?= release/2.1/handoff.sha256
+HANDOFF_2_1 ?= build/handoff-2.1
+HANDOFF_WORK_2_1 ?= build/handoff_work-2.1
+R21_HANDOFF_DIGESTS := release/2.1/handoff.sha256
+R21_HANDOFF = HANDOFF=$(HANDOFF_2_1) HANDOFF_WORK=$(HANDOFF_WORK_2_1) HANDOFF_SOURCE=$(R21_RELEASE_RESULTS)
 
 # the wire values, fitted to the kit's nominal extraction of release 2.0's final layout (release
 # 2.0.2's hand-off SPEF) on the estimator's own geometry of release 2.0's stages. make rc-fit-2.1
