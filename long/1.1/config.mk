@@ -8,14 +8,18 @@ LONG_SRC = $(PROJECT_DIR)/build/long-1.1/src/rtl
 
 # macros
 # the buses of the middle latency-buffer channel leave it at the column's east end and turn south
-# in the landing strip. on the first layouts of release 1.1 the global routes did not converge
-# there (29, 41 and 217 tracks over with the strip at 60 um, and with blockages in the channel or
-# at its mouth). a strip of 90 um left 1 track over, and the share of Metal3 kept for the detailed
-# router at 0.30 in place of 0.35 none.
+# in the landing strip, and the global routes of release 1.1 did not converge there (29 tracks
+# over as release 1.0 was set, 41 to 1,103 with blockages in the channel or at its mouth). a
+# landing strip of 90 um left 1 track over, and blocks of rows against its east side keep room for
+# the spare clusters that the strip pushes away.
 export MACRO_LANDING_WIDTH = 90
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/long/1.1/macros.tcl
 
 # routing
-export ROUTE_LAYER_ADJUSTMENTS = 0.5 0.30 0.15 0.15
+# with the strip alone the routes still swung from 1 to 6 tracks over with small changes of the
+# placement, so the shares that the global route keeps for the detailed router are 0.30 on Metal3
+# and 0.10 on Metal4 and Metal5, in place of 0.35 and 0.15
+export ROUTE_LAYER_ADJUSTMENTS = 0.5 0.30 0.10 0.10
 
 # spare clusters
 export SPARE_SEED_POINTS = $(PROJECT_DIR)/build/long-1.1/flow/results/3_spare_points.txt

@@ -19,7 +19,7 @@ INPUTS_long11_synth := $(INPUTS_long11_sources) constraints/kiruna_drs.sdc tools
 INPUTS_long11_floorplan := $(LONG11_RESULTS)/1_2_yosys.v $(LONG11_RESULTS)/1_2_yosys.sdc $(LONG11_CONFIG) \
   release/2.0/floorplan.tcl long/1.0/pins.tcl $(R12_RESULTS)/6_final.def flow/scan_swap.tcl \
   flow/tracks.tcl flow/route_layers.tcl long/1.0/macros.tcl flow/rows.tcl long/1.0/pdn.tcl \
-  long/1.1/config.mk
+  long/1.1/macros.tcl
 INPUTS_long11_global_place := $(LONG11_RESULTS)/2_floorplan.odb $(LONG11_RESULTS)/2_floorplan.sdc $(LONG11_CONFIG) \
   flow/stages.mk release/2.0/stages.mk release/2.0/scan_stitch.tcl flow/scan_stitch.tcl flow/port_registers.tcl \
   flow/check_global_place.tcl constraints/kiruna_drs_shift.sdc
