@@ -518,3 +518,5 @@ include tests/mutants_2_0.mk
 proofs-2.0 proofs-2.0-fault proof-mutant-90-2.0 proof-mutant-110-2.0 proof-mutant-90-2.0-fault proof-mutant-110-2.0-fault: release-2.0-sources
 include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk
+include release/2.2/verification.mk
+include long/1.1/verification.mk

@@ -27,16 +27,19 @@ signoff-scripts-2.2: $(STAMPS)/r22_release.done
 	if [ -n "$$failed" ]; then echo "FAIL signoff scripts of release 2.2:$$failed"; exit 1; fi; \
 	echo "PASS signoff scripts of release 2.2: all $(words $(SIGNOFF_SCRIPTS))"
 
-# release 2.0's verification, with the test of a reset held from the first edge on release 2.1's
-# final netlist
-verification-2.2: release-2.0-sources release-2.0.1-sources $(STAMPS)/r22_release.done
+# release 2.2's verification: the predictor model, the proofs of release 2.0 ported to release 2.2's
+# RTL with their spoiled copies, the proofs of the mended units, and the test of a reset held from the
+# first edge on the RTL and on the final netlist
+verification-2.2: release-2.2-sources release-2.2-bench $(STAMPS)/r22_release.done
 	@status=0; \
-	$(MAKE) --no-print-directory predictor-model PREDICTOR_DESIGN=designs/kiruna_drs-2.2.json \
-	  PREDICTOR_BENCH=$(R201_SRC)/tb VERIFICATION_DIR=$(R22)/verification || status=1; \
-	$(MAKE) --no-print-directory proofs proofs-2.0 proofs-2.0-fault || status=1; \
-	$(MAKE) --no-print-directory gating-proofs gating-proofs-fault || status=1; \
-	$(MAKE) --no-print-directory reset-start-rtl reset-start-fault || status=1; \
-	$(MAKE) --no-print-directory reset-start-netlist || status=1; \
+	$(MAKE) --no-print-directory predictor-model-2.2 || status=1; \
+	$(MAKE) --no-print-directory order-proof-2.2 order-proof-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory reset-proofs-2.2 reset-proofs-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory gating-proofs-2.2 gating-proofs-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory reset-start-2.2 reset-start-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory rx-start-proof-2.2 rx-start-proof-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory room-proof-2.2 room-proof-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory uplink-reset-proof-2.2 uplink-reset-proof-2.2-fault || status=1; \
 	$(MAKE) --no-print-directory reset-start-netlist RESET_START_NETLIST=$(R22_RELEASE_RESULTS)/6_final.v \
 	  RESET_START_DIR=build/reset_start/final_2.2 || status=1; \
 	exit $$status
