@@ -16,10 +16,11 @@ export MACRO_LANDING_WIDTH = 90
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/long/1.1/macros.tcl
 
 # routing
-# with the strip alone the routes still swung from 1 to 6 tracks over with small changes of the
-# placement, so the shares that the global route keeps for the detailed router are 0.30 on Metal3
-# and 0.10 on Metal4 and Metal5, in place of 0.35 and 0.15
-export ROUTE_LAYER_ADJUSTMENTS = 0.5 0.30 0.10 0.10
+# with the strip alone the routes still ended 1 to 6 tracks over, at the channel's mouth or in the
+# corridor west of the derandomizers, as the placement changed a little. the shares that the global
+# route keeps for the detailed router are therefore 0.45 on Metal2, 0.25 on Metal3 and 0.10 on
+# Metal4 and Metal5, in place of 0.5, 0.35 and 0.15.
+export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.25 0.10 0.10
 
 # spare clusters
 export SPARE_SEED_POINTS = $(PROJECT_DIR)/build/long-1.1/flow/results/3_spare_points.txt
