@@ -250,6 +250,23 @@ SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
 SIGNOFF_CONFIG_LONG_1_1 := signoff/kiruna_drs_long.toml
 SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 
+# delivered blocks in CI
+# each is built through detailed placement, about 13 s a block, because the floorplan check fails
+# on a globally placed design, whose cells are not yet legalized clear of the keep-outs and corridors
+DELIVERED := kiruna_drs kiruna_drs_long
+CI_CASES := $(sort $(wildcard tests/cases/delivered/*.sed)) $(addprefix tests/cases/,cell_in_corridor.sed \
+  macro_turned_r90.sed scan_flop_unchained.sed scan_gate_open_input.sed scan_gate_without_enable.sed)
+CI_STAGE_kiruna_drs := r21_place
+CI_FLOW_kiruna_drs = $(R21_FLOW)
+CI_RESULTS_kiruna_drs = $(R21_RESULTS)
+CI_FLOORPLAN_kiruna_drs := check-floorplan-2.0
+CI_CASES_kiruna_drs := $(CI_CASES) tests/cases/boundary/macro_moved_one_site.sed
+CI_STAGE_kiruna_drs_long := long10_place
+CI_FLOW_kiruna_drs_long = $(LONG10_FLOW)
+CI_RESULTS_kiruna_drs_long = $(LONG10_RESULTS)
+CI_FLOORPLAN_kiruna_drs_long := check-floorplan-long-1.0
+CI_CASES_kiruna_drs_long := $(CI_CASES) $(sort $(wildcard tests/cases/long_floorplan/*.sed))
+
 # checks of every landing. the sources are made first, and the steps then run side by side,
 # TEST_JOBS at a time, the longest first, each in a make of its own with its log, result and time in
 # build/test. test-layouts makes every stage that the layout steps read, once, before they start. a
@@ -257,10 +274,11 @@ SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 # TEST_JOBS follows the machine's CPUs.
 TEST := build/test
 TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $$jobs -gt 6 ] && jobs=6; echo $$jobs)
-TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done $(STAMPS)/r21_global_place.done \
-  $(STAMPS)/long10_global_place.done
+TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done \
+  $(foreach block,$(DELIVERED),$(STAMPS)/$(CI_STAGE_$(block)).done)
 TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
-  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.0
+  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.0 \
+  $(foreach block,$(DELIVERED),test-equivalence-$(block) test-floorplan-$(block))
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
   test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 test-function-long-1.0 \
   test-rtl-long-1.0 $(TEST_LAYOUT_STEPS)
@@ -348,6 +366,32 @@ test-rtl-long-1.0:
 
 test-early-long-1.0: $(STAMPS)/long10_global_place.done
 	signoff run $(SIGNOFF_CONFIG_LONG_1_0) --early $(LONG10_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
+
+# equivalence and floorplan of the delivered blocks
+# a case must change the placed design and make the check fail with the text of its first line
+$(foreach block,$(DELIVERED),$(eval test-equivalence-$(block) test-floorplan-$(block): $(STAMPS)/$(CI_STAGE_$(block)).done))
+
+$(DELIVERED:%=test-equivalence-%): test-equivalence-%:
+	$(CI_FLOW_$*) -f $(CURDIR)/tools/equivalence.mk EQUIVALENCE_DIR=$(CURDIR)/build/equivalence/$* \
+	  EQUIVALENCE_ODB=$(CURDIR)/$(CI_RESULTS_$*)/3_place.odb do-equivalence
+
+$(DELIVERED:%=test-floorplan-%): test-floorplan-%:
+	$(CI_FLOW_$*) $(CI_FLOORPLAN_$*) PLACED_DEF_CHECKED=$(CURDIR)/$(CI_RESULTS_$*)/3_place.def
+	@rm -rf $(TEST)/cases/$*; mkdir -p $(TEST)/cases/$*; failed=0; \
+	[ -n "$(CI_CASES_$*)" ] || { echo "$*: no cases"; failed=1; }; \
+	for case in $(CI_CASES_$*); do \
+	  name=$(TEST)/cases/$*/$$(basename $$case .sed); \
+	  expected=$$(sed -n '1s/^# fails with: //p' $$case); \
+	  sed -E -f $$case $(CI_RESULTS_$*)/3_place.def > $$name.def; \
+	  if [ -z "$$expected" ]; then echo "$$case: its first line names no failure"; failed=1; \
+	  elif cmp -s $$name.def $(CI_RESULTS_$*)/3_place.def; then echo "$$case: changes nothing"; failed=1; \
+	  elif $(CI_FLOW_$*) $(CI_FLOORPLAN_$*) PLACED_DEF_CHECKED=$(CURDIR)/$$name.def > $$name.log 2>&1; then \
+	    echo "$$case: the check passed a spoiled layout"; failed=1; \
+	  elif grep '^FAIL' $$name.log | grep -qF -- "$$expected"; then \
+	    echo "$$case: fails as it must"; grep '^FAIL' $$name.log; \
+	  else echo "$$case: fails, but not with '$$expected'"; grep '^FAIL' $$name.log; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # release 1.0's bench on its own RTL
 test-function-1.0:
