@@ -617,7 +617,9 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - Command
      - Result
    * - ``make test``
-     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 (release 2.1's flow through global placement, with its netlist digest on a spoiled copy), the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, the spoiled units of the formal comparison, and for kiruna_drs_long its bench, the formal comparison of its RTL at 512 rows with release 2.0's and its spoiled copies, and its flow through global placement with its early sign-off run
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the flows of release 2.1 and kiruna_drs_long through placement with the steps of the next row, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 and of kiruna_drs_long (the last two on their globally placed designs), release 2.1's netlist digest on a spoiled copy, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, the spoiled units of the formal comparison, and for kiruna_drs_long its bench and the formal comparison of its RTL at 512 rows with release 2.0's and its spoiled copies
+   * - ``make test-equivalence-kiruna_drs``, ``make test-floorplan-kiruna_drs``, ``make test-equivalence-kiruna_drs_long``, ``make test-floorplan-kiruna_drs_long``
+     - the steps of ``make test`` for the delivered blocks, release 2.1 and kiruna_drs_long 1.0: the placed netlist, which is the last that CI builds, proved equal to the block's RTL, and the floorplan and scan check of the placed design with its spoiled copies. The cases are those of ``tests/cases/delivered``, release 1.0's corridor, macro, chain and output-gate cases, and release 2.0's macro case for release 2.1 or ``tests/cases/long_floorplan`` for the derivative. Each case must change the design and make the check fail with the text of its first line. A new release of a block changes only the block's ``CI_STAGE_``, ``CI_FLOW_``, ``CI_RESULTS_``, ``CI_FLOORPLAN_`` and ``CI_CASES_`` variables in the Makefile
    * - ``make release-2.0.1-sources``
      - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
    * - ``make release-2.0-flow``, ``make release-2.0``

@@ -473,7 +473,8 @@ The weaknesses below stand for release 2.0.1 on release 2.0's layout and for rel
 - The throttle and the four occupancies are compared with the model in every cycle only in the RTL runs of the predictor model, since the sign-off bench may not reach inside the design.
 - The equivalence step and sign-off compare with scan_en = 0, so scan shift rests on the scan simulation. Sign-off's own RTL comparison leaves 5 of 21,435 compare points (bits of the scheduler's map count) to 20,000 random cycles.
 - The four-state simulation cannot see an unknown that an ``if`` turns into its else branch.
-- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, 12.2 minutes for release 2.0.2 with the same steps (run 28j), and 13.0 minutes for release 2.1 with release 2.1's flow through global placement and its netlist case added, beside other runs (run 29j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it. kiruna_drs_long 1.0 adds three steps (its bench, its RTL at 512 rows against release 2.0's, and its flow through global placement with the early run), and ``.ci/run`` passed its 22 steps in 13.1 minutes on eight CPUs beside another run (run 30k). Beside two clean clones at a load of 23, three proof steps found no answer within their limits (run 30j).
+- ``make test`` (CI) runs its steps side by side and took 10.6 minutes on eight CPUs in a fresh clone with an empty HOME for release 2.0.1, 12.2 minutes for release 2.0.2 with the same steps (run 28j), and 13.0 minutes for release 2.1 with release 2.1's flow through global placement and its netlist case added, beside other runs (run 29j), against 23.4 minutes one step after another. Its longest step, a solver run of about ten minutes on one thread for the proof of release 1.0's mutant 18, sets that time. The time of a step depends on the steps that run beside it. kiruna_drs_long 1.0 adds three steps (its bench, its RTL at 512 rows against release 2.0's, and its flow through global placement with the early run), and ``.ci/run`` passed its 22 steps in 13.1 minutes on eight CPUs beside another run (run 30k). Beside two clean clones at a load of 23, three proof steps found no answer within their limits (run 30j). The equivalence and the floorplan and scan check of both delivered blocks on their placed designs add four steps of 393 s together and two place stages of about 13 s each. On four CPUs with other work on the machine, ``.ci/run`` passed its 26 steps in 43.8 minutes, where the 22 steps before them had taken 30.1 and 28.9 minutes in two runs at lighter loads (run record 31).
+- CI builds no stage after placement, so the tree, routing and repair hooks of the delivered flows, such as the derivative's ``post_cts.tcl``, are held by ``make signoff`` alone.
 - The weaknesses of the earlier releases that concern their own layouts and proofs stand in run record 22 and in the run record of each release.
 - The hand-off extraction and the hold rows run in OpenROAD, not in the router, because the router's extractor stayed 0.025 ns from sign-off's port figures and its timer read one output hold 0.088 ns below sign-off's (tools/README.rst). The SPEF check now compares two runs of the same extraction, so it proves that the hand-off equals sign-off's parasitics, and it cannot find a fault that both share, such as one in the kit's rules.
 - The committed checksums were written from the hand-off of the working build folder (run 28c), whose layout came from an earlier build of release 2.0, and the clean clone's ``make signoff`` matched every one of them. That is two builds of the release 2.0.2 hand-off, one of them from a clean clone.
