@@ -115,3 +115,7 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 30j,".ci/run, fresh clone of commit 477ac8a, empty HOME, seven CPUs beside runs 30e and 30h (19 steps passed, 3 failed: two order proofs and a mutant proof found no answer within their limits of 600 and 1,200 s at a load of 23; 38 min); the three steps alone on two CPUs afterwards passed in 240, 189 and 533 s",,,,,,,,,,30_long_1_0.rst
 30k,".ci/run, fresh clone of commit bb8f758, empty HOME, eight CPUs beside run 30f (22 steps passed, 13.1 min)",,,,,,,,,,30_long_1_0.rst
 30f,"make signoff again in the clone of 30e at commit bb8f758, built stages reused (rc 0, 106 min; SIGNOFF PASS kiruna_drs-2.1 and kiruna_drs_long-1.0; every project script, proof and hand-off check passed, the derivative's spoiled digest list failing as it must)",6346,23472,0.250,0.000,0.021,0,1967741,55,0,30_long_1_0.rst
+31a,"floorplan and scan check on the globally placed designs of release 2.1 and kiruna_drs_long 1.0, working build (3 and 4 FAIL lines: cells in the corridors and 1,990 and 1,904 cells in the macro keep-outs; both pass on the detailed placement, 14 and 13 s a stage)",,,,,,,,,,31_ci_delivered_blocks.rst
+31b,".ci/run, fresh clone of commit 1f30462, empty HOME, CPUs 11 to 14 (22 steps passed, 30.1 min)",,,,,,,,,,31_ci_delivered_blocks.rst
+31c,".ci/run, fresh clone of commit a79781c, empty HOME, CPUs 11 to 14 at a higher load (26 steps passed, 43.8 min; the four new steps 393 s together)",,,,,,,,,,31_ci_delivered_blocks.rst
+31d,".ci/run, second fresh clone of commit 1f30462, empty HOME, CPUs 11 to 14 (22 steps passed, 28.9 min)",,,,,,,,,,31_ci_delivered_blocks.rst
