@@ -257,14 +257,14 @@ SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 DELIVERED := kiruna_drs kiruna_drs_long
 CI_CASES := $(sort $(wildcard tests/cases/delivered/*.sed)) $(addprefix tests/cases/,cell_in_corridor.sed \
   macro_turned_r90.sed scan_flop_unchained.sed scan_gate_open_input.sed scan_gate_without_enable.sed)
-CI_STAGE_kiruna_drs := r21_place
-CI_FLOW_kiruna_drs = $(R21_FLOW)
-CI_RESULTS_kiruna_drs = $(R21_RESULTS)
+CI_STAGE_kiruna_drs := r22_place
+CI_FLOW_kiruna_drs = $(R22_FLOW)
+CI_RESULTS_kiruna_drs = $(R22_RESULTS)
 CI_FLOORPLAN_kiruna_drs := check-floorplan-2.0
 CI_CASES_kiruna_drs := $(CI_CASES) tests/cases/boundary/macro_moved_one_site.sed
-CI_STAGE_kiruna_drs_long := long10_place
-CI_FLOW_kiruna_drs_long = $(LONG10_FLOW)
-CI_RESULTS_kiruna_drs_long = $(LONG10_RESULTS)
+CI_STAGE_kiruna_drs_long := long11_place
+CI_FLOW_kiruna_drs_long = $(LONG11_FLOW)
+CI_RESULTS_kiruna_drs_long = $(LONG11_RESULTS)
 CI_FLOORPLAN_kiruna_drs_long := check-floorplan-long-1.0
 CI_CASES_kiruna_drs_long := $(CI_CASES) $(sort $(wildcard tests/cases/long_floorplan/*.sed))
 
@@ -278,17 +278,17 @@ TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $
 TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done \
   $(foreach block,$(DELIVERED),$(STAMPS)/$(CI_STAGE_$(block)).done)
 TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
-  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.0 \
+  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.1 \
   $(foreach block,$(DELIVERED),test-equivalence-$(block) test-floorplan-$(block))
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
-  test-predictor-1.1 test-gating-fault test-reset-proofs test-function-1.0 test-function-long-1.0 \
-  test-rtl-long-1.0 $(TEST_LAYOUT_STEPS)
+  test-predictor-1.1 test-gating-fault test-reset-proofs test-proofs-2.2 test-function-1.0 test-function-long-1.1 \
+  test-rtl-long-1.1 $(TEST_LAYOUT_STEPS)
 
 .PHONY: test signoff signoff-long-1.1 signoff-2.1 signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@rm -rf $(TEST); mkdir -p $(TEST)
 	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources \
-	  long-1.0-sources long-1.0-bench
+	  release-2.2-sources release-2.2-bench long-1.1-sources long-1.1-bench
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS:%=$(TEST)/%.result)
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -356,17 +356,24 @@ test-function: release-2.2-sources release-2.2-bench
 
 # the derivative's bench on its own RTL, its RTL at 512 rows against release 2.0's, and its flow
 # through global placement with the early sign-off run
-test-function-long-1.0: long-1.0-sources long-1.0-bench
-	signoff run $(SIGNOFF_CONFIG_LONG_1_0) --only lock,design,bench --out build/signoff/ci_function_long
+test-function-long-1.1: long-1.1-sources long-1.1-bench
+	signoff run $(SIGNOFF_CONFIG_LONG_1_1) --only lock,design,bench --out build/signoff/ci_function_long
 
-test-rtl-long-1.0:
+test-rtl-long-1.1:
 	@status=0; \
-	$(MAKE) --no-print-directory long-1.0-rtl-equivalence || status=1; \
-	$(MAKE) --no-print-directory long-1.0-rtl-equivalence-fault || status=1; \
+	$(MAKE) --no-print-directory long-1.1-rtl-equivalence || status=1; \
+	$(MAKE) --no-print-directory long-1.1-rtl-equivalence-fault || status=1; \
 	exit $$status
 
-test-early-long-1.0: $(STAMPS)/long10_global_place.done
-	signoff run $(SIGNOFF_CONFIG_LONG_1_0) --early $(LONG10_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
+test-early-long-1.1: $(STAMPS)/long11_global_place.done
+	signoff run $(SIGNOFF_CONFIG_LONG_1_1) --early $(LONG11_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
+
+# the proofs of release 2.2's receive start and of its gated units' resets, with their spoiled copies
+test-proofs-2.2: release-2.2-sources
+	@status=0; \
+	$(MAKE) --no-print-directory rx-start-proof-2.2 rx-start-proof-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory reset-proofs-2.2 reset-proofs-2.2-fault || status=1; \
+	exit $$status
 
 # equivalence and floorplan of the delivered blocks
 # a case must change the placed design and make the check fail with the text of its first line
@@ -404,11 +411,11 @@ test-equivalence-fault:
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
 test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_place.done \
-    $(STAMPS)/r21_global_place.done
+    $(STAMPS)/r22_global_place.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
 	signoff run $(SIGNOFF_CONFIG_2_0_2) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
-	signoff run $(SIGNOFF_CONFIG_2_1) --early $(R21_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.1
+	signoff run $(SIGNOFF_CONFIG) --early $(R22_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.2
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification of
 # the delivered blocks, release 2.2 and kiruna_drs_long 1.1, with the hand-off of each and its
