@@ -95,6 +95,26 @@ kiruna_drs-2.1,setup_slack_ns,0.71045
 kiruna_drs-2.1,synth_cells,23258
 kiruna_drs-2.1,timed_endpoints,32955
 kiruna_drs-2.1,wire_length_um,2.28006e+06
+kiruna_drs-2.2,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs-2.2,bench_backlog_idle_waiting_pct_link0,0.02
+kiruna_drs-2.2,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs-2.2,bench_backlog_link_share_pct,50
+kiruna_drs-2.2,bench_event_cycles,12
+kiruna_drs-2.2,bench_row_cycles,3
+kiruna_drs-2.2,bench_throttle_cycles,4
+kiruna_drs-2.2,cell_area_um2,682153
+kiruna_drs-2.2,core_area_um2,2.94471e+06
+kiruna_drs-2.2,die_area_um2,2.97555e+06
+kiruna_drs-2.2,excepted_endpoints,426
+kiruna_drs-2.2,exceptions,9
+kiruna_drs-2.2,hold_slack_ns,0.049168
+kiruna_drs-2.2,max_delays_ns,8.316
+kiruna_drs-2.2,period_ns,8.316
+kiruna_drs-2.2,power_mw,16.4092
+kiruna_drs-2.2,setup_slack_ns,0.684055
+kiruna_drs-2.2,synth_cells,23601
+kiruna_drs-2.2,timed_endpoints,33167
+kiruna_drs-2.2,wire_length_um,2.30945e+06
 kiruna_drs_long-1.0,bench_backlog_accept_rate_mhz,1.002
 kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link0,0.01
 kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link1,0.02
