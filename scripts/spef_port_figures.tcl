@@ -108,9 +108,13 @@ foreach port [lsort [lmap object [get_ports *] { get_full_name $object }]] {
   if {$direction eq "input"} {
     foreach delay {max min} check {setup hold} {
       foreach edge {rise fall} {
+        # the value is formatted outside expr, which would turn it back into a number and print a
+        # small one with an exponent
         set figure [requirement $object $edge $delay]
-        puts $rows [format "%s input %s_%s %s" $port $check $edge \
-          [expr {$figure eq "-" ? "-" : [format %.6f $figure]}]]
+        if {$figure ne "-"} {
+          set figure [format %.6f $figure]
+        }
+        puts $rows [format "%s input %s_%s %s" $port $check $edge $figure]
       }
     }
   } else {
@@ -119,9 +123,11 @@ foreach port [lsort [lmap object [get_ports *] { get_full_name $object }]] {
       foreach edge {rise fall} {
         # an output that case analysis holds constant (scan_out in func) has no arrival
         set arrival [get_property $pin arrival_${delay}_$edge]
-        set timed [expr {[string is double -strict $arrival] && abs($arrival) < 1e30}]
-        puts $rows [format "%s %s arrival_%s_%s %s" $port $direction $delay $edge \
-          [expr {$timed ? [format %.6f $arrival] : "-"}]]
+        set value -
+        if {[string is double -strict $arrival] && abs($arrival) < 1e30} {
+          set value [format %.6f $arrival]
+        }
+        puts $rows [format "%s %s arrival_%s_%s %s" $port $direction $delay $edge $value]
       }
     }
   }
