@@ -135,3 +135,23 @@ kiruna_drs_long-1.0,setup_slack_ns,0.250495
 kiruna_drs_long-1.0,synth_cells,23472
 kiruna_drs_long-1.0,timed_endpoints,33138
 kiruna_drs_long-1.0,wire_length_um,2.34885e+06
+kiruna_drs_long-1.1,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs_long-1.1,bench_backlog_idle_waiting_pct_link0,0.02
+kiruna_drs_long-1.1,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs_long-1.1,bench_backlog_link_share_pct,50
+kiruna_drs_long-1.1,bench_event_cycles,12
+kiruna_drs_long-1.1,bench_row_cycles,3
+kiruna_drs_long-1.1,bench_throttle_cycles,4
+kiruna_drs_long-1.1,cell_area_um2,684571
+kiruna_drs_long-1.1,core_area_um2,3.56998e+06
+kiruna_drs_long-1.1,die_area_um2,3.60392e+06
+kiruna_drs_long-1.1,excepted_endpoints,426
+kiruna_drs_long-1.1,exceptions,9
+kiruna_drs_long-1.1,hold_slack_ns,0.06388
+kiruna_drs_long-1.1,max_delays_ns,8.316
+kiruna_drs_long-1.1,period_ns,8.316
+kiruna_drs_long-1.1,power_mw,17.8193
+kiruna_drs_long-1.1,setup_slack_ns,0.117409
+kiruna_drs_long-1.1,synth_cells,23704
+kiruna_drs_long-1.1,timed_endpoints,33343
+kiruna_drs_long-1.1,wire_length_um,2.44825e+06
