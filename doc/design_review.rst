@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. Cases 46 to 48 (findings L1 to L3) come from a review of the plan of the long-latency derivative kiruna_drs_long by one reviewer who had no part in it and was given the requirements, the plan, the specification, RTL and run records, and the kit's SRAM and standard-cell Liberty and LEF files. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. Cases 46 to 48 (findings L1 to L3) come from a review of the plan of the long-latency derivative kiruna_drs_long by one reviewer who had no part in it and was given the requirements, the plan, the specification, RTL and run records, and the kit's SRAM and standard-cell Liberty and LEF files. Cases 49 to 52 were found on the RTL that release 2.1 and kiruna_drs_long 1.0 share, each with inputs that the interface description allows, and case 53 while the mended receive start of release 2.2 was proved. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The global route's estimates for the correlation are written from the kit's extraction rules, one corner a session, with each corner's capacitance scale in a run-time copy of the rules. Clusters left without a usable clock are listed with their distances.
      - the correlation table and the usable-clock table of the derivative (``make correlation-long-1.0``, ``make check-spares-long-1.0``), and the rules against the fitted values on release 2.1's own global route in run record 30
+   * - 49
+     - A clk_rx pause of one BX with a start fill of 2 takes the receive FIFO's fill to 1, never to 0 or 4 at a slot 2, and the acknowledgement stays high, so the path runs on one BX ahead, and an entry can join word 0 of one crossing with word 1 of a later one. The receive delay D shifts by one BX with no restart, no count and no flag.
+     - serious
+     - The path restarts when the synchronized write pointer has not stepped in four core cycles in a row, since it steps every two to four while clk_rx runs (release 2.2, section Receive path).
+     - the bench's clk_rx pause within the FIFO's fill in ``+test=rx_reset``, and the receive start's pause property (``make rx-start-proof-2.2``)
+   * - 50
+     - With full W = 4 events at the largest latency (394 BX, 906 in kiruna_drs_long), a trigger that obeys one accept in 3 BX and the throttle at R = 1 fills the derandomizers to the throttle's bound, and the readout, which popped only with room for 24 words in every derandomizer, held entries for 150 to 200 BX while the uplinks freed words, so about 70 of 252 events passed their age limit and were flagged. The latency cap counted only the readout's 4 BX an entry.
+     - serious
+     - The readout pops when every lane can take the head's charge on top of the events already popped and not yet released, which the predictor counts beside the occupancy. The occupancy holds every queued charge, so while the throttle is obeyed the head always fits, and the cap's derivation says so (sections Accept queue and readout, and Sizes and margins).
+     - the bench's full events at the largest latency in ``+test=throttle``, and the room property (``make room-proof-2.2``)
+   * - 51
+     - rst_core_n while clk_tx is stopped: the uplinks clear their read side only when they sample the core's running flag low on clk_tx, so after the reset they keep their old read pointers and send old frame-buffer contents from the first edges after clk_tx runs again, and the scheduler writes new frames into buffers that they have not cleared.
+     - serious
+     - The scheduler holds an uplink enable low from the core reset until both uplinks have sampled it low, and writes frames only once both show it high. The uplinks also read the enable itself, so the first clk_tx edge after it runs again sends idle (section Link scheduler and uplinks).
+     - the bench's core resets with clk_tx stopped, with every frame out and inside a frame, in ``+test=core_reset``, and the uplink property (``make uplink-reset-proof-2.2``)
+   * - 52
+     - rst_core_n while clk_rx is paused: the request rose as soon as the timer was aligned, and the core's synchronizers reset low, so the receive side's old acknowledgement and write pointer were taken for a fresh start. The path started, or restarted with RX_RESTARTS at 1, before clk_rx ran, and events read entries from before the pause.
+     - serious
+     - After a core reset the core waits as after a restart: the acknowledgement's synchronizer resets high, and the request rises once the acknowledgement is seen low and the timer is aligned (section Receive path).
+     - the bench's core resets with clk_rx stopped in ``+test=rx_phase``, and the receive start's request property (``make rx-start-proof-2.2``)
+   * - 53
+     - With case 49 mended, a start could still be taken at the end of a clk_rx pause, in the cycle in which the pause is seen, and read FIFO entries from both sides of it, so the rows before the pause would hold crossings one BX off the start's delay.
+     - moderate
+     - A request that waits for the start with entries written drops, as at a restart, when the pointer has not stepped in four core cycles in a row, and no start is taken in such a cycle.
+     - the receive start's start property with its spoiled copy (``make rx-start-proof-2.2``, ``make rx-start-proof-2.2-fault``)

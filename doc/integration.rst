@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east, and as its long-latency derivative ``kiruna_drs_long``, a rectangle of 1,552.80 um by 2,320.92 um with the same ports (section kiruna_drs_long 1.0). The chip places either as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. kiruna_drs is release 2.1, a new layout of release 2.0's netlist inside release 1.2's boundary, with views rebuilt on the kit's own parasitics (sections Parasitics and Release 2.1). The chip must take the new views and SPEF files, and it keeps 0.1 ns of margin at the ports. Figures marked as those of the release layout come from the hand-off that ``make signoff`` built in a clean clone (run records 29 and 30 and section Hand-off). A figure of an earlier release names that release.
+Kiruna-DRS is delivered as one hardened block, ``kiruna_drs``, a rectangle of 1,410.72 um by 2,109.24 um with its long edges west and east, and as its long-latency derivative ``kiruna_drs_long``, a rectangle of 1,552.80 um by 2,320.92 um with the same ports (section kiruna_drs_long 1.0, whose outline, pins and macros release 1.1 keeps). The chip places either as a macro, delivers its clocks, resets and supplies, and keeps TopMetal2 over it for its own grid and wires. kiruna_drs is release 2.2, a new layout of its own RTL inside release 1.2's boundary, with views built on the kit's own parasitics (sections Parasitics and Release 2.2 and kiruna_drs_long 1.1), and kiruna_drs_long is its release 1.1. The chip must take the new views and SPEF files, and it keeps 0.1 ns of margin at the ports. Figures marked as those of the release layout come from the hand-off that ``make signoff`` built in a clean clone (run records 29, 30 and 32 and section Hand-off). A figure of an earlier release names that release.
 
 Clocks
 ------
@@ -125,7 +125,7 @@ The block draws nothing on TopMetal2, which the project's TopMetal2 script check
 Hand-off
 --------
 
-``make handoff`` writes the views of release 2.1's final layout, the one with its spare cells, into ``build/handoff``, checks them and compares the checksum of every file with the release's committed list, ``release/2.1/handoff.sha256``. ``make handoff-2.0.2`` writes release 2.0.2's views into ``build/handoff-2.0.2`` and holds them to ``release/2.0.2/handoff.sha256``. The figures quoted in this section are those of release 2.0.2's hand-off, and release 2.1's views moved from them as section Release 2.1 lists. On release 2.1's files the SPEF check found each of the 5,928 port figures equal to sign-off's (widest difference 0.000 ns, run record 29). It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, the GDS, each view, the hold share and the checksums. ``make signoff`` builds the hand-off with its checks, its spoiled files and the SPEF check (section Parasitics), so one clean-clone run gives every figure below. ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases as they were released, on the router's own extraction and with the dates of the run in the GDS, into ``build/handoff-2.0``, ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 2.0.1 delivered release 2.0's views. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-2.0`` and so on for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is the one in ``make signoff`` in the clean clone of run 28e (run record 28). Release 2.0's hand-off run was 26c, in the clean clone of commit 35b2cb2 (run record 26), and ``make handoff-2.0`` rebuilds its fifteen files byte for byte (run 28c). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
+``make handoff`` writes the views of release 2.2's final layout, the one with its spare cells, into ``build/handoff``, checks them and compares the checksum of every file with the release's committed list, ``release/2.2/handoff.sha256``. Release 2.1's hand-off is built into ``build/handoff-2.1`` by ``make signoff-2.1`` and held to ``release/2.1/handoff.sha256``. ``make handoff-2.0.2`` writes release 2.0.2's views into ``build/handoff-2.0.2`` and holds them to ``release/2.0.2/handoff.sha256``. The figures quoted in this section are those of release 2.0.2's hand-off, and release 2.1's views moved from them as section Release 2.1 lists. On release 2.1's files the SPEF check found each of the 5,928 port figures equal to sign-off's (widest difference 0.000 ns, run record 29), and on release 2.2's as well (run record 32). It ends with the line ``PASS hand-off: 15 files in build/handoff`` after one PASS line for the abstract, the GDS, each view, the hold share and the checksums. ``make signoff`` builds the hand-off with its checks, its spoiled files and the SPEF check (section Parasitics), so one clean-clone run gives every figure below. ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases as they were released, on the router's own extraction and with the dates of the run in the GDS, into ``build/handoff-2.0``, ``build/handoff-1.2``, ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 2.0.1 delivered release 2.0's views. ``make handoff HANDOFF_SOURCE=DIR`` hands off another stored layout, given as ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` in DIR. Scratch files and logs go to ``build/handoff_work`` (``build/handoff_work-2.0`` and so on for the earlier releases), and the router and the checks run on two threads pinned to the CPUs in ``HANDOFF_CPUS``. The hand-off run of the release layout, whose figures are quoted below, is the one in ``make signoff`` in the clean clone of run 28e (run record 28). Release 2.0's hand-off run was 26c, in the clean clone of commit 35b2cb2 (run record 26), and ``make handoff-2.0`` rebuilds its fifteen files byte for byte (run 28c). Release 1.2's hand-off run was that of the clean clone of commit 132093b, with ``make handoff-1.1`` (run record 22). Release 1.2's hold report gives the same worst slacks as release 1.1's. Release 1.0's views, rebuilt by ``make handoff-1.0`` for release 1.1, were identical to the files of its own release run (run record 20). ``build/handoff/SHA256SUMS`` lists the delivered files with their checksums.
 
 Two builds of the same commit give every hand-off file byte for byte. The SPEF files carry an empty date, and the GDS is the flow's final GDS written again by KLayout without the dates of the run, with the same library name, cells, layers and shapes. The GDS check compares the two cell by cell and shape by shape. The flow's own final GDS keeps the dates of its run.
 
@@ -840,6 +840,66 @@ The macros stand as follows (lower-left corner in um, orientation as in the DEF)
 The pins keep kiruna_drs's edges, layers and order along each edge. The 131 south pins (Metal2) and the 19 east pins (Metal3) stand at release 2.1's places, x 249.1 to 639.8 um and y 930.3 to 1,201.6 um, and the east pins at the new east edge. The 110 west pins (Metal3), the receive channels with clk_rx and rst_rx_n, stand 223.02 um lower than in release 2.1, at y 1,030.7 to 1,122.2 um, just below the latency-buffer column. The supply pins are the TopMetal1 straps of the power grid at release 2.1's pitch, and TopMetal2 stays free. Static IR drop and the rest of section Power hold as for kiruna_drs.
 
 Power. Sign-off's figure for the derivative at the workload run is 17.33 mW, against a goal of 18.0 mW. Sign-off prices the macros' conditional internal power as if their enables were independent, which undercounts the writes of the latency buffer and the accesses of every other macro (signoff/pending), so the chip should plan its supply for the corrected figure that the project's count of macro accesses gives: 24.41 mW for kiruna_drs 2.1 and the figure in the releases document, section kiruna_drs_long 1.0, for the derivative.
+
+Release 2.2 and kiruna_drs_long 1.1
+-----------------------------------
+
+Release 2.2 and kiruna_drs_long 1.1 mend four faults of the function that the interface description now states. Each shows at the ports only in the case named:
+
+- A pause of clk_rx, however short, restarts the receive path. It is counted in RX_RESTARTS, the events whose rows were written before it carry the error flag, and the receive delay D after it follows from RX_STATUS. Before, a pause of one BX with a start fill of 2 shifted D by one BX without a restart.
+- After rst_core_n the receive path starts only once the receive side has dropped its acknowledgement, which needs clk_rx to run, and the next fcmd_bx_reset has aligned the timer. The throttle stays high until then. Before, a core reset while clk_rx was stopped could start the path on the old acknowledgement and FIFO entries.
+- While the trigger obeys its rules and the throttle, no event waits in the queue for room in a derandomizer, so none is flagged at the largest LATENCY (394 and 906 BX). Before, a backlog at the largest latency flagged about 70 of 252 events.
+- After rst_core_n with clk_tx stopped, both uplinks send 0xBC from the first clk_tx edge after it runs again until a frame of the new life is waiting. Before, they went on with the old contents of their frame buffers.
+
+Neither block changes its outline, pins, pin order, supply straps or macro places, so the chip places each where release 2.1 and kiruna_drs_long 1.0 stood. Both are synthesized and laid out anew, so the chip takes their new views and SPEF files: ``make handoff`` (build/handoff, ``release/2.2/handoff.sha256``) and ``make handoff-long-1.1`` (build/handoff-long-1.1, ``long/1.1/handoff.sha256``), built on the kit's parasitics with the SPEF check at 0.020 ns. Metal-only fixes start from release 2.2's and kiruna_drs_long 1.1's final databases (build/release-2.2/release/results and build/long-1.1/release/results), by the procedure of section Metal-only fixes on release 2.1.
+
+``make views-table-2.2`` compares release 2.2's views with release 2.1's, as ``make views-table-2.1`` did for release 2.1, and lists 7,236 figures of all 260 ports in ``doc/views_2_2.csv``, a generated file, from the hand-off runs of the working build (run record 32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and figures
+     - Listed
+     - Largest moves (ns)
+     - Where
+   * - clock ports, insertion delay
+     - 60
+     - +0.072 to +0.375
+     - scan_clk, shift at fast, and clk_rx, func at slow
+   * - clock ports, minimum period and pulse width
+     - 31
+     - +3.006, -0.116
+     - clk_cfg's minimum period and clk_tx, func at slow
+   * - rx_data and rx_valid, hold and setup
+     - 2,588
+     - +0.621, -0.598
+     - rx_data[60], func at slow
+   * - fcmd_accept, fcmd_bx_reset and the resets, hold and setup
+     - 96
+     - +0.421, -0.391
+     - rst_tx_n, func at slow
+   * - scan_in, scan_en and test_mode, hold and setup
+     - 186
+     - +0.399, -0.398
+     - scan_in[2], func at slow
+   * - AXI4-Lite inputs, hold and setup
+     - 1,535
+     - +0.389, -0.413
+     - s_axi_wdata[5], func at slow
+   * - up_data and throttle, clock to output
+     - 370
+     - +1.044, -0.203
+     - throttle, func at slow, and up_data[0], shift at slow
+   * - AXI4-Lite outputs and scan_out, clock to output
+     - 1,100
+     - +0.428, -0.032
+     - scan_out[2], shift at slow, and scan_out[3], shift at fast
+   * - pin capacitances
+     - 1,270
+     - +44 fF, -130 fF
+     - test_mode and scan_in[7]
+
+The clock trees are longer than release 2.1's, so most setup requirements of the inputs shrink and their hold requirements grow by nearly as much, and the outputs arrive later. The throttle leaves 1.04 ns later at slow than in release 2.1 and still meets its budget of 4.2 ns at sign-off. The chip must time again the hold of every input, the arrival of every output, and the balance of its clock tree against each domain's new insertion delay. The derivative's views were not compared with kiruna_drs_long 1.0's.
 
 Layout by unit
 --------------

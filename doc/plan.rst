@@ -65,7 +65,7 @@ The receive FIFO (drs_rx_fifo, one per channel) holds four entries of 16 bits, e
 
 The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once it sees the acknowledgement low and the timer is aligned. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
 
-A fill of zero or of four at a slot 2, a synchronized write pointer that has not stepped for more than four core cycles, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. While clk_rx runs the synchronized pointer steps once per BX, two to four core cycles apart, so a longer wait means that clk_rx has paused. A pause shorter than the fill would otherwise drop a crossing without emptying the FIFO and shift the receive delay by one BX. After a core reset the core waits in the same way, with the acknowledgement's synchronizer reset high, because the receive side may still hold its acknowledgement and pointers from before the reset while clk_rx is stopped. Rows written before a restart are not used.
+A fill of zero or of four at a slot 2, a synchronized write pointer that has not stepped in four core cycles in a row, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. While clk_rx runs the synchronized pointer steps once per BX, two to four core cycles apart, so a longer wait means that clk_rx has paused. A pause shorter than the fill would otherwise drop a crossing without emptying the FIFO and shift the receive delay by one BX. After a core reset the core waits in the same way, with the acknowledgement's synchronizer reset high, because the receive side may still hold its acknowledgement and pointers from before the reset while clk_rx is stopped. Rows written before a restart are not used.
 
 Latency buffer
 ~~~~~~~~~~~~~~
@@ -575,6 +575,8 @@ Release 2.1 lays release 2.0's synthesized netlist out again inside release 1.2'
    * - flow's final GDS between two builds
      - equal byte for byte
 
+Release 2.2 mends four faults of the RTL that release 2.1 and kiruna_drs_long 1.0 share: the receive path did not restart after a clk_rx pause shorter than the FIFO's fill, and after a core reset while clk_rx was stopped it started on the receive side's old acknowledgement and entries (section Receive path); the readout waited for room for 24 words, so at the largest latency entries expired under a backlog that the throttle allows (section Accept queue and readout, and the latency cap in section Sizes and margins); and after a core reset while clk_tx was stopped the uplinks went on with old frame-buffer contents (section Link scheduler and uplinks). Its RTL is a patch in release/2.2 on a copy of release 2.0's, and kiruna_drs_long 1.1 is the same RTL with the derivative's patch. Both are synthesized and laid out anew by the flows of release 2.1 and of kiruna_drs_long 1.0 inside their boundaries, with the outlines, pins and macros unchanged. Release 2.2's flow adds partial blockages at the east mouths of the latency-buffer channels and stops the mouth blockages on the east edge 20 um short of it, where link 0's output registers stand by their pins. The derivative's flow widens the landing strip east of the latency buffers to 90 um and keeps 0.30 of Metal3 for the detailed router in place of 0.35, because its first global routes did not converge at the east end of the middle latency-buffer channel. Each release has a bench of its own, release 2.0.1's or the derivative's with a patch that tests each fault, and is signed off under its own configuration, kiruna_drs-2.2 and kiruna_drs_long-1.1.
+
 Long-latency derivative
 -----------------------
 
@@ -617,9 +619,9 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - Command
      - Result
    * - ``make test``
-     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.1 (release 2.0.1's bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the flows of release 2.1 and kiruna_drs_long through placement with the steps of the next row, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.1 and of kiruna_drs_long (the last two on their globally placed designs), release 2.1's netlist digest on a spoiled copy, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs with their spoiled awake terms, the spoiled units of the formal comparison, and for kiruna_drs_long its bench and the formal comparison of its RTL at 512 rows with release 2.0's and its spoiled copies
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.2 (its own bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the flows of release 2.2 and kiruna_drs_long 1.1 through placement with the steps of the next row, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.2 and of kiruna_drs_long 1.1 (the last two on their globally placed designs), release 2.1's netlist digest on a spoiled copy, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs of releases 2.0 and 2.2 with their spoiled awake terms, the receive start's proofs of release 2.2 with their spoiled copies, the spoiled units of the formal comparison, and for kiruna_drs_long 1.1 its bench and the formal comparison of its RTL at 512 rows with release 2.2's and its spoiled copies
    * - ``make test-equivalence-kiruna_drs``, ``make test-floorplan-kiruna_drs``, ``make test-equivalence-kiruna_drs_long``, ``make test-floorplan-kiruna_drs_long``
-     - the steps of ``make test`` for the delivered blocks, release 2.1 and kiruna_drs_long 1.0: the placed netlist, which is the last that CI builds, proved equal to the block's RTL, and the floorplan and scan check of the placed design with its spoiled copies. The cases are those of ``tests/cases/delivered``, release 1.0's corridor, macro, chain and output-gate cases, and release 2.0's macro case for release 2.1 or ``tests/cases/long_floorplan`` for the derivative. Each case must change the design and make the check fail with the text of its first line. A new release of a block changes only the block's ``CI_STAGE_``, ``CI_FLOW_``, ``CI_RESULTS_``, ``CI_FLOORPLAN_`` and ``CI_CASES_`` variables in the Makefile
+     - the steps of ``make test`` for the delivered blocks, release 2.2 and kiruna_drs_long 1.1: the placed netlist, which is the last that CI builds, proved equal to the block's RTL, and the floorplan and scan check of the placed design with its spoiled copies. The cases are those of ``tests/cases/delivered``, release 1.0's corridor, macro, chain and output-gate cases, and release 2.0's macro case for release 2.1 or ``tests/cases/long_floorplan`` for the derivative. Each case must change the design and make the check fail with the text of its first line. A new release of a block changes only the block's ``CI_STAGE_``, ``CI_FLOW_``, ``CI_RESULTS_``, ``CI_FLOORPLAN_`` and ``CI_CASES_`` variables in the Makefile
    * - ``make release-2.0.1-sources``
      - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
    * - ``make release-2.0-flow``, ``make release-2.0``
@@ -627,9 +629,21 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make``, ``make release-1.1``, ``make release-1.2``
      - the flow of release 1.0 to GDS, the ECO of release 1.1 on it to GDS, and the spare stage of release 1.2 on that to GDS
    * - ``make signoff``
-     - release 2.1, built from release 2.0's synthesized netlist by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against their digests with a spoiled GDS, the predictor model, the mutant proofs, the formal comparison of the gated units, the reset proofs, the reset-start test on the RTL and both netlists, the order proof on release 2.0's scheduler, the power report, the hand-off with its checks, its spoiled files, its checksums and the SPEF check with its cases, the flow-against-sign-off table and the estimates with their spoiled inputs, and the macro power of release 2.1 with its spoiled counts, then ``make signoff-long-1.0``
+     - release 2.2, synthesized from its RTL and built by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against ``release/2.2/layout.sha256`` with a spoiled GDS, the verification of release 2.2's RTL (predictor model, proofs and reset tests of ``release/2.2/verification.mk``), the power report, the hand-off with its checks, its spoiled files, the checksums of ``release/2.2/handoff.sha256`` and the SPEF check with its cases, the flow-against-sign-off table and the estimates with their spoiled inputs, and the macro power of release 2.2 with its spoiled counts, then ``make signoff-long-1.1``
+   * - ``make signoff-long-1.1``
+     - kiruna_drs_long 1.1, the RTL of release 2.2 with the derivative's patch, synthesized and laid out by ``long/1.1`` to its final layout and GDS, with the same checks as ``make signoff-long-1.0`` on its own files (``long/1.1/layout.sha256``, ``long/1.1/handoff.sha256``)
+   * - ``make signoff-2.1``
+     - release 2.1 as ``make signoff`` signed it off before, under ``signoff/2.1/kiruna_drs.toml``, with its hand-off in build/handoff-2.1
+   * - ``make release-2.2-sources``, ``make release-2.2-bench``, ``make long-1.1-sources``, ``make long-1.1-bench``
+     - the RTL and bench of release 2.2 in build/release-2.2/src and of kiruna_drs_long 1.1 in build/long-1.1/src
+   * - ``make release-2.2-flow``, ``make release-2.2``, ``make long-1.1``
+     - the flow of release 2.2 to the final layout, its spare stage to the final layout and GDS, and the same for kiruna_drs_long 1.1
+   * - ``make verification-2.2``, ``make order-proof-2.2``, ``make reset-proofs-2.2``, ``make gating-proofs-2.2``, ``make reset-start-2.2``, ``make predictor-model-2.2``, ``make rx-start-proof-2.2``, ``make room-proof-2.2``, ``make uplink-reset-proof-2.2``, ``make long-1.1-rtl-equivalence``
+     - release 2.0's proofs and tests on release 2.2's RTL, each with its ``-fault`` target of spoiled copies, the properties of the receive start, the readout's room and the uplinks after a core reset, and the derivative's RTL at 512 rows against release 2.2's
+   * - ``make correlation-2.2``, ``make check-spares-2.2``, ``make check-floorplan-2.2-final``, ``make check-layout-2.2``, ``make layout-digests-2.2``, ``make handoff-digests-2.2``, ``make views-table-2.2``, ``make picture-2.2``, ``make power-report-2.2``, ``make macro-power-2.2``
+     - release 2.2's copies of release 2.1's targets below, with its views against release 2.1's in ``doc/views_2_2.csv``; the derivative's have the suffix ``-long-1.1``
    * - ``make signoff-long-1.0``
-     - kiruna_drs_long 1.0, synthesized and laid out by ``long/1.0`` to its final layout and GDS, the sign-off command on it, the seven sign-off scripts with the macro lead and its spoiled bound, the spare script with its spoiled layouts and tables, the floorplan check of the final layout and its spoiled placed designs, the final DEF and GDS against ``long/1.0/layout.sha256`` with a spoiled GDS, the formal comparison at 512 rows with its spoiled copies, the macro power, the power report, the hand-off with its checks and the checksums of ``long/1.0/handoff.sha256``, the SPEF check with its cases, and the correlation with its spoiled inputs
+     - kiruna_drs_long 1.0 under ``signoff/long-1.0/kiruna_drs_long.toml``, synthesized and laid out by ``long/1.0`` to its final layout and GDS, the sign-off command on it, the seven sign-off scripts with the macro lead and its spoiled bound, the spare script with its spoiled layouts and tables, the floorplan check of the final layout and its spoiled placed designs, the final DEF and GDS against ``long/1.0/layout.sha256`` with a spoiled GDS, the formal comparison at 512 rows with its spoiled copies, the macro power, the power report, the hand-off with its checks and the checksums of ``long/1.0/handoff.sha256``, the SPEF check with its cases, and the correlation with its spoiled inputs
    * - ``make long-1.0-sources``, ``make long-1.0-bench``, ``make long-1.0``, ``make long-1.0-timing``
      - the derivative's RTL and bench in build/long-1.0/src, its flow and spare stage to the final layout and GDS, and the flow's last report on the kit's extraction
    * - ``make long-1.0-rtl-equivalence``, ``make long-1.0-rtl-equivalence-fault``, ``make long-1.0-lint``
@@ -643,7 +657,7 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
      - the same for releases 1.2, 1.1 and 1.0, from their own sources and configurations
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.1 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.1/handoff.sha256`` (integration notes, section Hand-off)
+     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.2 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.2/handoff.sha256`` (integration notes, section Hand-off)
    * - ``make handoff-cases``
      - the spoiled LEF, views, constraints, hold rows, GDS and checksum list that the hand-off checks must fail
    * - ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1``, ``make handoff-1.0``

@@ -43,14 +43,24 @@ Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-t
      - clean clone of commit a56f109 (run record 28)
    * - 2.1
      - release 2.0's netlist laid out again on a flow that times as sign-off does, with clock taps
-     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.1, with ``designs/kiruna_drs-2.1.json``
-     - ``make signoff``
+     - ``signoff/2.1/kiruna_drs.toml``, named kiruna_drs-2.1, with ``designs/kiruna_drs-2.1.json``
+     - ``make signoff-2.1``
      - clean clone of commit 71defca (run record 29), release commit c77aacc
    * - long 1.0
      - kiruna_drs_long, release 2.1 with a latency buffer of 1,024 rows on an outline of its own
-     - ``signoff/kiruna_drs_long.toml``, named kiruna_drs_long-1.0, with ``designs/kiruna_drs_long.json`` and ``signoff/kiruna_drs_long.limits.toml``
-     - ``make signoff`` (``make signoff-long-1.0`` alone)
+     - ``signoff/long-1.0/kiruna_drs_long.toml``, named kiruna_drs_long-1.0, with ``designs/kiruna_drs_long.json`` and ``signoff/kiruna_drs_long.limits.toml``
+     - ``make signoff-long-1.0``
      - clean clone of commit 7d219a8, with the case fix of bb8f758 (run record 30)
+   * - 2.2
+     - four faults of the receive start, the readout's room rule and the uplinks after a core reset mended, synthesized and laid out anew inside release 1.2's boundary
+     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.2, with ``designs/kiruna_drs-2.2.json``
+     - ``make signoff``
+     - clean clone of commit bde6ce7, with the SPEF script's fix of fc3e859 (run record 32)
+   * - long 1.1
+     - kiruna_drs_long on release 2.2's RTL, laid out anew on release 1.0's outline and pins
+     - ``signoff/kiruna_drs_long.toml``, named kiruna_drs_long-1.1, with ``designs/kiruna_drs_long-1.1.json``
+     - ``make signoff`` (``make signoff-long-1.1`` alone)
+     - clean clone of commit 3d240f3 (run record 32)
 
 Release 1.0
 -----------
@@ -95,12 +105,12 @@ Release 2.1
 
 Release 2.1 lays release 2.0's synthesized netlist out again on a flow that times as sign-off does. The netlist is held to the digest of release 2.0's, so the function, the gates and the cell count of synthesis do not change, and the outline, the pins and their order, the supply straps and the macros' places and orientations stay release 1.2's. Every stage from the floorplan on reads wire values fitted to the kit's extraction of release 2.0's final layout, with the via resistances of the kit's technology LEF, in place of the platform's values, which give each via a tenth of the kit's resistance. After detailed routing the design is extracted with the kit's rules and timed in OpenROAD, as the hand-off and sign-off do, and the flow's last report is compared with sign-off's endpoint by endpoint. Hold is repaired at the clock tree with delay cells, and the routed design needs no hold cell. Clock taps in the base layers give most spare clusters a usable clock, and the spare stage takes the cluster points that were planned ahead of the tree. The flow's final GDS is written without the dates of the run and is held to a committed digest with the final DEF.
 
-Placement, clock trees, routing, the taps and the spare clusters are new, so the chip takes release 2.1's views, and every port figure moved (integration notes, section Release 2.1, and ``doc/views_2_1.csv``). ``make release-2.1-flow`` builds the flow to the final layout, ``make release-2.1`` the spare stage to the final layout and GDS, and ``make signoff`` signs it off as kiruna_drs-2.1 under ``signoff/kiruna_drs.toml`` with ``designs/kiruna_drs-2.1.json``, the locked limits, release 2.0's goals and power run, a power goal of 16.5 mW, and a frozen table against release 1.2's final DEF. ``equiv`` compares with release 2.0's synthesized netlist and ``rtl`` with release 2.0's RTL. Run record 29 gives the wire values, the correlation, the cause of release 2.0's hold cells, the taps and the figures. Release 2.0.2 stays buildable as released with ``make signoff-2.0.2`` under ``signoff/2.0.2/kiruna_drs.toml``.
+Placement, clock trees, routing, the taps and the spare clusters are new, so the chip takes release 2.1's views, and every port figure moved (integration notes, section Release 2.1, and ``doc/views_2_1.csv``). ``make release-2.1-flow`` builds the flow to the final layout, ``make release-2.1`` the spare stage to the final layout and GDS, and ``make signoff-2.1`` signs it off as kiruna_drs-2.1 under ``signoff/2.1/kiruna_drs.toml`` with ``designs/kiruna_drs-2.1.json``, the locked limits, release 2.0's goals and power run, a power goal of 16.5 mW, and a frozen table against release 1.2's final DEF. ``equiv`` compares with release 2.0's synthesized netlist and ``rtl`` with release 2.0's RTL. Run record 29 gives the wire values, the correlation, the cause of release 2.0's hold cells, the taps and the figures. Release 2.0.2 stays buildable as released with ``make signoff-2.0.2`` under ``signoff/2.0.2/kiruna_drs.toml``.
 
 kiruna_drs_long 1.0
 -------------------
 
-kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so LATENCY reaches 906 BX (specification, section Long-latency derivative). Its RTL is release 2.0's with ``long/1.0/rtl.patch``, in which the row count is a parameter of the top, proved equal to release 2.0's at 512 rows. Its bench is release 2.0.1's with ``long/1.0/bench.patch``. It is synthesized from its own sources and laid out by release 2.1's flow, with the fitted wire values, hold repaired at the tree, the routed design extracted as sign-off does, clock taps and the spare stage, on an outline of 1,552.80 x 2,320.92 um at 52% utilization. The 192 capture registers stand at the macros' read data pins, fixed with the macros, and the macros' clock pins take an earlier branch of clk_core, 0.26 to 0.28 ns ahead of their capture registers at slow, so that the read path of 7.7 ns with its derate closes. The global route's estimates for the correlation come from the kit's extraction rules with each corner's capacitance scale. ``make long-1.0`` builds the layout and ``make signoff-long-1.0`` signs it off as kiruna_drs_long-1.0 under ``signoff/kiruna_drs_long.toml``, with its own locked limits, the nine macros, release 2.1's modes, constraints, crossings and port budgets, and a power goal of 18.0 mW. Run record 30 gives the floorplan, the read path at each stage, hold, the correlation, the taps and spares, and the power with the macros' correction.
+kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so LATENCY reaches 906 BX (specification, section Long-latency derivative). Its RTL is release 2.0's with ``long/1.0/rtl.patch``, in which the row count is a parameter of the top, proved equal to release 2.0's at 512 rows. Its bench is release 2.0.1's with ``long/1.0/bench.patch``. It is synthesized from its own sources and laid out by release 2.1's flow, with the fitted wire values, hold repaired at the tree, the routed design extracted as sign-off does, clock taps and the spare stage, on an outline of 1,552.80 x 2,320.92 um at 52% utilization. The 192 capture registers stand at the macros' read data pins, fixed with the macros, and the macros' clock pins take an earlier branch of clk_core, 0.26 to 0.28 ns ahead of their capture registers at slow, so that the read path of 7.7 ns with its derate closes. The global route's estimates for the correlation come from the kit's extraction rules with each corner's capacitance scale. ``make long-1.0`` builds the layout and ``make signoff-long-1.0`` signs it off as kiruna_drs_long-1.0 under ``signoff/long-1.0/kiruna_drs_long.toml``, with its own locked limits, the nine macros, release 2.1's modes, constraints, crossings and port budgets, and a power goal of 18.0 mW. Run record 30 gives the floorplan, the read path at each stage, hold, the correlation, the taps and spares, and the power with the macros' correction.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +167,102 @@ kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows in three RM_I
      - 23,472, 3.604 mm2
      - 23,258, 2.976 mm2
 
-Figures of the current layout
------------------------------
+Release 2.2
+-----------
+
+Release 2.2 mends four faults of the RTL that release 2.1 and kiruna_drs_long 1.0 share, each seen with inputs that the interface description allows (design review cases 49 to 53): a clk_rx pause shorter than the receive FIFO's fill shifted the receive delay by one BX without a restart; at the largest latency the readout held entries for room that the throttle does not keep free, so full events were flagged under a backlog that the trigger was allowed to send; a core reset with clk_tx stopped left the uplinks sending old frame-buffer contents; and a core reset with clk_rx stopped started the receive path on the receive side's old acknowledgement and entries. Its RTL is release 2.0's with ``release/2.2/rtl.patch``, and its bench release 2.0.1's with ``release/2.2/bench.patch``, which tests each fault in a phase of an existing run. The phases fail on release 2.0's RTL and pass on release 2.2's. Release 2.0's proofs run on release 2.2's RTL with sed files where ports and registers changed, and three new properties hold the mended receive start, readout room and uplinks (``release/2.2/verification.mk``).
+
+It is synthesized from its own RTL as release 2.0 was and laid out by release 2.1's flow, fitted wire values, hold repair, taps and spare stage, inside release 1.2's boundary. Two partial blockages were added after its first global routes ended 4 and 2 tracks over (run record 32). ``make release-2.2`` builds the layout and ``make signoff`` signs it off as kiruna_drs-2.2 under ``signoff/kiruna_drs.toml``, with the locked limits, release 2.1's goals and power run, a power goal of 16.5 mW and a frozen table against release 1.2's final DEF. ``equiv`` compares with its own synthesized netlist and ``rtl`` with its own RTL. The chip takes its new views (integration notes, section Release 2.2 and kiruna_drs_long 1.1).
+
+kiruna_drs_long 1.1
+-------------------
+
+kiruna_drs_long 1.1 is release 2.2's RTL with ``long/1.0/rtl.patch``, proved equal to release 2.2's at 512 rows, and its bench is release 2.2's with ``long/1.0/bench.patch``. It is synthesized and laid out by kiruna_drs_long 1.0's flow on its outline and pins, with the landing strip east of the latency buffers widened to 90 um and the global route's shares for the detailed router lowered, because its first global routes did not converge at the east end of the middle latency-buffer channel (run record 32). ``make long-1.1`` builds the layout and ``make signoff-long-1.1`` signs it off as kiruna_drs_long-1.1 under ``signoff/kiruna_drs_long.toml``, with its own locked limits and a power goal of 18.0 mW.
+
+Their figures, from the working build's sign-off runs with ``--record`` and the project's own scripts on the same layouts (run record 32), beside the releases that they replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+     - kiruna_drs_long 1.1
+     - kiruna_drs_long 1.0
+   * - power at the workload run, sign-off's figure (goal)
+     - 16.41 mW (16.5)
+     - 16.04 mW
+     - 17.82 mW (18.0)
+     - 17.33 mW
+   * - power with the macros' internal power counted from their accesses
+     - 24.78 mW
+     - 24.41 mW
+     - 28.71 mW
+     - 28.23 mW
+   * - setup, func and shift at slow
+     - +0.684, +16.532 ns
+     - +0.710, +16.585 ns
+     - +0.117 ns (the read path of the middle latency-buffer macro), +16.496 ns
+     - +0.250, +16.709 ns
+   * - hold at fast, func and shift
+     - +0.049, +0.063 ns
+     - +0.060, +0.060 ns
+     - +0.064, +0.064 ns
+     - +0.021, +0.083 ns
+   * - clock latency and skew (sign-off)
+     - 2.128 ns, 0.250 ns
+     - 1.872 ns, 0.291 ns
+     - 2.212 ns, 0.392 ns
+     - 2.225 ns, 0.337 ns
+   * - latest sink and widest spread with macro pins and taps (clock script)
+     - 2.196 ns, 0.335 ns
+     - 1.983 ns, 0.374 ns
+     - 2.337 ns, 0.384 ns
+     - 2.354 ns, 0.449 ns
+   * - latency-buffer macros ahead of their capture registers, func at slow
+     - not used
+     - not used
+     - 0.157 to 0.282 ns
+     - 0.257 to 0.283 ns
+   * - hold cells (hold-share script), added on the routed design
+     - 1.74%, 0
+     - 1.72%, 0
+     - 1.68%, 0
+     - 1.49%, 5
+   * - flow's last report against sign-off's, 100 worst endpoints of 8 sets
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+   * - global route's estimate against the final extraction
+     - R 1.026, C 0.892, 1.000 and 1.136, clk_core's insertion +0.141 ns at fast
+     - R 1.019, C 0.891, 0.998 and 1.134
+     - R 1.068, C 1.011, insertion within 0.050 ns, 18 of 18 figures
+     - R 1.078, C 1.008, clk_tx at slow -0.105 ns
+   * - static IR drop
+     - 0.092%
+     - 0.057%
+     - 0.044%
+     - 0.061%
+   * - spare clusters, cluster domains with a usable clock within 150 um
+     - 89 clusters, 100 of 112
+     - 84 clusters, 103 of 117
+     - 88 clusters, 101 of 118
+     - 91 clusters, 97 of 116
+   * - mutants of the design's own bench, coverage
+     - 28 of 30 and 19 of 20, 99.2% and 98.6%
+     - 28 of 30 and 18 of 20, 99.5% and 98.8%
+     - 27 of 30 and 19 of 20, 99.1% and 98.6%
+     - 27 of 30 and 18 of 20, 99.4% and 98.8%
+   * - cells at synthesis, utilization at the floorplan
+     - 23,601, 51.5%
+     - 23,258, 51.3%
+     - 23,704, 52.6%
+     - 23,472, 52.0%
+
+
+Figures of release 2.1's layout
+-------------------------------
 
 Timing is flat, since the block has one level. Setup and hold are sign-off's own figures, with extracted parasitics and 5% OCV. The figures are release 2.1's, from ``make signoff`` in the working build that wrote its record rows and in the clean clone of commit 71defca (run record 29). Release 2.0.2's figures, which are release 2.0's, stand beside them where they moved.
 
@@ -383,6 +487,8 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
+Release 2.2 (kiruna_drs-2.2) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 32g), and with 31 checks in ``make signoff`` in the clean clone of commit bde6ce7 (run 32i), whose project scripts, spare script with its cases, floorplan check, layout digests with their case, verification of release 2.2 (predictor model, ported proofs and tests, the three new properties, each with its spoiled copies), power report, macro power with its cases, hand-off with its cases and checksums, and correlation with its cases passed. Its SPEF check failed there on a figure that the figure script printed with an exponent, and passed in the same clone with the script's fix of commit fc3e859. kiruna_drs_long 1.1 (kiruna_drs_long-1.1) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 32h), and with 30 checks in ``make signoff-long-1.1`` in the clean clone of commit 3d240f3 (run 32j), with every project check passed. ``signoff run --release`` gave SIGNOFF PASS in the same clones for kiruna_drs-2.2 (31 checks, mutants 28 of 30 and 19 of 20 by the design's own bench) and for kiruna_drs_long-1.1 (30 checks, 27 of 30 and 19 of 20).
+
 kiruna_drs_long 1.0 (kiruna_drs_long-1.0) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 30b), and with 30 checks in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 7d219a8 (runs 30e and 30g), whose ``make signoff`` also signed off release 2.1 again with its run record 29 figures. That clone built both final layouts byte for byte equal to their committed digests and both hand-offs equal to their checksums, and passed every project check of both blocks but the spoiled digest list of the derivative's hand-off, which changed nothing because it named kiruna_drs.gds alone, so ``make signoff`` ended with 2. After the fix of commit bb8f758, ``make signoff`` ran again in the same clone, reusing its build (run 30f): SIGNOFF PASS for both blocks again, every check passed, exit 0. The kit's extra DRC rules ran on the derivative's final layout in a run of their own with no marker (run 30i).
 
 Release 2.1 (kiruna_drs-2.1) gave SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 71defca, with 30 checks passed and the record within its bars, and the same ``make signoff`` passed every check of the project's own listed below for release 2.0.1, on release 2.1's layout, with these of its own: the netlist digest, the final DEF and GDS digests with a spoiled GDS, the flow-against-sign-off table and the estimates with their nine spoiled inputs, the spare script with the usable-clock tables and their four spoiled copies, and the hand-off at its fifteen checksums with the SPEF check at 0.020 ns (run record 29). The two corners of the estimated capacitance and the spare clusters without a usable clock are listed in signoff/pending and fail nothing else. ``make signoff-2.0.2``, ``make signoff-1.2`` and ``make signoff-1.1`` gave the older releases' own SIGNOFF PASS in a second clean clone of the same commit, with release 2.0.2's final DEF equal to release 2.0's and its hand-off equal to its checksums, and ``make signoff-1.0`` in a third. The project checks of ``make signoff-1.1`` had not ended when this was written (run record 29).
@@ -408,6 +514,12 @@ Release 2.0.2 (kiruna_drs-2.0.2) gave SIGNOFF PASS in ``make signoff`` and in ``
 Open items
 ----------
 
+Release 2.2 and kiruna_drs_long 1.1 leave these open, each in signoff/pending:
+
+- Sign-off's macro internal power: release 2.2's nine macros read 4.47 mW where their counted accesses come to 12.85 mW, so the block draws 24.78 mW against sign-off's 16.41 mW, and kiruna_drs_long 1.1's read 5.85 mW against 16.74 mW, 28.71 against 17.82 mW (a 'tool:' row for each).
+- Release 2.2: the global route's capacitance is 0.892 of the slow corner's extraction and 1.136 of the fast corner's, for release 2.1's reason, and its estimate of clk_core's latest insertion is 0.141 ns later than the extraction at fast and 0.125 ns at typical. The routed design's clock balance added no stage to clk_core, and the cause was not traced further.
+- 12 of 112 cluster domains of release 2.2 (10 of clk_core, farthest 505.9 um) and 17 of 118 of kiruna_drs_long 1.1 (12 of clk_core, farthest 826.4 um, 4 of clk_rx, 1 of clk_cfg) have no usable clock net or tap within 150 um, because the taps are held to 450 uW.
+
 kiruna_drs_long 1.0 adds these, each in signoff/pending:
 
 - Sign-off's macro internal power is 5.84 mW where the macros' counted accesses come to 16.74 mW, so the block draws 28.23 mW against sign-off's 17.33 mW (a 'tool:' row, as for release 2.1, whose figures are 4.47 and 12.85 mW and 24.41 against 16.04 mW).
@@ -431,6 +543,18 @@ Items of release 2.0.1, both closed by release 2.0.2 as above:
 
 Known weaknesses and what was not checked
 -----------------------------------------
+
+Release 2.2 and kiruna_drs_long 1.1 add these:
+
+- The derivative's global route stays near its capacity at the east end of the middle latency-buffer channel and in the corridor west of the derandomizers. Small changes of the placement moved its last overflow between 0 and 6 tracks, and its flow keeps less of Metal2 to Metal5 for the detailed router than release 2.2's (run record 32).
+- The start-order proof on release 2.2's scheduler keeps release 1.1's assumption that a core reset lasts at least 8 clk_tx edges with clk_tx running, so the order after a core reset with clk_tx stopped is held only by the uplink property, which is bounded at 60 core cycles (about one frame, with no pointer wrap).
+- The room property leaves the lanes and the scheduler abstract, so it does not show that a derandomizer's real fill stays under the count of popped words; the bench's backlog and full-occupancy runs do.
+- The receive start's properties check that unit alone, with the receive side's pointer and acknowledgement free at every core edge.
+- Each new phase of the bench was seen to fail on the old RTL, but none was run against a spoiled copy of the new RTL.
+- In the working build one run of the SPEF check with six sessions side by side lost the figure file of one session and failed, and passed when run again.
+- The kit's extra DRC rules were not run on the new layouts, and kiruna_drs_long 1.1's views were not compared with 1.0's.
+- The bench's new phases sit in an included file, ``drs_regression_tests.svh``, which sign-off's record of the design's inputs does not hash, so a change to those phases alone leaves that digest unchanged.
+- The bench never reaches the branch of the receive start that drops a waiting request in a pause (the start property covers it), and its starts all see a fill of 2. Its full-occupancy phase at the largest latency runs 4,000 BX, and its uplink monitor samples rst_core_n at clk_tx edges only, so the phase with clk_tx stopped clears the monitor's frame state itself.
 
 kiruna_drs_long 1.0 adds these:
 

@@ -119,3 +119,16 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 31b,".ci/run, fresh clone of commit 1f30462, empty HOME, CPUs 11 to 14 (22 steps passed, 30.1 min)",,,,,,,,,,31_ci_delivered_blocks.rst
 31c,".ci/run, fresh clone of commit a79781c, empty HOME, CPUs 11 to 14 at a higher load (26 steps passed, 43.8 min; the four new steps 393 s together)",,,,,,,,,,31_ci_delivered_blocks.rst
 31d,".ci/run, second fresh clone of commit 1f30462, empty HOME, CPUs 11 to 14 (22 steps passed, 28.9 min)",,,,,,,,,,31_ci_delivered_blocks.rst
+32a,"release 2.2's first layout by release 2.1's flow, working build (global route 4 tracks over the adjusted capacity in 4 gcells)",6353,23483,0.757,0.000,0.089,4,,,,32_release_2_2.rst
+32b,"release 2.2 with partial blockages at the latency-buffer channels' east mouths (global route 2 tracks over in 2 gcells at the lower frame buffer's mouth)",6353,23483,,,,2,,,,32_release_2_2.rst
+32c,"release 2.2 with the east-edge mouth blockages 20 um short of the edge, scratch run to the global route (no overflow, 160 hold cells at the global route; the strip alone also passed with 244)",6353,23483,0.659,0.000,0.096,0,,,,32_release_2_2.rst
+32d,"kiruna_drs_long 1.1 with kiruna_drs_long 1.0's settings (global route 29 tracks over in 13 gcells at the middle latency-buffer channel's east end)",6387,23889,0.177,0.000,0.094,29,,,,32_release_2_2.rst
+32e,"kiruna_drs_long 1.1 scratch runs to the global route: blockage at the channels' mouths 217 in 100, over the channels at 40% 41 in 21 and at 70% 1103 in 425, landing strip 90 um 1, 75 um 9, Metal3 share 0.25 12, strip 90 um with Metal3 0.30 0",6387,23889,,,,,,,,32_release_2_2.rst
+32f,"kiruna_drs_long 1.1 with the 90 um strip, blocks of rows for the spare stage and shares 0.45, 0.25, 0.10, 0.10, final RTL, working build (no overflow; 0.5, 0.30, 0.10, 0.10 ended 1 track over with this RTL)",6387,23704,0.152,0.000,0.095,0,,,,32_release_2_2.rst
+32g,"signoff run --record on the working build of release 2.2 (SIGNOFF PASS, 30 checks, 16.41 mW, record written); a whole run before it had failed only the record check",6353,23601,0.684,0.000,0.049,0,682153,55,0,32_release_2_2.rst
+32h,"signoff run --record on the working build of kiruna_drs_long 1.1 (SIGNOFF PASS, 29 checks, 17.82 mW, record written); a whole run before it had failed only the record check",6387,23704,0.117,0.000,0.064,0,684571,55,0,32_release_2_2.rst
+32i,"make signoff, clean clone of commit bde6ce7, build/ empty (SIGNOFF PASS kiruna_drs-2.2, 31 checks; final layout and hand-off equal to their digests; every project check of release 2.2 passed but the SPEF check's unread line; stopped at the derivative)",6353,23601,0.684,0.000,0.049,0,682153,55,0,32_release_2_2.rst
+32j,"make signoff-long-1.1, clean clone of commit 3d240f3, build/ empty (rc 0, 68 min; SIGNOFF PASS kiruna_drs_long-1.1, 30 checks; every project check passed)",6387,23704,0.117,0.000,0.064,0,684571,55,0,32_release_2_2.rst
+32k,"make handoff-spef-check and its cases in the clone of 32i with commit fc3e859 pulled, then signoff run --release there (PASS, 5,928 figures within 0.000 ns; SIGNOFF PASS kiruna_drs-2.2, 31 checks, mutants 28 of 30 and 19 of 20, 27 min)",6353,23601,0.684,0.000,0.049,0,682153,55,0,32_release_2_2.rst
+32l,"signoff run --release, clone of 32j (SIGNOFF PASS kiruna_drs_long-1.1, 30 checks, mutants 27 of 30 and 19 of 20, 32 min)",6387,23704,0.117,0.000,0.064,0,684571,55,0,32_release_2_2.rst
+32m,".ci/run, fresh clone of commit 3d240f3, empty HOME, six CPUs beside the clean clones (27 steps passed, 27.3 min)",,,,,,,,,,32_release_2_2.rst
