@@ -192,6 +192,8 @@ A row written in BX k holds the crossing whose word 0 was sampled during BX k - 
 
 The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but never written, and writing starts at the first word 0 after the core's request has crossed into clk_rx. The first row written after the next start therefore holds the second crossing sent after the reset or a later one, according to the time of the request against the words. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
 
+A pause is a time of one BX or more in which clk_rx has no rising edge. clk_rx must keep its grid across a pause, so that word 0 still falls on every second edge, and there is no least length of a pause nor a least time between two pauses. A pause that falls while the core asks the receive side to run stops the receive path, whether the path runs or still waits for its start. It counts one restart in RX_RESTARTS when the receive side had acknowledged the request and the path has started once since the core reset. After a pause the receive side drops its acknowledgement at the third rising edge of clk_rx and acknowledges the next request between the seventh and the tenth. A second pause therefore counts a restart of its own when clk_rx has had nine or more rising edges since the first, and adds no count after three or fewer. Every pause leaves the rows written before it flagged, as above (bench run ``+test=rx_reset``, a second pause in each of the first twelve clk_rx cycles after a return).
+
 The count of rows written, which the flag rule of the specification (section Accept queue and readout) compares with each event's age, is cleared when the receive path stops and counts only the rows written since the next start. From a stop to the next start it is 0, so every event popped then is flagged, and so is every later event whose first row lies before the start (bench run ``+test=rx_reset``, three pauses of clk_rx and three resets of clk_rx, one in each accept slot).
 
 Uplinks
@@ -301,7 +303,7 @@ The registers sit at byte addresses on the 12-bit AXI4-Lite address and are 32 b
      - RO
      - 31:0
      - 0
-     - restarts of the receive path after its first start
+     - stops of the receive path after its first start, an acknowledged request dropped at a pause before the start included
    * - 0x050
      - BX_RESET_SLIPS
      - RO

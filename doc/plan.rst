@@ -63,9 +63,11 @@ Each channel delivers two 8-bit words per BX on clk_rx with rx_valid. The receiv
 
 The receive FIFO (drs_rx_fifo, one per channel) holds four entries of 16 bits, each the two words of one BX with the first word in bits 7:0. All twelve are written in the same clk_rx cycle from one write pointer and read in the same core cycle from one read pointer. The write pointer crosses into clk_core in Gray code through a two-stage synchronizer. The data are read from the clk_rx registers only at entries that the synchronized pointer shows as written.
 
-The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once it sees the acknowledgement low and the timer is aligned. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
+The core side asks the receive side to run with a level that crosses through a two-stage synchronizer, and the receive side acknowledges with a level that crosses back the same way. While the request is low, the receive side clears its pointers and writes nothing. Once the request is high and the words are framed, it starts writing at the next first word and raises the acknowledgement. The core raises the request once it sees the acknowledgement low, the timer aligned and clk_rx running. It starts reading at the first slot 0 at which the acknowledgement is high and the synchronized fill is at least two entries. From then on it reads one entry in every slot 2, which is written into the row at the next slot 0. The fill seen at the start and the slot in which the synchronized write pointer advances are published in RX_STATUS, because an rx edge that coincides with a core edge can move the start by one BX. Software derives the receive delay from the pair.
 
-A fill of zero or of four at a slot 2, a synchronized write pointer that has not stepped in four core cycles in a row, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. While clk_rx runs the synchronized pointer steps once per BX, two to four core cycles apart, so a longer wait means that clk_rx has paused. A pause shorter than the fill would otherwise drop a crossing without emptying the FIFO and shift the receive delay by one BX. After a core reset the core waits in the same way, with the acknowledgement's synchronizer reset high, because the receive side may still hold its acknowledgement and pointers from before the reset while clk_rx is stopped. Rows written before a restart are not used.
+A fill of zero or of four at a slot 2, a synchronized write pointer that has not stepped in four core cycles in a row, a pause of clk_rx, a fall of the acknowledgement, or a core reset stops the receive path. The core then drops the request, waits for the acknowledgement to fall, counts the restart in RX_RESTARTS, and starts again as above. A pause of clk_rx also drops a request that still waits for its start, which is counted in RX_RESTARTS as well when the receive side had acknowledged it and the path has started once after the core reset. An unacknowledged request is not counted, because the core also raises and drops one while rst_rx_n holds the receive side in reset. After a core reset the core waits in the same way, with the acknowledgement's synchronizer reset high, because the receive side may still hold its acknowledgement and pointers from before the reset while clk_rx is stopped. Rows written before a restart are not used.
+
+The core sees a pause from the receive side's word phase, which changes at every clk_rx edge once the words are framed and crosses into clk_core through a two-stage synchronizer. While clk_rx runs, the synchronized phase changes every one or two core cycles, and a pause of one BX or more holds it for four cycles or more, so three core cycles without a change count as a pause. The phase stands still before the words are framed and while rst_rx_n is low, so a reset of clk_rx is seen as a pause within five core cycles, and the request is not raised again until the words are framed. A pause must stop the path whether or not it has started, because the receive side keeps its input register and the first word of a pair across the pause. Once the request has reached the receive side, a pair written at the first edges after a pause could otherwise hold words sampled before it, from two crossings or from one crossing at the wrong delay. The request falls as the pause is seen, and the receive side clears its pointers at the third clk_rx edge after that at the latest. The pairs that it writes in between are never read, because the core starts only on a request raised after the acknowledgement has fallen. A pause while the request is already low needs no action and adds no count.
 
 Latency buffer
 ~~~~~~~~~~~~~~
