@@ -206,6 +206,7 @@ include release/2.2/sources.mk
 include release/2.3/sources.mk
 include release/2.2/bench.mk
 include release/2.2/release.mk
+include release/2.3/release.mk
 include release/2.0.2/release.mk
 include release/2.0.2/spef_check.mk
 include release/2.1/checks.mk
@@ -217,17 +218,24 @@ include release/2.1/handoff.mk
 include release/2.2/checks.mk
 include release/2.2/timing.mk
 include release/2.2/handoff.mk
+include release/2.3/checks.mk
+include release/2.3/timing.mk
+include release/2.3/handoff.mk
 include long/1.0/bench.mk
 include release/2.0/handoff.mk
 include eco/1.2/handoff.mk
 include long/1.0/release.mk
 include long/1.1/release.mk
+include long/1.2/release.mk
 include long/1.0/checks.mk
 include long/1.0/timing.mk
 include long/1.0/handoff.mk
 include long/1.1/checks.mk
 include long/1.1/timing.mk
 include long/1.1/handoff.mk
+include long/1.2/checks.mk
+include long/1.2/timing.mk
+include long/1.2/handoff.mk
 
 .PHONY: handoff handoff-1.0
 handoff: $(HANDOFF_FILES) $(HANDOFF)/SHA256SUMS $(HANDOFF_CHECKS)
@@ -245,11 +253,13 @@ handoff-1.0:
 # patch of release/2.0, inside release 1.2's boundary. the targets that end in -1.0, -1.1 and -1.2
 # sign off those releases alone.
 SIGNOFF_CONFIG := signoff/kiruna_drs.toml
+SIGNOFF_CONFIG_2_2 := signoff/2.2/kiruna_drs.toml
 SIGNOFF_CONFIG_2_1 := signoff/2.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_2 := signoff/1.2/kiruna_drs.toml
 SIGNOFF_CONFIG_1_1 := signoff/1.1/kiruna_drs.toml
 SIGNOFF_CONFIG_1_0 := signoff/1.0/kiruna_drs.toml
-SIGNOFF_CONFIG_LONG_1_1 := signoff/kiruna_drs_long.toml
+SIGNOFF_CONFIG_LONG_1_2 := signoff/kiruna_drs_long.toml
+SIGNOFF_CONFIG_LONG_1_1 := signoff/long-1.1/kiruna_drs_long.toml
 SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 
 # delivered blocks in CI
@@ -258,14 +268,14 @@ SIGNOFF_CONFIG_LONG_1_0 := signoff/long-1.0/kiruna_drs_long.toml
 DELIVERED := kiruna_drs kiruna_drs_long
 CI_CASES := $(sort $(wildcard tests/cases/delivered/*.sed)) $(addprefix tests/cases/,cell_in_corridor.sed \
   macro_turned_r90.sed scan_flop_unchained.sed scan_gate_open_input.sed scan_gate_without_enable.sed)
-CI_STAGE_kiruna_drs := r22_place
-CI_FLOW_kiruna_drs = $(R22_FLOW)
-CI_RESULTS_kiruna_drs = $(R22_RESULTS)
+CI_STAGE_kiruna_drs := r23_place
+CI_FLOW_kiruna_drs = $(R23_FLOW)
+CI_RESULTS_kiruna_drs = $(R23_RESULTS)
 CI_FLOORPLAN_kiruna_drs := check-floorplan-2.0
 CI_CASES_kiruna_drs := $(CI_CASES) tests/cases/boundary/macro_moved_one_site.sed
-CI_STAGE_kiruna_drs_long := long11_place
-CI_FLOW_kiruna_drs_long = $(LONG11_FLOW)
-CI_RESULTS_kiruna_drs_long = $(LONG11_RESULTS)
+CI_STAGE_kiruna_drs_long := long12_place
+CI_FLOW_kiruna_drs_long = $(LONG12_FLOW)
+CI_RESULTS_kiruna_drs_long = $(LONG12_RESULTS)
 CI_FLOORPLAN_kiruna_drs_long := check-floorplan-long-1.0
 CI_CASES_kiruna_drs_long := $(CI_CASES) $(sort $(wildcard tests/cases/long_floorplan/*.sed))
 
@@ -279,17 +289,17 @@ TEST_JOBS ?= $(shell jobs=$$(( $$(nproc) / 2 )); [ $$jobs -lt 1 ] && jobs=1; [ $
 TEST_STAGES := $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_place.done \
   $(foreach block,$(DELIVERED),$(STAMPS)/$(CI_STAGE_$(block)).done)
 TEST_LAYOUT_STEPS := check-floorplan check-floorplan-1.2 check-floorplan-2.0 equivalence equivalence-1.2 \
-  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.1 \
+  equivalence-2.0-placed test-equivalence-fault test-early check-netlist-2.1-case test-early-long-1.2 \
   $(foreach block,$(DELIVERED),test-equivalence-$(block) test-floorplan-$(block))
 TEST_STEPS := test-layouts test-proofs-1.0 test-function test-order-1.1 test-order-2.0 test-reset-start \
-  test-predictor-1.1 test-gating-fault test-reset-proofs test-proofs-2.2 test-function-1.0 test-function-long-1.1 \
-  test-rtl-long-1.1 $(TEST_LAYOUT_STEPS)
+  test-predictor-1.1 test-gating-fault test-reset-proofs test-proofs-2.3 test-function-1.0 test-function-long-1.2 \
+  test-rtl-long-1.2 $(TEST_LAYOUT_STEPS)
 
-.PHONY: test signoff signoff-long-1.1 signoff-2.1 signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
+.PHONY: test signoff signoff-long-1.2 signoff-2.2 signoff-long-1.1 signoff-2.1 signoff-long-1.0 signoff-2.0.2 signoff-1.2 signoff-1.1 signoff-1.0 $(TEST_STEPS)
 test:
 	@rm -rf $(TEST); mkdir -p $(TEST)
 	@$(MAKE) --no-print-directory release-1.1-sources release-2.0-sources release-2.0.1-sources \
-	  release-2.2-sources release-2.2-bench long-1.1-sources long-1.1-bench
+	  release-2.2-sources release-2.3-sources release-2.3-bench long-1.2-sources long-1.2-bench
 	@$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_STEPS:%=$(TEST)/%.result)
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -352,27 +362,29 @@ test-reset-start: release-2.0-sources
 	$(MAKE) --no-print-directory reset-start-fault || status=1; \
 	exit $$status
 
-test-function: release-2.2-sources release-2.2-bench
+test-function: release-2.3-sources release-2.3-bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # the derivative's bench on its own RTL, its RTL at 512 rows against release 2.0's, and its flow
 # through global placement with the early sign-off run
-test-function-long-1.1: long-1.1-sources long-1.1-bench
-	signoff run $(SIGNOFF_CONFIG_LONG_1_1) --only lock,design,bench --out build/signoff/ci_function_long
+test-function-long-1.2: long-1.2-sources long-1.2-bench
+	signoff run $(SIGNOFF_CONFIG_LONG_1_2) --only lock,design,bench --out build/signoff/ci_function_long
 
-test-rtl-long-1.1:
+test-rtl-long-1.2:
 	@status=0; \
-	$(MAKE) --no-print-directory long-1.1-rtl-equivalence || status=1; \
-	$(MAKE) --no-print-directory long-1.1-rtl-equivalence-fault || status=1; \
+	$(MAKE) --no-print-directory long-1.2-rtl-equivalence || status=1; \
+	$(MAKE) --no-print-directory long-1.2-rtl-equivalence-fault || status=1; \
 	exit $$status
 
-test-early-long-1.1: $(STAMPS)/long11_global_place.done
-	signoff run $(SIGNOFF_CONFIG_LONG_1_1) --early $(LONG11_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
+test-early-long-1.2: $(STAMPS)/long12_global_place.done
+	signoff run $(SIGNOFF_CONFIG_LONG_1_2) --early $(LONG12_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_long
 
-# the proofs of release 2.2's receive start and of its gated units' resets, with their spoiled copies
-test-proofs-2.2: release-2.2-sources
+# the proofs of release 2.3's receive start and pause and of its gated units' resets, with their
+# spoiled copies
+test-proofs-2.3: release-2.3-sources
 	@status=0; \
-	$(MAKE) --no-print-directory rx-start-proof-2.2 rx-start-proof-2.2-fault || status=1; \
+	$(MAKE) --no-print-directory rx-start-proof-2.3 rx-start-proof-2.3-fault || status=1; \
+	$(MAKE) --no-print-directory rx-pause-proof-2.3 rx-pause-proof-2.3-fault || status=1; \
 	$(MAKE) --no-print-directory reset-proofs-2.2 reset-proofs-2.2-fault || status=1; \
 	exit $$status
 
@@ -412,32 +424,67 @@ test-equivalence-fault:
 	grep -q NOT-EQUIVALENT build/equivalence/fault/report.json
 
 test-early: $(STAMPS)/place.done $(STAMPS)/r12_final.done $(STAMPS)/r20_global_place.done \
-    $(STAMPS)/r22_global_place.done
+    $(STAMPS)/r23_global_place.done
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(RESULTS)/3_place.def --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG_1_2) --early $(R12_RESULTS)/6_final.def --out build/signoff/ci_early_1.2
 	signoff run $(SIGNOFF_CONFIG_2_0_2) --early $(R20_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.0
-	signoff run $(SIGNOFF_CONFIG) --early $(R22_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.2
+	signoff run $(SIGNOFF_CONFIG) --early $(R23_RESULTS)/3_3_place_gp.def --out build/signoff/ci_early_2.3
 
 # the whole flow, the sign-off command, the project's own sign-off scripts and the verification of
-# the delivered blocks, release 2.2 and kiruna_drs_long 1.1, with the hand-off of each and its
+# the delivered blocks, release 2.3 and kiruna_drs_long 1.2, with the hand-off of each and its
 # checks. the targets that end in a release sign off that release alone. the hand-off sessions of
 # make signoff may take every CPU, since nothing else runs beside them.
 SIGNOFF_CPUS := 0-$(shell echo $$(( $$(nproc) - 1 )))
-signoff: $(STAMPS)/r22_release.done release-2.2-sources release-2.2-bench
+signoff: $(STAMPS)/r23_release.done release-2.3-sources release-2.3-bench
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory macro-power-2.2 macro-power-case || status=1; \
+	$(MAKE) --no-print-directory macro-power-2.3 macro-power-case || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-2.3 || status=1; \
+	$(MAKE) --no-print-directory check-spares-2.3 check-spares-2.3-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-2.3-final || status=1; \
+	$(MAKE) --no-print-directory check-layout-2.3 check-layout-2.3-case || status=1; \
+	$(MAKE) --no-print-directory verification-2.3 || status=1; \
+	$(MAKE) --no-print-directory power-report-2.3 || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-2.3 correlation-2.3-cases || status=1; \
+	$(MAKE) --no-print-directory signoff-long-1.2 || status=1; \
+	exit $$status
+
+# kiruna_drs_long 1.2, the derivative on release 2.3's RTL
+signoff-long-1.2: $(STAMPS)/long12_release.done long-1.2-sources long-1.2-bench
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_LONG_1_2) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-long-1.2 signoff-scripts-long-1.2-case || status=1; \
+	$(MAKE) --no-print-directory check-spares-long-1.2 check-spares-long-1.2-cases || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-long-1.2-final check-floorplan-long-1.2-cases || status=1; \
+	$(MAKE) --no-print-directory check-layout-long-1.2 check-layout-long-1.2-case || status=1; \
+	$(MAKE) --no-print-directory verification-long-1.2 || status=1; \
+	$(MAKE) --no-print-directory power-report-long-1.2 || status=1; \
+	$(MAKE) --no-print-directory handoff-long-1.2 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-long-1.2 HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory correlation-long-1.2 correlation-long-1.2-cases || status=1; \
+	exit $$status
+
+# release 2.2, the receive start, readout room and uplink enable mended, laid out anew
+R22_SPEF_CHECK = SPEF_CHECK=$(R22)/spef_check SPEF_CHECK_SPOILED=$(R22)/spef_check_cases \
+  SPEF_CHECK_HANDOFF=$(HANDOFF_2_2) SIGNOFF_PARASITICS=build/signoff/kiruna_drs-2.2/parasitics
+signoff-2.2: $(STAMPS)/r22_release.done release-2.2-sources release-2.2-bench
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_2_2) || status=1; \
+	$(MAKE) --no-print-directory macro-power-2.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-2.2 || status=1; \
 	$(MAKE) --no-print-directory check-spares-2.2 check-spares-2.2-cases || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-2.2-final || status=1; \
 	$(MAKE) --no-print-directory check-layout-2.2 check-layout-2.2-case || status=1; \
 	$(MAKE) --no-print-directory verification-2.2 || status=1; \
 	$(MAKE) --no-print-directory power-report-2.2 || status=1; \
-	$(MAKE) --no-print-directory -j4 handoff handoff-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory -j6 handoff-spef-check HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
-	$(MAKE) --no-print-directory handoff-spef-check-cases HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j4 handoff handoff-cases $(R22_HANDOFF) HANDOFF_DIGESTS=$(R22_HANDOFF_DIGESTS) \
+	  HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -j6 handoff-spef-check $(R22_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(MAKE) --no-print-directory handoff-spef-check-cases $(R22_SPEF_CHECK) HANDOFF_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	$(MAKE) --no-print-directory correlation-2.2 correlation-2.2-cases || status=1; \
-	$(MAKE) --no-print-directory signoff-long-1.1 || status=1; \
 	exit $$status
 
 # kiruna_drs_long 1.1, the derivative on release 2.2's RTL
@@ -573,3 +620,5 @@ include eco/1.1/backlog.mk
 include eco/1.1/order_proof.mk
 include release/2.2/verification.mk
 include long/1.1/verification.mk
+include release/2.3/verification.mk
+include long/1.2/verification.mk

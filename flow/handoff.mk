@@ -22,14 +22,15 @@ HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
 # layout to hand off
 # the current release's layout is handed off, and another stored layout can be named with
 # HANDOFF_SOURCE. only the flow's own results wait for their final stage.
-HANDOFF_SOURCE ?= $(R22_RELEASE_RESULTS)
+HANDOFF_SOURCE ?= $(R23_RELEASE_RESULTS)
 HANDOFF_STAGE := $(if $(filter $(RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/final.done) \
   $(if $(filter $(R11_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r11_final.done) \
   $(if $(filter $(R12_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r12_final.done) \
   $(if $(filter $(R20_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r20_final.done) \
   $(if $(filter $(R20_RELEASE_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r20_release.done) \
   $(if $(filter $(R21_RELEASE_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r21_release.done) \
-  $(if $(filter $(R22_RELEASE_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r22_release.done)
+  $(if $(filter $(R22_RELEASE_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r22_release.done) \
+  $(if $(filter $(R23_RELEASE_RESULTS),$(HANDOFF_SOURCE)),$(STAMPS)/r23_release.done)
 HANDOFF_LAYOUT := $(HANDOFF_STAGE) $(HANDOFF_SOURCE)/6_final.odb flow/handoff.tcl
 
 HANDOFF_FLOW = $(HANDOFF_PIN) $(FLOW) -f $(CURDIR)/flow/handoff.mk NUM_CORES=2 \

@@ -14,11 +14,22 @@ macro_power_cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_s
 MACRO_POWER_RUN ?= +test=workload +period_ns=8.316
 MACRO_POWER_LB_SCOPE ?= u_macro
 
-.PHONY: macro-power macro-power-2.2 macro-power-long-1.1 macro-power-2.1 macro-power-long-1.0 macro-power-case
+.PHONY: macro-power macro-power-2.3 macro-power-long-1.2 macro-power-2.2 macro-power-long-1.1 macro-power-2.1 macro-power-long-1.0 macro-power-case
 
 $(MACRO_POWER_DIR)/cell_models.v: $(macro_power_cells)
 	@mkdir -p $(@D)
 	@yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/cell_models.log 2>&1
+
+macro-power-2.3: release-2.3-sources release-2.3-bench
+	@$(MAKE) --no-print-directory macro-power MACRO_POWER_LABEL=macro-power-2.3 \
+	  MACRO_POWER_DESIGN=designs/kiruna_drs-2.3.json MACRO_POWER_SIGNOFF=build/signoff/kiruna_drs-2.3 \
+	  MACRO_POWER_LB=RM_IHPSG13_1P_512x64_c2_bm_bist MACRO_POWER_OUT=$(MACRO_POWER_DIR)/2.3
+
+macro-power-long-1.2: long-1.2-sources long-1.2-bench
+	@$(MAKE) --no-print-directory macro-power MACRO_POWER_LABEL=macro-power-long-1.2 \
+	  MACRO_POWER_DESIGN=designs/kiruna_drs_long-1.2.json MACRO_POWER_SIGNOFF=build/signoff/kiruna_drs_long-1.2 \
+	  MACRO_POWER_LB=RM_IHPSG13_1P_1024x64_c2_bm_bist MACRO_POWER_LB_SCOPE=g_macro.u_macro \
+	  MACRO_POWER_OUT=$(MACRO_POWER_DIR)/long-1.2
 
 macro-power-2.2: release-2.2-sources release-2.2-bench
 	@$(MAKE) --no-print-directory macro-power MACRO_POWER_LABEL=macro-power-2.2 \
@@ -62,17 +73,17 @@ macro-power: $(MACRO_POWER_DIR)/cell_models.v
 	  --signoff $(MACRO_POWER_SIGNOFF) --counts $(MACRO_POWER_OUT)/counts.txt --liberty-dir $(macro_power_sram)/lib \
 	  --expect-cell 'u_latency_buffer/*=$(MACRO_POWER_LB)' --out $(MACRO_POWER_OUT)
 
-# spoiled copies of release 2.2's counts, each of which must fail with the line its first line names
-macro-power-case: macro-power-2.2
+# spoiled copies of release 2.3's counts, each of which must fail with the line its first line names
+macro-power-case: macro-power-2.3
 	@status=0; mkdir -p $(MACRO_POWER_DIR)/cases; \
 	for case in tests/macro_access/cases/*.awk; do \
 	  name=$$(basename $$case .awk); expected=$$(sed -n '1s/^# fails with: //p' $$case); \
 	  copy=$(MACRO_POWER_DIR)/cases/$$name.txt; log=$(MACRO_POWER_DIR)/cases/$$name.log; \
-	  awk -f $$case $(MACRO_POWER_DIR)/2.2/counts.txt > $$copy; \
-	  if [ -z "$$expected" ] || cmp -s $$copy $(MACRO_POWER_DIR)/2.2/counts.txt; then \
+	  awk -f $$case $(MACRO_POWER_DIR)/2.3/counts.txt > $$copy; \
+	  if [ -z "$$expected" ] || cmp -s $$copy $(MACRO_POWER_DIR)/2.3/counts.txt; then \
 	    echo "FAIL macro-power-case: $$name names no failure or changes nothing"; status=1; continue; fi; \
 	  if $(MACRO_POWER_PYTHON) scripts/macro_power.py figures --label macro-power-case \
-	      --signoff build/signoff/kiruna_drs-2.2 --counts $$copy --liberty-dir $(macro_power_sram)/lib \
+	      --signoff build/signoff/kiruna_drs-2.3 --counts $$copy --liberty-dir $(macro_power_sram)/lib \
 	      --out $(MACRO_POWER_DIR)/cases/$$name > $$log 2>&1; then \
 	    echo "FAIL macro-power-case: $$name passed a spoiled count"; status=1; \
 	  elif grep -qF "$$expected" $$log; then \

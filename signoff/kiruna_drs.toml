@@ -1,21 +1,21 @@
 include = "signoff/kiruna_drs.limits.toml"
-name = "kiruna_drs-2.2"
-design = "designs/kiruna_drs-2.2.json"
+name = "kiruna_drs-2.3"
+design = "designs/kiruna_drs-2.3.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
 [files]
-synth = "build/release-2.2/flow/results/1_2_yosys.v"
-def = "build/release-2.2/release/results/6_final.def"
-gds = "build/release-2.2/release/results/6_final.gds"
+synth = "build/release-2.3/flow/results/1_2_yosys.v"
+def = "build/release-2.3/release/results/6_final.def"
+gds = "build/release-2.3/release/results/6_final.gds"
 
-# the chip places release 2.2 where releases 1.2, 2.0 and 2.1 stood, so its boundary is release 1.2's.
+# the chip places release 2.3 where releases 1.2, 2.0, 2.1 and 2.2 stood, so its boundary is release 1.2's.
 # synthesis, placement, clock trees, routing and the spare cells are new.
 [frozen]
 start = "build/release-1.2/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a new layout of its own RTL, with clock taps beside the spare clusters, inside release 1.2's outline and pins"
+reason = "release 2.3 is a new layout of its own RTL, with clock taps beside the spare clusters, inside release 1.2's outline and pins"
 
 # the whole workload run, as for release 1.2
 [power]
@@ -62,6 +62,11 @@ output_ns = [0.0, 10.0]
 scheme = "synchroniser"
 from = ["u_rx_control*write_pointer_gray*", "u_rx_control*active*"]
 reason = "Gray write pointer and run acknowledgement of the receive side, each through a two-stage drs_sync in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_control*phase_q*"]
+reason = "word phase of the receive side, which shows the core that clk_rx runs, through a two-stage drs_sync in clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,14 +1,14 @@
 include = "signoff/kiruna_drs_long.limits.toml"
-name = "kiruna_drs_long-1.1"
-design = "designs/kiruna_drs_long-1.1.json"
+name = "kiruna_drs_long-1.2"
+design = "designs/kiruna_drs_long-1.2.json"
 
 # clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
 related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
 
 [files]
-synth = "build/long-1.1/flow/results/1_2_yosys.v"
-def = "build/long-1.1/release/results/6_final.def"
-gds = "build/long-1.1/release/results/6_final.gds"
+synth = "build/long-1.2/flow/results/1_2_yosys.v"
+def = "build/long-1.2/release/results/6_final.def"
+gds = "build/long-1.2/release/results/6_final.gds"
 
 # the whole workload run, as for release 2.1
 [power]
@@ -55,6 +55,11 @@ output_ns = [0.0, 10.0]
 scheme = "synchroniser"
 from = ["u_rx_control*write_pointer_gray*", "u_rx_control*active*"]
 reason = "Gray write pointer and run acknowledgement of the receive side, each through a two-stage drs_sync in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_control*phase_q*"]
+reason = "word phase of the receive side, which shows the core that clk_rx runs, through a two-stage drs_sync in clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,10 +3,10 @@
 ifndef OPENROAD_CMD
 
 # hand-off SPEF against sign-off's own extraction of the same layout
-SPEF_CHECK ?= $(R22)/spef_check
+SPEF_CHECK ?= $(R23)/spef_check
 SPEF_CHECK_HANDOFF ?= build/handoff
 SPEF_CHECK_NAME ?= kiruna_drs
-SIGNOFF_PARASITICS ?= build/signoff/kiruna_drs-2.2/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/kiruna_drs-2.3/parasitics
 SPEF_CHECK_MODES ?= func shift
 SPEF_CHECK_CORNERS ?= slow typ fast
 # the hand-off figures must lie within 0.02 ns of sign-off's, a fifth of the 0.1 ns margin that the
@@ -65,7 +65,7 @@ handoff-spef-check: $(SPEF_CHECK_SESSIONS:%=$(SPEF_CHECK)/%.txt) scripts/compare
 # at the slow corner before the comparison.
 SPEF_CHECK_SPEF_CASES := spef_throttle_heavier.awk spef_port_net_dropped.awk
 SPEF_CHECK_FIGURE_CASE := spef_figure_dropped.sed
-SPEF_CHECK_SPOILED ?= $(R22)/spef_check_cases
+SPEF_CHECK_SPOILED ?= $(R23)/spef_check_cases
 
 handoff-spef-check-fault:
 	@mkdir -p $(SPEF_CHECK_SPOILED)/$(SPEF_CHECK_CASE)

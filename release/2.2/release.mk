@@ -142,4 +142,7 @@ $(STAMPS)/r22_release.done: $(STAMPS)/r22_release.sum
 	@touch $@
 
 # the hand-off of this release is held to the digests of its committed list
-HANDOFF_DIGESTS ?= release/2.2/handoff.sha256
+HANDOFF_2_2 ?= build/handoff-2.2
+HANDOFF_WORK_2_2 ?= build/handoff_work-2.2
+R22_HANDOFF_DIGESTS := release/2.2/handoff.sha256
+R22_HANDOFF = HANDOFF=$(HANDOFF_2_2) HANDOFF_WORK=$(HANDOFF_WORK_2_2) HANDOFF_SOURCE=$(R22_RELEASE_RESULTS)

@@ -1,0 +1,113 @@
+include = "signoff/kiruna_drs_long.limits.toml"
+name = "kiruna_drs_long-1.1"
+design = "designs/kiruna_drs_long-1.1.json"
+
+# clk_core, clk_cfg and clk_tx come from one PLL with aligned edges and are timed together
+related_clocks = [["clk_core", "clk_cfg", "clk_tx"]]
+
+[files]
+synth = "build/long-1.1/flow/results/1_2_yosys.v"
+def = "build/long-1.1/release/results/6_final.def"
+gds = "build/long-1.1/release/results/6_final.gds"
+
+# the whole workload run, as for release 2.1
+[power]
+workload = "test=workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kiruna_drs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kiruna_drs_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# budgets that the specification leaves to the implementation
+[[timing.port]]
+name = ["rst_*"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+
+# crossings of clk_rx
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_control*write_pointer_gray*", "u_rx_control*active*"]
+reason = "Gray write pointer and run acknowledgement of the receive side, each through a two-stage drs_sync in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_start*run_request*"]
+reason = "run request of the core side, through a two-stage drs_sync in clk_rx"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_rx_fifo*storage*"]
+reason = "receive FIFO words, read only at entries that the synchronized Gray pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n", "rst_tx_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside reset pins, each into the first stage of its drs_reset_sync"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next"
+
+# the kit's extra rules run each tile on one core and take about an hour on this die. routine runs
+# leave them out, as a release does, and they run to the end on the released layout in a run of
+# their own (run record 30).
+[decks]
+extra_rules = false
+
+# the backlog of design review case 21, against the two links' bound of 1.002 MHz at 80 bytes
+[[goal]]
+figure = "bench_backlog_accept_rate_mhz"
+min = 0.992
+
+[[goal]]
+figure = "bench_backlog_link_share_pct"
+min = 48
+
+[[goal]]
+figure = "bench_backlog_idle_waiting_pct_link0"
+max = 1
+
+[[goal]]
+figure = "bench_backlog_idle_waiting_pct_link1"
+max = 1
+
+# power at the workload run, the clock taps included
+[[goal]]
+figure = "power_mw"
+max = 18.0
