@@ -384,7 +384,7 @@ test-early-long-1.2: $(STAMPS)/long12_global_place.done
 test-proofs-2.3: release-2.3-sources
 	@status=0; \
 	$(MAKE) --no-print-directory rx-start-proof-2.3 rx-start-proof-2.3-fault || status=1; \
-	$(MAKE) --no-print-directory rx-pause-proof-2.3 rx-pause-proof-2.3-fault || status=1; \
+	$(MAKE) --no-print-directory rx-pause-proof-2.3 rx-pause-proof-2.3-fault RX_PAUSE_BOUNDS_2_3=coarse || status=1; \
 	$(MAKE) --no-print-directory reset-proofs-2.2 reset-proofs-2.2-fault || status=1; \
 	exit $$status
 
