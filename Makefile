@@ -204,6 +204,7 @@ include release/2.1/release.mk
 include long/1.0/sources.mk
 include release/2.2/sources.mk
 include release/2.3/sources.mk
+include release/2.3/bench.mk
 include release/2.2/bench.mk
 include release/2.2/release.mk
 include release/2.3/release.mk

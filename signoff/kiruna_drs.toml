@@ -120,7 +120,8 @@ figure = "bench_backlog_idle_waiting_pct_link1"
 max = 1
 
 # benches of their own for release 2.0: every reset held from the first clock edge, and the counts of
-# lost accepts past 65,536 and of flagged events around receive restarts
+# lost accepts past 65,536 and of flagged events around receive restarts, the second with release
+# 2.3's patch
 [[extra_bench]]
 top = "kiruna_drs_reset_start_tb"
 files = ["tests/reset_start_tb.sv"]
@@ -128,7 +129,7 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5"]
 
 [[extra_bench]]
 top = "kiruna_drs_counts_tb"
-files = ["tests/counts_tb.sv"]
+files = ["build/release-2.3/src/tests/counts_tb.sv"]
 plusargs = ["+test=lost_carry", "+test=restart +seed=1", "+test=restart +seed=2", "+test=restart +seed=3"]
 
 # power at the workload run, the clock taps included
