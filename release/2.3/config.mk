@@ -14,3 +14,10 @@ export SPARE_SEED_POINTS = $(PROJECT_DIR)/build/release-2.3/flow/results/3_spare
 # there (x 634 to 641 um, y 734 to 742 um). the shares that the global route keeps for the detailed
 # router are therefore kiruna_drs_long 1.1's, 0.45 on Metal2, 0.25 on Metal3 and 0.10 above.
 export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.25 0.10 0.10
+
+# clock taps
+# release 2.3's clk_core trees came out with 187 buffers above the gates where release 2.2's had 94,
+# and drew 0.33 mW more at the workload run, so the layout without its taps would draw about
+# 16.29 mW. the taps are therefore held to 150 uW, which leaves 60 uW of the goal for the spread
+# between layouts.
+export CLOCK_TAP_BUDGET_UW = 150
