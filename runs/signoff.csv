@@ -115,6 +115,26 @@ kiruna_drs-2.2,setup_slack_ns,0.684055
 kiruna_drs-2.2,synth_cells,23601
 kiruna_drs-2.2,timed_endpoints,33167
 kiruna_drs-2.2,wire_length_um,2.30945e+06
+kiruna_drs-2.3,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs-2.3,bench_backlog_idle_waiting_pct_link0,0.02
+kiruna_drs-2.3,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs-2.3,bench_backlog_link_share_pct,50
+kiruna_drs-2.3,bench_event_cycles,12
+kiruna_drs-2.3,bench_row_cycles,3
+kiruna_drs-2.3,bench_throttle_cycles,4
+kiruna_drs-2.3,cell_area_um2,676762
+kiruna_drs-2.3,core_area_um2,2.94471e+06
+kiruna_drs-2.3,die_area_um2,2.97555e+06
+kiruna_drs-2.3,excepted_endpoints,428
+kiruna_drs-2.3,exceptions,9
+kiruna_drs-2.3,hold_slack_ns,0.056598
+kiruna_drs-2.3,max_delays_ns,8.316
+kiruna_drs-2.3,period_ns,8.316
+kiruna_drs-2.3,power_mw,16.1577
+kiruna_drs-2.3,setup_slack_ns,0.683762
+kiruna_drs-2.3,synth_cells,23543
+kiruna_drs-2.3,timed_endpoints,33192
+kiruna_drs-2.3,wire_length_um,2.30649e+06
 kiruna_drs_long-1.0,bench_backlog_accept_rate_mhz,1.002
 kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link0,0.01
 kiruna_drs_long-1.0,bench_backlog_idle_waiting_pct_link1,0.02
@@ -155,3 +175,23 @@ kiruna_drs_long-1.1,setup_slack_ns,0.117409
 kiruna_drs_long-1.1,synth_cells,23704
 kiruna_drs_long-1.1,timed_endpoints,33343
 kiruna_drs_long-1.1,wire_length_um,2.44825e+06
+kiruna_drs_long-1.2,bench_backlog_accept_rate_mhz,1.002
+kiruna_drs_long-1.2,bench_backlog_idle_waiting_pct_link0,0.02
+kiruna_drs_long-1.2,bench_backlog_idle_waiting_pct_link1,0.02
+kiruna_drs_long-1.2,bench_backlog_link_share_pct,50
+kiruna_drs_long-1.2,bench_event_cycles,12
+kiruna_drs_long-1.2,bench_row_cycles,3
+kiruna_drs_long-1.2,bench_throttle_cycles,4
+kiruna_drs_long-1.2,cell_area_um2,683713
+kiruna_drs_long-1.2,core_area_um2,3.56998e+06
+kiruna_drs_long-1.2,die_area_um2,3.60392e+06
+kiruna_drs_long-1.2,excepted_endpoints,428
+kiruna_drs_long-1.2,exceptions,9
+kiruna_drs_long-1.2,hold_slack_ns,0.067751
+kiruna_drs_long-1.2,max_delays_ns,8.316
+kiruna_drs_long-1.2,period_ns,8.316
+kiruna_drs_long-1.2,power_mw,17.7357
+kiruna_drs_long-1.2,setup_slack_ns,0.123356
+kiruna_drs_long-1.2,synth_cells,23930
+kiruna_drs_long-1.2,timed_endpoints,33368
+kiruna_drs_long-1.2,wire_length_um,2.43815e+06
