@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. Cases 46 to 48 (findings L1 to L3) come from a review of the plan of the long-latency derivative kiruna_drs_long by one reviewer who had no part in it and was given the requirements, the plan, the specification, RTL and run records, and the kit's SRAM and standard-cell Liberty and LEF files. Cases 49 to 52 were found on the RTL that release 2.1 and kiruna_drs_long 1.0 share, each with inputs that the interface description allows, and case 53 while the mended receive start of release 2.2 was proved. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. A second review of the plan and the requirements added cases 10 to 15, and cases 16 to 19 were found while the units were written and tested. Case 20 is the floorplan change after the global-route overflow, and cases 21 to 24 come from a review of that change and of the two rules then added to the specification, by a reviewer who had no part in them and was given only the requirements and the plan. Cases 25 to 29 come from a review of the plan of release 1.1 by a reviewer who had no part in it and was given the specification, the interface description, the scheduler's RTL and the bench's trigger rules, and case 30 was found while its order rule was being proved. Cases 31 to 35 come from a review of the plan of release 1.2 (spare cells) by a reviewer who had no part in it and was given the requirements, the plan, the released layout and the sign-off command's documentation. Cases 36 to 40 come from a review of the plan of release 2.0 (clock gating for power) by a reviewer who had no part in it and was given the requirements, the plan, the released RTL, bench, constraints and run records. Cases 41 to 45 (findings F1 to F5) come from a review of the plan of release 2.1 (a flow that times as sign-off does) by one reviewer who had no part in it and was given the requirements, the plan, release 2.0.2's run records, constraints and flow scripts, the platform's RC settings, the kit's technology LEF and the sign-off command's documentation. Cases 46 to 48 (findings L1 to L3) come from a review of the plan of the long-latency derivative kiruna_drs_long by one reviewer who had no part in it and was given the requirements, the plan, the specification, RTL and run records, and the kit's SRAM and standard-cell Liberty and LEF files. Cases 49 to 52 were found on the RTL that release 2.1 and kiruna_drs_long 1.0 share, each with inputs that the interface description allows, and case 53 while the mended receive start of release 2.2 was proved. Case 54 was found on release 2.2 and kiruna_drs_long 1.1 with inputs that the interface description allows. The review of release 2.0's plan found no fault in the enables of the receive FIFO storage, the row and capture registers, the readout, the counters and the derandomizers, nor in the gate's enable check, insertion delay, skew and hold share against the project's figures. Each row gives the failing case, its severity, the fix made in the specification, and the testbench run or flow run that covers it. Runs of the testbench are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - A request that waits for the start with entries written drops, as at a restart, when the pointer has not stepped in four core cycles in a row, and no start is taken in such a cycle.
      - the receive start's start property with its spoiled copy (``make rx-start-proof-2.2``, ``make rx-start-proof-2.2-fault``)
+   * - 54
+     - A second clk_rx pause in the few clk_rx cycles after the receive side takes a new request, between the sampling of the first pair's word 0 and its write: the receive side keeps its input register and the first word of a pair across the pause, so the first entry joins word 0 of one crossing with word 1 of a later one, or holds the last crossing before the pause at a delay that D does not give. The core saw a pause only from the write pointer's steps, and before the first write there is none, so the start took the entry into a clean event with a normal START_FILL, and a pause after the first write dropped the request without a count.
+     - serious
+     - The receive side's word phase crosses into clk_core. Three core cycles without a change of it are a pause, which stops the path whenever the request is high, before or after the start, and the request rises only while clk_rx runs. A dropped request that the receive side had acknowledged is counted in RX_RESTARTS (section Receive path).
+     - the bench's second pause in each of the first twelve clk_rx cycles after a return in ``+test=rx_reset``, the receive start's properties (``make rx-start-proof-2.3``) and the two-clock pause property (``make rx-pause-proof-2.3``)

@@ -846,7 +846,7 @@ Release 2.2 and kiruna_drs_long 1.1
 
 Release 2.2 and kiruna_drs_long 1.1 mend four faults of the function that the interface description now states. Each shows at the ports only in the case named:
 
-- A pause of clk_rx, however short, restarts the receive path. It is counted in RX_RESTARTS, the events whose rows were written before it carry the error flag, and the receive delay D after it follows from RX_STATUS. Before, a pause of one BX with a start fill of 2 shifted D by one BX without a restart.
+- A pause of clk_rx of one BX or more while the receive path runs restarts it. The restart is counted in RX_RESTARTS, the events whose rows were written before it carry the error flag, and the receive delay D after it follows from RX_STATUS. Before, a pause of one BX with a start fill of 2 shifted D by one BX without a restart.
 - After rst_core_n the receive path starts only once the receive side has dropped its acknowledgement, which needs clk_rx to run, and the next fcmd_bx_reset has aligned the timer. The throttle stays high until then. Before, a core reset while clk_rx was stopped could start the path on the old acknowledgement and FIFO entries.
 - While the trigger obeys its rules and the throttle, no event waits in the queue for room in a derandomizer, so none is flagged at the largest LATENCY (394 and 906 BX). Before, a backlog at the largest latency flagged about 70 of 252 events.
 - After rst_core_n with clk_tx stopped, both uplinks send 0xBC from the first clk_tx edge after it runs again until a frame of the new life is waiting. Before, they went on with the old contents of their frame buffers.
@@ -900,6 +900,59 @@ Neither block changes its outline, pins, pin order, supply straps or macro place
      - test_mode and scan_in[7]
 
 The clock trees are longer than release 2.1's, so most setup requirements of the inputs shrink and their hold requirements grow by nearly as much, and the outputs arrive later. The throttle leaves 1.04 ns later at slow than in release 2.1 and still meets its budget of 4.2 ns at sign-off. The chip must time again the hold of every input, the arrival of every output, and the balance of its clock tree against each domain's new insertion delay. The derivative's views were not compared with kiruna_drs_long 1.0's.
+
+Release 2.3 and kiruna_drs_long 1.2
+-----------------------------------
+
+Release 2.3 and kiruna_drs_long 1.2 mend one fault of the receive start. A pause of clk_rx (one BX or more without a rising edge) now stops the receive path whenever the core requests it to run, before the start as well as after it, and the request rises again only once clk_rx runs with framed words. A stop of a request that the receive side had acknowledged is counted in RX_RESTARTS. The events whose rows were written before the pause carry the error flag, and the receive delay D after it follows from RX_STATUS (interface description, section Receive channels, which also gives the count for two pauses close together). Before, a pause in the first clk_rx cycles after the receive side took a new request could put a row of two crossings, or a crossing at the wrong delay, into a clean event. After a reset of clk_rx the first row written is now the third crossing sent after the reset or a later one, one crossing later than before, because the request waits for the framing.
+
+Neither block changes its outline, pins, pin order, supply straps or macro places. Both are synthesized and laid out anew, so the chip takes their new views and SPEF files: ``make handoff`` (build/handoff, ``release/2.3/handoff.sha256``) and ``make handoff-long-1.2`` (build/handoff-long-1.2, ``long/1.2/handoff.sha256``). Metal-only fixes start from their final databases (build/release-2.3/release/results and build/long-1.2/release/results), by the procedure of section Metal-only fixes on release 2.1. Release 2.3 has 12 clock taps, none of them in clk_core, because its taps are held to 150 uW by the power goal, so 28 of its clusters have no usable clk_core net or tap nearby and a fix there needs a longer clock wire, whose timing it must show (``make check-spares-2.3``, build/release-2.3/checks/spares.csv). ``make views-table-2.3`` lists 7,261 figures of all 260 ports that moved against release 2.2's views in ``doc/views_2_3.csv``, a generated file, from the hand-off runs of the working build (run record 33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and figures
+     - Listed
+     - Largest moves (ns)
+     - Where
+   * - clock ports, insertion delay
+     - 56
+     - -0.022 to -0.366
+     - scan_clk, shift at fast, and clk_rx, func at slow
+   * - clock ports, minimum period and pulse width
+     - 40
+     - +0.108, -0.220
+     - clk_tx and clk_cfg, func at slow
+   * - rx_data and rx_valid, hold and setup
+     - 2,592
+     - +0.718, -0.715
+     - rx_valid[0], func at slow
+   * - fcmd_accept, fcmd_bx_reset and the resets, hold and setup
+     - 87
+     - +0.619, -0.627
+     - rst_rx_n, func at slow
+   * - scan_in, scan_en and test_mode, hold and setup
+     - 185
+     - +0.680, -0.674
+     - scan_in[6], func at slow
+   * - AXI4-Lite inputs, hold and setup
+     - 1,479
+     - +0.659, -0.650
+     - s_axi_arvalid and s_axi_wdata[6], func at slow
+   * - up_data and throttle, clock to output
+     - 408
+     - +0.528, -0.558
+     - up_data[15] and throttle, func at slow
+   * - AXI4-Lite outputs and scan_out, clock to output
+     - 1,076
+     - +0.030, -0.447
+     - scan_out[0], shift at fast, and s_axi_rdata[27], func at slow
+   * - pin capacitances
+     - 1,338
+     - +35 fF, -114 fF
+     - scan_in[4] and scan_in[5]
+
+Release 2.3's clock trees are shorter than release 2.2's (clk_rx up to 0.37 ns earlier at slow), so the setup requirements of most inputs grow and their hold requirements shrink by about as much, and the outputs arrive earlier. The chip must time again the hold of every input, the arrival of every output and the balance of its clock tree against each domain's insertion delay. The derivative's views were not compared with kiruna_drs_long 1.1's.
 
 Layout by unit
 --------------

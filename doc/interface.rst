@@ -190,7 +190,7 @@ After each start of the receive path, the delay D in BX from the clk_rx edge tha
 
 A row written in BX k holds the crossing whose word 0 was sampled during BX k - D. Word 0 is used because the edge that samples word 1 falls 1.5 core cycles later and can straddle a BX boundary that the core cannot resolve.
 
-The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but never written, and writing starts at the first word 0 after the core's request has crossed into clk_rx. The first row written after the next start therefore holds the second crossing sent after the reset or a later one, according to the time of the request against the words. After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
+The receive side writes whole word pairs only, from the first word 0 that follows both the framing and the core's request to run. After a reset of clk_rx, the first crossing that a channel sends is framed but never written. The core raises its request only once it sees the words framed, and writing starts at the first word 0 after the request has crossed into clk_rx. The first row written after the next start therefore holds the third crossing sent after the reset or a later one, the third or the fourth when the timer stays aligned, according to the time of the request against the words (bench of counts, ``+test=restart``). After clk_rx pauses, the first row written after the restart holds a crossing sent after the pause, at the delay D of the new start. Neither boundary can be seen at the ports, so the bench finds it from the rows' contents (bench run ``+test=rx_reset``).
 
 A pause is a time of one BX or more in which clk_rx has no rising edge. clk_rx must keep its grid across a pause, so that word 0 still falls on every second edge, and there is no least length of a pause nor a least time between two pauses. A pause that falls while the core asks the receive side to run stops the receive path, whether the path runs or still waits for its start. It counts one restart in RX_RESTARTS when the receive side had acknowledged the request and the path has started once since the core reset. After a pause the receive side drops its acknowledgement at the third rising edge of clk_rx and acknowledges the next request between the seventh and the tenth. A second pause therefore counts a restart of its own when clk_rx has had nine or more rising edges since the first, and adds no count after three or fewer. Every pause leaves the rows written before it flagged, as above (bench run ``+test=rx_reset``, a second pause in each of the first twelve clk_rx cycles after a return).
 

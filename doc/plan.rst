@@ -536,6 +536,8 @@ Release 2.0.1's bench is release 1.1's with a patch of its own (release/2.0.1/be
 
 The twelve runs take 15.3 s together on the RTL (sign-off's rtl_simulation_s, against 40 s). On the final netlist the core_reset run takes about 63 s and the rx_reset run about 22 s, against 21 s and 15 s before. With the design's own bench alone, sign-off catches 28 of the 30 mutants of the "all" draw and 18 of the 20 of the "control" draw, where release 1.1's bench caught 25 and 18. Mutants 6, 12 and 18 now fall to the core_reset and rx_reset runs. Of the survivors, mutant 19 (release 1.0's mutant 18) and mutants 90 and 110 are proved to change no output (``make proofs`` and ``make proofs-2.0``), and mutant 33, bit 14 of a counter's upper half stuck at 0, needs 2^30 increments. The bench still starts every register at zero on the RTL, so a counter gate without its awake term passes it there, and the test-mode starts and other release orders of the reset-start test stay in that test alone.
 
+Release 2.3's bench (release/2.3/bench.patch on release 2.2's) adds a phase to ``+test=rx_reset`` in which the front ends send their words by time, so that a pause can split a pair. In 24 trials clk_rx pauses for 12 to 31 BX, runs for 1 to 12 rising edges, pauses again for 1 or 6 BX, and one accept in every BX at LATENCY 12 and W = 4 follows. Every row of a clean event must hold both words of one crossing sent after the second pause, at the delay that START_FILL and RX_PHASE give, and RX_RESTARTS must follow the count rule of the interface description, section Receive channels. Its bench of counts is tests/counts_tb.sv with release/2.3/counts.patch, which expects the first clean crossing after a reset of clk_rx to be the third or the fourth sent after it.
+
 Releases
 --------
 
@@ -577,7 +579,9 @@ Release 2.1 lays release 2.0's synthesized netlist out again inside release 1.2'
    * - flow's final GDS between two builds
      - equal byte for byte
 
-Release 2.2 mends four faults of the RTL that release 2.1 and kiruna_drs_long 1.0 share: the receive path did not restart after a clk_rx pause shorter than the FIFO's fill, and after a core reset while clk_rx was stopped it started on the receive side's old acknowledgement and entries (section Receive path); the readout waited for room for 24 words, so at the largest latency entries expired under a backlog that the throttle allows (section Accept queue and readout, and the latency cap in section Sizes and margins); and after a core reset while clk_tx was stopped the uplinks went on with old frame-buffer contents (section Link scheduler and uplinks). Its RTL is a patch in release/2.2 on a copy of release 2.0's, and kiruna_drs_long 1.1 is the same RTL with the derivative's patch. Both are synthesized and laid out anew by the flows of release 2.1 and of kiruna_drs_long 1.0 inside their boundaries, with the outlines, pins and macros unchanged. Release 2.2's flow adds partial blockages at the east mouths of the latency-buffer channels and stops the mouth blockages on the east edge 20 um short of it, where link 0's output registers stand by their pins. The derivative's flow widens the landing strip east of the latency buffers to 90 um and keeps 0.30 of Metal3 for the detailed router in place of 0.35, because its first global routes did not converge at the east end of the middle latency-buffer channel. Each release has a bench of its own, release 2.0.1's or the derivative's with a patch that tests each fault, and is signed off under its own configuration, kiruna_drs-2.2 and kiruna_drs_long-1.1.
+Release 2.2 mends four faults of the RTL that release 2.1 and kiruna_drs_long 1.0 share: the receive path did not restart after a clk_rx pause shorter than the FIFO's fill, and after a core reset while clk_rx was stopped it started on the receive side's old acknowledgement and entries (section Receive path); the readout waited for room for 24 words, so at the largest latency entries expired under a backlog that the throttle allows (section Accept queue and readout, and the latency cap in section Sizes and margins); and after a core reset while clk_tx was stopped the uplinks went on with old frame-buffer contents (section Link scheduler and uplinks). Its RTL is a patch in release/2.2 on a copy of release 2.0's, and kiruna_drs_long 1.1 is the same RTL with the derivative's patch. Both are synthesized and laid out anew by the flows of release 2.1 and of kiruna_drs_long 1.0 inside their boundaries, with the outlines, pins and macros unchanged. Release 2.2's flow adds partial blockages at the east mouths of the latency-buffer channels and stops the mouth blockages on the east edge 20 um short of it, where link 0's output registers stand by their pins. The derivative's flow widens the landing strip east of the latency buffers to 90 um and lowers the global route's shares for the detailed router to 0.45 on Metal2, 0.25 on Metal3 and 0.10 above, in place of 0.5, 0.35 and 0.15, because its first global routes did not converge at the east end of the middle latency-buffer channel. Each release has a bench of its own, release 2.0.1's or the derivative's with a patch that tests each fault, and is signed off under its own configuration, kiruna_drs-2.2 and kiruna_drs_long-1.1.
+
+Release 2.3 mends one fault that release 2.2 and kiruna_drs_long 1.1 share: a clk_rx pause between the sampling of the first pair's word 0 and its write, once the receive side had taken a new request, put a row of two crossings, or a crossing at the wrong delay, into a clean event, because the core saw a pause only from the write pointer's steps (section Receive path, design review case 54). Its RTL is a patch in release/2.3 on a copy of release 2.2's, and kiruna_drs_long 1.2 is the same RTL with the derivative's patch. Both are synthesized and laid out anew by the flows of release 2.2 and kiruna_drs_long 1.1 inside the same boundaries. Release 2.3's flow takes the derivative's global-route shares, because its first route with the new netlist ended a track over at the west edge of the derandomizer column, and holds its clock taps to 150 uW, because its clk_core trees drew 0.33 mW more than release 2.2's and took sign-off's power over the goal of 16.5 mW. Each has a bench of its own, release 2.2's or kiruna_drs_long 1.1's with a patch that tests the fault, and is signed off as kiruna_drs-2.3 and kiruna_drs_long-1.2.
 
 Long-latency derivative
 -----------------------
@@ -621,9 +625,9 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - Command
      - Result
    * - ``make test``
-     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.2 (its own bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the flows of release 2.2 and kiruna_drs_long 1.1 through placement with the steps of the next row, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.2 and of kiruna_drs_long 1.1 (the last two on their globally placed designs), release 2.1's netlist digest on a spoiled copy, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs of releases 2.0 and 2.2 with their spoiled awake terms, the receive start's proofs of release 2.2 with their spoiled copies, the spoiled units of the formal comparison, and for kiruna_drs_long 1.1 its bench and the formal comparison of its RTL at 512 rows with release 2.2's and its spoiled copies
+     - the checks of every landing, run side by side in steps with their logs and times in build/test: sign-off's lock, design, bench, coverage and mutant checks of release 2.3 (its own bench) and the bench of release 1.0, the flows of releases 1.0 and 2.0 through placement with their floorplan checks and spoiled copies, the ECO of release 1.1 and the spare stage of release 1.2, equivalence of the placed netlists of releases 1.0 and 2.0 and of release 1.2's final netlist with their RTL, the flows of release 2.3 and kiruna_drs_long 1.2 through placement with the steps of the next row, the early sign-off runs of releases 1.0, 1.2, 2.0.2 and 2.3 and of kiruna_drs_long 1.2 (the last two on their globally placed designs), release 2.1's netlist digest on a spoiled copy, the predictor model, the mutant proofs of release 1.0, the link rule on the schedulers of releases 1.1 and 2.0 with the copies without the wait, the reset-start test on release 2.0's RTL with its spoiled gates, the reset proofs of releases 2.0 and 2.2 with their spoiled awake terms, the receive start's proofs of release 2.3 and its two-clock pause property at the coarse bound, with their spoiled copies, the spoiled units of the formal comparison, and for kiruna_drs_long 1.2 its bench and the formal comparison of its RTL at 512 rows with release 2.3's and its spoiled copies
    * - ``make test-equivalence-kiruna_drs``, ``make test-floorplan-kiruna_drs``, ``make test-equivalence-kiruna_drs_long``, ``make test-floorplan-kiruna_drs_long``
-     - the steps of ``make test`` for the delivered blocks, release 2.2 and kiruna_drs_long 1.1: the placed netlist, which is the last that CI builds, proved equal to the block's RTL, and the floorplan and scan check of the placed design with its spoiled copies. The cases are those of ``tests/cases/delivered``, release 1.0's corridor, macro, chain and output-gate cases, and release 2.0's macro case for release 2.1 or ``tests/cases/long_floorplan`` for the derivative. Each case must change the design and make the check fail with the text of its first line. A new release of a block changes only the block's ``CI_STAGE_``, ``CI_FLOW_``, ``CI_RESULTS_``, ``CI_FLOORPLAN_`` and ``CI_CASES_`` variables in the Makefile
+     - the steps of ``make test`` for the delivered blocks, release 2.3 and kiruna_drs_long 1.2: the placed netlist, which is the last that CI builds, proved equal to the block's RTL, and the floorplan and scan check of the placed design with its spoiled copies. The cases are those of ``tests/cases/delivered``, release 1.0's corridor, macro, chain and output-gate cases, and release 2.0's macro case for release 2.1 or ``tests/cases/long_floorplan`` for the derivative. Each case must change the design and make the check fail with the text of its first line. A new release of a block changes only the block's ``CI_STAGE_``, ``CI_FLOW_``, ``CI_RESULTS_``, ``CI_FLOORPLAN_`` and ``CI_CASES_`` variables in the Makefile
    * - ``make release-2.0.1-sources``
      - release 2.0.1's bench, which is release 1.1's with ``release/2.0.1/bench.patch``, in build/release-2.0.1/src
    * - ``make release-2.0-flow``, ``make release-2.0``
@@ -631,11 +635,23 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make``, ``make release-1.1``, ``make release-1.2``
      - the flow of release 1.0 to GDS, the ECO of release 1.1 on it to GDS, and the spare stage of release 1.2 on that to GDS
    * - ``make signoff``
-     - release 2.2, synthesized from its RTL and built by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against ``release/2.2/layout.sha256`` with a spoiled GDS, the verification of release 2.2's RTL (predictor model, proofs and reset tests of ``release/2.2/verification.mk``), the power report, the hand-off with its checks, its spoiled files, the checksums of ``release/2.2/handoff.sha256`` and the SPEF check with its cases, the flow-against-sign-off table and the estimates with their spoiled inputs, and the macro power of release 2.2 with its spoiled counts, then ``make signoff-long-1.1``
+     - release 2.3, synthesized from its RTL and built by its flow and spare stage inside the boundary of release 1.2's final layout, the sign-off command on the final layout, the project's own sign-off scripts, the spare script with the usable-clock tables and its spoiled layouts and tables, the floorplan check of the final layout, the final DEF and GDS against ``release/2.3/layout.sha256`` with a spoiled GDS, the verification of release 2.3's RTL (predictor model, proofs and reset tests of ``release/2.3/verification.mk``), the power report, the hand-off with its checks, its spoiled files, the checksums of ``release/2.3/handoff.sha256`` and the SPEF check with its cases, the flow-against-sign-off table and the estimates with their spoiled inputs, and the macro power of release 2.3 with its spoiled counts, then ``make signoff-long-1.2``
+   * - ``make signoff-long-1.2``
+     - kiruna_drs_long 1.2, the RTL of release 2.3 with the derivative's patch, synthesized and laid out by ``long/1.2`` to its final layout and GDS, with the same checks as ``make signoff-long-1.0`` on its own files (``long/1.2/layout.sha256``, ``long/1.2/handoff.sha256``)
+   * - ``make signoff-2.2``
+     - release 2.2 as ``make signoff`` signed it off before, under ``signoff/2.2/kiruna_drs.toml``, with its hand-off in build/handoff-2.2
    * - ``make signoff-long-1.1``
-     - kiruna_drs_long 1.1, the RTL of release 2.2 with the derivative's patch, synthesized and laid out by ``long/1.1`` to its final layout and GDS, with the same checks as ``make signoff-long-1.0`` on its own files (``long/1.1/layout.sha256``, ``long/1.1/handoff.sha256``)
+     - kiruna_drs_long 1.1, the RTL of release 2.2 with the derivative's patch, under ``signoff/long-1.1/kiruna_drs_long.toml``, synthesized and laid out by ``long/1.1`` to its final layout and GDS, with the same checks as ``make signoff-long-1.0`` on its own files (``long/1.1/layout.sha256``, ``long/1.1/handoff.sha256``)
    * - ``make signoff-2.1``
      - release 2.1 as ``make signoff`` signed it off before, under ``signoff/2.1/kiruna_drs.toml``, with its hand-off in build/handoff-2.1
+   * - ``make release-2.3-sources``, ``make release-2.3-bench``, ``make long-1.2-sources``, ``make long-1.2-bench``
+     - the RTL and bench of release 2.3 in build/release-2.3/src, its bench of counts in build/release-2.3/src/tests, and the RTL and bench of kiruna_drs_long 1.2 in build/long-1.2/src
+   * - ``make release-2.3-flow``, ``make release-2.3``, ``make long-1.2``
+     - the flow of release 2.3 to the final layout, its spare stage to the final layout and GDS, and the same for kiruna_drs_long 1.2
+   * - ``make verification-2.3``, ``make rx-start-proof-2.3``, ``make rx-pause-proof-2.3``, ``make reset-proofs-2.3``, ``make gating-proofs-2.3``, ``make reset-start-2.3``, ``make predictor-model-2.3``, ``make long-1.2-rtl-equivalence``
+     - release 2.2's proofs and tests on release 2.3's RTL, or on files shown unchanged from release 2.2's, each with its ``-fault`` target of spoiled copies, the receive start's properties and the two-clock pause property of release 2.3 (``RX_PAUSE_BOUNDS_2_3=coarse`` runs the shorter bound alone), and the derivative's RTL at 512 rows against release 2.3's
+   * - ``make correlation-2.3``, ``make check-spares-2.3``, ``make check-floorplan-2.3-final``, ``make check-layout-2.3``, ``make layout-digests-2.3``, ``make handoff-digests-2.3``, ``make views-table-2.3``, ``make picture-2.3``, ``make power-report-2.3``, ``make macro-power-2.3``
+     - release 2.3's copies of release 2.2's targets, with its views against release 2.2's in ``doc/views_2_3.csv``; the derivative's have the suffix ``-long-1.2``
    * - ``make release-2.2-sources``, ``make release-2.2-bench``, ``make long-1.1-sources``, ``make long-1.1-bench``
      - the RTL and bench of release 2.2 in build/release-2.2/src and of kiruna_drs_long 1.1 in build/long-1.1/src
    * - ``make release-2.2-flow``, ``make release-2.2``, ``make long-1.1``
@@ -643,7 +659,7 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make verification-2.2``, ``make order-proof-2.2``, ``make reset-proofs-2.2``, ``make gating-proofs-2.2``, ``make reset-start-2.2``, ``make predictor-model-2.2``, ``make rx-start-proof-2.2``, ``make room-proof-2.2``, ``make uplink-reset-proof-2.2``, ``make long-1.1-rtl-equivalence``
      - release 2.0's proofs and tests on release 2.2's RTL, each with its ``-fault`` target of spoiled copies, the properties of the receive start, the readout's room and the uplinks after a core reset, and the derivative's RTL at 512 rows against release 2.2's
    * - ``make correlation-2.2``, ``make check-spares-2.2``, ``make check-floorplan-2.2-final``, ``make check-layout-2.2``, ``make layout-digests-2.2``, ``make handoff-digests-2.2``, ``make views-table-2.2``, ``make picture-2.2``, ``make power-report-2.2``, ``make macro-power-2.2``
-     - release 2.2's copies of release 2.1's targets below, with its views against release 2.1's in ``doc/views_2_2.csv``; the derivative's have the suffix ``-long-1.1``
+     - release 2.2's copies of release 2.1's targets below, with its views against release 2.1's in ``doc/views_2_2.csv`` (its hand-off named with ``HANDOFF=build/handoff-2.2``); the derivative's have the suffix ``-long-1.1``
    * - ``make signoff-long-1.0``
      - kiruna_drs_long 1.0 under ``signoff/long-1.0/kiruna_drs_long.toml``, synthesized and laid out by ``long/1.0`` to its final layout and GDS, the sign-off command on it, the seven sign-off scripts with the macro lead and its spoiled bound, the spare script with its spoiled layouts and tables, the floorplan check of the final layout and its spoiled placed designs, the final DEF and GDS against ``long/1.0/layout.sha256`` with a spoiled GDS, the formal comparison at 512 rows with its spoiled copies, the macro power, the power report, the hand-off with its checks and the checksums of ``long/1.0/handoff.sha256``, the SPEF check with its cases, and the correlation with its spoiled inputs
    * - ``make long-1.0-sources``, ``make long-1.0-bench``, ``make long-1.0``, ``make long-1.0-timing``
@@ -659,7 +675,7 @@ build/ holds every result and is made afresh from the committed files. The targe
    * - ``make signoff-1.2``, ``make signoff-1.1``, ``make signoff-1.0``
      - the same for releases 1.2, 1.1 and 1.0, from their own sources and configurations
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.2 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.2/handoff.sha256`` (integration notes, section Hand-off)
+     - GDS, LEF, Liberty at three corners for each mode, netlist, SPEF per corner, SDC per mode and the hold report by domain pair of release 2.3 in build/handoff, on the kit's own extraction, each file checked and held to the checksums of ``release/2.3/handoff.sha256`` (integration notes, section Hand-off)
    * - ``make handoff-cases``
      - the spoiled LEF, views, constraints, hold rows, GDS and checksum list that the hand-off checks must fail
    * - ``make handoff-2.0``, ``make handoff-1.2``, ``make handoff-1.1``, ``make handoff-1.0``

@@ -53,14 +53,24 @@ Kiruna-DRS, the Level-1 accept derandomizer and readout scheduler of the outer-t
      - clean clone of commit 7d219a8, with the case fix of bb8f758 (run record 30)
    * - 2.2
      - four faults of the receive start, the readout's room rule and the uplinks after a core reset mended, synthesized and laid out anew inside release 1.2's boundary
-     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.2, with ``designs/kiruna_drs-2.2.json``
-     - ``make signoff``
+     - ``signoff/2.2/kiruna_drs.toml``, named kiruna_drs-2.2, with ``designs/kiruna_drs-2.2.json``
+     - ``make signoff-2.2``
      - clean clone of commit bde6ce7, with the SPEF script's fix of fc3e859 (run record 32)
    * - long 1.1
      - kiruna_drs_long on release 2.2's RTL, laid out anew on release 1.0's outline and pins
-     - ``signoff/kiruna_drs_long.toml``, named kiruna_drs_long-1.1, with ``designs/kiruna_drs_long-1.1.json``
-     - ``make signoff`` (``make signoff-long-1.1`` alone)
+     - ``signoff/long-1.1/kiruna_drs_long.toml``, named kiruna_drs_long-1.1, with ``designs/kiruna_drs_long-1.1.json``
+     - ``make signoff-long-1.1``
      - clean clone of commit 3d240f3 (run record 32)
+   * - 2.3
+     - a clk_rx pause before the receive start stops the path, synthesized and laid out anew inside release 1.2's boundary
+     - ``signoff/kiruna_drs.toml``, named kiruna_drs-2.3, with ``designs/kiruna_drs-2.3.json``
+     - ``make signoff``
+     - clean clone of commit 3be0f70 (run record 33)
+   * - long 1.2
+     - kiruna_drs_long on release 2.3's RTL, laid out anew on its outline and pins
+     - ``signoff/kiruna_drs_long.toml``, named kiruna_drs_long-1.2, with ``designs/kiruna_drs_long-1.2.json``
+     - ``make signoff`` (``make signoff-long-1.2`` alone)
+     - clean clone of commit 3be0f70 (run record 33)
 
 Release 1.0
 -----------
@@ -166,6 +176,99 @@ kiruna_drs_long is release 2.1 with a latency buffer of 1,024 rows in three RM_I
    * - cells, die
      - 23,472, 3.604 mm2
      - 23,258, 2.976 mm2
+
+Release 2.3
+-----------
+
+Release 2.3 mends one fault that release 2.2 and kiruna_drs_long 1.1 share, seen with inputs that the interface description allows (design review case 54). A clk_rx pause between the sampling of the first pair's word 0 and its write, once the receive side had taken a new request, put a row of two crossings, or a crossing at the wrong delay, into a clean event, because the core saw a pause only from the write pointer's steps. The receive side's word phase now crosses into clk_core, a pause stops the path whenever the request is high, and an acknowledged request dropped at a pause is counted in RX_RESTARTS. Its RTL is release 2.2's with ``release/2.3/rtl.patch``, and its bench release 2.2's with ``release/2.3/bench.patch``, which adds a phase of two pauses around a restart to ``+test=rx_reset``. The phase fails on release 2.2's RTL and passes on release 2.3's. The receive start's properties and a two-clock property of the receive path across pauses hold the mended unit (``release/2.3/verification.mk``).
+
+It is synthesized from its own RTL and laid out by release 2.2's flow inside release 1.2's boundary, with kiruna_drs_long 1.1's shares of the routing layers, since its first global route ended a track over at the west edge of the east column, and with its clock taps held to 150 uW, since its clk_core trees drew 0.33 mW more than release 2.2's (run record 33). ``make release-2.3`` builds the layout and ``make signoff`` signs it off as kiruna_drs-2.3 under ``signoff/kiruna_drs.toml``, with the goals, power run and frozen table of release 2.2. The chip takes its new views (integration notes, section Release 2.3 and kiruna_drs_long 1.2).
+
+kiruna_drs_long 1.2
+-------------------
+
+kiruna_drs_long 1.2 is release 2.3's RTL with ``long/1.0/rtl.patch``, proved equal to release 2.3's at 512 rows, and its bench is release 2.3's with ``long/1.0/bench.patch``. It is synthesized and laid out by kiruna_drs_long 1.1's flow on its outline and pins with no change. ``make long-1.2`` builds the layout and ``make signoff-long-1.2`` signs it off as kiruna_drs_long-1.2 under ``signoff/kiruna_drs_long.toml``.
+
+Their figures, from the working build's sign-off runs with ``--record`` and the project's own scripts on the same layouts (run record 33), beside the releases that they replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2
+     - kiruna_drs_long 1.2
+     - kiruna_drs_long 1.1
+   * - power at the workload run, sign-off's figure (goal)
+     - 16.16 mW (16.5)
+     - 16.41 mW
+     - 17.74 mW (18.0)
+     - 17.82 mW
+   * - power with the macros' internal power counted from their accesses
+     - 24.53 mW
+     - 24.78 mW
+     - 28.63 mW
+     - 28.71 mW
+   * - setup, func at slow
+     - +0.684 ns
+     - +0.684 ns
+     - +0.123 ns (the read path of a latency-buffer macro)
+     - +0.117 ns
+   * - hold, worst corner and mode
+     - +0.057 ns
+     - +0.049 ns
+     - +0.068 ns
+     - +0.064 ns
+   * - clock latency and skew (sign-off)
+     - 1.947 ns, 0.269 ns
+     - 2.128 ns, 0.250 ns
+     - 2.126 ns, 0.360 ns
+     - 2.212 ns, 0.392 ns
+   * - latest sink and widest spread with macro pins and taps (clock script)
+     - 2.044 ns, 0.282 ns
+     - 2.196 ns, 0.335 ns
+     - 2.230 ns, 0.311 ns
+     - 2.337 ns, 0.384 ns
+   * - latency-buffer macros ahead of their capture registers, func at slow
+     - not used
+     - not used
+     - 0.163 to 0.276 ns
+     - 0.157 to 0.282 ns
+   * - hold cells (hold-share script), added on the routed design
+     - 1.68%, 0
+     - 1.74%, 0
+     - 1.91%, 0
+     - 1.68%, 0
+   * - flow's last report against sign-off's, 100 worst endpoints of 8 sets
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+   * - global route's estimate against the final extraction
+     - R 1.024, C 0.892, 1.000 and 1.136, insertion within 0.097 ns
+     - R 1.026, C 0.892, 1.000 and 1.136, clk_core's insertion +0.141 ns at fast
+     - R 1.073, C 1.007, clk_cfg's insertion at slow +0.129 ns
+     - R 1.068, C 1.011, 18 of 18 figures
+   * - static IR drop
+     - 0.052%
+     - 0.092%
+     - 0.073%
+     - 0.044%
+   * - spare clusters, cluster domains with a usable clock within 150 um, clock taps
+     - 81 clusters, 80 of 109, 12 taps
+     - 89 clusters, 100 of 112, 23 taps
+     - 85 clusters, 102 of 120, 26 taps
+     - 88 clusters, 101 of 118, 23 taps
+   * - mutants of the design's own bench, coverage
+     - 29 of 30 and 19 of 20, 99.5% and 98.9%
+     - 28 of 30 and 19 of 20, 99.2% and 98.6%
+     - 28 of 30 and 19 of 20, 99.4% and 98.9%
+     - 27 of 30 and 19 of 20, 99.1% and 98.6%
+   * - cells at synthesis, utilization at the floorplan
+     - 23,543, 51.5%
+     - 23,601, 51.5%
+     - 23,930, 52.2%
+     - 23,704, 52.6%
 
 Release 2.2
 -----------
@@ -487,6 +590,8 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
+Release 2.3 (kiruna_drs-2.3) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 33i), after a first run on layout 33c had failed only its power goal (run 33f). kiruna_drs_long 1.2 (kiruna_drs_long-1.2) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 33g). The project's spare and correlation checks with their cases, the seven sign-off scripts, the layout digests with their case, the macro power with its cases, the power report and release 2.3's verification passed on the same layouts. ``make signoff`` in clean clones is running as this is written.
+
 Release 2.2 (kiruna_drs-2.2) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 32g), and with 31 checks in ``make signoff`` in the clean clone of commit bde6ce7 (run 32i), whose project scripts, spare script with its cases, floorplan check, layout digests with their case, verification of release 2.2 (predictor model, ported proofs and tests, the three new properties, each with its spoiled copies), power report, macro power with its cases, hand-off with its cases and checksums, and correlation with its cases passed. Its SPEF check failed there on a figure that the figure script printed with an exponent, and passed in the same clone with the script's fix of commit fc3e859. kiruna_drs_long 1.1 (kiruna_drs_long-1.1) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 32h), and with 30 checks in ``make signoff-long-1.1`` in the clean clone of commit 3d240f3 (run 32j), with every project check passed. ``signoff run --release`` gave SIGNOFF PASS in the same clones for kiruna_drs-2.2 (31 checks, mutants 28 of 30 and 19 of 20 by the design's own bench) and for kiruna_drs_long-1.1 (30 checks, 27 of 30 and 19 of 20).
 
 kiruna_drs_long 1.0 (kiruna_drs_long-1.0) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 30b), and with 30 checks in ``make signoff`` and in ``signoff run --release`` in the clean clone of commit 7d219a8 (runs 30e and 30g), whose ``make signoff`` also signed off release 2.1 again with its run record 29 figures. That clone built both final layouts byte for byte equal to their committed digests and both hand-offs equal to their checksums, and passed every project check of both blocks but the spoiled digest list of the derivative's hand-off, which changed nothing because it named kiruna_drs.gds alone, so ``make signoff`` ended with 2. After the fix of commit bb8f758, ``make signoff`` ran again in the same clone, reusing its build (run 30f): SIGNOFF PASS for both blocks again, every check passed, exit 0. The kit's extra DRC rules ran on the derivative's final layout in a run of their own with no marker (run 30i).
@@ -513,6 +618,13 @@ Release 2.0.2 (kiruna_drs-2.0.2) gave SIGNOFF PASS in ``make signoff`` and in ``
 
 Open items
 ----------
+
+Release 2.3 and kiruna_drs_long 1.2 leave these open, each in signoff/pending:
+
+- Sign-off's macro internal power, tried again on both: release 2.3's nine macros read 4.47 mW where their counted accesses come to 12.85 mW, so the block draws 24.53 mW against sign-off's 16.16 mW, and kiruna_drs_long 1.2's read 5.85 mW against 16.74 mW, 28.63 against 17.74 mW (a 'tool:' row for each).
+- 29 of 109 cluster domains of release 2.3 (28 of clk_core, with no usable net or tap near them, and 1 of clk_rx at 215.3 um) and 18 of 120 of kiruna_drs_long 1.2 (16 of clk_core, farthest 715.4 um) have no usable clock net or tap within 150 um, because the taps are held by the power goals, release 2.3's to 150 uW.
+- Release 2.3: the global route's capacitance is 0.892 and 1.136 of the slow and fast extraction, for release 2.1's reason.
+- kiruna_drs_long 1.2: the global route's estimate of clk_cfg's latest insertion at slow is 0.129 ns over the extraction, because the routed design's clock balance took a stage out of clk_cfg's tree after the global route.
 
 Release 2.2 and kiruna_drs_long 1.1 leave these open, each in signoff/pending:
 
@@ -543,6 +655,14 @@ Items of release 2.0.1, both closed by release 2.0.2 as above:
 
 Known weaknesses and what was not checked
 -----------------------------------------
+
+Release 2.3 and kiruna_drs_long 1.2 add these:
+
+- Release 2.3's clock trees came out 0.33 mW dearer than release 2.2's on the same settings, from the placement alone, and its power goal is now met by holding its taps to 150 uW. The power of a new layout of this block can move by a few tenths of a milliwatt, and a later layout may need the taps cut further or the tree looked at.
+- The two-clock pause property is bounded (80 and 50 core cycles), and models one channel, resets only at the start and synchronizers that never go metastable. Removing only the pause check or only the pointer check from a running path still passes it, so each of those rests on the single-clock properties alone.
+- The bench's new phase runs its trials at one receive delay (START_FILL 2, RX_PHASE 1), and no phase of the bench reaches START_FILL 3. It checks RX_RESTARTS exactly up to three rising edges between the pauses and from nine on, and accepts one or two in between, where the interface description leaves the count open.
+- The bench of counts for release 2.3 bounds the first clean crossing after a reset of clk_rx to the third or the fourth, the window derived from the request's crossing, and sees the third in its trials.
+- The kit's extra DRC rules did not run to the end on either new layout (run record 33), and kiruna_drs_long 1.2's views were not compared with 1.1's.
 
 Release 2.2 and kiruna_drs_long 1.1 add these:
 

@@ -132,3 +132,12 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 32k,"make handoff-spef-check and its cases in the clone of 32i with commit fc3e859 pulled, then signoff run --release there (PASS, 5,928 figures within 0.000 ns; SIGNOFF PASS kiruna_drs-2.2, 31 checks, mutants 28 of 30 and 19 of 20, 27 min)",6353,23601,0.684,0.000,0.049,0,682153,55,0,32_release_2_2.rst
 32l,"signoff run --release, clone of 32j (SIGNOFF PASS kiruna_drs_long-1.1, 30 checks, mutants 27 of 30 and 19 of 20, 32 min)",6387,23704,0.117,0.000,0.064,0,684571,55,0,32_release_2_2.rst
 32m,".ci/run, fresh clone of commit 3d240f3, empty HOME, six CPUs beside the clean clones (27 steps passed, 27.3 min)",,,,,,,,,,32_release_2_2.rst
+33a,"release 2.3's first layout on release 2.2's flow, RTL that counted every dropped request (spare stage stopped: 10 logic cells without room for a cluster within 140 um near u_clock_mux_cfg)",6358,,,,,0,,,,33_release_2_3.rst
+33b,"release 2.3's final RTL on release 2.2's flow (global route 1 track over the adjusted capacity in 1 gcell at the west edge of the east column)",6358,23552,0.639,0.000,0.100,1,,,,33_release_2_3.rst
+33c,"release 2.3 with kiruna_drs_long 1.1's global-route shares, working build (no overflow; final layout built again byte for byte in a clean clone of commit 3218c7a)",6358,23552,0.639,0.000,0.100,0,,,,33_release_2_3.rst
+33d,"kiruna_drs_long 1.2 on kiruna_drs_long 1.1's flow, working build (no overflow; final layout built again byte for byte in a clean clone of commit 3218c7a)",6392,23939,0.151,0.000,0.098,0,,,,33_release_2_3.rst
+33e,"signoff run --only of the layout checks on 33c and 33d (every check passed but ir, which needs the bench that was not yet written)",,,,,,,,,0,33_release_2_3.rst
+33f,"signoff run --record on 33c (SIGNOFF FAIL on goals alone: power 16.719 mW against 16.5; 29 checks passed)",6358,23543,0.684,0.000,0.042,0,681124,55,0,33_release_2_3.rst
+33g,"signoff run --record on 33d (SIGNOFF PASS kiruna_drs_long-1.2, 29 checks, 17.74 mW, record written)",6392,23930,0.123,0.000,0.068,0,683713,55,0,33_release_2_3.rst
+33h,"release 2.3 with its clock taps held to 150 uW, working build (12 taps, 139 uW; no overflow; built again byte for byte in a clean clone of commit c5db3c3)",6358,23552,0.686,0.000,0.067,0,,,,33_release_2_3.rst
+33i,"signoff run --record on 33h (SIGNOFF PASS kiruna_drs-2.3, 30 checks, 16.16 mW, record written)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
