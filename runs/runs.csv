@@ -141,3 +141,5 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 33g,"signoff run --record on 33d (SIGNOFF PASS kiruna_drs_long-1.2, 29 checks, 17.74 mW, record written)",6392,23930,0.123,0.000,0.068,0,683713,55,0,33_release_2_3.rst
 33h,"release 2.3 with its clock taps held to 150 uW, working build (12 taps, 139 uW; no overflow; built again byte for byte in a clean clone of commit c5db3c3)",6358,23552,0.686,0.000,0.067,0,,,,33_release_2_3.rst
 33i,"signoff run --record on 33h (SIGNOFF PASS kiruna_drs-2.3, 30 checks, 16.16 mW, record written)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
+33j,"make signoff, clean clone of commit 3be0f70, build/ empty (SIGNOFF PASS kiruna_drs-2.3, 31 checks; final layout and hand-off equal to their digests; every project check of release 2.3 passed; stopped at the derivative)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
+33k,"make signoff-long-1.2, second clean clone of commit 3be0f70, build/ empty (rc 0; SIGNOFF PASS kiruna_drs_long-1.2, 30 checks; every project check passed)",6392,23930,0.123,0.000,0.068,0,683713,55,0,33_release_2_3.rst
