@@ -590,7 +590,7 @@ Power is sign-off's, from the whole workload run (340 us) on the final netlist w
 Sign-off status
 ---------------
 
-Release 2.3 (kiruna_drs-2.3) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 33i), after a first run on layout 33c had failed only its power goal (run 33f). kiruna_drs_long 1.2 (kiruna_drs_long-1.2) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 33g). The project's spare and correlation checks with their cases, the seven sign-off scripts, the layout digests with their case, the macro power with its cases, the power report and release 2.3's verification passed on the same layouts. In clean clones of commit 3be0f70 with build/ empty, ``make signoff`` gave SIGNOFF PASS for kiruna_drs-2.3 with 31 checks and passed every project check of release 2.3 (run 33j), and was stopped when it reached the derivative, and ``make signoff-long-1.2`` gave SIGNOFF PASS for kiruna_drs_long-1.2 with 30 checks, every project check passed and exit 0 (run 33k). Both final layouts and both hand-offs equal their committed digests. @@RELEASE@@
+Release 2.3 (kiruna_drs-2.3) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 33i), after a first run on layout 33c had failed only its power goal (run 33f). kiruna_drs_long 1.2 (kiruna_drs_long-1.2) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 33g). The project's spare and correlation checks with their cases, the seven sign-off scripts, the layout digests with their case, the macro power with its cases, the power report and release 2.3's verification passed on the same layouts. In clean clones of commit 3be0f70 with build/ empty, ``make signoff`` gave SIGNOFF PASS for kiruna_drs-2.3 with 31 checks and passed every project check of release 2.3 (run 33j), and was stopped when it reached the derivative, and ``make signoff-long-1.2`` gave SIGNOFF PASS for kiruna_drs_long-1.2 with 30 checks, every project check passed and exit 0 (run 33k). Both final layouts and both hand-offs equal their committed digests. ``signoff run --release`` gave SIGNOFF PASS in the same clones for kiruna_drs-2.3 (31 checks, mutants 29 of 30 and 19 of 20 by the design's own bench) and for kiruna_drs_long-1.2 (30 checks, 28 of 30 and 19 of 20) (runs 33l and 33m).
 
 Release 2.2 (kiruna_drs-2.2) gave SIGNOFF PASS with 30 checks in ``signoff run --record`` in the working build (run 32g), and with 31 checks in ``make signoff`` in the clean clone of commit bde6ce7 (run 32i), whose project scripts, spare script with its cases, floorplan check, layout digests with their case, verification of release 2.2 (predictor model, ported proofs and tests, the three new properties, each with its spoiled copies), power report, macro power with its cases, hand-off with its cases and checksums, and correlation with its cases passed. Its SPEF check failed there on a figure that the figure script printed with an exponent, and passed in the same clone with the script's fix of commit fc3e859. kiruna_drs_long 1.1 (kiruna_drs_long-1.1) gave SIGNOFF PASS with 29 checks in ``signoff run --record`` in the working build (run 32h), and with 30 checks in ``make signoff-long-1.1`` in the clean clone of commit 3d240f3 (run 32j), with every project check passed. ``signoff run --release`` gave SIGNOFF PASS in the same clones for kiruna_drs-2.2 (31 checks, mutants 28 of 30 and 19 of 20 by the design's own bench) and for kiruna_drs_long-1.1 (30 checks, 27 of 30 and 19 of 20).
 

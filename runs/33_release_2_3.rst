@@ -110,7 +110,7 @@ Sign-off
      - 29 of 30 and 19 of 20, 99.5% and 98.9%
      - 28 of 30 and 19 of 20, 99.4% and 98.9%
 
-Both final layouts were built again in a clean clone (commits c5db3c3 and 3218c7a) and equal the working build's byte for byte. In two clean clones of commit 3be0f70 with build/ empty, ``make signoff`` gave SIGNOFF PASS for kiruna_drs-2.3 with 31 checks, the record within its bars, and passed every project check of release 2.3, and was stopped at the derivative (run 33j), and ``make signoff-long-1.2`` gave SIGNOFF PASS with 30 checks and exit 0 (run 33k). Both rebuilt the committed layout digests and hand-off checksums. @@RELEASE@@
+Both final layouts were built again in a clean clone (commits c5db3c3 and 3218c7a) and equal the working build's byte for byte. In two clean clones of commit 3be0f70 with build/ empty, ``make signoff`` gave SIGNOFF PASS for kiruna_drs-2.3 with 31 checks, the record within its bars, and passed every project check of release 2.3, and was stopped at the derivative (run 33j), and ``make signoff-long-1.2`` gave SIGNOFF PASS with 30 checks and exit 0 (run 33k). Both rebuilt the committed layout digests and hand-off checksums. ``signoff run --release`` gave SIGNOFF PASS in the same clones for kiruna_drs-2.3 (31 checks, mutants 29 of 30 and 19 of 20 by the design's own bench) and for kiruna_drs_long-1.2 (30 checks, 28 of 30 and 19 of 20) (runs 33l and 33m).
 
 Not run
 -------

@@ -143,3 +143,5 @@ run,stage,flip-flops,netlist cells,wns_ns,tns_ns,hold_ns,overflow_tracks,area_um
 33i,"signoff run --record on 33h (SIGNOFF PASS kiruna_drs-2.3, 30 checks, 16.16 mW, record written)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
 33j,"make signoff, clean clone of commit 3be0f70, build/ empty (SIGNOFF PASS kiruna_drs-2.3, 31 checks; final layout and hand-off equal to their digests; every project check of release 2.3 passed; stopped at the derivative)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
 33k,"make signoff-long-1.2, second clean clone of commit 3be0f70, build/ empty (rc 0; SIGNOFF PASS kiruna_drs_long-1.2, 30 checks; every project check passed)",6392,23930,0.123,0.000,0.068,0,683713,55,0,33_release_2_3.rst
+33l,"signoff run --release, clone of 33j (SIGNOFF PASS kiruna_drs-2.3, 31 checks, mutants 29 of 30 and 19 of 20)",6358,23543,0.684,0.000,0.057,0,676762,55,0,33_release_2_3.rst
+33m,"signoff run --release, clone of 33k (SIGNOFF PASS kiruna_drs_long-1.2, 30 checks, mutants 28 of 30 and 19 of 20)",6392,23930,0.123,0.000,0.068,0,683713,55,0,33_release_2_3.rst
